@@ -1,0 +1,40 @@
+# ==============================================================================
+# Makefile    Koto-WCB build, test and sign-off
+# ==============================================================================
+
+SHELL    := /bin/bash
+CONFIG   := signoff/wcb.toml
+THREADS  ?= 8
+export TMPDIR := /tmp
+
+.PHONY: all ci test bench mutants coverage model signoff views clean
+
+all: place
+
+# ==============================================================================
+# Function
+# ==============================================================================
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+test:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/test
+
+model:
+	bash model/murphi/run_models.sh build/murphi
+
+# ==============================================================================
+# Flow
+# ==============================================================================
+
+-include flow/flow.mk
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci: test early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff

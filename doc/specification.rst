@@ -1,0 +1,406 @@
+.. ============================================================================
+.. specification.rst    Koto-WCB block specification
+.. ============================================================================
+
+=====================================================
+Koto-WCB vector scatter write-combining buffer
+=====================================================
+
+1. Function
+===========
+
+The ``wcb`` block merges scattered 64-bit element writes from the four lanes
+of a vector store unit into 64-byte lines. It obtains ownership of each line
+from L2 with a read-for-ownership (RFO) request, fills the bytes that no
+element wrote from the returned line, and drains owned lines in allocation
+order. Fully written lines drain to L2 and partly written lines drain to L1.
+
+Line data is held in eight ``fakeregfile_64x64`` macros, one for each 8-byte
+column of a line. Row ``e`` of every macro holds entry ``e``. Tags, byte-valid
+masks and entry state are held in flip-flops. The block runs at 800 MHz on
+``clk``, with configuration and counters on a 32-bit AXI4-Lite slave at
+400 MHz.
+
+The number of line entries is the parameter ``ENTRIES``. It was chosen after
+the first synthesis (section 11). Entry identifiers are six bits wide for every
+legal ``ENTRIES`` (24 to 48), so the ports do not depend on it.
+
+2. Pipeline
+===========
+
+2.1 Element path
+----------------
+
+Each lane offers an element with ``elem_valid[i]``. The four ``elem_ready``
+bits are driven by one register and are always equal. The elements accepted at
+one rising edge of ``clk`` form a beat, and lanes of one beat are in program
+order 0 to 3. Lanes that are not valid at that edge take no part in the beat.
+
+The following table gives the stage boundaries, counted from the acceptance
+edge E0 of a beat.
+
+======  =====================================================================
+Edge    Stage
+======  =====================================================================
+E0      Beat accepted into the lane input register (west edge). Column
+        conflicts within the beat are found here.
+E1      Lookup: CAM compare against every entry and lane against lane, hit
+        or allocate, tag, state and byte-valid mask written. The next beat's
+        lookup sees the result.
+E2      Column port register at the macro pins (steer, fill and BIST source
+        selected).
+E3      Macro write edge. The element is merged.
+======  =====================================================================
+
+A column conflict is two writes to one column's write port in one cycle. Two
+lanes of one beat conflict when their addresses select the same column
+(address bits 5:3), whether or not they are on the same line. A beat with
+column conflicts is split at lookup into groups in lane order: the first group
+is the longest run of lanes, starting at the lowest valid lane, with no two
+lanes in one column, and each later group starts at the first lane left over.
+One group is looked up per cycle, and the beat leaves the input register with
+its last group. On bytes written by more than one element, the element latest
+in program order (later beat, or higher lane in one beat) wins.
+
+The write pipeline after E1 stalls only for a fill. A fill takes the write
+ports only of the columns it writes (section 2.3). If the group in the E1 to
+E2 register has a lane in one of those columns, the whole group waits one
+cycle in that register and the lookup stage stalls for that cycle, so no
+younger element passes an older one.
+
+The lane input stage is a two-beat skid buffer, so ``elem_ready`` is a register
+output. ``elem_ready`` is low while any reset of the core is asserted, while
+BIST is requested or running, and while the skid buffer is full.
+
+2.2 Lookup and allocation
+-------------------------
+
+At lookup, each lane's line address (address bits 47:6) is compared with the
+tag of every entry that is open to merges and with the other lanes of its
+group. A lane that matches an open entry merges into it. Lanes of one group
+that miss on the same line share one new entry. Up to four entries are
+allocated per cycle, at the tail of the entry queue, in lane order of the first
+lane of each new line. A line has at most one open entry at any time. If the
+entry queue has fewer free entries than the group needs, the group waits at
+lookup until enough entries are free.
+
+The byte-valid mask of an entry records the bytes written by elements since
+allocation. It is updated at E1 together with the allocation.
+
+2.3 Fill
+--------
+
+A fill is accepted at the rising edge where ``fill_valid`` and ``fill_ready``
+are both high (edge F). It is held in the east fill input register. At F+1 the
+entry becomes owned, and the columns of the entry whose fill mask (the inverse
+of the byte-valid mask at F+1, before the merges of that edge) has a set bit
+are loaded into their column port registers with that byte mask. The fill is
+written into the macros at F+2. A fill never overwrites a byte that an element
+has written, because every element looked up before F+1 is already in the
+byte-valid mask and every element looked up at or after F+1 is written after
+the fill. A fill whose fill mask is empty writes no column and stalls nothing.
+
+2.4 Drain
+---------
+
+The head entry of the queue is closed to merges when it is owned and one of
+the following holds:
+
+- every byte is written,
+- the number of entries in use is at least ``HIGH_WATER``,
+- no element has merged into it for ``IDLE_LIMIT`` cycles,
+- a flush is requested over AXI, or BIST is requested.
+
+A closed entry no longer hits; an element for its line allocates a new entry.
+If the head entry is closed at edge C, the last merge into it can be looked up
+at C and is written at C+2. The entry's row is read from all eight macros at
+C+3, so a row is never read in the cycle it is written, and the entry is freed
+at C+1, once its tag and mask have been copied to the drain side. The line
+enters the two-line drain buffer at C+4. An entry is closed only when the drain
+buffer will have a free line for it at C+4.
+
+While the drain buffer holds a line, ``drain_req`` is high. A grant sampled at
+edge G0 (``drain_grant`` high while ``drain_req`` is high) moves the oldest
+line into the east output register at G0+1, where ``drain_valid`` is high for
+one cycle with the line address, the 512 data bits, the 64-bit byte mask and
+the destination. The byte mask is the entry's byte-valid mask. The data holds
+the written bytes and, for the other bytes, the fill data. The destination is
+L2 (``drain_dest`` = 0) when every mask bit is set, else L1 (``drain_dest`` =
+1). The drain latency (grant to line at the east output register) is one
+cycle, against the specification's limit of six.
+
+The destination acknowledges each drain beat with a one-cycle pulse on
+``drain_done``, in beat order, once it has written the beat and later RFOs for
+that line will return its data. At most eight beats may await ``drain_done``:
+``drain_req`` stays low while eight are outstanding.
+
+2.5 RFO and credits
+-------------------
+
+Each entry issues one RFO after allocation and one more after each recall
+(section 3.3). RFOs are issued one per cycle, oldest entry first among the
+entries that are ready to request, when the credit counter is not zero. An
+entry is ready to request once it is allocated, except that an entry whose line
+has an older drain beat still open (a closed entry, a line in the drain buffer
+or output register, or a beat that has not been acknowledged by
+``drain_done``) waits until that beat has been acknowledged. The RFO register
+is loaded at the edge after allocation at the earliest, and ``rfo_valid`` is
+high for one cycle per request.
+
+The credit counter is zero after reset. Each cycle with ``rfo_credit`` high
+adds one credit, each RFO takes one. The counter saturates at 63. L2 returns
+its initial credits only after it has sampled ``rfo_active`` high.
+``rfo_active`` is a register output, low while the core is in reset and high
+from the first cycle in which the counter counts.
+
+2.6 Throughput and the L2 round trip
+------------------------------------
+
+The L2 round trip R is counted from the edge at which L2 samples ``rfo_valid``
+to the edge at which the block accepts the fill. For a fully written line,
+allocated at edge A, the RFO is sampled at A+2, the fill is accepted at
+F = A+2+R, the entry is owned and closed at F+1 and freed at F+2, and a new
+line can be allocated in its row at the lookup of F+3. The entry is therefore
+held for R+5 cycles of its own, so k = 5.
+
+At one new line every two cycles, ``ENTRIES`` entries cover an entry lifetime
+of 2 x ``ENTRIES`` cycles, so the largest round trip that sustains the rate is
+R = 2 x ``ENTRIES`` - 5. A longer round trip lowers the rate to
+``ENTRIES`` / (R + 5) lines per cycle.
+
+Four elements per cycle are merged into held lines when the four lanes of each
+beat write distinct columns and no fill writes those columns in that cycle.
+
+2.7 Latency
+-----------
+
+The merge latency is counted from the acceptance edge E0 of an element to the
+edge at which it is written into its macro. It is three cycles, and four when
+a fill takes the element's column in the cycle it would be written. The
+specification's limit of four cycles applies to an element of a beat with no
+column conflict, while no older beat is being split and the entry queue has a
+free entry for every new line of the group. An element that waits behind a
+split beat, a full entry queue, a BIST start or a reset takes longer.
+
+The drain latency is counted from the edge at which a grant is sampled to the
+edge at which the line is in the east output register. It is one cycle in
+every case.
+
+3. Entry states
+===============
+
+3.1 States
+----------
+
+Every entry is in one of the states in the following table.
+
+==========  ================================================================
+State       Meaning
+==========  ================================================================
+Free        Not allocated.
+Request     Allocated, open to merges, RFO not yet issued.
+Wait        RFO issued, open to merges, no fill yet.
+Owned       Fill accepted, open to merges.
+Closed      Chosen to drain, closed to merges, until it is freed.
+==========  ================================================================
+
+3.2 Transitions
+---------------
+
+The transitions are given in the following table.
+
+==========  ===============================  ==========
+From        Event                            To
+==========  ===============================  ==========
+Free        allocated at lookup              Request
+Request     RFO issued                       Wait
+Wait        fill for this entry accepted     Owned
+Owned       recall for this entry            Request
+Owned       head, drain rule met             Closed
+Closed      tag and mask copied (C+1)        Free
+==========  ===============================  ==========
+
+A fill for an entry that is not in Wait is a protocol error of L2: it is
+dropped, no state changes, and the sticky bit ``FILL_ERROR`` in the ``STATUS``
+register is set.
+
+3.3 Recall
+----------
+
+L2 can recall the ownership of an entry with ``rfo_recall_valid`` and
+``rfo_recall_id``, for example to break a deadlock between two cores that own
+each other's head lines. The recall is sampled at edge Q, acted on at Q+1, and
+answered at Q+2 by a one-cycle pulse on ``rfo_recall_ack`` with
+``rfo_recall_drain``. The outcome depends on the entry's state before Q+1.
+
+==========================  ====================================  ================
+Entry state                 Action                                ``rfo_recall_drain``
+==========================  ====================================  ================
+Owned                       ownership and filled bytes given up,  0
+                            written bytes kept, back to Request
+Request or Wait             none (the entry owns nothing)         0
+Closed or Free              none (its drain beat is pending or    1
+                            has left)
+==========================  ====================================  ================
+
+A recall and a close of the same entry at one edge resolve to the recall: the
+entry is not closed at that edge. L2 must not recall an entry before the cycle
+after its fill was accepted. One recall can be sampled every cycle.
+
+4. Interfaces
+=============
+
+The port list is given in ``interface.rst``. Every input and output is sampled
+or launched at a rising edge of its clock.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+===========  =========================  ========  =============================
+Clock        Source                     Period    Notes
+===========  =========================  ========  =============================
+``clk``      port ``clk``               1.25 ns   core
+``axi_clk``  clock gate on ``clk``,     2.5 ns    divided by two, high 625 ps;
+             enabled by ``clk_phase``             forced on in scan mode
+``tck``      port ``jtag_tck``          40 ns     asynchronous to ``clk``
+``scan_clk`` port ``clk``               10 ns     shift mode only
+===========  =========================  ========  =============================
+
+``clk_phase`` is high during the core cycle that ends at the rising edge of the
+chip's 400 MHz AXI fabric clock. The gate passes that ``clk`` edge, so
+``axi_clk`` rises together with the fabric clock and keeps running through any
+reset of this block.
+
+5.2 Resets
+----------
+
+Each reset input is active low and passes through its own synchronizer. Every
+flip-flop but the TAP's has a synchronous reset. The TAP's flip-flops take
+``jtag_trst_n`` asynchronously. The following table gives what each reset does
+alone and its minimum length.
+
+===============  ===============================================  ============
+Reset            Effect                                           Minimum
+===============  ===============================================  ============
+``rst_n``        Clears the core: lanes, entries, queue, credits,  8 ``clk``
+                 fill, drain, MBIST, counters. It is also the      cycles
+                 reset of L2's side of the RFO, fill and drain
+                 channels. AXI accepts no transfer while it is
+                 asserted. Configuration registers keep their
+                 values.
+``axi_rst_n``    Clears the AXI slave and sets the configuration   4 ``axi_clk``
+                 registers to their reset values. AXI accepts no   cycles
+                 transfer while it is asserted. The core goes on.
+``jtag_trst_n``  Clears the TAP: Test-Logic-Reset, instruction     1 ``tck``
+                 IDCODE, ``BIST_CTRL`` cleared. A BIST run that    period
+                 has started goes on to its end.
+===============  ===============================================  ============
+
+While ``rst_n`` is asserted ``elem_ready``, ``fill_ready``, ``drain_req``,
+``drain_valid``, ``rfo_valid``, ``rfo_active`` and ``rfo_recall_ack`` are low.
+The first element can be accepted at the first rising edge after the
+synchronized reset has been released, which is the second rising edge of
+``clk`` after ``rst_n`` rises.
+
+5.3 Modes
+---------
+
+The modes are given in the following table.
+
+========  ====================================================================
+Mode      Conditions
+========  ====================================================================
+func      ``clk``, ``axi_clk`` and ``tck`` running; ``scan_mode`` and
+          ``scan_en`` at 0
+bist      as func, with BIST selected at every column port
+shift     ``scan_clk`` and ``tck``; ``scan_mode`` and ``scan_en`` at 1
+jtag      as func, with the TAP driving BIST control
+========  ====================================================================
+
+In scan mode the reset synchronizers are bypassed by their reset inputs and
+every clock gate is forced on. Clock gates take ``scan_en`` on their test
+enable.
+
+6. Configuration and counters
+=============================
+
+The AXI4-Lite slave has a 12-bit address and 32-bit data. Accesses are word
+accesses; ``axi_wstrb`` is ignored except that a write with ``axi_wstrb`` = 0
+changes nothing. An address outside the map answers SLVERR and writes nothing.
+The registers are given in the following table.
+
+=======  ==================  ====  =========  ==================================
+Offset   Name                Type  Reset      Content
+=======  ==================  ====  =========  ==================================
+0x000    ``WCB_ID``          RO    see text   [7:0] ``ENTRIES``, [15:8] 0x01
+0x004    ``CONTROL``         RW    0          [0] ``FLUSH``: while set, the
+                                              head drains once owned
+0x008    ``HIGH_WATER``      RW    ENTRIES-4  [5:0] occupancy drain level
+0x00C    ``IDLE_LIMIT``      RW    64         [15:0] idle cycles; 0 drains an
+                                              owned head at once
+0x010    ``STATUS``          RO    0          [5:0] entries in use,
+                                              [13:8] credits, [16]
+                                              ``FILL_ERROR``, [17] BIST
+                                              running, [18] ``rfo_active``
+0x020    ``MERGED``          RO    0          elements merged
+0x024    ``ALLOCATED``       RO    0          entries allocated
+0x028    ``FILLS``           RO    0          fills accepted
+0x02C    ``DRAINS_L2``       RO    0          drain beats to L2
+0x030    ``DRAINS_L1``       RO    0          drain beats to L1
+0x034    ``RECALLS``         RO    0          recalls that released ownership
+0x038    ``STALLS``          RO    0          cycles a valid beat waited at
+                                              lookup
+0x040    ``COUNTER_CLEAR``   WO    -          writing [0] = 1 clears the
+                                              counters
+=======  ==================  ====  =========  ==================================
+
+``HIGH_WATER`` = 0 closes an owned head at once. The counters are 32 bits,
+count in the ``clk`` domain and wrap. They are cleared by ``rst_n`` and by
+``COUNTER_CLEAR``.
+
+7. Memory BIST
+==============
+
+MBIST runs March C- on all eight macros in parallel at the speed of ``clk``:
+up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); down (r0)
+over all 64 rows, with reads on the read port and writes on the write port.
+A mask test follows: on an all-zero background, ones are written with one byte
+enabled at a time, and the whole word is read back after each write, then the
+same is repeated with inverted data on an all-one background. A row is never
+read at the edge at which it is written.
+
+BIST is started from the TAP by setting ``BIST_CTRL.RUN``. The start is taken
+after ``elem_ready`` has been low for every lane and the skid buffer, write
+pipeline, entries and drain buffer are empty; to reach that, the entries are
+drained as for a flush. While BIST runs, ``fill_ready`` and ``drain_req`` are
+low. On completion it records done, fail, and the first failing macro, row
+and bit, and the block returns to functional operation with the
+entry queue empty.
+
+8. TAP
+======
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The
+instructions are given in the following table.
+
+===========  ======  ======  ================================================
+Instruction  Code    Length  Data register
+===========  ======  ======  ================================================
+IDCODE       0x1     32      0x15CB0001 (version 1, part 0x5CB0); the
+                             manufacturer field is zero in this block
+BIST_CTRL    0x8     1       [0] ``RUN``: a rising edge after Update-DR
+                             starts BIST
+BIST_STATUS  0x9     18      [0] done, [1] fail, [2] running, [5:3]
+                             macro, [11:6] row, [17:12] bit of the first
+                             failure
+BYPASS       0xF     1       bypass
+===========  ======  ======  ================================================
+
+The instruction register resets to IDCODE. Any other code selects BYPASS.
+``jtag_tdo`` changes on the falling edge of ``tck``, and ``jtag_tdo_en`` is
+high in Shift-DR and Shift-IR.
