@@ -4,6 +4,7 @@
     "rtl/wcb_clock_gate.sv",
     "rtl/wcb_sync.sv",
     "rtl/wcb_reset_sync.sv",
+    "rtl/wcb_tap_sync.sv",
     "rtl/wcb_axi_clock_gate.sv",
     "rtl/wcb_clock_reset.sv",
     "rtl/wcb_lane_input.sv",
@@ -22,17 +23,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "jtag_tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": true},
-    {"port": "jtag_trst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wcb_tb",
-    "files": ["tb/wcb_tb_pkg.sv", "tb/wcb_ref_model.sv", "tb/wcb_tb.sv"],
+    "files": [
+      "tb/wcb_tb_pkg.sv",
+      "tb/wcb_ref_model.sv",
+      "tb/wcb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -54,9 +79,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/wcb_ref_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wcb_func.sdc"]},
-  "goal": {"figure": "bench_new_lines_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wcb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_new_lines_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

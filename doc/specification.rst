@@ -322,9 +322,10 @@ shift     ``scan_clk`` and ``tck``; ``scan_mode`` and ``scan_en`` at 1
 jtag      as func, with the TAP driving BIST control
 ========  ====================================================================
 
-In scan mode the reset synchronizers are bypassed by their reset inputs and
-every clock gate is forced on. Clock gates take ``scan_en`` on their test
-enable.
+In scan mode the reset synchronizers are bypassed by their reset inputs.
+The clock gates of the core take ``scan_en`` on their test enable, so they are
+open while chains shift, and the AXI clock gate takes ``scan_mode``, so
+``axi_clk`` runs at every edge of ``scan_clk``.
 
 6. Configuration and counters
 =============================
