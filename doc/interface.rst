@@ -78,7 +78,7 @@ high. ``rfo_valid``, ``drain_valid``, ``rfo_recall_ack``, ``rfo_credit``,
 ``drain_grant``, ``drain_done`` and ``rfo_recall_valid`` are one-cycle events
 with no ready. ``drain_grant`` counts only while ``drain_req`` is high, and a
 grant in any other cycle is ignored. An element with ``elem_be`` = 0 is
-accepted and changes nothing but the counters.
+accepted and changes nothing.
 
 3. Ordering
 ===========
@@ -100,9 +100,8 @@ Lane and fill in one column, same cycle     The fill writes first; the lane's
                                             group waits one cycle. Bytes the
                                             lane wrote are never taken from
                                             the fill.
-Two fills back to back, columns in use      Each takes its columns for one
-                                            cycle; merges wait up to two
-                                            cycles.
+Two fills in consecutive cycles             Not possible: ``fill_ready`` is
+                                            low in the cycle after a fill.
 Merge into a line whose entry is closed     Allocates a new entry. Its RFO is
                                             issued only after ``drain_done``
                                             of the older beat of that line.

@@ -22,7 +22,8 @@ masks and entry state are held in flip-flops. The block runs at 800 MHz on
 400 MHz.
 
 The number of line entries is the parameter ``ENTRIES``. It was chosen after
-the first synthesis (section 11). Entry identifiers are six bits wide for every
+the first synthesis, as the floorplan document (Koto-WCB floorplan, section 1)
+derives. Entry identifiers are six bits wide for every
 legal ``ENTRIES`` (24 to 48), so the ports do not depend on it.
 
 2. Pipeline
@@ -62,6 +63,11 @@ One group is looked up per cycle, and the beat leaves the input register with
 its last group. On bytes written by more than one element, the element latest
 in program order (later beat, or higher lane in one beat) wins.
 
+Address bits 5:3 select the column and bits 2:0 are not used: byte ``b`` of
+the 8-byte word is ``elem_data[64i+8b+7:64i+8b]``, written when
+``elem_be[8i+b]`` is set. An element with no byte enable set is accepted and
+then ignored: it allocates nothing, merges nothing and is not counted.
+
 The write pipeline after E1 stalls only for a fill. A fill takes the write
 ports only of the columns it writes (section 2.3). If the group in the E1 to
 E2 register has a lane in one of those columns, the whole group waits one
@@ -91,7 +97,9 @@ allocation. It is updated at E1 together with the allocation.
 --------
 
 A fill is accepted at the rising edge where ``fill_valid`` and ``fill_ready``
-are both high (edge F). It is held in the east fill input register. At F+1 the
+are both high (edge F). ``fill_ready`` is low in the cycle after each accepted
+fill, so fills are accepted at most every second cycle and a merge waits at
+most one cycle for a fill. It is held in the east fill input register. At F+1 the
 entry becomes owned, and the columns of the entry whose fill mask (the inverse
 of the byte-valid mask at F+1, before the merges of that edge) has a set bit
 are loaded into their column port registers with that byte mask. The fill is
@@ -112,14 +120,19 @@ the following holds:
 - a flush is requested over AXI, or BIST is requested.
 
 A closed entry no longer hits; an element for its line allocates a new entry.
-If the head entry is closed at edge C, the last merge into it can be looked up
-at C and is written at C+2. The entry's row is read from all eight macros at
-C+3, so a row is never read in the cycle it is written, and the entry is freed
-at C+1, once its tag and mask have been copied to the drain side. The line
-enters the two-line drain buffer at C+4. An entry is closed only when the drain
-buffer will have a free line for it at C+4.
+The head entry can be closed at the edge at which it becomes owned (F+1),
+using the fill held in the fill input register. If the head entry is closed at
+edge C, the last merge into it can be looked up at C and is written at C+2, or
+at C+3 if a fill takes its column. The entry's row is read from all eight
+macros at the first edge, C+3 or later, after which no write for the entry is
+left in the write pipeline, so a row is never read in the cycle it is written
+and every merge looked up at C is in the line. The entry is freed at C+1, once
+its tag and mask have been copied to the drain side. The line enters the
+two-line drain buffer at the edge after the read. An entry is closed only when
+the drain buffer will have a free line for it.
 
-While the drain buffer holds a line, ``drain_req`` is high. A grant sampled at
+While the drain buffer holds a line that has not been granted, ``drain_req``
+is high. A grant sampled at
 edge G0 (``drain_grant`` high while ``drain_req`` is high) moves the oldest
 line into the east output register at G0+1, where ``drain_valid`` is high for
 one cycle with the line address, the 512 data bits, the 64-bit byte mask and
@@ -131,8 +144,9 @@ cycle, against the specification's limit of six.
 
 The destination acknowledges each drain beat with a one-cycle pulse on
 ``drain_done``, in beat order, once it has written the beat and later RFOs for
-that line will return its data. At most eight beats may await ``drain_done``:
-``drain_req`` stays low while eight are outstanding.
+that line will return its data. At most eight beats, granted and not yet
+acknowledged, may await ``drain_done``: ``drain_req`` stays low while eight
+are outstanding.
 
 2.5 RFO and credits
 -------------------
@@ -215,6 +229,8 @@ From        Event                            To
 Free        allocated at lookup              Request
 Request     RFO issued                       Wait
 Wait        fill for this entry accepted     Owned
+Wait        fill accepted, head, drain rule  Closed
+            met at F+1
 Owned       recall for this entry            Request
 Owned       head, drain rule met             Closed
 Closed      tag and mask copied (C+1)        Free
@@ -239,8 +255,10 @@ Entry state                 Action                                ``rfo_recall_d
 Owned                       ownership and filled bytes given up,  0
                             written bytes kept, back to Request
 Request or Wait             none (the entry owns nothing)         0
-Closed or Free              none (its drain beat is pending or    1
-                            has left)
+Closed or Free, or a drain  none (its drain beat is pending or    1
+beat from this entry        has left)
+identifier not yet
+acknowledged
 ==========================  ====================================  ================
 
 A recall and a close of the same entry at one edge resolve to the recall: the
@@ -250,8 +268,10 @@ after its fill was accepted. One recall can be sampled every cycle.
 4. Interfaces
 =============
 
-The port list is given in ``interface.rst``. Every input and output is sampled
-or launched at a rising edge of its clock.
+The ports, handshakes and ordering rules are given in the Koto-WCB interface
+document. Every input and output is sampled or launched at a rising edge of its
+clock, except ``jtag_tdo`` and ``jtag_tdo_en``, which change on the falling edge
+of ``tck``.
 
 5. Clocks and resets
 ====================
@@ -301,11 +321,13 @@ Reset            Effect                                           Minimum
                  has started goes on to its end.
 ===============  ===============================================  ============
 
-While ``rst_n`` is asserted ``elem_ready``, ``fill_ready``, ``drain_req``,
-``drain_valid``, ``rfo_valid``, ``rfo_active`` and ``rfo_recall_ack`` are low.
-The first element can be accepted at the first rising edge after the
-synchronized reset has been released, which is the second rising edge of
-``clk`` after ``rst_n`` rises.
+Both edges of each reset pass a two-stage synchronizer. The registers of the
+core are reset from the third rising edge of ``clk`` after ``rst_n`` falls,
+and from then until they leave reset ``elem_ready``, ``fill_ready``,
+``drain_req``, ``drain_valid``, ``rfo_valid``, ``rfo_active`` and
+``rfo_recall_ack`` are low. They leave reset at the third rising edge after
+``rst_n`` rises. ``elem_ready`` is a register output, so the first element can
+be accepted at the fourth rising edge after ``rst_n`` rises.
 
 5.3 Modes
 ---------
@@ -331,14 +353,16 @@ open while chains shift, and the AXI clock gate takes ``scan_mode``, so
 =============================
 
 The AXI4-Lite slave has a 12-bit address and 32-bit data. Accesses are word
-accesses; ``axi_wstrb`` is ignored except that a write with ``axi_wstrb`` = 0
-changes nothing. An address outside the map answers SLVERR and writes nothing.
+accesses and address bits 1:0 are ignored. ``axi_wstrb`` is ignored except that
+a write with ``axi_wstrb`` = 0 changes nothing. An address outside the map
+answers SLVERR and writes nothing. A write to a read-only register answers
+OKAY and changes nothing, and a read of ``COUNTER_CLEAR`` returns 0.
 The registers are given in the following table.
 
 =======  ==================  ====  =========  ==================================
 Offset   Name                Type  Reset      Content
 =======  ==================  ====  =========  ==================================
-0x000    ``WCB_ID``          RO    see text   [7:0] ``ENTRIES``, [15:8] 0x01
+0x000    ``WCB_ID``          RO    constant   [7:0] ``ENTRIES``, [15:8] 0x01
 0x004    ``CONTROL``         RW    0          [0] ``FLUSH``: while set, the
                                               head drains once owned
 0x008    ``HIGH_WATER``      RW    ENTRIES-4  [5:0] occupancy drain level
@@ -362,7 +386,7 @@ Offset   Name                Type  Reset      Content
 
 ``HIGH_WATER`` = 0 closes an owned head at once. The counters are 32 bits,
 count in the ``clk`` domain and wrap. They are cleared by ``rst_n`` and by
-``COUNTER_CLEAR``.
+``COUNTER_CLEAR``. Events at the edge of a clear are not counted.
 
 7. Memory BIST
 ==============
@@ -402,6 +426,7 @@ BIST_STATUS  0x9     18      [0] done, [1] fail, [2] running, [5:3]
 BYPASS       0xF     1       bypass
 ===========  ======  ======  ================================================
 
-The instruction register resets to IDCODE. Any other code selects BYPASS.
-``jtag_tdo`` changes on the falling edge of ``tck``, and ``jtag_tdo_en`` is
-high in Shift-DR and Shift-IR.
+The instruction register resets to IDCODE and captures 0001 in Capture-IR.
+Any other code selects BYPASS. ``jtag_tdo`` and ``jtag_tdo_en`` change on the
+falling edge of ``tck``, and ``jtag_tdo_en`` is high in Shift-DR and
+Shift-IR.

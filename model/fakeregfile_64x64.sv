@@ -37,6 +37,7 @@ module fakeregfile_64x64 (
   initial column = column_of($sformatf("%m"));
 
   logic [63:0] write_mask;
+  wcb_macro_probe::write_event_t write_event;
 
   always_comb begin
     write_mask = wmask_in;
@@ -49,9 +50,15 @@ module fakeregfile_64x64 (
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~write_mask) | (wdata_in & write_mask);
       if (ren_in && raddr_in == waddr_in)
-        wcb_macro_probe::collisions++;
-      if (wcb_macro_probe::trace_on)
-        wcb_macro_probe::writes.push_back('{wcb_macro_probe::cycle, column, int'(waddr_in), wmask_in, wdata_in});
+        wcb_macro_probe::collisions = wcb_macro_probe::collisions + 1;
+      if (wcb_macro_probe::trace_on) begin
+        write_event.cycle  = wcb_macro_probe::cycle;
+        write_event.column = column;
+        write_event.row    = int'(waddr_in);
+        write_event.mask   = wmask_in;
+        write_event.data   = wdata_in;
+        wcb_macro_probe::writes.push_back(write_event);
+      end
     end
   end
 

@@ -5,7 +5,7 @@
 package wcb_macro_probe;
 
   // write trace
-  typedef struct {
+  typedef struct packed {
     longint      cycle;
     int          column;
     int          row;

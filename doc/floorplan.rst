@@ -1,0 +1,387 @@
+.. ============================================================================
+.. floorplan.rst    Koto-WCB floorplan, power grid and clocking
+.. ============================================================================
+
+=====================================
+Koto-WCB floorplan and clocking
+=====================================
+
+1. Outline
+==========
+
+1.1 Core and die
+----------------
+
+The block is a rectangle 1.5 times taller than wide. Data flows from west to
+east: elements enter on the west edge, are looked up in the entry array, and
+are written into eight macros that stand in a field near the east edge, where
+the fill enters and the drain leaves. Configuration, test and the clock enter
+on the north edge.
+
+The core is sized from the cell area of the synthesized netlist after the
+flops have been swapped to scan flops, at a utilization of 46% that includes
+the macros:
+
+.. code-block:: text
+
+   A_core  = (A_cells + A_macros) / 0.46
+   W_core  = sqrt(A_core / 1.5)              rounded up to the 0.054 um site
+   H_core  = 1.5 * W_core                    rounded up to the 0.27 um row
+   W_die   = W_core + 2 * 1.08 um
+   H_die   = H_core + 2 * 1.62 um            so the die keeps the ratio 1.5
+
+``A_macros`` is 8 x 8.36 um x 28.0 um = 1,872.6 um2. The following table gives
+the figures. The planning estimate takes 7,000 to 8,000 um2 of cells, of which
+3,000 to 3,350 um2 are scan flops. The upper figures follow from the flop
+counts of the bands in section 1.2.
+
+======================  ==================  ================================
+Figure                  Planning estimate   Value
+======================  ==================  ================================
+``ENTRIES``             32                  from the first synthesis run
+Scan flops              8,200 to 9,200      from the first synthesis run
+``A_cells``             7,000 to 8,000 um2  from the first synthesis run
+``A_core``              19,300 to 21,500    from the first synthesis run
+                        um2
+Core (W x H)            113 x 170 to        from the first synthesis run
+                        120 x 179 um
+======================  ==================  ================================
+
+Repair and the clock tree add area after the core is sized. Their share shows
+in the utilization by band of the first placement.
+
+1.2 Bands
+---------
+
+The bands are not fenced. Pins, macros and the keep-out of the macro field
+set them, and the placer fills each with the logic that its pins and macros
+pull in. The following table lists the bands from west to east. The widths
+are estimates for ``ENTRIES`` = 32 and will be replaced by the first
+placement's figures.
+
+=====================  ===========  ================================================
+Band                   Width        Contents
+=====================  ===========  ================================================
+West edge              about 6 um   Lane input registers and the beat skid buffer
+                                    (about 950 flops)
+Entry array            the rest,    Tags, byte-valid masks and state of every entry,
+                       about 60 um  CAM compare, allocation, entry queue, RFO order
+                                    and the line addresses of open drain beats. It
+                                    is the most wire-bound band and is kept below
+                                    the average density. The AXI slave and TAP are
+                                    drawn to its north end by their pins.
+West macro channel     about 7 um   Column port registers of columns 0 to 3 and the
+                                    write steer (about 570 flops)
+Macro field            20.7 um      Eight macros in two stacks of 16.72 um, with a
+                                    2 um halo on each side. No cells over the
+                                    whole core height.
+East band              about 21 um  Column port registers of columns 4 to 7, fill
+                                    input register, two-line drain buffer, drain
+                                    output register and RFO register (about 3,000
+                                    flops)
+=====================  ===========  ================================================
+
+The east band is sized from the cell area of its own units at 46% density
+over the core height, ``W_east = A_east / (H_core * 0.46)``. It holds about
+3,000 flops (about 1,100 um2 of scan flops and 1,650 um2 of cells in all), so
+it is about 21 um wide.
+
+2. Macro field
+==============
+
+2.1 Macro
+---------
+
+The macro data in the following table is taken from the macro's LEF. Only a
+typical Liberty view exists, so every timing figure that rests on the macro
+is an estimate.
+
+=========================  ===================================================
+Property                   Value
+=========================  ===================================================
+Size                       8.36 um x 28.0 um (234.1 um2), symmetry X Y R90
+Signal pins                208 on M4, all on the left edge (x = 0), on a
+                           0.096 um pitch from y = 0.096 um to 25.75 um
+Pin order from the south   ``rdata_out``, ``wdata_in``, ``raddr_in``,
+                           ``waddr_in``, ``wmask_in``, ``wen_in``, ``ren_in``,
+                           ``wclk``, ``rclk``
+Supply pins                18 ``VDD`` and 19 ``VSS`` bars on M4, 0.096 um wide,
+                           across the macro, 1.536 um apart for each net
+Obstructions               M1 to M3 over the whole macro, M4 except 0.1 um
+                           at the left and right edges
+Timing (typical view)      read 218 ps, setup and hold 50 ps on every input
+=========================  ===================================================
+
+2.2 Placement
+-------------
+
+The macros stand in two stacks of four, back to back. Macro row ``r`` holds
+columns ``r`` and ``r`` + 4 and is centred in the ``r``-th quarter of the core
+height, counted from the south, beside the east pins of its two columns. The
+macro of column ``c`` is found by its master and the ``g_column[c]`` in its
+instance path. The following table gives the placement.
+
+=======  ===========  ===========  ==================================================
+Column   Stack        Orientation  Pins
+=======  ===========  ===========  ==================================================
+0 to 3   west         R0           west face, towards the west macro channel
+4 to 7   east         MY           east face, towards the east band
+=======  ===========  ===========  ==================================================
+
+The stacks abut at their pinless faces, so the field is 16.72 um wide. The
+field keeps a 2 um halo on each side, and placement is blocked over the
+whole core height inside it. The gaps between macro rows (``H_core`` / 4 - 28
+um, about 14.5 um) therefore stay free of cells, and their M2, M4 and M6
+tracks carry wiring between the two sides. Each macro origin is snapped to a
+cell row that also lies on the M4 track grid, so the 0.096 um pin pitch meets
+the tracks in both orientations.
+
+2.3 Routing over the macros
+---------------------------
+
+Over a macro M1 to M4 are obstructed and M5 and M7 are vertical, so only M6
+crosses it from west to east. Signals that start on one side of the field and
+end on the other must cross it on M6 over their macro row, or in the gaps.
+The following table counts the M6 tracks over one macro row.
+
+========================================================  ==========
+Item                                                      Tracks
+========================================================  ==========
+28.0 um / 0.064 um M6 pitch                               437
+M6 straps: 5 or 6 pairs in 28 um, each pair 0.848 um of   up to 84
+blocked track centres (two 0.288 um straps 0.096 um
+apart, 0.072 um wide-metal spacing)
+Free for signals                                          353
+========================================================  ==========
+
+The crossing signals of macro row ``r`` are given in the following table.
+Every other signal of a column stays on its own side.
+
+========================================================  ==========
+Signal                                                    Wires
+========================================================  ==========
+Fill data of column ``r``, east to west                   64
+Drain read data of column ``r``, west to east             64
+Lane write data of column ``r`` + 4, west to east         64
+Byte enables and fill mask of column ``r`` + 4            16
+Write row and write enable of column ``r`` + 4            7
+Drain byte mask of columns ``r`` and ``r`` + 4            16
+Sum                                                       231
+========================================================  ==========
+
+The 231 wires take 65% of the free tracks. About 150 further wires cross the
+field once (RFO line and id, drain line, fill id, recall, credit, grant and
+done, the read row of columns 0 to 3, the MBIST controls and results). They
+use the gaps, where each 14.5 um gap offers about 400 M2, 300 M4 and 180 free
+M6 tracks. The MBIST comparators of columns 4 to 7 are placed beside their
+macros, so only their results cross. Stacks facing each other would put the
+fill and drain bits of all eight columns, some 1,100 wires, over the east
+stack, so the back-to-back placement halves the crossing.
+
+3. Pins
+=======
+
+Pins are placed by edge and interface. On the west and east edges they use M4
+and M6, and on the north edge M5 and M7. The fill data, drain data and drain
+mask bits of each column lie in the quarter of the east edge beside its macro
+row. The following table gives the pin counts from the interface and the pin
+pitch that each edge needs at the planning size (113 x 170 um).
+
+=========================================  =====  ===========  ===========  ============
+Edge and interfaces                        Pins   Length (um)  Pitch (um)   Layers
+=========================================  =====  ===========  ===========  ============
+West: ``elem_``                            488    170          0.35         M4, M6
+East, one quarter: ``fill_data``,          272    42.5         0.156        M4, M6
+``drain_data``, ``drain_mask`` of two
+columns
+East, whole edge: other ``rfo_``,          115    170          interleaved  M4, M6
+``fill_``, ``drain_``
+East in all                                1,203  170          0.141        M4, M6
+North: ``axi_``, ``jtag_``, ``scan_``,     150    113          0.75         M5, M7
+``clk``, ``rst_n``, ``clk_phase``
+=========================================  =====  ===========  ===========  ============
+
+Alternating the two layers, the densest quarter of the east edge puts a pin on
+every 6.5th M4 track and every 4.9th M6 track. The pins face a band of port
+registers whose skew is held to the specification's limit for port
+registers.
+
+4. Power grid
+=============
+
+The grid runs from the M1 and M2 cell rails to straps on M8 and M9, which
+carry power only. Each pitch in the following table is from one ``VDD`` strap
+to the next, with its ``VSS`` strap beside it at the given spacing.
+
+=======  ==========  ==========  ==========  ==========  ================================
+Layer    Direction   Width (um)  Spacing     Pitch (um)  Use
+=======  ==========  ==========  ==========  ==========  ================================
+M1, M2   horizontal  0.018       -           0.54        cell rails along the rows
+M5       vertical    0.120       0.072       5.40        core straps
+M5       vertical    0.120       0.072       2.16        over each macro, on its M4
+                                                         supply bars
+M6       horizontal  0.288       0.096       5.40        core straps, also over the field
+M7       vertical    0.544       0.192       10.80       core straps
+M8       horizontal  1.600       0.800       10.80       power only
+M9       vertical    1.600       0.800       10.80       power only, block supply pins
+=======  ==========  ==========  ==========  ==========  ================================
+
+The chip's bumps lie on a 50 um pitch for each rail, so about eight of each
+fall on the block. M9 is thin, and a single feed point per bump would
+concentrate each bump's current in one strap. Each bump is therefore modelled
+as its pad footprint (taken as a 16 um square) on the M9 straps below it, and
+those footprints are the block's supply pins. The static drop is judged at
+the typical corner against 3% of the supply on each rail, with the activity
+of the sustained workload (four-lane merging, a drain every cycle, a fill
+every second cycle) and 2.5 mW for each macro. The macros draw about 20 mW of
+the planned 30 mW in a tenth of the core, so the M5 straps at 2.16 um over
+each macro carry most of the current. The platform gives M8 and M9 no
+resistance, so the flow's own estimate sets them to the extraction rules'
+values.
+
+5. Clock structure
+==================
+
+5.1 Branches
+------------
+
+The root of ``clk`` enters on the north edge. Each first-level branch is
+headed by one buffer at the centroid of its sinks, and the tree is built
+below and above these heads. The following table gives the branches. The
+sink counts are estimates for ``ENTRIES`` = 32.
+
+==========  ======  ==========================================================
+Branch      Sinks   Contents
+==========  ======  ==========================================================
+entries     4,200   Entry array and write steer
+lanes       950     Lane input registers and skid buffer
+west        570     Column port registers of columns 0 to 3
+macros      16      ``wclk`` and ``rclk`` of the eight macros
+east        3,000   Column port registers of columns 4 to 7, fill, drain, RFO
+axi         350     AXI clock gate, then the AXI slave registers on
+                    ``axi_clk``
+bist        100     MBIST controller and comparators
+==========  ======  ==========================================================
+
+Sinks outside these units (reset synchronizers, counters on ``clk``) join the
+nearest branch. The branches are balanced to within 8 ps of the latest one at
+the slow corner. ``scan_clk`` uses the same tree from the ``clk`` port. The
+TAP has its own small tree on ``jtag_tck``. A scan chain that passes from one
+branch to another does so through a lockup latch.
+
+5.2 Macro clock lead
+--------------------
+
+The macro clock pins are clocked about 40 ps ahead of the column port
+registers that drive them. The lead is set at the fast corner, where hold
+binds, to within 8 ps. The macros need 50 ps of hold on every input, and a
+delay cell on each of the 1,136 macro inputs would cost more area than the
+write path can spare in setup. The following table derives the hold slack at
+the fast corner.
+
+================================================================  ==========
+Item                                                              ps
+================================================================  ==========
+Macro hold (typical view, used at every corner)                   50
+Hold uncertainty                                                  8
+Macro clock lead                                                  -40
+OCV on the non-common clock path, 5% early and late on about      17
+170 ps on each side
+Data delay needed after the register's clock edge                 35
+SDFH clock-to-QN at the fast corner into one macro pin            40 to 47
+Hold slack                                                        5 to 12
+================================================================  ==========
+
+Without the lead every macro input would miss hold by 28 to 35 ps. The lead
+costs the write path 40 ps of setup, where the column port register to macro
+path has about 1 ns to spare at the slow corner. The read path gains the same
+40 ps. If the first hold figures fall short, the lead can grow by about 20 ps
+before the write path notices. A macro-pin hold miss must be answered by
+moving the lead, not by delay cells on the macro inputs.
+
+6. Budgets
+==========
+
+6.1 Lookup loop
+---------------
+
+The lookup loop runs from the lane input registers and the entry state
+through the CAM compare to the entry's tag, state and mask registers, so that
+the next beat sees the result. The following table re-derives its estimate at
+the slow corner.
+
+================================================================  ==========
+Step                                                              ps
+================================================================  ==========
+Scan flop clock-to-output at real slew and load                   90
+Address fan-out to every entry and to the other lanes             150
+42-bit compare                                                    110
+Miss reduction and allocation prefix                              120
+Hit and lane priority                                             60
+Mask update and clock-gate enable                                 80
+Setup                                                             30
+Data path and setup                                               640
+Late derate of 5% on the 610 ps data path                         31
+OCV on the non-common clock path (two branches)                   12
+Setup uncertainty                                                 40
+Total                                                             723
+Slack against 1,250 ps                                            527
+================================================================  ==========
+
+The loop fits one cycle with a margin that allows the logic and wire delay to
+grow by about 80% before it fails. The placed figure replaces this estimate.
+
+6.2 Paths across the macro field
+--------------------------------
+
+The fill and drain buses reach macros between pins on opposite edges, and the
+fixed latencies leave no room for added stages. The following table gives the
+slow-corner estimates of the paths that cross the field. None needs a stage
+of its own.
+
+========================================  ==========================  ======  ======
+Path                                      From and to                 ps      Slack
+========================================  ==========================  ======  ======
+Fill data of columns 0 to 3               fill input register to      250     1,000
+                                          west column port registers
+Fill mask of the filled entry             fill id (east) through the  470     780
+                                          entry's mask (west) to
+                                          columns 4 to 7
+Lane data of columns 4 to 7               lookup register to east     375     875
+                                          column port registers
+Drain read of columns 0 to 3              macro read port (40 ps      355     895
+                                          ahead) to the drain buffer
+========================================  ==========================  ======  ======
+
+The macro read figure is 218 ps with the 10% derate for a typical-only view
+(240 ps).
+
+6.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The
+following table gives what is left inside the block after the outside delay
+and the setup uncertainty of 40 ps. Each interface has its registers at its
+own edge.
+
+=========================  ==========  ==========  ==========  ============================
+Ports                      Clock (ps)  Outside     Inside      Register
+=========================  ==========  ==========  ==========  ============================
+``elem_``                  1,250       500         710         lane input, ready
+``drain_``                 1,250       560         650         drain output, grant, done
+``rfo_``, ``fill_``        1,250       680         530         RFO, fill input, recall,
+                                                               credit
+``axi_``                   2,500       1,250       1,210       AXI slave
+``rst_n``, ``clk_phase``   1,250       625         585         synchronizer, AXI clock gate
+``scan_``                  10,000      5,000       4,960       first and last scan flops
+``jtag_tms``,              40,000      20,000      19,960      TAP, rising edge
+``jtag_tdi``
+``jtag_tdo``,              40,000      20,000      19,960      TAP, falling edge
+``jtag_tdo_en``                        from fall
+=========================  ==========  ==========  ==========  ============================
+
+The AXI clock gate sits at the head of its branch, ahead of the mean register
+arrival, so ``clk_phase`` loses that branch's insertion delay (about 100 ps)
+from its 585 ps. ``jtag_tdo`` is launched on the falling edge of ``tck`` and
+is counted from that edge to the next rising edge, where the next device
+samples it.

@@ -1,0 +1,700 @@
+-- ============================================================================
+-- wcb_pipeline.m    One buffer, cycle by cycle: lookup, fill, drain
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Sizes and variants
+-- ----------------------------------------------------------------------------
+
+const
+  ENTRIES     : 2;
+  LANES       : 2;
+  LINES       : 2;
+  COLUMNS     : 2;
+  DRAIN_LINES : 2;
+  OPEN_BEATS  : 2;
+  BEATS       : 3;
+
+  -- Setting READ_AFTER_WRITES to false reads a closed row at C+3 in every
+  -- case. A merge looked up at C that waits for a fill then lands at C+3 or
+  -- later, so the drained line misses it.
+  READ_AFTER_WRITES : true;
+
+type
+  entry_t   : 0..ENTRIES-1;
+  lane_t    : 0..LANES-1;
+  line_t    : 0..LINES-1;
+  column_t  : 0..COLUMNS-1;
+  element_t : 0..LINES*COLUMNS;
+  fill_t    : 0..ENTRIES;
+  drain_t   : 0..DRAIN_LINES-1;
+  beat_t    : 0..OPEN_BEATS-1;
+
+  -- Data is abstracted to a label per byte. A merge turns every older copy
+  -- of its byte into Garbage, so a drain that returns anything but Latest
+  -- for a written byte took the wrong write.
+  label_t : enum { Garbage, Fill, Latest };
+
+  datum_r : record
+    label : label_t;
+    gen   : boolean;
+  end;
+
+  state_t : enum { Free, Request, Wait, Owned, Closed };
+  phase_t : enum { Copied, Go, Read, Ready, Granted };
+
+  entry_r : record
+    state   : state_t;
+    line    : line_t;
+    mask    : array [column_t] of boolean;
+    sampled : boolean;
+  end;
+
+  lane_r : record
+    valid  : boolean;
+    line   : line_t;
+    column : column_t;
+  end;
+
+  write_r : record
+    valid  : boolean;
+    row    : entry_t;
+    column : column_t;
+    datum  : datum_r;
+  end;
+
+  drain_r : record
+    row   : entry_t;
+    line  : line_t;
+    mask  : array [column_t] of boolean;
+    gen   : boolean;
+    phase : phase_t;
+    data  : array [column_t] of datum_r;
+  end;
+
+  pipeline_r : record
+    input        : array [lane_t] of lane_r;
+    pipe         : array [lane_t] of write_r;
+    port         : array [column_t] of write_r;
+    macro        : array [entry_t] of array [column_t] of datum_r;
+    entry        : array [entry_t] of entry_r;
+    gen          : array [entry_t] of boolean;
+    head         : entry_t;
+    used         : 0..ENTRIES;
+    fill_valid   : boolean;
+    fill_id      : entry_t;
+    rfo_valid    : boolean;
+    rfo_id       : entry_t;
+    recall_valid : boolean;
+    recall_id    : entry_t;
+    drain        : array [drain_t] of drain_r;
+    drains       : 0..DRAIN_LINES;
+    out_valid    : boolean;
+    out_line     : line_t;
+    beat         : array [beat_t] of line_t;
+    beats        : 0..OPEN_BEATS;
+    last_row     : entry_t;
+    beats_left   : 0..BEATS;
+  end;
+
+var
+  p : pipeline_r;
+
+-- ----------------------------------------------------------------------------
+-- Helpers on the state before the edge
+-- ----------------------------------------------------------------------------
+
+function is_open(s: state_t): boolean;
+begin
+  return s = Request | s = Wait | s = Owned;
+end;
+
+function element_line(x: element_t): line_t;
+begin
+  return (x - 1) / COLUMNS;
+end;
+
+function element_column(x: element_t): column_t;
+begin
+  return (x - 1) % COLUMNS;
+end;
+
+-- Columns that the fill in the fill register writes at the next edge
+function fill_column(c: column_t): boolean;
+begin
+  if !p.fill_valid then return false; endif;
+  return !p.entry[p.fill_id].mask[c];
+end;
+
+function fill_stall(): boolean;
+begin
+  for i: lane_t do
+    if p.pipe[i].valid then
+      if fill_column(p.pipe[i].column) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Lanes of the next group: the longest run from the lowest valid lane with
+-- no two lanes in one column
+function in_group(i: lane_t): boolean;
+begin
+  if !p.input[i].valid then return false; endif;
+  for j: lane_t do
+    if j < i & p.input[j].valid then
+      if p.input[j].column = p.input[i].column then return false; endif;
+      if !in_group(j) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function open_entry(l: line_t): fill_t;
+begin
+  for e: entry_t do
+    if is_open(p.entry[e].state) then
+      if p.entry[e].line = l then return e; endif;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+function new_lines(): 0..LANES;
+var n: 0..LANES; first: boolean;
+begin
+  n := 0;
+  for i: lane_t do
+    if in_group(i) then
+      if open_entry(p.input[i].line) = ENTRIES then
+        first := true;
+        for j: lane_t do
+          if j < i then
+            if in_group(j) then
+              if p.input[j].line = p.input[i].line then first := false; endif;
+            endif;
+          endif;
+        endfor;
+        if first then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- A copied row whose read is released at this edge
+function read_released(k: drain_t): boolean;
+begin
+  if !READ_AFTER_WRITES then return true; endif;
+  for i: lane_t do
+    if p.pipe[i].valid then
+      if p.pipe[i].row = p.drain[k].row then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function row_allocatable(e: entry_t): boolean;
+begin
+  if p.entry[e].state != Free then return false; endif;
+  for k: drain_t do
+    if k < p.drains then
+      if p.drain[k].row = e & p.drain[k].phase = Copied & !read_released(k) then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function entries_available(): 0..ENTRIES;
+var n: 0..ENTRIES; stop: boolean;
+begin
+  n := 0;
+  stop := false;
+  for k: entry_t do
+    if !stop & p.used + k < ENTRIES then
+      if row_allocatable((p.head + p.used + k) % ENTRIES) then
+        n := n + 1;
+      else
+        stop := true;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function input_empty(): boolean;
+begin
+  return forall i: lane_t do !p.input[i].valid endforall;
+end;
+
+function lookup_proceeds(): boolean;
+begin
+  return !input_empty() & !fill_stall() & new_lines() <= entries_available();
+end;
+
+function last_group(): boolean;
+begin
+  return forall i: lane_t do p.input[i].valid -> in_group(i) endforall;
+end;
+
+function accepting(): boolean;
+begin
+  return input_empty() | (lookup_proceeds() & last_group());
+end;
+
+function beats_open(): 0..OPEN_BEATS + DRAIN_LINES + 1;
+var n: 0..OPEN_BEATS + DRAIN_LINES + 1;
+begin
+  n := p.beats;
+  if p.out_valid then n := n + 1; endif;
+  for k: drain_t do
+    if k < p.drains then
+      if p.drain[k].phase = Granted then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- The oldest line that is not granted yet is the one a grant takes.
+function drain_request(): boolean;
+begin
+  if beats_open() >= OPEN_BEATS then return false; endif;
+  for k: drain_t do
+    if k < p.drains then
+      if p.drain[k].phase != Granted then return p.drain[k].phase = Ready; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function older_beat_open(l: line_t): boolean;
+begin
+  for e: entry_t do
+    if p.entry[e].state = Closed then
+      if p.entry[e].line = l then return true; endif;
+    endif;
+  endfor;
+  for k: drain_t do
+    if k < p.drains then
+      if p.drain[k].line = l then return true; endif;
+    endif;
+  endfor;
+  if p.out_valid then
+    if p.out_line = l then return true; endif;
+  endif;
+  for k: beat_t do
+    if k < p.beats then
+      if p.beat[k] = l then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function closing(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if p.entry[e].state = Closed then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function can_close(): boolean;
+begin
+  if p.used = 0 then return false; endif;
+  if p.entry[p.head].state != Owned then return false; endif;
+  if p.recall_valid then
+    if p.recall_id = p.head then return false; endif;
+  endif;
+  return p.drains + closing() < DRAIN_LINES;
+end;
+
+function empty(): boolean;
+begin
+  return p.used = 0 & p.drains = 0 & input_empty() & !p.out_valid & p.beats = 0
+    & forall i: lane_t do !p.pipe[i].valid endforall
+    & forall c: column_t do !p.port[c].valid endforall;
+end;
+
+procedure clear_write(var w: write_r);
+begin
+  w.valid := false;
+  undefine w.row;
+  undefine w.column;
+  undefine w.datum;
+end;
+
+procedure set_datum(var d: datum_r; label: label_t; gen: boolean);
+begin
+  d.label := label;
+  if label = Latest then d.gen := gen; else undefine d.gen; endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Reset state
+-- ----------------------------------------------------------------------------
+
+startstate
+begin
+  for i: lane_t do
+    p.input[i].valid := false;
+    undefine p.input[i].line;
+    undefine p.input[i].column;
+    clear_write(p.pipe[i]);
+  endfor;
+  for c: column_t do clear_write(p.port[c]); endfor;
+  for e: entry_t do
+    for c: column_t do set_datum(p.macro[e][c], Garbage, false); endfor;
+    p.entry[e].state := Free;
+    undefine p.entry[e].line;
+    undefine p.entry[e].mask;
+    undefine p.entry[e].sampled;
+    p.gen[e] := false;
+  endfor;
+  p.head := 0;
+  p.used := 0;
+  p.fill_valid := false;
+  undefine p.fill_id;
+  p.rfo_valid := false;
+  undefine p.rfo_id;
+  p.recall_valid := false;
+  undefine p.recall_id;
+  undefine p.drain;
+  p.drains := 0;
+  p.out_valid := false;
+  undefine p.out_line;
+  undefine p.beat;
+  p.beats := 0;
+  p.last_row := ENTRIES - 1;
+  p.beats_left := BEATS;
+end;
+
+-- ----------------------------------------------------------------------------
+-- One rising edge of clk
+-- ----------------------------------------------------------------------------
+
+ruleset lane0: element_t; lane1: element_t; fill: fill_t; recall: fill_t;
+        grant: boolean; done: boolean; close: boolean do
+rule "edge"
+  (lane1 != 0 -> lane0 != 0)
+  & (lane0 = 0 | (p.beats_left > 0 & accepting()))
+  & (fill < ENTRIES ->
+       (p.entry[fill].state = Wait & p.entry[fill].sampled))
+  & (recall < ENTRIES ->
+       (p.entry[recall].state = Owned | (p.fill_valid & p.fill_id = recall)))
+  & (grant -> drain_request())
+  & (done -> p.beats > 0)
+  & (close -> can_close())
+==>
+var
+  n        : pipeline_r;
+  stall    : boolean;
+  proceeds : boolean;
+  group    : array [lane_t] of boolean;
+  target   : array [lane_t] of entry_t;
+  merged   : array [lane_t] of boolean;
+  found    : fill_t;
+  row      : entry_t;
+  granted  : boolean;
+  issued   : boolean;
+  k        : 0..DRAIN_LINES;
+  rows     : array [drain_t] of boolean;
+begin
+  n := p;
+
+  -- Macro writes
+  for c: column_t do
+    if p.port[c].valid then
+      row := p.port[c].row;
+      if p.port[c].datum.label = Fill & p.macro[row][c].label = Latest then
+        if p.macro[row][c].gen = p.gen[row] then
+          error "fill overwrites a written byte";
+        endif;
+      endif;
+      n.macro[row][c] := p.port[c].datum;
+    endif;
+  endfor;
+
+  -- Drain reads and drain buffer
+  for k2: drain_t do
+    rows[k2] := false;
+    if k2 < p.drains then
+      switch p.drain[k2].phase
+      case Copied:
+        if read_released(k2) then n.drain[k2].phase := Go; endif;
+      case Go:
+        row := p.drain[k2].row;
+        for c: column_t do
+          if p.port[c].valid then
+            if p.port[c].row = row then
+              error "row read in the cycle it is written";
+            endif;
+          endif;
+        endfor;
+        for i: lane_t do
+          if p.pipe[i].valid then
+            if p.pipe[i].row = row & p.pipe[i].datum.label = Latest then
+              if p.pipe[i].datum.gen = p.drain[k2].gen then
+                error "merge of a closed entry lands after its row is read";
+              endif;
+            endif;
+          endif;
+        endfor;
+        n.drain[k2].data := p.macro[row];
+        n.drain[k2].phase := Read;
+        for c: column_t do set_datum(n.macro[row][c], Garbage, false); endfor;
+      case Read:
+        n.drain[k2].phase := Ready;
+      else
+      endswitch;
+    endif;
+  endfor;
+
+  -- Output register and drain_done
+  if p.out_valid then
+    n.beat[n.beats] := p.out_line;
+    n.beats := n.beats + 1;
+    n.out_valid := false;
+    undefine n.out_line;
+  endif;
+  if done then
+    for k2: beat_t do
+      if k2 + 1 < n.beats then n.beat[k2] := n.beat[k2 + 1]; endif;
+    endfor;
+    n.beats := n.beats - 1;
+    undefine n.beat[n.beats];
+  endif;
+  if p.drains > 0 then
+    if p.drain[0].phase = Granted then
+      row := p.drain[0].row;
+      if row != (p.last_row + 1) % ENTRIES then
+        error "drain out of allocation order";
+      endif;
+      for c: column_t do
+        if p.drain[0].mask[c] then
+          if p.drain[0].data[c].label != Latest then
+            error "drained byte is not the last written";
+          endif;
+          if p.drain[0].data[c].gen != p.drain[0].gen then
+            error "drained byte belongs to another allocation of the row";
+          endif;
+        else
+          if p.drain[0].data[c].label != Fill then
+            error "unwritten byte of a drain is not fill data";
+          endif;
+        endif;
+      endfor;
+      n.last_row := row;
+      n.out_valid := true;
+      n.out_line := p.drain[0].line;
+      for k2: drain_t do
+        if k2 + 1 < n.drains then n.drain[k2] := n.drain[k2 + 1]; endif;
+      endfor;
+      n.drains := n.drains - 1;
+      undefine n.drain[n.drains];
+    endif;
+  endif;
+  if grant then
+    granted := false;
+    for k2: drain_t do
+      if !granted & k2 < n.drains then
+        if n.drain[k2].phase != Granted then
+          assert n.drain[k2].phase = Ready "grant of a line that is not ready";
+          n.drain[k2].phase := Granted;
+          granted := true;
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- Fill at F+1 and the write pipeline
+  stall := fill_stall();
+  for c: column_t do clear_write(n.port[c]); endfor;
+  if p.fill_valid then
+    for c: column_t do
+      if fill_column(c) then
+        n.port[c].valid := true;
+        n.port[c].row := p.fill_id;
+        n.port[c].column := c;
+        set_datum(n.port[c].datum, Fill, false);
+      endif;
+    endfor;
+    n.entry[p.fill_id].state := Owned;
+    undefine n.entry[p.fill_id].sampled;
+  endif;
+  if !stall then
+    for i: lane_t do
+      if p.pipe[i].valid then
+        n.port[p.pipe[i].column] := p.pipe[i];
+      endif;
+      clear_write(n.pipe[i]);
+    endfor;
+  endif;
+  n.fill_valid := fill < ENTRIES;
+  if fill < ENTRIES then
+    n.fill_id := fill;
+    n.entry[fill].sampled := false;
+  else
+    undefine n.fill_id;
+  endif;
+
+  -- Recall acted on at Q+1
+  if p.recall_valid then
+    if p.entry[p.recall_id].state = Owned then
+      n.entry[p.recall_id].state := Request;
+    endif;
+  endif;
+  n.recall_valid := recall < ENTRIES;
+  if recall < ENTRIES then n.recall_id := recall; else undefine n.recall_id; endif;
+
+  -- Close at C, copy to the drain side and free at C+1
+  for e: entry_t do
+    if p.entry[e].state = Closed then
+      k := n.drains;
+      n.drain[k].row := e;
+      n.drain[k].line := p.entry[e].line;
+      n.drain[k].mask := p.entry[e].mask;
+      n.drain[k].gen := p.gen[e];
+      n.drain[k].phase := Copied;
+      undefine n.drain[k].data;
+      n.drains := k + 1;
+      n.entry[e].state := Free;
+      undefine n.entry[e].line;
+      undefine n.entry[e].mask;
+      undefine n.entry[e].sampled;
+      n.head := (p.head + 1) % ENTRIES;
+      n.used := n.used - 1;
+    endif;
+  endfor;
+  if close then
+    n.entry[p.head].state := Closed;
+  endif;
+
+  -- RFO register
+  if p.rfo_valid then
+    n.entry[p.rfo_id].sampled := true;
+  endif;
+  issued := false;
+  for k2: entry_t do
+    row := (p.head + k2) % ENTRIES;
+    if !issued & k2 < p.used then
+      if p.entry[row].state = Request & !older_beat_open(p.entry[row].line) then
+        issued := true;
+        n.entry[row].state := Wait;
+        n.entry[row].sampled := false;
+        n.rfo_valid := true;
+        n.rfo_id := row;
+      endif;
+    endif;
+  endfor;
+  if !issued then
+    n.rfo_valid := false;
+    undefine n.rfo_id;
+  endif;
+
+  -- Lookup
+  proceeds := !stall & lookup_proceeds();
+  for i: lane_t do
+    group[i] := proceeds & in_group(i);
+    merged[i] := false;
+  endfor;
+  if proceeds then
+    for i: lane_t do
+      if group[i] then
+        found := open_entry(p.input[i].line);
+        for j: lane_t do
+          if j < i & found = ENTRIES then
+            if group[j] then
+              if p.input[j].line = p.input[i].line then found := target[j]; endif;
+            endif;
+          endif;
+        endfor;
+        if found = ENTRIES then
+          row := (n.head + n.used) % ENTRIES;
+          assert row_allocatable(row) "allocation of a busy row";
+          n.entry[row].state := Request;
+          n.entry[row].line := p.input[i].line;
+          for c: column_t do n.entry[row].mask[c] := false; endfor;
+          undefine n.entry[row].sampled;
+          n.gen[row] := !p.gen[row];
+          n.used := n.used + 1;
+          found := row;
+        endif;
+        target[i] := found;
+        n.entry[found].mask[p.input[i].column] := true;
+        n.pipe[i].valid := true;
+        n.pipe[i].row := found;
+        n.pipe[i].column := p.input[i].column;
+        set_datum(n.pipe[i].datum, Latest, n.gen[found]);
+        merged[i] := true;
+        n.input[i].valid := false;
+        undefine n.input[i].line;
+        undefine n.input[i].column;
+      endif;
+    endfor;
+
+    -- Every older copy of a merged byte becomes stale
+    for i: lane_t do
+      if merged[i] then
+        row := n.pipe[i].row;
+        for c: column_t do
+          if c = n.pipe[i].column then
+            if n.macro[row][c].label = Latest then
+              if n.macro[row][c].gen = n.gen[row] then
+                set_datum(n.macro[row][c], Garbage, false);
+              endif;
+            endif;
+            if n.port[c].valid then
+              if n.port[c].row = row & n.port[c].datum.label = Latest then
+                if n.port[c].datum.gen = n.gen[row] then
+                  set_datum(n.port[c].datum, Garbage, false);
+                endif;
+              endif;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endfor;
+  endif;
+
+  -- New beat into the lane input register
+  if lane0 != 0 then
+    n.beats_left := p.beats_left - 1;
+    for i: lane_t do
+      if (i = 0 & lane0 != 0) | (i = 1 & lane1 != 0) then
+        n.input[i].valid := true;
+        if i = 0 then
+          n.input[i].line := element_line(lane0);
+          n.input[i].column := element_column(lane0);
+        else
+          n.input[i].line := element_line(lane1);
+          n.input[i].column := element_column(lane1);
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  p := n;
+end;
+endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "one open entry per line"
+  forall e: entry_t do forall f: entry_t do
+    (e != f & is_open(p.entry[e].state) & is_open(p.entry[f].state))
+      -> p.entry[e].line != p.entry[f].line
+  endforall endforall;
+
+invariant "entries in use match the queue"
+  forall k: entry_t do
+    (k < p.used) = (p.entry[(p.head + k) % ENTRIES].state != Free)
+  endforall;
+
+liveness "the buffer can always empty"
+  empty();
