@@ -66,7 +66,8 @@ in program order (later beat, or higher lane in one beat) wins.
 Address bits 5:3 select the column and bits 2:0 are not used: byte ``b`` of
 the 8-byte word is ``elem_data[64i+8b+7:64i+8b]``, written when
 ``elem_be[8i+b]`` is set. An element with no byte enable set is accepted and
-then ignored: it allocates nothing, merges nothing and is not counted.
+then ignored: it allocates nothing and writes nothing, and it is counted in
+``MERGED``.
 
 The write pipeline after E1 stalls only for a fill. A fill takes the write
 ports only of the columns it writes (section 2.3). If the group in the E1 to
@@ -116,7 +117,7 @@ the following holds:
 
 - every byte is written,
 - the number of entries in use is at least ``HIGH_WATER``,
-- no element has merged into it for ``IDLE_LIMIT`` cycles,
+- it has been the head for ``IDLE_LIMIT`` cycles with no merge into it,
 - a flush is requested over AXI, or BIST is requested.
 
 A closed entry no longer hits; an element for its line allocates a new entry.
@@ -127,14 +128,16 @@ at C+3 if a fill takes its column. The entry's row is read from all eight
 macros at the first edge, C+3 or later, after which no write for the entry is
 left in the write pipeline, so a row is never read in the cycle it is written
 and every merge looked up at C is in the line. The entry is freed at C+1, once
-its tag and mask have been copied to the drain side. The line enters the
+its tag and mask have been copied to the drain side, or later if a write for it
+is still held in the write pipeline. The line enters the
 two-line drain buffer at the edge after the read. An entry is closed only when
 the drain buffer will have a free line for it.
 
-While the drain buffer holds a line that has not been granted, ``drain_req``
-is high. A grant sampled at
-edge G0 (``drain_grant`` high while ``drain_req`` is high) moves the oldest
-line into the east output register at G0+1, where ``drain_valid`` is high for
+``drain_req`` is high while a line that has not been granted is in the drain
+buffer or is being read from the macros, so that it can be granted at the edge
+at which it enters the buffer. A grant sampled at edge G0 (``drain_grant``
+high while ``drain_req`` is high) moves the oldest line into the east output
+register at G0+1, where ``drain_valid`` is high for
 one cycle with the line address, the 512 data bits, the 64-bit byte mask and
 the destination. The byte mask is the entry's byte-valid mask. The data holds
 the written bytes and, for the other bytes, the fill data. The destination is
@@ -192,9 +195,11 @@ The merge latency is counted from the acceptance edge E0 of an element to the
 edge at which it is written into its macro. It is three cycles, and four when
 a fill takes the element's column in the cycle it would be written. The
 specification's limit of four cycles applies to an element of a beat with no
-column conflict, while no older beat is being split and the entry queue has a
-free entry for every new line of the group. An element that waits behind a
-split beat, a full entry queue, a BIST start or a reset takes longer.
+lane conflict, when no older beat is being split or waits for free entries,
+and when at most one fill delays it (a fill in its own column, or a fill that
+holds an older group). Each fill that delays an element adds one cycle. An
+element that waits behind a split beat, a full entry queue, a second fill, a
+BIST start or a reset takes longer.
 
 The drain latency is counted from the edge at which a grant is sampled to the
 edge at which the line is in the east output register. It is one cycle in
@@ -372,7 +377,7 @@ Offset   Name                Type  Reset      Content
                                               [13:8] credits, [16]
                                               ``FILL_ERROR``, [17] BIST
                                               running, [18] ``rfo_active``
-0x020    ``MERGED``          RO    0          elements merged
+0x020    ``MERGED``          RO    0          elements accepted
 0x024    ``ALLOCATED``       RO    0          entries allocated
 0x028    ``FILLS``           RO    0          fills accepted
 0x02C    ``DRAINS_L2``       RO    0          drain beats to L2
