@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wcb #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 24
 ) (
   input  logic           clk,
   input  logic           rst_n,
