@@ -181,6 +181,8 @@ module wcb #(
   logic [ENTRIES-1:0]    rfo_issue;
   logic [ENTRIES-1:0]    recall_onehot;
   logic [ENTRIES-1:0]    recall_entry;
+  logic [5:0]            recall_id;
+  logic                  recall_id_open;
   logic [41:0]           rfo_tag;
 
   // fill
@@ -354,6 +356,8 @@ module wcb #(
     .rfo_recall_drain  (rfo_recall_drain),
     .recall_onehot     (recall_onehot),
     .recall_entry      (recall_entry),
+    .recall_id         (recall_id),
+    .recall_id_open    (recall_id_open),
     .st_credits        (st_credits),
     .ev_recall         (ev_recall)
   );
@@ -478,6 +482,8 @@ module wcb #(
     .pending_seq        (pending_seq),
     .done_pop           (done_pop),
     .done_seq           (done_seq),
+    .recall_id          (recall_id),
+    .recall_id_open     (recall_id_open),
     .drain_req          (drain_req),
     .drain_grant        (drain_grant),
     .drain_valid        (drain_valid),
@@ -547,6 +553,7 @@ module wcb #(
   wcb_mbist u_mbist (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .bist_run       (bist_run),
     .core_empty     (core_empty),
     .ram_rdata      (ram_rdata),

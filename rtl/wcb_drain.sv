@@ -48,6 +48,8 @@ module wcb_drain #(
   output logic [4*PENDING-1:0]   pending_seq,
   output logic                   done_pop,
   output logic [3:0]             done_seq,
+  input  logic [5:0]             recall_id,
+  output logic                   recall_id_open,
 
   // east port
   output logic                   drain_req,
@@ -138,9 +140,11 @@ module wcb_drain #(
   logic [41:0]        copy_line;
   logic [63:0]        copy_mask;
   logic [3:0]         copy_seq;
+  logic [5:0]         copy_id;
   logic [41:0]        data_line;
   logic [63:0]        data_mask;
   logic [3:0]         data_seq;
+  logic [5:0]         data_id;
   logic [3:0]         next_seq;
 
   always_ff @(posedge clk) begin
@@ -173,11 +177,13 @@ module wcb_drain #(
       copy_line <= copy_tag;
       copy_mask <= copy_byte_valid;
       copy_seq  <= read_seq;
+      copy_id   <= read_row;
     end
     if (copy_valid) begin
       data_line <= copy_line;
       data_mask <= copy_mask;
       data_seq  <= copy_seq;
+      data_id   <= copy_id;
     end
   end
 
@@ -195,6 +201,7 @@ module wcb_drain #(
   logic [41:0]  slot_line [2];
   logic [63:0]  slot_mask [2];
   logic [3:0]   slot_seq  [2];
+  logic [5:0]   slot_id   [2];
   logic [511:0] slot_data [2];
 
   always_ff @(posedge clk) begin
@@ -229,18 +236,21 @@ module wcb_drain #(
     logic [41:0]  line_q;
     logic [63:0]  mask_q;
     logic [3:0]   seq_q;
+    logic [5:0]   id_q;
     logic [511:0] data_q;
 
     always_ff @(posedge slot_clk) begin
       line_q <= data_line;
       mask_q <= data_mask;
       seq_q  <= data_seq;
+      id_q   <= data_id;
       data_q <= read_data;
     end
 
     assign slot_line[s] = line_q;
     assign slot_mask[s] = mask_q;
     assign slot_seq[s]  = seq_q;
+    assign slot_id[s]   = id_q;
     assign slot_data[s] = data_q;
   end
 
@@ -301,6 +311,7 @@ module wcb_drain #(
   logic [7:0]  sent_valid;
   logic [41:0] sent_line [8];
   logic [3:0]  sent_seq  [8];
+  logic [5:0]  sent_id   [8];
   logic [2:0]  sent_write;
   logic [2:0]  sent_read;
   logic        done_seen;
@@ -338,6 +349,7 @@ module wcb_drain #(
       if (grant_seen && sent_write == 3'(k)) begin
         sent_line[k] <= slot_line[read_slot];
         sent_seq[k]  <= slot_seq[read_slot];
+        sent_id[k]   <= slot_id[read_slot];
       end
     end
   end
@@ -363,6 +375,17 @@ module wcb_drain #(
       pending_line[42*(4+k) +: 42] = sent_line[k];
       pending_seq[4*(4+k) +: 4]   = sent_seq[k];
     end
+  end
+
+  // beats still open from the recalled identifier
+  always_comb begin
+    recall_id_open = (read_issue & (read_row == recall_id)) |
+                     (copy_valid & (copy_id == recall_id)) |
+                     (data_valid & (data_id == recall_id));
+    for (int s = 0; s < 2; s++)
+      recall_id_open = recall_id_open | (line_valid[s] & (slot_id[s] == recall_id));
+    for (int k = 0; k < 8; k++)
+      recall_id_open = recall_id_open | (sent_valid[k] & (sent_id[k] == recall_id));
   end
 
   assign empty = ~closed_pending & ~read_issue & ~copy_valid & ~data_valid & ~(|line_valid);

@@ -48,7 +48,7 @@ module wcb_fill #(
       ready <= 1'b0;
       held  <= 1'b0;
     end else begin
-      ready <= 1'b1;
+      ready <= ~take;
       held  <= take;
     end
   end

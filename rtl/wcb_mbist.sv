@@ -7,6 +7,7 @@ module wcb_mbist #(
 ) (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         bist_run,
   input  logic         core_empty,
   input  logic [511:0] ram_rdata,
@@ -292,8 +293,18 @@ module wcb_mbist #(
 
   // read data compare register
   // The macro outputs go to flops through one XOR, so the macro read path
-  // stays within one cycle.
-  always_ff @(posedge clk) begin
+  // stays within one cycle. The register is clocked only while BIST owns the
+  // macros, since functional drains read them too.
+  logic compare_clk;
+
+  wcb_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_valid[COMPARE_DEPTH-1]),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     mismatch     <= ram_rdata ^ expect_word;
     mismatch_row <= compare_row[COMPARE_DEPTH-1];
   end

@@ -46,6 +46,8 @@ module wcb_rfo_control #(
   output logic                   rfo_recall_drain,
   output logic [ENTRIES-1:0]     recall_onehot,
   output logic [ENTRIES-1:0]     recall_entry,
+  output logic [5:0]             recall_id,
+  input  logic                   recall_id_open,
 
   output logic [5:0]             st_credits,
   output logic                   ev_recall
@@ -201,7 +203,6 @@ module wcb_rfo_control #(
   // --------------------------------------------------------------------------
 
   logic       recall_seen;
-  logic [5:0] recall_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,7 +213,7 @@ module wcb_rfo_control #(
     end else begin
       recall_seen      <= rfo_recall_valid;
       rfo_recall_ack   <= recall_seen;
-      rfo_recall_drain <= recall_seen & ~(|(recall_onehot & (state_request | state_wait | state_owned)));
+      rfo_recall_drain <= recall_seen & (~(|(recall_onehot & (state_request | state_wait | state_owned))) | recall_id_open);
       ev_recall        <= |recall_entry;
     end
   end
