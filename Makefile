@@ -22,7 +22,7 @@ test:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/test
 
 model:
-	bash model/murphi/run_models.sh build/murphi
+	sh model/murphi/run_models.sh --variants
 
 # ==============================================================================
 # Flow

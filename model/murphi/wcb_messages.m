@@ -7,19 +7,19 @@
 -- ----------------------------------------------------------------------------
 
 const
-  CORES          : 2;
-  ENTRIES        : 2;
-  LINES          : 2;
-  BYTES          : 2;
-  CREDITS        : 2;
-  DRAIN_LINES    : 2;
-  OPEN_BEATS     : 2;
-  PROGRAM_LENGTH : 3;
-  RESETS         : 1;
+  CORES            : 2;
+  ENTRIES          : 2;
+  LINES            : 2;
+  BYTES            : 2;
+  CREDITS          : 2;
+  DRAIN_LINES      : 2;
+  OPEN_BEATS       : 2;
+  PROGRAM_LENGTH   : 3;
+  RESETS           : 1;
 
   -- Setting RECALL to false keeps L2 from recalling, and the crossed
   -- allocation order of the two cores then deadlocks.
-  RECALL         : true;
+  RECALL           : true;
 
   -- Setting RECALL_DRAIN_FIX to false answers a recall of a Request or Wait
   -- entry with rfo_recall_drain = 0 even while the line that the entry held

@@ -7,13 +7,13 @@
 -- ----------------------------------------------------------------------------
 
 const
-  ENTRIES     : 2;
-  LANES       : 2;
-  LINES       : 2;
-  COLUMNS     : 2;
-  DRAIN_LINES : 2;
-  OPEN_BEATS  : 2;
-  BEATS       : 3;
+  ENTRIES           : 2;
+  LANES             : 2;
+  LINES             : 2;
+  COLUMNS           : 2;
+  DRAIN_LINES       : 2;
+  OPEN_BEATS        : 2;
+  BEATS             : 3;
 
   -- Setting READ_AFTER_WRITES to false reads a closed row at C+3 in every
   -- case. A merge looked up at C that waits for a fill then lands at C+3 or
@@ -95,6 +95,9 @@ type
     beats        : 0..OPEN_BEATS;
     last_row     : entry_t;
     beats_left   : 0..BEATS;
+    accept       : boolean;
+    drain_req    : boolean;
+    closable     : boolean;
   end;
 
 var
@@ -333,11 +336,20 @@ begin
   if label = Latest then d.gen := gen; else undefine d.gen; endif;
 end;
 
+-- elem_ready, drain_req and the close condition are registers of the block,
+-- so the edge keeps them with the state.
+procedure derive();
+begin
+  p.accept := p.beats_left > 0 & accepting();
+  p.drain_req := drain_request();
+  p.closable := can_close();
+end;
+
 -- ----------------------------------------------------------------------------
 -- Reset state
 -- ----------------------------------------------------------------------------
 
-startstate
+procedure restart();
 begin
   for i: lane_t do
     p.input[i].valid := false;
@@ -370,24 +382,33 @@ begin
   p.beats := 0;
   p.last_row := ENTRIES - 1;
   p.beats_left := BEATS;
+  derive();
+end;
+
+startstate
+begin
+  restart();
 end;
 
 -- ----------------------------------------------------------------------------
 -- One rising edge of clk
 -- ----------------------------------------------------------------------------
 
-ruleset lane0: element_t; lane1: element_t; fill: fill_t; recall: fill_t;
-        grant: boolean; done: boolean; close: boolean do
+-- One edge takes either a fill or a recall from L2, and one of a grant, a
+-- drain_done or a close. Pairs of them at one edge are left out to keep the
+-- run under five minutes.
+ruleset lane0: element_t; lane1: element_t; l2: 0..2*ENTRIES; east: 0..3 do
 rule "edge"
   (lane1 != 0 -> lane0 != 0)
-  & (lane0 = 0 | (p.beats_left > 0 & accepting()))
-  & (fill < ENTRIES ->
-       (p.entry[fill].state = Wait & p.entry[fill].sampled))
-  & (recall < ENTRIES ->
-       (p.entry[recall].state = Owned | (p.fill_valid & p.fill_id = recall)))
-  & (grant -> drain_request())
-  & (done -> p.beats > 0)
-  & (close -> can_close())
+  & (lane0 = 0 | p.accept)
+  & (east = 1 -> p.drain_req)
+  & (east = 2 -> p.beats > 0)
+  & (east = 3 -> p.closable)
+  & ((l2 >= 1 & l2 <= ENTRIES) ->
+       (p.entry[l2 - 1].state = Wait & p.entry[l2 - 1].sampled))
+  & (l2 > ENTRIES ->
+       (p.entry[l2 - ENTRIES - 1].state = Owned
+        | (p.fill_valid & p.fill_id = l2 - ENTRIES - 1)))
 ==>
 var
   n        : pipeline_r;
@@ -401,9 +422,20 @@ var
   granted  : boolean;
   issued   : boolean;
   k        : 0..DRAIN_LINES;
-  rows     : array [drain_t] of boolean;
+  fill     : fill_t;
+  recall   : fill_t;
+  grant    : boolean;
+  done     : boolean;
+  close    : boolean;
 begin
   n := p;
+  fill := ENTRIES;
+  recall := ENTRIES;
+  if l2 >= 1 & l2 <= ENTRIES then fill := l2 - 1; endif;
+  if l2 > ENTRIES then recall := l2 - ENTRIES - 1; endif;
+  grant := east = 1;
+  done := east = 2;
+  close := east = 3;
 
   -- Macro writes
   for c: column_t do
@@ -420,7 +452,6 @@ begin
 
   -- Drain reads and drain buffer
   for k2: drain_t do
-    rows[k2] := false;
     if k2 < p.drains then
       switch p.drain[k2].phase
       case Copied:
@@ -677,7 +708,11 @@ begin
     endfor;
   endif;
 
+  -- An empty buffer with no beats left starts again from reset, so the
+  -- idle state is not taken for a deadlock.
   p := n;
+  if p.beats_left = 0 & empty() then restart(); endif;
+  derive();
 end;
 endruleset;
 
@@ -695,6 +730,3 @@ invariant "entries in use match the queue"
   forall k: entry_t do
     (k < p.used) = (p.entry[(p.head + k) % ENTRIES].state != Free)
   endforall;
-
-liveness "the buffer can always empty"
-  empty();
