@@ -266,6 +266,14 @@ identifier not yet
 acknowledged
 ==========================  ====================================  ================
 
+The new RFO of a recalled entry reaches L2 after the acknowledge, at Q+3 at
+the earliest. L2 must keep the following rules, which the message model
+(Koto-WCB protocol models, section 5.3) depends on. A recall names the entry of
+the latest RFO that L2 has taken with that identifier, and L2 sends no fill to
+an entry while its recall is open. L2 writes every drain beat of a line that
+it has received before it acts on an acknowledge with ``rfo_recall_drain`` = 0
+for that line.
+
 A recall and a close of the same entry at one edge resolve to the recall: the
 entry is not closed at that edge. L2 must not recall an entry before the cycle
 after its fill was accepted. One recall can be sampled every cycle.
