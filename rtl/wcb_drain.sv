@@ -72,13 +72,15 @@ module wcb_drain #(
 
   logic [15:0] idle_count;
 
+  // The count goes up and is compared with the limit, so a new IDLE_LIMIT
+  // takes effect at once, also on a head that has already waited.
   always_ff @(posedge clk) begin
     if (!rst_n)
       idle_count <= '0;
     else if (close_now || close_merged)
-      idle_count <= cfg_idle_limit;
-    else if (idle_count != 16'd0)
-      idle_count <= idle_count - 16'd1;
+      idle_count <= '0;
+    else if (idle_count != 16'hffff)
+      idle_count <= idle_count + 16'd1;
   end
 
   // --------------------------------------------------------------------------
@@ -96,7 +98,7 @@ module wcb_drain #(
   assign candidate_owned    = |(close_onehot & (state_owned | fill_apply));
   assign candidate_full     = |(close_onehot & entry_full);
   assign candidate_recalled = |(close_onehot & recall_onehot);
-  assign drain_rule         = candidate_full | high_water_reached | (idle_count == 16'd0) |
+  assign drain_rule         = candidate_full | high_water_reached | (idle_count >= cfg_idle_limit) |
                               cfg_flush | bist_request;
   assign close_now          = candidate_owned & drain_rule & ~candidate_recalled &
                               (~closed_pending | release_now);

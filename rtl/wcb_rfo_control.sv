@@ -213,7 +213,8 @@ module wcb_rfo_control #(
     end else begin
       recall_seen      <= rfo_recall_valid;
       rfo_recall_ack   <= recall_seen;
-      rfo_recall_drain <= recall_seen & (~(|(recall_onehot & (state_request | state_wait | state_owned))) | recall_id_open);
+      rfo_recall_drain <= recall_seen & (~(|(recall_onehot & (state_request | state_wait | state_owned))) |
+                                         (recall_id_open & ~(|(recall_onehot & state_owned))));
       ev_recall        <= |recall_entry;
     end
   end

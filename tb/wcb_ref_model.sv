@@ -1,0 +1,352 @@
+// ============================================================================
+// wcb_ref_model.sv    Reference model of the write-combining buffer
+// ============================================================================
+
+package wcb_ref_model;
+
+  import wcb_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Types
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    longint      index;
+    longint      accepted;
+    longint      beat;
+    int          column;
+    logic [7:0]  be;
+    logic [63:0] data;
+  } element_t;
+
+  typedef struct {
+    longint      index;
+    logic [41:0] line;
+  } order_t;
+
+  // one entry as seen from its drain beat, for the free-entry estimate
+  typedef struct {
+    longint first_beat;
+    longint freed;
+  } segment_t;
+
+  typedef enum int {
+    ID_FREE,
+    ID_WAIT,
+    ID_OWNED,
+    ID_RECALL_SENT,
+    ID_REQUEST
+  } id_state_t;
+
+  class line_state;
+    element_t     pending[$];
+    logic [511:0] fill_data;
+    bit           filled;
+    int           created;
+    int           beats;
+    int           acked;
+
+    function new();
+      fill_data = '0;
+      filled    = 1'b0;
+      created   = 0;
+      beats     = 0;
+      acked     = 0;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Model
+  // --------------------------------------------------------------------------
+
+  // Elements are kept per line in program order. A drain beat takes the
+  // oldest pending elements of its line, as many as give exactly its mask and
+  // data, and must be the line holding the oldest pending element overall.
+  class wcb_reference;
+    int           entries;
+    line_state    lines[logic [41:0]];
+    order_t       order[$];
+    longint       next_index;
+    id_state_t    id_state[64];
+    logic [41:0]  id_line[64];
+    int           id_ordinal[64];
+    int           credits;
+    logic [41:0]  open_beats[$];
+    segment_t     segments[$];
+    longint       merged;
+    longint       allocated;
+    longint       fills;
+    longint       drains_l2;
+    longint       drains_l1;
+    longint       recalls;
+    longint       elements_drained;
+
+    function new(int entries);
+      this.entries = entries;
+      next_index   = 0;
+      elements_drained = 0;
+      clear_counters();
+      reset(0);
+    endfunction
+
+    function void clear_counters();
+      merged    = 0;
+      allocated = 0;
+      fills     = 0;
+      drains_l2 = 0;
+      drains_l1 = 0;
+      recalls   = 0;
+    endfunction
+
+    // core reset: every pending element and every L2 transfer is lost
+    function void reset(longint edge_index);
+      foreach (lines[line])
+        if (lines[line].pending.size() > 0)
+          segments.push_back('{lines[line].pending[0].beat, edge_index});
+      lines.delete();
+      order.delete();
+      open_beats.delete();
+      for (int id = 0; id < 64; id++) begin
+        id_state[id]   = ID_FREE;
+        id_line[id]    = '0;
+        id_ordinal[id] = 0;
+      end
+      credits = 0;
+    endfunction
+
+    function line_state line_of(logic [41:0] line);
+      if (!lines.exists(line))
+        lines[line] = new();
+      return lines[line];
+    endfunction
+
+    function void retire(logic [41:0] line);
+      line_state state;
+      if (!lines.exists(line))
+        return;
+      state = lines[line];
+      if (state.pending.size() == 0 && state.created == state.beats && state.beats == state.acked)
+        lines.delete(line);
+    endfunction
+
+    function int pending_elements();
+      int count = 0;
+      foreach (lines[line])
+        count += lines[line].pending.size();
+      return count;
+    endfunction
+
+    function int open_lines();
+      int count = 0;
+      foreach (lines[line])
+        if (lines[line].pending.size() > 0)
+          count++;
+      return count;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Elements
+    // ------------------------------------------------------------------------
+
+    function void accept(longint edge_index, longint beat, logic [47:0] addr, logic [63:0] data, logic [7:0] be);
+      element_t  element;
+      line_state state;
+      merged++;
+      if (be == 0)
+        return;
+      element.index    = next_index++;
+      element.accepted = edge_index;
+      element.beat     = beat;
+      element.column   = int'(addr[5:3]);
+      element.be       = be;
+      element.data     = data;
+      state = line_of(addr[47:6]);
+      state.pending.push_back(element);
+      order.push_back('{element.index, addr[47:6]});
+    endfunction
+
+    function longint oldest_pending();
+      while (order.size() > 0) begin
+        logic [41:0] line = order[0].line;
+        if (lines.exists(line) && lines[line].pending.size() > 0 && lines[line].pending[0].index <= order[0].index)
+          return order[0].index;
+        void'(order.pop_front());
+      end
+      return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drain beat
+    // ------------------------------------------------------------------------
+
+    function string drain(longint edge_index, logic [41:0] line, logic [511:0] data, logic [63:0] mask, bit dest);
+      line_state    state;
+      logic [63:0]  sum_mask;
+      logic [511:0] sum_data;
+      logic [511:0] expected;
+      logic [511:0] best_expected;
+      int           best;
+      int           mask_match;
+      longint       oldest;
+      string        text;
+
+      if (!lines.exists(line) || lines[line].pending.size() == 0)
+        return $sformatf("drain beat for line %h, which holds no pending element", line);
+      state = lines[line];
+
+      oldest = oldest_pending();
+      if (state.pending[0].index != oldest)
+        return $sformatf("drain beat for line %h out of allocation order: its oldest element is %0d, the oldest pending element is %0d",
+                         line, state.pending[0].index, oldest);
+
+      if (!state.filled)
+        return $sformatf("drain beat for line %h, which has no fill since its allocation or recall", line);
+
+      if (dest !== (mask == '1 ? 1'b0 : 1'b1))
+        return $sformatf("drain beat for line %h has destination %0d with mask %h", line, dest, mask);
+
+      sum_mask   = '0;
+      sum_data   = '0;
+      best       = -1;
+      mask_match = -1;
+      best_expected = '0;
+      for (int j = 0; j < state.pending.size(); j++) begin
+        element_t element = state.pending[j];
+        if (element.accepted > edge_index - 3)
+          break;
+        for (int b = 0; b < 8; b++)
+          if (element.be[b]) begin
+            sum_mask[element.column*8 + b]           = 1'b1;
+            sum_data[(element.column*8 + b)*8 +: 8] = element.data[8*b +: 8];
+          end
+        if ((sum_mask & ~mask) != 0)
+          break;
+        if (sum_mask == mask) begin
+          for (int b = 0; b < 64; b++)
+            expected[8*b +: 8] = mask[b] ? sum_data[8*b +: 8] : state.fill_data[8*b +: 8];
+          mask_match = j;
+          best_expected = expected;
+          if (expected === data)
+            best = j;
+        end
+      end
+
+      if (best < 0) begin
+        if (mask_match < 0)
+          return $sformatf("drain beat for line %h: mask %h matches no run of its %0d pending elements (first accepted at edge %0d, running mask %h)",
+                           line, mask, state.pending.size(), state.pending[0].accepted, sum_mask);
+        text = "";
+        for (int b = 0; b < 64; b++)
+          if (best_expected[8*b +: 8] !== data[8*b +: 8]) begin
+            text = $sformatf("byte %0d expected %h (%s) seen %h", b, best_expected[8*b +: 8],
+                             mask[b] ? "element" : "fill", data[8*b +: 8]);
+            break;
+          end
+        return $sformatf("drain beat for line %h: mask %h, data mismatch, %s", line, mask, text);
+      end
+
+      segments.push_back('{state.pending[0].beat, edge_index - 5});
+      for (int j = 0; j <= best; j++)
+        void'(state.pending.pop_front());
+      elements_drained += best + 1;
+      state.filled = 1'b0;
+      state.beats++;
+      if (state.beats > state.created)
+        return $sformatf("drain beat for line %h without an RFO for its entry", line);
+      open_beats.push_back(line);
+      if (dest)
+        drains_l1++;
+      else
+        drains_l2++;
+      return "";
+    endfunction
+
+    function string done();
+      logic [41:0] line;
+      if (open_beats.size() == 0)
+        return "drain_done with no open drain beat";
+      line = open_beats.pop_front();
+      if (lines.exists(line)) begin
+        lines[line].acked++;
+        retire(line);
+      end
+      return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // RFO, credits, fill and recall
+    // ------------------------------------------------------------------------
+
+    function void credit();
+      credits++;
+    endfunction
+
+    function string rfo(longint edge_index, int id, logic [41:0] line);
+      line_state state;
+      if (id >= entries)
+        return $sformatf("RFO id %0d outside the %0d entries", id, entries);
+      if (credits <= 0)
+        return $sformatf("RFO id %0d line %h without a credit", id, line);
+      credits--;
+      if (id_state[id] == ID_WAIT)
+        return $sformatf("second RFO in flight for entry %0d (line %h, first for %h)", id, line, id_line[id]);
+      if (id_state[id] == ID_REQUEST) begin
+        if (id_line[id] != line)
+          return $sformatf("RFO id %0d line %h while the recalled entry holds line %h", id, line, id_line[id]);
+        id_state[id] = ID_WAIT;
+        return "";
+      end
+      if (!lines.exists(line) || lines[line].pending.size() == 0)
+        return $sformatf("RFO id %0d for line %h, which holds no pending element", id, line);
+      state = lines[line];
+      if (state.created != state.acked)
+        return $sformatf("RFO id %0d for line %h while %0d older drain beats of the line are not acknowledged",
+                         id, line, state.created - state.acked);
+      state.created++;
+      allocated++;
+      id_state[id]   = ID_WAIT;
+      id_line[id]    = line;
+      id_ordinal[id] = state.created;
+      return "";
+    endfunction
+
+    function bit fill_legal(int id);
+      return id < 64 && id_state[id] == ID_WAIT;
+    endfunction
+
+    function void fill(int id, logic [511:0] data);
+      line_state state;
+      fills++;
+      id_state[id] = ID_OWNED;
+      state = line_of(id_line[id]);
+      state.fill_data = data;
+      state.filled    = 1'b1;
+    endfunction
+
+    // the drain beat of the entry that last issued a fresh RFO on this id
+    function bit entry_drained(int id);
+      if (!lines.exists(id_line[id]))
+        return 1'b1;
+      return lines[id_line[id]].beats >= id_ordinal[id];
+    endfunction
+
+    function id_state_t recall_sent(int id);
+      return id_state[id];
+    endfunction
+
+    // An owned entry answers 0 when it gives up ownership; it then requests
+    // its line again. An entry reused for a new line meanwhile is left alone.
+    function void recall_answered(int id, id_state_t prior, logic [41:0] line, bit drain);
+      if (prior != ID_OWNED || drain)
+        return;
+      if (id_state[id] != ID_OWNED || id_line[id] != line || entry_drained(id))
+        return;
+      recalls++;
+      id_state[id] = ID_REQUEST;
+      if (lines.exists(line))
+        lines[line].filled = 1'b0;
+    endfunction
+
+  endclass
+
+endpackage

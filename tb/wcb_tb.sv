@@ -1,0 +1,2623 @@
+// ============================================================================
+// wcb_tb.sv    Self-checking top-level testbench of wcb
+// ============================================================================
+
+module wcb_tb;
+
+  import wcb_tb_pkg::*;
+  import wcb_ref_model::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  real     period_ns = 1.25;
+  string   test_name = "random";
+  int      seed      = 1;
+  bit      verbose   = 1'b0;
+  int      entries   = ENTRIES_ASSUMED;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk              = 1'b0;
+  logic         rst_n            = 1'b0;
+  logic         clk_phase        = 1'b0;
+
+  logic [3:0]   elem_valid       = '0;
+  logic [3:0]   elem_ready;
+  logic [191:0] elem_addr        = '0;
+  logic [255:0] elem_data        = '0;
+  logic [31:0]  elem_be          = '0;
+
+  logic         rfo_valid;
+  logic [41:0]  rfo_line;
+  logic [5:0]   rfo_id;
+  logic         rfo_credit       = 1'b0;
+  logic         rfo_active;
+  logic         rfo_recall_valid = 1'b0;
+  logic [5:0]   rfo_recall_id    = '0;
+  logic         rfo_recall_ack;
+  logic         rfo_recall_drain;
+
+  logic         fill_valid       = 1'b0;
+  logic         fill_ready;
+  logic [5:0]   fill_id          = '0;
+  logic [511:0] fill_data        = '0;
+
+  logic         drain_req;
+  logic         drain_grant      = 1'b0;
+  logic         drain_valid;
+  logic [41:0]  drain_line;
+  logic [511:0] drain_data;
+  logic [63:0]  drain_mask;
+  logic         drain_dest;
+  logic         drain_done       = 1'b0;
+
+  logic         axi_rst_n        = 1'b0;
+  logic         axi_awvalid      = 1'b0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr       = '0;
+  logic         axi_wvalid       = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata        = '0;
+  logic [3:0]   axi_wstrb        = '0;
+  logic         axi_bvalid;
+  logic         axi_bready       = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid      = 1'b0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr       = '0;
+  logic         axi_rvalid;
+  logic         axi_rready       = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  logic         jtag_tck         = 1'b0;
+  logic         jtag_tms         = 1'b1;
+  logic         jtag_tdi         = 1'b0;
+  logic         jtag_tdo;
+  logic         jtag_tdo_en;
+  logic         jtag_trst_n      = 1'b1;
+
+  logic [15:0]  scan_in          = '0;
+  logic [15:0]  scan_out;
+  logic         scan_en          = 1'b0;
+  logic         scan_mode        = 1'b0;
+
+  wcb dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clk_phase        (clk_phase),
+    .elem_valid       (elem_valid),
+    .elem_ready       (elem_ready),
+    .elem_addr        (elem_addr),
+    .elem_data        (elem_data),
+    .elem_be          (elem_be),
+    .rfo_valid        (rfo_valid),
+    .rfo_line         (rfo_line),
+    .rfo_id           (rfo_id),
+    .rfo_credit       (rfo_credit),
+    .rfo_active       (rfo_active),
+    .rfo_recall_valid (rfo_recall_valid),
+    .rfo_recall_id    (rfo_recall_id),
+    .rfo_recall_ack   (rfo_recall_ack),
+    .rfo_recall_drain (rfo_recall_drain),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_id          (fill_id),
+    .fill_data        (fill_data),
+    .drain_req        (drain_req),
+    .drain_grant      (drain_grant),
+    .drain_valid      (drain_valid),
+    .drain_line       (drain_line),
+    .drain_data       (drain_data),
+    .drain_mask       (drain_mask),
+    .drain_dest       (drain_dest),
+    .drain_done       (drain_done),
+    .axi_rst_n        (axi_rst_n),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .jtag_tck         (jtag_tck),
+    .jtag_tms         (jtag_tms),
+    .jtag_tdi         (jtag_tdi),
+    .jtag_tdo         (jtag_tdo),
+    .jtag_tdo_en      (jtag_tdo_en),
+    .jtag_trst_n      (jtag_trst_n),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int      error_count  = 0;
+  longint  edge_index         = 0;
+  event    tick;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 40)
+      $display("BENCH FAIL edge %0d: %s", edge_index, text);
+  endfunction
+
+  // ==========================================================================
+  // Snapshot of the ports just prior each clk edge_index
+  // ==========================================================================
+
+  typedef struct {
+    logic         rst_n;
+    logic         axi_rst_n;
+    logic         clk_phase;
+    logic [3:0]   elem_valid;
+    logic [3:0]   elem_ready;
+    logic         rfo_valid;
+    logic [41:0]  rfo_line;
+    logic [5:0]   rfo_id;
+    logic         rfo_credit;
+    logic         rfo_active;
+    logic         rfo_recall_valid;
+    logic [5:0]   rfo_recall_id;
+    logic         rfo_recall_ack;
+    logic         rfo_recall_drain;
+    logic         fill_valid;
+    logic         fill_ready;
+    logic [5:0]   fill_id;
+    logic         drain_req;
+    logic         drain_grant;
+    logic         drain_valid;
+    logic [41:0]  drain_line;
+    logic [511:0] drain_data;
+    logic [63:0]  drain_mask;
+    logic         drain_dest;
+    logic         drain_done;
+    logic         awvalid;
+    logic         awready;
+    logic         wvalid;
+    logic         wready;
+    logic         bvalid;
+    logic         bready;
+    logic [1:0]   bresp;
+    logic         arvalid;
+    logic         arready;
+    logic         rvalid;
+    logic         rready;
+    logic [31:0]  rdata;
+    logic [1:0]   rresp;
+  } snapshot_t;
+
+  snapshot_t snap_next;
+  snapshot_t snap_prev;
+
+  function automatic snapshot_t take_snapshot();
+    snapshot_t s;
+    s.rst_n            = rst_n;
+    s.axi_rst_n        = axi_rst_n;
+    s.clk_phase        = clk_phase;
+    s.elem_valid       = elem_valid;
+    s.elem_ready       = elem_ready;
+    s.rfo_valid        = rfo_valid;
+    s.rfo_line         = rfo_line;
+    s.rfo_id           = rfo_id;
+    s.rfo_credit       = rfo_credit;
+    s.rfo_active       = rfo_active;
+    s.rfo_recall_valid = rfo_recall_valid;
+    s.rfo_recall_id    = rfo_recall_id;
+    s.rfo_recall_ack   = rfo_recall_ack;
+    s.rfo_recall_drain = rfo_recall_drain;
+    s.fill_valid       = fill_valid;
+    s.fill_ready       = fill_ready;
+    s.fill_id          = fill_id;
+    s.drain_req        = drain_req;
+    s.drain_grant      = drain_grant;
+    s.drain_valid      = drain_valid;
+    s.drain_line       = drain_line;
+    s.drain_data       = drain_data;
+    s.drain_mask       = drain_mask;
+    s.drain_dest       = drain_dest;
+    s.drain_done       = drain_done;
+    s.awvalid          = axi_awvalid;
+    s.awready          = axi_awready;
+    s.wvalid           = axi_wvalid;
+    s.wready           = axi_wready;
+    s.bvalid           = axi_bvalid;
+    s.bready           = axi_bready;
+    s.bresp            = axi_bresp;
+    s.arvalid          = axi_arvalid;
+    s.arready          = axi_arready;
+    s.rvalid           = axi_rvalid;
+    s.rready           = axi_rready;
+    s.rdata            = axi_rdata;
+    s.rresp            = axi_rresp;
+    return s;
+  endfunction
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+
+  random_source rng;
+  wcb_reference reference;
+
+  // reset tracking, in clk edges and in fabric edges
+  bit      armed              = 1'b0;
+  int      core_low_count     = 0;
+  int      core_high_count    = 0;
+  int      axi_low_count      = 0;
+  int      axi_high_count     = 0;
+  longint  core_release_edge  = -1;
+  bit      core_events        = 1'b0;
+  bit      axi_events         = 1'b0;
+  bit      core_quiet         = 1'b0;
+  bit      axi_quiet          = 1'b0;
+  bit      rfo_active_seen    = 1'b0;
+  longint  quiet_windows[$];
+
+  // elements
+  beat_t   beat_queue[$];
+  beat_t   offer;
+  bit      offer_active       = 1'b0;
+  int      idle_left          = 0;
+  longint  beat_count         = 0;
+  longint  elements_accepted  = 0;
+  longint  offered_edges      = 0;
+  longint  stalled_edges      = 0;
+  bit      count_stalls       = 1'b0;
+  longint  last_accept_edge   = -1;
+  logic [511:0] byte_counter[logic [41:0]];
+
+  // per-beat record for the latency conditions
+  typedef struct {
+    longint accepted;
+    bit     conflict;
+  } beat_record_t;
+  beat_record_t beat_records[$];
+
+  // per-element record for the merge latency
+  typedef struct {
+    longint      accepted;
+    longint      beat;
+    int          column;
+    logic [7:0]  be;
+    logic [63:0] data;
+    longint      written;
+  } latency_record_t;
+  latency_record_t latency_records[$];
+  int      match_pending[8][$];
+  bit      fill_write_edges[longint];
+  bit      ready_low_edges[longint];
+  longint  excluded_from[$];
+  longint  excluded_to[$];
+
+  // L2 model
+  typedef struct {
+    int          id;
+    logic [41:0] line;
+    longint      sampled;
+    longint      due;
+    bit          held;
+  } rfo_request_t;
+
+  typedef struct {
+    logic [41:0]  line;
+    logic [511:0] data;
+    logic [63:0]  mask;
+    longint       due;
+  } open_beat_t;
+
+  typedef struct {
+    longint    at;
+    int        id;
+    int        expect_drain;
+  } recall_plan_t;
+
+  typedef struct {
+    longint      due;
+    int          id;
+    id_state_t   prior;
+    logic [41:0] line;
+    int          expect_drain;
+  } recall_wait_t;
+
+  typedef struct {
+    longint       at;
+    int           id;
+    logic [511:0] data;
+  } recent_fill_t;
+
+  bit           l2_started         = 1'b0;
+  int           l2_initial_credits = 32;
+  bit           l2_credit_on_fill  = 1'b1;
+  int           l2_credit_pending  = 0;
+  int           l2_round_trip_min  = 8;
+  int           l2_round_trip_max  = 8;
+  bit           l2_exact_round_trip = 1'b0;
+  int           l2_grant_percent   = 100;
+  int           l2_stray_grant_percent = 0;
+  int           l2_done_min        = 1;
+  int           l2_done_max        = 2;
+  bit           l2_done_hold       = 1'b0;
+  bit           l2_hold_line[logic [41:0]];
+  logic [511:0] l2_memory[logic [41:0]];
+  rfo_request_t l2_requests[$];
+  bit           fill_busy          = 1'b0;
+  rfo_request_t fill_current;
+  bit           fill_is_error      = 1'b0;
+  int           fill_error_id      = -1;
+  open_beat_t   l2_open_beats[$];
+  longint       grant_edges[$];
+  longint       grants_total       = 0;
+  longint       dones_total        = 0;
+  recall_plan_t recall_plans[$];
+  recall_wait_t recall_waits[$];
+  int           recall_after_fill_id = -1;
+  int           recall_after_fill_expect = 0;
+  recent_fill_t recent_fills[$];
+  longint       rfo_edges[$];
+  longint       fill_edges[$];
+  longint       last_fill_accept_edge = -1;
+  int           last_recall_drain  = -1;
+  int           recall_answers     = 0;
+  longint       beats_drained      = 0;
+  longint       fills_late         = 0;
+  longint       id_fill_edge[64];
+
+  // figures
+  int      worst_drain_latency = 0;
+  int      worst_merge_latency = 0;
+  int      merge_latency_count = 0;
+
+  // BIST watch
+  bit      bist_watch          = 1'b0;
+  longint  bist_first_running  = -1;
+  longint  bist_last_running   = -1;
+  longint  bist_busy_edges[$];
+  longint  bist_start_seen     = -1;
+  int      bist_row0_writes[longint];
+
+  // ==========================================================================
+  // Clock, probe cycle and watchdog
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    wcb_macro_probe::cycle    = 1;
+    wcb_macro_probe::trace_on = 1'b1;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  longint watchdog_edges = 20000;
+
+  always @(posedge clk)
+    if (edge_index > watchdog_edges) begin
+      fail($sformatf("watchdog: run did not finish within %0d edges", watchdog_edges));
+      $display("BENCH FAIL %0d errors", error_count);
+      $finish;
+    end
+
+  // ==========================================================================
+  // Cycle loop
+  // ==========================================================================
+
+  // Inputs are driven a quarter period after each edge_index and outputs are
+  // sampled a quarter period prior the next, so every event is judged at
+  // the edge_index where the design samples it.
+  initial begin
+    #(period_ns / 4.0);
+    snap_next = take_snapshot();
+    snap_prev = snap_next;
+    forever begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      edge_index++;
+      wcb_macro_probe::cycle = edge_index + 1;
+      process_edge(snap_next);
+      -> tick;
+      #(period_ns / 2.0);
+      snap_next = take_snapshot();
+    end
+  end
+
+  task automatic wait_edges(int count);
+    repeat (count) @(tick);
+  endtask
+
+  // ==========================================================================
+  // Element data
+  // ==========================================================================
+
+  // Each byte of a line takes successive values, so two runs of writes to a
+  // line never leave the same bytes and the drain beat names its elements.
+  function automatic logic [7:0] next_byte(logic [41:0] line, int index);
+    logic [7:0] value;
+    if (!byte_counter.exists(line))
+      byte_counter[line] = line_pattern(~line);
+    value = byte_counter[line][8*index +: 8];
+    byte_counter[line][8*index +: 8] = value + 8'd1;
+    return value;
+  endfunction
+
+  function automatic lane_t make_lane(logic [41:0] line, int column, logic [7:0] be);
+    lane_t lane;
+    logic [63:0] noise;
+    noise      = rng.next();
+    lane.valid = 1'b1;
+    lane.addr  = {line, 3'(column), 3'b000};
+    lane.be    = be;
+    for (int j = 0; j < 8; j++)
+      lane.data[8*j +: 8] = be[j] ? next_byte(line, column*8 + j) : noise[8*j +: 8];
+    return lane;
+  endfunction
+
+  function automatic logic [41:0] fresh_line();
+    logic [41:0] line;
+    line = 42'(rng.next());
+    return line;
+  endfunction
+
+  task automatic push_beat(beat_t beat);
+    beat_queue.push_back(beat);
+  endtask
+
+  task automatic push_idle(int cycles);
+    beat_t beat;
+    if (cycles <= 0)
+      return;
+    beat      = empty_beat();
+    beat.hold = cycles;
+    beat_queue.push_back(beat);
+  endtask
+
+  task automatic wait_beats_sent(int limit = 4000);
+    longint start = edge_index;
+    while (beat_queue.size() > 0 || offer_active || idle_left > 0) begin
+      @(tick);
+      if (edge_index - start > limit) begin
+        fail("element beats not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  // two beats of four lanes in distinct columns write one whole line
+  task automatic push_full_line(logic [41:0] line);
+    int    order [8];
+    beat_t beat;
+    for (int c = 0; c < 8; c++)
+      order[c] = c;
+    for (int c = 7; c > 0; c--) begin
+      int j = rng.range(0, c);
+      int t = order[c];
+      order[c] = order[j];
+      order[j] = t;
+    end
+    for (int half = 0; half < 2; half++) begin
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(line, order[4*half + i], 8'hFF);
+      push_beat(beat);
+    end
+  endtask
+
+  function automatic logic [7:0] random_be(int full_percent);
+    logic [7:0] be;
+    if (rng.chance(full_percent))
+      return 8'hFF;
+    be = 8'(rng.next());
+    if (be == 0)
+      be = 8'h01 << rng.range(0, 7);
+    return be;
+  endfunction
+
+  // ==========================================================================
+  // Per-edge_index processing
+  // ==========================================================================
+
+  task automatic process_edge(snapshot_t s);
+    bit fabric;
+    fabric = s.clk_phase;
+
+    // reset tracking
+    if (!s.rst_n) begin
+      core_low_count++;
+      core_high_count = 0;
+    end else begin
+      core_high_count++;
+      if (core_high_count == 1) begin
+        core_release_edge = edge_index;
+        core_low_count    = 0;
+      end
+    end
+    core_quiet  = core_low_count >= CORE_RESET_GRACE + 1 || (core_high_count >= 1 && core_high_count <= CORE_RESET_GRACE);
+    core_events = core_high_count > CORE_RESET_GRACE;
+    if (core_low_count == CORE_RESET_GRACE + 1)
+      armed = 1'b1;
+
+    if (fabric) begin
+      if (!(s.rst_n && s.axi_rst_n)) begin
+        axi_low_count++;
+        axi_high_count = 0;
+      end else begin
+        axi_high_count++;
+        if (axi_high_count == 1)
+          axi_low_count = 0;
+      end
+      axi_quiet  = axi_low_count >= 4 || (axi_high_count >= 1 && axi_high_count <= 2);
+      axi_events = axi_high_count >= 3;
+    end
+
+    if (armed)
+      check_core_outputs(s);
+
+    if (core_events) begin
+      core_events_at_edge(s);
+    end else begin
+      if (armed && s.elem_valid != 0 && s.elem_ready[0])
+        fail("element accepted while the core is in reset");
+    end
+
+    process_trace();
+
+    if (fabric)
+      axi_step(s);
+
+    drive_next(s);
+    snap_prev = s;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output rules
+  // --------------------------------------------------------------------------
+
+  task automatic check_core_outputs(snapshot_t s);
+    if (!$isunknown(s.elem_ready) && s.elem_ready != 4'h0 && s.elem_ready != 4'hF)
+      fail($sformatf("elem_ready bits differ: %b", s.elem_ready));
+    if (core_quiet) begin
+      if (s.elem_ready !== 4'h0 || s.fill_ready !== 1'b0 || s.drain_req !== 1'b0 || s.drain_valid !== 1'b0 ||
+          s.rfo_valid !== 1'b0 || s.rfo_active !== 1'b0 || s.rfo_recall_ack !== 1'b0)
+        fail($sformatf("output active in core reset: elem_ready %b fill_ready %b drain_req %b drain_valid %b rfo_valid %b rfo_active %b rfo_recall_ack %b",
+                       s.elem_ready, s.fill_ready, s.drain_req, s.drain_valid, s.rfo_valid, s.rfo_active, s.rfo_recall_ack));
+    end else if (core_events) begin
+      if ($isunknown({s.elem_ready, s.fill_ready, s.drain_req, s.drain_valid, s.rfo_valid, s.rfo_active, s.rfo_recall_ack}))
+        fail("unknown value on a control output");
+    end
+    if (bist_watch && (s.fill_ready || s.drain_req || s.elem_ready[0]))
+      bist_busy_edges.push_back(edge_index);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core-side events
+  // --------------------------------------------------------------------------
+
+  task automatic core_events_at_edge(snapshot_t s);
+    string  text;
+    longint committed;
+
+    // elements
+    if (offer_active) begin
+      offered_edges++;
+      if (!s.elem_ready[0]) begin
+        ready_low_edges[edge_index] = 1'b1;
+        if (count_stalls)
+          stalled_edges++;
+      end
+    end
+    if (!s.elem_ready[0])
+      ready_low_edges[edge_index] = 1'b1;
+    if (s.elem_valid != 0 && s.elem_ready[0]) begin
+      if (!offer_active)
+        fail("element accepted that the bench did not offer");
+      else
+        accept_beat(offer);
+      offer_active = 1'b0;
+    end
+
+    // recall answers
+    if (recall_waits.size() > 0 && recall_waits[0].due < edge_index) begin
+      fail($sformatf("recall of entry %0d not answered at Q+2", recall_waits[0].id));
+      void'(recall_waits.pop_front());
+    end
+    if (verbose && s.rfo_recall_valid)
+      $display("%0d: recall id %0d sampled", edge_index, s.rfo_recall_id);
+    if (s.rfo_recall_ack) begin
+      if (verbose)
+        $display("%0d: recall ack drain %0d", edge_index, s.rfo_recall_drain);
+      if (recall_waits.size() == 0 || recall_waits[0].due != edge_index)
+        fail("rfo_recall_ack with no recall due");
+      else begin
+        recall_wait_t w = recall_waits.pop_front();
+        // an owned entry that was freed and allocated again before Q+1 is
+        // in Request or Wait, which own nothing
+        if (w.prior == ID_OWNED &&
+            ((reference.id_state[w.id] == ID_WAIT && reference.id_line[w.id] != w.line) ||
+             (s.rfo_valid && int'(s.rfo_id) == w.id && s.rfo_line != w.line)))
+          w.expect_drain = 0;
+        if (w.expect_drain != 2 && s.rfo_recall_drain !== 1'(w.expect_drain))
+          fail($sformatf("recall of entry %0d (state %s) answered drain %0d, expected %0d",
+                         w.id, w.prior.name(), s.rfo_recall_drain, w.expect_drain));
+        reference.recall_answered(w.id, w.prior, w.line, s.rfo_recall_drain);
+        last_recall_drain = int'(s.rfo_recall_drain);
+        recall_answers++;
+      end
+    end
+
+    // rfo_active stays up once it is up
+    if (s.rfo_active)
+      rfo_active_seen = 1'b1;
+    else if (rfo_active_seen)
+      fail("rfo_active fell outside reset");
+
+    // credits reach the counter only once L2 has seen rfo_active
+    if (s.rfo_credit)
+      reference.credit();
+
+    // RFO
+    if (s.rfo_valid === 1'b1) begin
+      rfo_request_t request;
+      if (verbose)
+        $display("%0d: RFO id %0d line %h", edge_index, s.rfo_id, s.rfo_line);
+      text = reference.rfo(edge_index, int'(s.rfo_id), s.rfo_line);
+      if (text != "")
+        fail(text);
+      rfo_edges.push_back(edge_index);
+      request.id      = int'(s.rfo_id);
+      request.line    = s.rfo_line;
+      request.sampled = edge_index;
+      request.due     = edge_index + (l2_exact_round_trip ? l2_round_trip_min : rng.range(l2_round_trip_min, l2_round_trip_max));
+      request.held    = l2_hold_line.exists(s.rfo_line);
+      insert_request(request);
+    end
+
+    // fill
+    if (s.fill_valid && s.fill_ready) begin
+      if (!fill_busy)
+        fail("fill accepted that the bench did not drive");
+      else if (fill_is_error) begin
+        fill_is_error = 1'b0;
+      end else begin
+        if (verbose)
+          $display("%0d: fill id %0d", edge_index, fill_current.id);
+        reference.fill(fill_current.id, fill_data);
+        id_fill_edge[fill_current.id] = edge_index;
+        recent_fills.push_back('{edge_index, fill_current.id, fill_data});
+        fill_edges.push_back(edge_index);
+        last_fill_accept_edge = edge_index;
+        if (l2_exact_round_trip && edge_index != fill_current.sampled + l2_round_trip_min)
+          fills_late++;
+        if (l2_credit_on_fill)
+          l2_credit_pending++;
+        if (recall_after_fill_id == fill_current.id) begin
+          recall_plans.push_front('{edge_index + 1, fill_current.id, recall_after_fill_expect});
+          recall_after_fill_id = -1;
+        end
+      end
+      fill_busy = 1'b0;
+    end
+
+    // drain grant, with at most eight beats awaiting drain_done
+    committed = grants_total - dones_total;
+    if (s.drain_req && committed >= DRAIN_OUTSTANDING_LIMIT)
+      fail($sformatf("drain_req high with %0d beats granted and not acknowledged", committed));
+    if (s.drain_grant && s.drain_req) begin
+      grant_edges.push_back(edge_index);
+      grants_total++;
+    end
+    if (grant_edges.size() > 0 && edge_index - grant_edges[0] > DRAIN_LATENCY_LIMIT + 1) begin
+      fail($sformatf("grant at edge %0d gave no drain beat", grant_edges[0]));
+      void'(grant_edges.pop_front());
+    end
+
+    // drain beat
+    if (s.drain_valid === 1'b1) begin
+      int latency;
+      if (grant_edges.size() == 0)
+        fail("drain beat with no grant");
+      else begin
+        latency = int'(edge_index - 1 - grant_edges.pop_front());
+        if (latency > worst_drain_latency)
+          worst_drain_latency = latency;
+        if (latency > DRAIN_LATENCY_LIMIT)
+          fail($sformatf("drain latency %0d cycles over the limit of %0d", latency, DRAIN_LATENCY_LIMIT));
+      end
+      if (verbose)
+        $display("%0d: drain line %h mask %h dest %0d", edge_index, s.drain_line, s.drain_mask, s.drain_dest);
+      text = reference.drain(edge_index - 1, s.drain_line, s.drain_data, s.drain_mask, s.drain_dest);
+      if (text != "")
+        fail(text);
+      beats_drained++;
+      l2_open_beats.push_back('{s.drain_line, s.drain_data, s.drain_mask, edge_index + rng.range(l2_done_min, l2_done_max)});
+    end
+
+    // drain_done driven by the bench
+    if (s.drain_done) begin
+      text = reference.done();
+      if (text != "")
+        fail(text);
+      dones_total++;
+    end
+  endtask
+
+  // requests are served in order of their due edge_index
+  task automatic insert_request(rfo_request_t request);
+    int place = l2_requests.size();
+    for (int i = 0; i < l2_requests.size(); i++)
+      if (l2_requests[i].due > request.due) begin
+        place = i;
+        break;
+      end
+    l2_requests.insert(place, request);
+  endtask
+
+  task automatic accept_beat(beat_t beat);
+    beat_record_t record;
+    if (verbose)
+      for (int i = 0; i < 4; i++)
+        if (beat.lane[i].valid)
+          $display("%0d: lane %0d line %h column %0d be %h", edge_index, i, beat.lane[i].addr[47:6], beat.lane[i].addr[5:3], beat.lane[i].be);
+    beat_count++;
+    last_accept_edge = edge_index;
+    record.accepted = edge_index;
+    record.conflict = beat_has_column_conflict(beat);
+    beat_records.push_back(record);
+    for (int i = 0; i < 4; i++)
+      if (beat.lane[i].valid) begin
+        latency_record_t element;
+        reference.accept(edge_index, beat_count - 1, beat.lane[i].addr, beat.lane[i].data, beat.lane[i].be);
+        elements_accepted++;
+        if (beat.lane[i].be != 0) begin
+          element.accepted = edge_index;
+          element.beat     = beat_count - 1;
+          element.column   = int'(beat.lane[i].addr[5:3]);
+          element.be       = beat.lane[i].be;
+          element.data     = beat.lane[i].data;
+          element.written  = -1;
+          latency_records.push_back(element);
+          match_pending[element.column].push_back(latency_records.size() - 1);
+        end
+      end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Macro write trace
+  // --------------------------------------------------------------------------
+
+  task automatic process_trace();
+    foreach (wcb_macro_probe::writes[k]) begin
+      wcb_macro_probe::write_event_t w = wcb_macro_probe::writes[k];
+      if (w.column < 0 || w.column > 7) begin
+        fail($sformatf("macro write with column %0d: the macro instance path names no column", w.column));
+        continue;
+      end
+      // March C- opens with zeros written to row 0 of all eight macros at once
+      if (bist_start_seen < 0 && w.row == 0 && w.mask == '1 && w.data == '0) begin
+        bist_row0_writes[w.cycle] = (bist_row0_writes.exists(w.cycle) ? bist_row0_writes[w.cycle] : 0) + 1;
+        if (bist_row0_writes[w.cycle] == 8) begin
+          bist_start_seen = w.cycle;
+          if (reference.pending_elements() != 0 || grant_edges.size() != 0)
+            fail($sformatf("BIST started with %0d accepted elements not drained", reference.pending_elements()));
+        end
+      end
+      foreach (recent_fills[f])
+        if (recent_fills[f].id == w.row && w.cycle > recent_fills[f].at && w.cycle <= recent_fills[f].at + 6 &&
+            w.mask != 0 && ((w.data ^ recent_fills[f].data[64*w.column +: 64]) & w.mask) == 0)
+          fill_write_edges[w.cycle] = 1'b1;
+      for (int p = 0; p < match_pending[w.column].size(); p++) begin
+        int index = match_pending[w.column][p];
+        logic [63:0] bits = bytes_to_bits(latency_records[index].be);
+        if (latency_records[index].accepted < w.cycle && (w.mask & bits) == bits &&
+            ((w.data ^ latency_records[index].data) & bits) == 0) begin
+          latency_records[index].written = w.cycle;
+          match_pending[w.column].delete(p);
+          p--;
+        end
+      end
+    end
+    wcb_macro_probe::writes.delete();
+    for (int c = 0; c < 8; c++)
+      while (match_pending[c].size() > 0 && edge_index - latency_records[match_pending[c][0]].accepted > 200)
+        void'(match_pending[c].pop_front());
+    while (recent_fills.size() > 0 && recent_fills[0].at < edge_index - 8)
+      void'(recent_fills.pop_front());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Inputs for the next edge_index
+  // --------------------------------------------------------------------------
+
+  task automatic drive_next(snapshot_t s);
+    clk_phase = ~s.clk_phase;
+
+    if (!core_events) begin
+      rfo_credit       = 1'b0;
+      rfo_recall_valid = 1'b0;
+      fill_valid       = 1'b0;
+      drain_grant      = 1'b0;
+      drain_done       = 1'b0;
+    end else
+      drive_l2(s);
+
+    drive_elements();
+  endtask
+
+  task automatic drive_l2(snapshot_t s);
+    // initial credits once rfo_active has been seen
+    if (!l2_started && s.rfo_active) begin
+      l2_started = 1'b1;
+      l2_credit_pending += l2_initial_credits;
+    end
+    if (l2_started && l2_credit_pending > 0 && reference.credits < CREDIT_LIMIT) begin
+      rfo_credit = 1'b1;
+      l2_credit_pending--;
+    end else
+      rfo_credit = 1'b0;
+
+    // fill: the oldest due request that is not held
+    if (!fill_busy) begin
+      for (int i = 0; i < l2_requests.size(); i++) begin
+        if (l2_requests[i].held && l2_hold_line.exists(l2_requests[i].line))
+          continue;
+        if (l2_requests[i].due > edge_index + 1)
+          break;
+        fill_current = l2_requests[i];
+        l2_requests.delete(i);
+        fill_busy = 1'b1;
+        fill_is_error = 1'b0;
+        break;
+      end
+      if (fill_busy) begin
+        if (!l2_memory.exists(fill_current.line))
+          l2_memory[fill_current.line] = line_pattern(fill_current.line);
+        fill_id   = 6'(fill_current.id);
+        fill_data = l2_memory[fill_current.line];
+      end else if (fill_error_id >= 0) begin
+        fill_busy     = 1'b1;
+        fill_is_error = 1'b1;
+        fill_current.id = fill_error_id;
+        fill_id       = 6'(fill_error_id);
+        fill_data     = rng.wide();
+        fill_error_id = -1;
+      end
+    end
+    fill_valid = fill_busy;
+
+    // grants
+    if (l2_grant_percent >= 100)
+      drain_grant = 1'b1;
+    else
+      drain_grant = rng.chance(l2_grant_percent) || rng.chance(l2_stray_grant_percent);
+
+    // drain_done in beat order; the beat is written to memory with it
+    drain_done = 1'b0;
+    if (!l2_done_hold && l2_open_beats.size() > 0 && l2_open_beats[0].due <= edge_index + 1) begin
+      open_beat_t beat = l2_open_beats.pop_front();
+      logic [511:0] old;
+      if (!l2_memory.exists(beat.line))
+        l2_memory[beat.line] = line_pattern(beat.line);
+      old = l2_memory[beat.line];
+      for (int b = 0; b < 64; b++)
+        if (beat.mask[b])
+          old[8*b +: 8] = beat.data[8*b +: 8];
+      l2_memory[beat.line] = old;
+      drain_done = 1'b1;
+    end
+
+    // recalls
+    rfo_recall_valid = 1'b0;
+    // no recall at the edge of the entry's own fill
+    if (recall_plans.size() > 0 && recall_plans[0].at <= edge_index + 1 &&
+        !(fill_busy && !fill_is_error && fill_current.id == recall_plans[0].id)) begin
+      recall_plan_t plan = recall_plans.pop_front();
+      recall_wait_t w;
+      rfo_recall_valid = 1'b1;
+      rfo_recall_id    = 6'(plan.id);
+      w.due          = edge_index + 1 + 2;
+      w.id           = plan.id;
+      w.prior        = reference.recall_sent(plan.id);
+      w.line         = reference.id_line[plan.id];
+      w.expect_drain = plan.expect_drain;
+      recall_waits.push_back(w);
+    end
+  endtask
+
+  task automatic drive_elements();
+    bit may_offer;
+    may_offer = core_events || core_low_count > CORE_RESET_GRACE || (core_high_count >= 1 && core_high_count <= CORE_RESET_GRACE);
+    if (!offer_active && may_offer) begin
+      if (idle_left > 0)
+        idle_left--;
+      else if (beat_queue.size() > 0) begin
+        beat_t beat = beat_queue.pop_front();
+        bit any = 1'b0;
+        for (int i = 0; i < 4; i++)
+          any |= beat.lane[i].valid;
+        if (any) begin
+          offer        = beat;
+          offer_active = 1'b1;
+        end else
+          idle_left = beat.hold > 0 ? beat.hold - 1 : 0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      elem_valid[i]           = offer_active && offer.lane[i].valid;
+      elem_addr[48*i +: 48]   = offer_active ? offer.lane[i].addr : '0;
+      elem_data[64*i +: 64]   = offer_active ? offer.lane[i].data : '0;
+      elem_be[8*i +: 8]       = offer_active ? offer.lane[i].be   : '0;
+    end
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master on the fabric clock
+  // ==========================================================================
+
+  axi_op   axi_queue[$];
+  axi_op   axi_current   = null;
+  bit      axi_aw_done   = 1'b0;
+  bit      axi_w_done    = 1'b0;
+  bit      axi_ar_done   = 1'b0;
+  int      axi_age       = 0;
+  int      axi_aw_delay  = 0;
+  int      axi_w_delay   = 0;
+  int      axi_ready_percent = 100;
+  bit      axi_abort_request = 1'b0;
+  bit      axi_prev_valid = 1'b0;
+
+  // AXI outputs must change only just after a fabric edge_index, so the values
+  // seen prior this fabric edge_index equal those seen one clk edge_index earlier.
+  task automatic axi_step(snapshot_t s);
+    bit aw_before;
+    bit w_before;
+    bit ar_before;
+    aw_before = axi_aw_done;
+    w_before  = axi_w_done;
+    ar_before = axi_ar_done;
+
+    if (armed && axi_prev_valid && axi_events &&
+        {s.awready, s.wready, s.bvalid, s.bresp, s.arready, s.rvalid, s.rdata, s.rresp} !==
+        {snap_prev.awready, snap_prev.wready, snap_prev.bvalid, snap_prev.bresp, snap_prev.arready, snap_prev.rvalid, snap_prev.rdata, snap_prev.rresp})
+      fail("AXI output changed after a clk edge that is not a fabric clock edge");
+    axi_prev_valid = 1'b1;
+
+    if (armed && axi_quiet) begin
+      if ((s.awvalid && s.awready) || (s.wvalid && s.wready) || (s.arvalid && s.arready) || s.bvalid || s.rvalid)
+        fail("AXI transfer or response while a reset of the AXI slave is asserted");
+    end else if (axi_events) begin
+      if (axi_current != null && axi_current.write) begin
+        if (s.awvalid && s.awready)
+          axi_aw_done = 1'b1;
+        if (s.wvalid && s.wready)
+          axi_w_done = 1'b1;
+        if (s.bvalid && !(aw_before && w_before))
+          fail("bvalid prior the address and data of the write were accepted");
+        if (s.bvalid && s.bready && aw_before && w_before) begin
+          axi_current.resp = s.bresp;
+          axi_current.done = 1'b1;
+          axi_current = null;
+        end
+      end else if (axi_current != null) begin
+        if (s.arvalid && s.arready)
+          axi_ar_done = 1'b1;
+        if (s.rvalid && !ar_before)
+          fail("rvalid prior the read address was accepted");
+        if (s.rvalid && s.rready && ar_before) begin
+          axi_current.rdata = s.rdata;
+          axi_current.resp  = s.rresp;
+          axi_current.done  = 1'b1;
+          axi_current = null;
+        end
+      end else if (armed && (s.bvalid || s.rvalid))
+        fail("AXI response with no transfer in flight");
+    end
+
+    if (axi_abort_request) begin
+      if (axi_current != null)
+        axi_current.aborted = 1'b1;
+      axi_current = null;
+      axi_abort_request = 1'b0;
+    end
+
+    if (axi_current == null && axi_queue.size() > 0 && !(axi_low_count >= 1 && axi_low_count <= 3)) begin
+      axi_current = axi_queue.pop_front();
+      axi_current.started    = 1'b1;
+      axi_current.start_edge = edge_index;
+      axi_aw_done  = 1'b0;
+      axi_w_done   = 1'b0;
+      axi_ar_done  = 1'b0;
+      axi_age      = 0;
+      axi_aw_delay = axi_ready_percent < 100 ? rng.range(0, 2) : 0;
+      axi_w_delay  = axi_ready_percent < 100 ? rng.range(0, 2) : 0;
+    end
+
+    if (axi_current != null) begin
+      axi_age++;
+      if (axi_age > 400) begin
+        fail($sformatf("AXI %s of 0x%03h not answered", axi_current.write ? "write" : "read", axi_current.addr));
+        axi_current.aborted = 1'b1;
+        axi_current = null;
+      end
+    end
+
+    if (axi_current != null && axi_current.write) begin
+      axi_awvalid = !axi_aw_done && axi_age > axi_aw_delay;
+      axi_awaddr  = axi_current.addr;
+      axi_wvalid  = !axi_w_done && axi_age > axi_w_delay;
+      axi_wdata   = axi_current.data;
+      axi_wstrb   = axi_current.strb;
+      axi_bready  = axi_ready_percent >= 100 ? 1'b1 : rng.chance(axi_ready_percent);
+      axi_arvalid = 1'b0;
+      axi_rready  = 1'b0;
+    end else if (axi_current != null) begin
+      axi_arvalid = !axi_ar_done;
+      axi_araddr  = axi_current.addr;
+      axi_rready  = axi_ready_percent >= 100 ? 1'b1 : rng.chance(axi_ready_percent);
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_bready  = 1'b0;
+    end else begin
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_bready  = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_rready  = 1'b0;
+    end
+  endtask
+
+  task automatic axi_run(axi_op op);
+    axi_queue.push_back(op);
+    while (!op.done && !op.aborted)
+      @(tick);
+    if (verbose)
+      $display("%0d: AXI %s 0x%03h data 0x%08h resp %b", edge_index, op.write ? "write" : "read", op.addr,
+               op.write ? op.data : op.rdata, op.resp);
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                           logic [1:0] expect_resp = RESP_OKAY, bit check = 1'b1);
+    axi_op op = new(1'b1, addr, data, strb);
+    axi_run(op);
+    if (check && op.done && op.resp !== expect_resp)
+      fail($sformatf("AXI write of 0x%03h answered %b, expected %b", addr, op.resp, expect_resp));
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = RESP_OKAY);
+    axi_op op = new(1'b0, addr, '0, '0);
+    axi_run(op);
+    data = op.rdata;
+    if (op.done && op.resp !== expect_resp)
+      fail($sformatf("AXI read of 0x%03h answered %b, expected %b", addr, op.resp, expect_resp));
+  endtask
+
+  task automatic axi_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected, string name);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, data, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // TAP master on jtag_tck
+  // ==========================================================================
+
+  bit tap_in_reset = 1'b1;
+
+  task automatic tap_clock(bit tms, bit tdi, output bit tdo, input bit shifting);
+    jtag_tck = 1'b0;
+    #(TCK_PERIOD_NS / 8.0);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #(TCK_PERIOD_NS * 3.0 / 8.0);
+    tdo = jtag_tdo;
+    if (verbose)
+      $display("%0d: tck tms %b tdi %b tdo %b tdo_en %b shifting %b", edge_index, tms, tdi, jtag_tdo, jtag_tdo_en, shifting);
+    if (jtag_tdo_en !== shifting)
+      fail($sformatf("jtag_tdo_en is %b %s Shift-DR or Shift-IR", jtag_tdo_en, shifting ? "in" : "outside"));
+    jtag_tck = 1'b1;
+    #(TCK_PERIOD_NS / 2.0);
+  endtask
+
+  task automatic tap_idle();
+    bit tdo;
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    tap_in_reset = 1'b0;
+  endtask
+
+  task automatic tap_reset_pin();
+    jtag_trst_n = 1'b0;
+    #(TCK_PERIOD_NS);
+    jtag_trst_n  = 1'b1;
+    tap_in_reset = 1'b1;
+  endtask
+
+  task automatic tap_ir(logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    if (tap_in_reset)
+      tap_idle();
+    tap_clock(1'b1, 1'b0, tdo, 1'b0);
+    tap_clock(1'b1, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, code[i], tdo, 1'b1);
+      captured[i] = tdo;
+    end
+    tap_clock(1'b1, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+  endtask
+
+  task automatic tap_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    if (tap_in_reset)
+      tap_idle();
+    tap_clock(1'b1, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data_in[i], tdo, 1'b1);
+      data_out[i] = tdo;
+    end
+    tap_clock(1'b1, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("Capture-IR gave %b, IEEE 1149.1 requires 01 in the two low bits", captured));
+  endtask
+
+  task automatic tap_check_idcode_after_reset();
+    logic [63:0] value;
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after TAP reset reads 0x%08h", value[31:0]));
+  endtask
+
+  task automatic tap_check_bypass(logic [3:0] code);
+    logic [63:0] value;
+    logic [63:0] pattern;
+    tap_instruction(code);
+    pattern = 64'h0000_0000_0000_00B5;
+    tap_dr(9, pattern, value);
+    if (value[0] !== 1'b0 || value[8:1] !== pattern[7:0])
+      fail($sformatf("bypass with instruction 0x%h shifted %b for %b", code, value[8:0], pattern[8:0]));
+  endtask
+
+  task automatic tap_bist_run(bit run);
+    logic [63:0] value;
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr(1, {63'b0, run}, value);
+  endtask
+
+  task automatic tap_bist_status(output logic [17:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(18, 64'h0, value);
+    status = value[17:0];
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic wait_fabric_phase();
+    // leave the test thread just after a fabric edge_index
+    while (!snap_prev.clk_phase)
+      @(tick);
+  endtask
+
+  task automatic drop_core_state();
+    reference.reset(edge_index);
+    beat_queue.delete();
+    offer_active = 1'b0;
+    idle_left    = 0;
+    for (int c = 0; c < 8; c++)
+      match_pending[c].delete();
+    l2_requests.delete();
+    l2_open_beats.delete();
+    grant_edges.delete();
+    grants_total = 0;
+    dones_total  = 0;
+    recall_plans.delete();
+    recall_waits.delete();
+    recall_after_fill_id = -1;
+    fill_busy     = 1'b0;
+    fill_is_error = 1'b0;
+    fill_error_id = -1;
+    l2_started        = 1'b0;
+    l2_credit_pending = 0;
+    rfo_active_seen   = 1'b0;
+    rfo_credit        = 1'b0;
+    rfo_recall_valid  = 1'b0;
+    fill_valid        = 1'b0;
+    drain_grant       = 1'b0;
+    drain_done        = 1'b0;
+    for (int i = 0; i < 4; i++)
+      elem_valid[i] = 1'b0;
+  endtask
+
+  // rst_n low for a number of clk edges; the L2 side is reset with it
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    excluded_from.push_back(edge_index - 12);
+    drop_core_state();
+    axi_abort_request = 1'b1;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    excluded_to.push_back(edge_index + 12);
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_begin();
+    wait_edges(length);
+    core_reset_end();
+  endtask
+
+  task automatic axi_reset(int axi_cycles);
+    wait_fabric_phase();
+    axi_rst_n = 1'b0;
+    axi_abort_request = 1'b1;
+    wait_edges(2 * axi_cycles);
+    axi_rst_n = 1'b1;
+  endtask
+
+  // first acceptance after rst_n rises, for the access in the first cycle
+  task automatic element_after_core_reset();
+    beat_t  beat;
+    longint released;
+    beat = empty_beat();
+    beat.lane[0] = make_lane(fresh_line(), rng.range(0, 7), random_be(50));
+    push_beat(beat);
+    released = edge_index + 1;
+    wait_beats_sent(60);
+    if (last_accept_edge > released + CORE_RELEASE_EDGES)
+      fail($sformatf("first element after rst_n accepted at edge %0d, %0d edges after rst_n was sampled high",
+                     last_accept_edge, last_accept_edge - released));
+  endtask
+
+  // ==========================================================================
+  // Run start and end
+  // ==========================================================================
+
+  task automatic start_run();
+    logic [31:0] id;
+    rst_n       = 1'b0;
+    axi_rst_n   = 1'b0;
+    jtag_tck    = 1'b0;
+    jtag_tms    = 1'b1;
+
+    // the TAP reset is asynchronous, so it must see a falling edge
+    wait_edges(1);
+    jtag_trst_n = 1'b0;
+    wait_edges(40);
+    jtag_trst_n = 1'b1;
+    tap_in_reset = 1'b1;
+    wait_fabric_phase();
+    axi_rst_n = 1'b1;
+    rst_n     = 1'b1;
+    while (!core_events || !axi_events)
+      @(tick);
+    axi_read(REG_WCB_ID, id);
+    entries = int'(id[7:0]);
+    if (entries < 24 || entries > 48 || id[15:8] !== 8'h01 || id[31:16] !== 16'h0) begin
+      fail($sformatf("WCB_ID reads 0x%08h", id));
+      entries = ENTRIES_ASSUMED;
+    end
+    reference.entries = entries;
+  endtask
+
+  task automatic wait_quiet(int limit);
+    longint start = edge_index;
+    while (reference.pending_elements() > 0 || l2_open_beats.size() > 0 || beat_queue.size() > 0 || offer_active ||
+           grant_edges.size() > 0 || fill_busy || l2_requests.size() > 0) begin
+      @(tick);
+      if (edge_index - start > limit) begin
+        int waiting = 0;
+        int owned   = 0;
+        for (int id = 0; id < 64; id++) begin
+          waiting += reference.id_state[id] == ID_WAIT;
+          owned   += reference.id_state[id] == ID_OWNED;
+        end
+        fail($sformatf("not drained: %0d elements of %0d lines pending, %0d requests, %0d beats open, %0d entries wait, %0d owned, %0d credits",
+                       reference.pending_elements(), reference.open_lines(), l2_requests.size(), l2_open_beats.size(),
+                       waiting, owned, reference.credits));
+        $display("  grants %0d dones %0d beats %0d, drain_req %b elem_ready %b", grants_total, dones_total, beats_drained, drain_req, elem_ready);
+        return;
+      end
+    end
+  endtask
+
+  task automatic final_flush();
+    logic [31:0] status;
+    wait_beats_sent();
+    l2_hold_line.delete();
+    l2_done_hold = 1'b0;
+    axi_write(REG_CONTROL, 32'h1);
+    wait_quiet(6000);
+    axi_write(REG_CONTROL, 32'h0);
+    wait_edges(4);
+    axi_read(REG_STATUS, status);
+    if (status[5:0] !== 6'd0)
+      fail($sformatf("STATUS shows %0d entries in use after the final flush", status[5:0]));
+  endtask
+
+  // merge latency over the elements that meet the conditions of the limit
+  task automatic merge_latency_figure();
+    int     segment_index;
+    longint beat_first;
+    int     new_lines_of_beat[longint];
+    bit     beat_has_room[longint];
+    foreach (reference.segments[k])
+      new_lines_of_beat[reference.segments[k].first_beat] =
+        (new_lines_of_beat.exists(reference.segments[k].first_beat) ? new_lines_of_beat[reference.segments[k].first_beat] : 0) + 1;
+
+    foreach (latency_records[k]) begin
+      latency_record_t element = latency_records[k];
+      beat_record_t    beat    = beat_records[element.beat];
+      bit              eligible = 1'b1;
+      int              fills    = 0;
+      int              in_use   = 0;
+      int              needed;
+      if (element.written < 0)
+        continue;
+      if (beat.conflict)
+        eligible = 1'b0;
+      for (longint b = element.beat - 1; b >= 0 && eligible; b--) begin
+        if (beat_records[b].accepted < element.accepted - 8)
+          break;
+        if (beat_records[b].conflict)
+          eligible = 1'b0;
+      end
+      for (longint e = element.accepted - 6; e < element.accepted && eligible; e++)
+        if (ready_low_edges.exists(e))
+          eligible = 1'b0;
+      for (longint e = element.accepted - 6; e <= element.accepted + 6; e++)
+        if (fill_write_edges.exists(e))
+          fills++;
+      if (fills > 1)
+        eligible = 1'b0;
+      foreach (excluded_from[w])
+        if (element.accepted >= excluded_from[w] && (w >= excluded_to.size() || element.accepted <= excluded_to[w]))
+          eligible = 1'b0;
+      if (!eligible)
+        continue;
+      // the beat itself, and the beats just ahead of it, must find free entries
+      for (longint b = element.beat; b >= 0 && eligible; b--) begin
+        longint lookup;
+        if (beat_records[b].accepted < element.accepted - 8)
+          break;
+        needed = new_lines_of_beat.exists(b) ? new_lines_of_beat[b] : 0;
+        if (needed == 0)
+          continue;
+        if (!beat_has_room.exists(b)) begin
+          lookup = beat_records[b].accepted + 1;
+          in_use = 0;
+          foreach (reference.segments[s])
+            if (reference.segments[s].first_beat < b && reference.segments[s].freed >= lookup)
+              in_use++;
+          beat_has_room[b] = entries - in_use >= needed;
+        end
+        if (!beat_has_room[b])
+          eligible = 1'b0;
+      end
+      if (!eligible)
+        continue;
+      merge_latency_count++;
+      if (element.written - element.accepted > worst_merge_latency)
+        worst_merge_latency = int'(element.written - element.accepted);
+      if (element.written - element.accepted > MERGE_LATENCY_LIMIT && error_count < 30)
+        fail($sformatf("merge latency %0d cycles (element accepted at edge %0d, column %0d) over the limit of %0d",
+                       element.written - element.accepted, element.accepted, element.column, MERGE_LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic finish_run();
+    final_flush();
+    if (wcb_macro_probe::collisions != 0)
+      fail($sformatf("%0d macro rows read at the edge they were written", wcb_macro_probe::collisions));
+    if (reference.pending_elements() != 0)
+      fail("elements left undrained at the end of the run");
+    merge_latency_figure();
+    if (merge_latency_count == 0)
+      fail("no element qualified for the merge latency figure");
+    $display("FIGURE merge_latency_cycles %0d", worst_merge_latency);
+    $display("FIGURE drain_latency_cycles %0d", worst_drain_latency);
+    $display("run %s: %0d edges, %0d elements, %0d beats drained, %0d elements timed",
+             test_name, edge_index, elements_accepted, beats_drained, merge_latency_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  logic [41:0] pool[$];
+  bit          background_on      = 1'b0;
+  int          background_percent = 60;
+  int          background_conflict = 20;
+
+  function automatic beat_t random_beat(int conflict_percent, int fresh_percent, int full_percent);
+    beat_t beat;
+    int    used [8];
+    beat = empty_beat();
+    for (int c = 0; c < 8; c++)
+      used[c] = 0;
+    for (int i = 0; i < 4; i++) begin
+      int          column;
+      logic [41:0] line;
+      if (!rng.chance(80))
+        continue;
+      if (rng.chance(fresh_percent) || pool.size() == 0) begin
+        line = fresh_line();
+        if (pool.size() < 24)
+          pool.push_back(line);
+        else
+          pool[rng.range(0, pool.size() - 1)] = line;
+      end else
+        line = pool[rng.range(0, pool.size() - 1)];
+      column = rng.range(0, 7);
+      if (!rng.chance(conflict_percent))
+        for (int t = 0; t < 8 && used[column] != 0; t++)
+          column = (column + 1) % 8;
+      used[column]++;
+      beat.lane[i] = make_lane(line, column, random_be(full_percent));
+    end
+    return beat;
+  endfunction
+
+  initial begin : background_traffic
+    forever begin
+      @(tick);
+      if (background_on && beat_queue.size() < 4) begin
+        if (rng.chance(background_percent))
+          push_beat(random_beat(background_conflict, 15, 40));
+        else
+          push_idle(1);
+      end
+    end
+  end
+
+  task automatic l2_defaults();
+    l2_round_trip_min   = 6;
+    l2_round_trip_max   = 20;
+    l2_exact_round_trip = 1'b0;
+    l2_grant_percent    = 100;
+    l2_stray_grant_percent = 0;
+    l2_done_min         = 1;
+    l2_done_max         = 3;
+    l2_done_hold        = 1'b0;
+    l2_credit_on_fill   = 1'b1;
+    l2_initial_credits  = 32;
+  endtask
+
+  function automatic int owned_count(logic [41:0] lines[$]);
+    int count = 0;
+    for (int id = 0; id < 64; id++)
+      if (reference.id_state[id] == ID_OWNED)
+        foreach (lines[k])
+          if (reference.id_line[id] == lines[k])
+            count++;
+    return count;
+  endfunction
+
+  function automatic int id_of_line(logic [41:0] line);
+    for (int id = 0; id < 64; id++)
+      if (reference.id_state[id] != ID_FREE && reference.id_line[id] == line)
+        return id;
+    return -1;
+  endfunction
+
+  task automatic wait_owned(logic [41:0] lines[$], int limit);
+    longint start = edge_index;
+    while (owned_count(lines) < lines.size()) begin
+      @(tick);
+      if (edge_index - start > limit) begin
+        fail($sformatf("%0d of %0d lines owned in time", owned_count(lines), lines.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_rfo_of(logic [41:0] line, int limit, output int id);
+    longint start = edge_index;
+    id = -1;
+    while (id < 0) begin
+      for (int k = 0; k < 64; k++)
+        if ((reference.id_state[k] == ID_WAIT) && reference.id_line[k] == line)
+          id = k;
+      if (id >= 0)
+        break;
+      @(tick);
+      if (edge_index - start > limit) begin
+        fail($sformatf("no RFO for line %h", line));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] values [7]);
+    logic [31:0] data;
+    axi_read(REG_MERGED, data);
+    values[0] = data;
+    axi_read(REG_ALLOCATED, data);
+    values[1] = data;
+    axi_read(REG_FILLS, data);
+    values[2] = data;
+    axi_read(REG_DRAINS_L2, data);
+    values[3] = data;
+    axi_read(REG_DRAINS_L1, data);
+    values[4] = data;
+    axi_read(REG_RECALLS, data);
+    values[5] = data;
+    axi_read(REG_STALLS, data);
+    values[6] = data;
+  endtask
+
+  task automatic check_counters(string when);
+    logic [31:0] values [7];
+    read_counters(values);
+    if (values[0] !== 32'(reference.merged))
+      fail($sformatf("%s: MERGED %0d, expected %0d", when, values[0], reference.merged));
+    if (values[1] !== 32'(reference.allocated))
+      fail($sformatf("%s: ALLOCATED %0d, expected %0d", when, values[1], reference.allocated));
+    if (values[2] !== 32'(reference.fills))
+      fail($sformatf("%s: FILLS %0d, expected %0d", when, values[2], reference.fills));
+    if (values[3] !== 32'(reference.drains_l2))
+      fail($sformatf("%s: DRAINS_L2 %0d, expected %0d", when, values[3], reference.drains_l2));
+    if (values[4] !== 32'(reference.drains_l1))
+      fail($sformatf("%s: DRAINS_L1 %0d, expected %0d", when, values[4], reference.drains_l1));
+    if (values[5] !== 32'(reference.recalls))
+      fail($sformatf("%s: RECALLS %0d, expected %0d", when, values[5], reference.recalls));
+  endtask
+
+  task automatic read_stalls(output logic [31:0] value);
+    axi_read(REG_STALLS, value);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // four elements per cycle into held lines in distinct columns
+  task automatic test_hit_stream();
+    logic [41:0] held[$];
+    logic [31:0] stalls;
+    beat_t       beat;
+    longint      start;
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    l2_round_trip_min = 12;
+    l2_round_trip_max = 24;
+    for (int k = 0; k < 12; k++)
+      held.push_back(fresh_line());
+    for (int k = 0; k < 3; k++) begin
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(held[4*k + i], i, 8'h01);
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    wait_owned(held, 200);
+
+    // a fill would take columns from the stream, so every line is owned first
+    count_stalls  = 1'b1;
+    stalled_edges = 0;
+    start = edge_index;
+    for (int n = 0; n < 700; n++) begin
+      int order [8];
+      for (int c = 0; c < 8; c++)
+        order[c] = c;
+      for (int c = 7; c > 0; c--) begin
+        int j = rng.range(0, c);
+        int t = order[c];
+        order[c] = order[j];
+        order[j] = t;
+      end
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(held[rng.range(0, 11)], order[i], random_be(30) & 8'h7F | 8'h01);
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    count_stalls = 1'b0;
+    if (stalled_edges != 0)
+      fail($sformatf("hit stream stalled for %0d of %0d cycles", stalled_edges, edge_index - start));
+    $display("hit stream: 2800 elements in %0d cycles", edge_index - start);
+    read_stalls(stalls);
+    if (stalls !== 32'd0)
+      fail($sformatf("STALLS reads %0d after a hit stream without conflicts", stalls));
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
+  // one new whole line every two cycles at the largest covered round trip
+  task automatic run_new_lines(int round_trip, int lines, int window_start, int window_length,
+                               output real lines_per_cycle, output real merged_per_cycle);
+    longint start;
+    int     fresh;
+    int     merged;
+    l2_exact_round_trip = 1'b1;
+    l2_round_trip_min   = round_trip;
+    l2_grant_percent    = 100;
+    l2_done_min         = 1;
+    l2_done_max         = 2;
+    count_stalls  = 1'b1;
+    stalled_edges = 0;
+    rfo_edges.delete();
+    fills_late = 0;
+    start = edge_index;
+    for (int n = 0; n < lines; n++)
+      push_full_line(fresh_line());
+    wait_beats_sent(lines * 40);
+    count_stalls = 1'b0;
+    wait_quiet(4 * round_trip + 400);
+
+    fresh = 0;
+    foreach (rfo_edges[k])
+      if (rfo_edges[k] >= start + window_start && rfo_edges[k] < start + window_start + window_length)
+        fresh++;
+    merged = 0;
+    foreach (latency_records[k])
+      if (latency_records[k].written >= start + window_start && latency_records[k].written < start + window_start + window_length)
+        merged++;
+    lines_per_cycle  = real'(fresh) / real'(window_length);
+    merged_per_cycle = real'(merged) / real'(window_length);
+  endtask
+
+  task automatic test_new_lines();
+    real         lines_rate;
+    real         merge_rate;
+    logic [31:0] stalls;
+    int          round_trip;
+    round_trip = 2 * entries - ENTRY_OWN_CYCLES;
+    l2_initial_credits = entries + 8;
+    run_new_lines(round_trip, 400, 2 * round_trip, 400, lines_rate, merge_rate);
+    if (stalled_edges != 0)
+      fail($sformatf("new lines stalled for %0d cycles at round trip %0d", stalled_edges, round_trip));
+    if (fills_late != 0)
+      fail($sformatf("%0d fills not accepted at the round trip of %0d cycles", fills_late, round_trip));
+    read_stalls(stalls);
+    if (stalls !== 32'd0)
+      fail($sformatf("STALLS reads %0d after new lines at round trip %0d", stalls, round_trip));
+    $display("new lines: round trip %0d, %0.3f lines and %0.3f elements per cycle", round_trip, lines_rate, merge_rate);
+    if (lines_rate < 0.5)
+      fail($sformatf("new lines at %0.3f per cycle, below 0.5", lines_rate));
+  endtask
+
+  task automatic test_workload();
+    real lines_rate;
+    real merge_rate;
+    int  round_trip;
+    round_trip = 2 * entries - ENTRY_OWN_CYCLES;
+    l2_initial_credits = entries + 8;
+    run_new_lines(round_trip, 500, 2 * round_trip + 20, 600, lines_rate, merge_rate);
+    $display("FIGURE merge_elements_per_cycle %0.3f", merge_rate);
+    $display("FIGURE new_lines_per_cycle %0.3f", lines_rate);
+    if (merge_rate < 4.0)
+      fail($sformatf("merge rate %0.3f elements per cycle, below 4.0", merge_rate));
+    if (lines_rate < 0.5)
+      fail($sformatf("new line rate %0.3f per cycle, below 0.5", lines_rate));
+  endtask
+
+  task automatic test_long_round_trip();
+    real lines_rate;
+    real merge_rate;
+    real expected;
+    int  round_trip;
+    round_trip = 2 * entries - ENTRY_OWN_CYCLES + 40;
+    l2_initial_credits = entries + 8;
+    expected = real'(entries) / real'(round_trip + ENTRY_OWN_CYCLES);
+    run_new_lines(round_trip, 260, 2 * (round_trip + ENTRY_OWN_CYCLES), 4 * (round_trip + ENTRY_OWN_CYCLES), lines_rate, merge_rate);
+    $display("FIGURE long_round_trip_lines_per_cycle %0.3f", lines_rate);
+    $display("long round trip: %0d cycles, %0.4f lines per cycle, expected %0.4f", round_trip, lines_rate, expected);
+    if (lines_rate < expected - 0.01 || lines_rate > expected + 0.01)
+      fail($sformatf("new line rate %0.4f per cycle at round trip %0d, expected %0.4f", lines_rate, round_trip, expected));
+  endtask
+
+  // lane and fill column conflicts, and the head's drain around them
+  task automatic test_conflicts();
+    beat_t       beat;
+    logic [41:0] lines[$];
+    logic [41:0] head;
+    logic [41:0] first_wait;
+    logic [41:0] second_wait;
+    logic [31:0] stalls;
+    longint      sent;
+
+    axi_write(REG_IDLE_LIMIT, 32'd16);
+    l2_round_trip_min = 4;
+    l2_round_trip_max = 14;
+
+    // lane conflicts: shared columns, shared lines and shared bytes
+    for (int k = 0; k < 6; k++)
+      lines.push_back(fresh_line());
+    for (int n = 0; n < 80; n++) begin
+      beat = empty_beat();
+      case (n % 4)
+        0: for (int i = 0; i < 4; i++)
+             beat.lane[i] = make_lane(lines[rng.range(0, 5)], rng.range(0, 2), random_be(30));
+        1: begin
+             logic [41:0] line = lines[rng.range(0, 5)];
+             int          column = rng.range(0, 7);
+             logic [7:0]  be = random_be(50);
+             for (int i = 0; i < 4; i++)
+               beat.lane[i] = make_lane(line, column, be);
+           end
+        2: begin
+             logic [41:0] line = lines[rng.range(0, 5)];
+             for (int i = 0; i < 4; i++)
+               beat.lane[i] = make_lane(line, rng.range(0, 7), random_be(30));
+           end
+        default: beat = random_beat(60, 10, 30);
+      endcase
+      push_beat(beat);
+      if (rng.chance(30))
+        push_idle(rng.range(1, 3));
+    end
+    wait_beats_sent();
+    read_stalls(stalls);
+    if (stalls == 32'd0)
+      fail("STALLS reads 0 after split beats");
+
+    // fill column conflicts: partial lines fill while merges use the same columns
+    for (int n = 0; n < 120; n++) begin
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++) begin
+        logic [41:0] line = rng.chance(20) ? fresh_line() : lines[rng.range(0, 5)];
+        if (rng.chance(20))
+          lines[rng.range(0, 5)] = line;
+        beat.lane[i] = make_lane(line, (i + 2 * (n % 4)) % 8, random_be(20));
+      end
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    wait_quiet(3000);
+
+    // column-conflict beat and back-to-back fills around the head's drain
+    for (int offset = -2; offset <= 3; offset++) begin
+      head        = fresh_line();
+      first_wait  = fresh_line();
+      second_wait = fresh_line();
+      l2_hold_line[first_wait]  = 1'b1;
+      l2_hold_line[second_wait] = 1'b1;
+      l2_round_trip_min = 3;
+      l2_round_trip_max = 3;
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(head, i, 8'hFF);
+      push_beat(beat);
+      beat = empty_beat();
+      for (int i = 0; i < 3; i++)
+        beat.lane[i] = make_lane(head, 4 + i, 8'hFF);
+      beat.lane[3] = make_lane(first_wait, 0, 8'h0F);
+      push_beat(beat);
+      beat = empty_beat();
+      beat.lane[0] = make_lane(second_wait, 1, 8'hF0);
+      push_beat(beat);
+      wait_beats_sent();
+      begin
+        logic [41:0] owned[$];
+        owned.push_back(head);
+        wait_owned(owned, 100);
+      end
+      wait_edges(2);
+
+      // four lanes of column 7 complete the head, so it closes after the last
+      beat = empty_beat();
+      beat.lane[0] = make_lane(head, 7, 8'h03);
+      beat.lane[1] = make_lane(head, 7, 8'h0C);
+      beat.lane[2] = make_lane(head, 7, 8'h30);
+      beat.lane[3] = make_lane(head, 7, 8'hC3);
+      push_beat(beat);
+      sent = edge_index + 1;
+      beat = empty_beat();
+      beat.lane[0] = make_lane(head, 7, 8'h81);
+      beat.lane[1] = make_lane(first_wait, 7, 8'h01);
+      push_beat(beat);
+      beat = empty_beat();
+      beat.lane[2] = make_lane(second_wait, 7, 8'h80);
+      beat.lane[3] = make_lane(head, 3, 8'h10);
+      push_beat(beat);
+
+      // release the two held fills on consecutive edges around the split
+      while (edge_index + 1 < sent + offset + 1)
+        @(tick);
+      for (int k = 0; k < l2_requests.size(); k++)
+        if (l2_requests[k].line == first_wait || l2_requests[k].line == second_wait)
+          l2_requests[k].due = 0;
+      l2_hold_line.delete();
+      wait_beats_sent();
+      wait_quiet(400);
+    end
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
+  // allocation order, closed lines, beat order under stalls and credits
+  task automatic test_ordering();
+    beat_t       beat;
+    logic [41:0] line;
+    logic [41:0] others[$];
+    logic [31:0] status;
+    int          prior;
+
+    // four new lines in distinct columns in one beat
+    for (int n = 0; n < 12; n++) begin
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(fresh_line(), (i + n) % 8, random_be(50));
+      push_beat(beat);
+      push_idle(rng.range(1, 4));
+    end
+    wait_beats_sent();
+
+    // merges into a closing line; L2 acknowledges its drain beats late
+    l2_round_trip_min = 2;
+    l2_round_trip_max = 2;
+    l2_done_min = 30;
+    l2_done_max = 30;
+    for (int n = 0; n < 6; n++) begin
+      line = fresh_line();
+      push_full_line(line);
+      for (int k = 0; k < 10; k++) begin
+        beat = empty_beat();
+        beat.lane[k % 4] = make_lane(line, rng.range(0, 7), random_be(20));
+        push_beat(beat);
+      end
+      push_idle(rng.range(2, 9));
+      beat = empty_beat();
+      beat.lane[0] = make_lane(line, 0, 8'h0F);
+      push_beat(beat);
+    end
+    wait_beats_sent();
+
+    // a burst of whole lines meets the limit of eight open drain beats
+    for (int n = 0; n < 14; n++)
+      push_full_line(fresh_line());
+    wait_beats_sent();
+    wait_quiet(1500);
+    l2_done_min = 1;
+    l2_done_max = 3;
+
+    // lanes of later beats stay in beat order while lookup is busy
+    for (int n = 0; n < 8; n++) begin
+      line = fresh_line();
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(n % 2 ? fresh_line() : line, 3, 8'hFF);
+      push_beat(beat);
+      beat = empty_beat();
+      beat.lane[1] = make_lane(line, 5, 8'h3C);
+      push_beat(beat);
+      beat = empty_beat();
+      beat.lane[0] = make_lane(line, 5, 8'h3C);
+      push_beat(beat);
+      beat = empty_beat();
+      beat.lane[3] = make_lane(line, 5, 8'h18);
+      beat.lane[2] = make_lane(line, 6, 8'h01);
+      push_beat(beat);
+      push_idle(rng.range(0, 3));
+    end
+    wait_beats_sent();
+    wait_quiet(1500);
+
+    // an L2 that leaves reset first returns three credits once rfo_active is up
+    core_reset_begin();
+    l2_initial_credits = 3;
+    l2_credit_on_fill  = 1'b0;
+    wait_edges(RESET_CORE_CYCLES);
+    core_reset_end();
+    while (!core_events)
+      @(tick);
+    for (int n = 0; n < 5; n++)
+      others.push_back(fresh_line());
+    beat = empty_beat();
+    for (int i = 0; i < 4; i++)
+      beat.lane[i] = make_lane(others[i], i, 8'h01);
+    push_beat(beat);
+    beat = empty_beat();
+    beat.lane[0] = make_lane(others[4], 4, 8'h01);
+    push_beat(beat);
+    prior = rfo_edges.size();
+    wait_beats_sent();
+    wait_edges(60);
+    if (rfo_edges.size() - prior != 3)
+      fail($sformatf("%0d RFOs issued with three credits returned after reset", rfo_edges.size() - prior));
+    axi_read(REG_STATUS, status);
+    if (status[13:8] !== 6'd0 || status[5:0] !== 6'd5 || status[18] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h with five entries, no credit left and rfo_active", status));
+    l2_credit_pending += 2;
+    wait_edges(20);
+    if (rfo_edges.size() - prior != 5)
+      fail($sformatf("%0d RFOs issued after two more credits", rfo_edges.size() - prior));
+    l2_credit_on_fill = 1'b1;
+    l2_credit_pending += 16;
+    wait_quiet(1500);
+  endtask
+
+  // recall in every entry state, and a deadlock between two cores
+  task automatic test_recall();
+    beat_t       beat;
+    logic [41:0] head;
+    logic [41:0] behind;
+    logic [41:0] waiting;
+    logic [41:0] owned[$];
+    logic [31:0] status;
+    int          behind_id;
+    int          waiting_id;
+    int          rfos;
+    longint      start;
+
+    l2_round_trip_min = 4;
+    l2_round_trip_max = 4;
+    axi_write(REG_IDLE_LIMIT, 32'd12);
+
+    // free entries
+    recall_plans.push_back('{edge_index + 3, entries - 1, 1});
+    recall_plans.push_back('{edge_index + 4, 0, 1});
+    wait_edges(12);
+
+    // owned entry behind a head that waits for its fill
+    head   = fresh_line();
+    behind = fresh_line();
+    l2_hold_line[head] = 1'b1;
+    beat = empty_beat();
+    beat.lane[0] = make_lane(head, 0, 8'h0F);
+    beat.lane[1] = make_lane(behind, 1, 8'h0F);
+    push_beat(beat);
+    wait_beats_sent();
+    owned.delete();
+    owned.push_back(behind);
+    wait_owned(owned, 100);
+    behind_id = id_of_line(behind);
+    wait_edges(2);
+    l2_hold_line[behind] = 1'b1;
+    recall_plans.push_back('{edge_index + 3, behind_id, 0});
+    for (int k = 0; k < 5; k++) begin
+      beat = empty_beat();
+      beat.lane[0] = make_lane(behind, 2 + k, 8'h11 << (k % 4));
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    wait_edges(10);
+    if (reference.id_state[behind_id] != ID_WAIT)
+      fail($sformatf("recalled entry %0d did not request its line again (state %s)", behind_id, reference.id_state[behind_id].name()));
+
+    // waiting entry: recall while its RFO is in flight
+    recall_plans.push_back('{edge_index + 2, behind_id, 0});
+    wait_edges(8);
+
+    // another core changes the line prior L2 returns it
+    l2_memory[behind] = rng.wide();
+    l2_hold_line.delete(behind);
+    for (int k = 0; k < l2_requests.size(); k++)
+      if (l2_requests[k].line == behind)
+        l2_requests[k].due = 0;
+    wait_owned(owned, 100);
+    l2_hold_line.delete();
+    for (int k = 0; k < l2_requests.size(); k++)
+      l2_requests[k].due = 0;
+    wait_quiet(600);
+
+    // request state: no credit left for the request that follows a recall
+    l2_credit_on_fill = 1'b0;
+    l2_credit_pending = 0;
+    wait_edges(4);
+    start = edge_index;
+    while (reference.credits > 2 && edge_index - start < 1500) begin
+      beat = empty_beat();
+      beat.lane[0] = make_lane(fresh_line(), 2, 8'h01);
+      push_beat(beat);
+      wait_beats_sent();
+      wait_edges(6);
+    end
+    wait_quiet(300);
+    head   = fresh_line();
+    behind = fresh_line();
+    l2_hold_line[head] = 1'b1;
+    beat = empty_beat();
+    beat.lane[0] = make_lane(head, 0, 8'h01);
+    beat.lane[1] = make_lane(behind, 1, 8'h01);
+    push_beat(beat);
+    wait_beats_sent();
+    owned.delete();
+    owned.push_back(behind);
+    wait_owned(owned, 100);
+    behind_id = id_of_line(behind);
+    wait_edges(4);
+    l2_hold_line[behind] = 1'b1;
+    recall_plans.push_back('{edge_index + 2, behind_id, 0});
+    wait_edges(8);
+    if (reference.id_state[behind_id] != ID_REQUEST)
+      fail($sformatf("entry %0d not in Request after a recall without credits (%s)", behind_id, reference.id_state[behind_id].name()));
+    recall_plans.push_back('{edge_index + 2, behind_id, 0});
+    wait_edges(8);
+    axi_read(REG_STATUS, status);
+    if (status[13:8] !== 6'd0)
+      fail($sformatf("STATUS credits %0d, expected none", status[13:8]));
+    l2_credit_on_fill = 1'b1;
+    l2_credit_pending = 24;
+    l2_hold_line.delete();
+    for (int k = 0; k < l2_requests.size(); k++)
+      l2_requests[k].due = 0;
+    wait_quiet(800);
+
+    // closed entry: a whole line is closed at the edge_index after its fill
+    behind = fresh_line();
+    push_full_line(behind);
+    wait_beats_sent();
+    wait_rfo_of(behind, 40, waiting_id);
+    recall_after_fill_id     = waiting_id;
+    recall_after_fill_expect = 1;
+    wait_quiet(300);
+    recall_after_fill_id = -1;
+
+    // two cores each own the other's head line; recalls break the cycle
+    head    = fresh_line();
+    behind  = fresh_line();
+    waiting = fresh_line();
+    l2_hold_line[head] = 1'b1;
+    beat = empty_beat();
+    beat.lane[0] = make_lane(head, 0, 8'h3C);
+    beat.lane[1] = make_lane(behind, 4, 8'hC3);
+    beat.lane[2] = make_lane(waiting, 6, 8'hFF);
+    push_beat(beat);
+    wait_beats_sent();
+    owned.delete();
+    owned.push_back(behind);
+    owned.push_back(waiting);
+    wait_owned(owned, 100);
+    axi_write(REG_CONTROL, 32'h1);
+    rfos = int'(beats_drained);
+    wait_edges(60);
+    if (beats_drained != rfos)
+      fail("a line drained while the head was not owned");
+    l2_hold_line[behind]  = 1'b1;
+    l2_hold_line[waiting] = 1'b1;
+    behind_id  = id_of_line(behind);
+    waiting_id = id_of_line(waiting);
+    recall_plans.push_back('{edge_index + 2, behind_id, 0});
+    recall_plans.push_back('{edge_index + 3, waiting_id, 0});
+    wait_edges(10);
+
+    // the other core writes both lines, then gives the head line back
+    l2_memory[behind] = rng.wide();
+    l2_memory[head]   = rng.wide();
+    l2_hold_line.delete(head);
+    for (int k = 0; k < l2_requests.size(); k++)
+      if (l2_requests[k].line == head)
+        l2_requests[k].due = 0;
+    wait_edges(30);
+    l2_hold_line.delete();
+    for (int k = 0; k < l2_requests.size(); k++)
+      l2_requests[k].due = 0;
+    wait_quiet(600);
+    axi_write(REG_CONTROL, 32'h0);
+    check_counters("after recalls");
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
+  // each reset alone and all together, and resets across AXI transfers
+  task automatic test_resets();
+    logic [31:0]  data;
+    logic [63:0]  value;
+    logic [31:0]  values [7];
+    bit           tdo;
+
+    l2_grant_percent = 80;
+    l2_done_max      = 4;
+    axi_write(REG_HIGH_WATER, 32'd20);
+    axi_write(REG_IDLE_LIMIT, 32'd40);
+
+    // rst_n alone in mid-traffic
+    background_on = 1'b1;
+    wait_edges(rng.range(150, 250));
+    background_on = 1'b0;
+    core_reset(RESET_CORE_CYCLES);
+    element_after_core_reset();
+    wait_edges(12);
+    read_counters(values);
+    if (values[0] !== 32'd1 || values[1] !== 32'd1 || values[6] !== 32'd0)
+      fail($sformatf("counters after rst_n: MERGED %0d ALLOCATED %0d STALLS %0d, expected 1 1 0", values[0], values[1], values[6]));
+    axi_expect(REG_HIGH_WATER, 32'h3F, 32'd20, "HIGH_WATER after rst_n");
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'd40, "IDLE_LIMIT after rst_n");
+
+    // axi_rst_n alone in mid-traffic, with a read held across its end
+    background_on = 1'b1;
+    wait_edges(rng.range(60, 120));
+    fork
+      axi_reset(RESET_AXI_CYCLES);
+      begin
+        wait_edges(1);
+        axi_expect(REG_STATUS, 32'h0, 32'h0, "STATUS during AXI traffic");
+      end
+    join
+    axi_expect(REG_HIGH_WATER, 32'h3F, 32'(entries - 4), "HIGH_WATER after axi_rst_n");
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'(IDLE_LIMIT_RESET), "IDLE_LIMIT after axi_rst_n");
+    axi_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after axi_rst_n");
+    wait_edges(rng.range(60, 120));
+
+    // jtag_trst_n alone in the middle of an IDCODE scan
+    tap_idle();
+    tap_clock(1'b1, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    tap_clock(1'b0, 1'b0, tdo, 1'b0);
+    for (int i = 0; i < 10; i++)
+      tap_clock(1'b0, 1'b1, tdo, 1'b1);
+    #(TCK_PERIOD_NS / 4.0);
+    tap_reset_pin();
+    tap_check_idcode_after_reset();
+    tap_check_bypass(IR_BYPASS);
+
+    // all resets together from a random point of the traffic
+    wait_edges(rng.range(20, 200));
+    wait_fabric_phase();
+    background_on = 1'b0;
+    core_reset_begin();
+    axi_rst_n   = 1'b0;
+    jtag_trst_n = 1'b0;
+    fork
+      begin
+        wait_edges(RESET_CORE_CYCLES);
+        core_reset_end();
+        axi_rst_n = 1'b1;
+      end
+      begin
+        #(TCK_PERIOD_NS);
+        jtag_trst_n  = 1'b1;
+        tap_in_reset = 1'b1;
+      end
+    join
+    fork
+      element_after_core_reset();
+      axi_expect(REG_HIGH_WATER, 32'h3F, 32'(entries - 4), "HIGH_WATER after all resets");
+      tap_check_idcode_after_reset();
+    join
+    background_on = 1'b1;
+    wait_edges(100);
+    background_on = 1'b0;
+    wait_beats_sent();
+
+    // a reset in each cycle of an AXI transfer
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 6; offset++)
+        for (int write = 0; write < 2; write++) begin
+          axi_op       op;
+          logic [31:0] old_value;
+          logic [31:0] new_value;
+          axi_read(REG_HIGH_WATER, old_value);
+          new_value = 32'((old_value[5:0] + 7) % 64);
+          if (write)
+            op = new(1'b1, REG_HIGH_WATER, new_value, 4'hF);
+          else
+            op = new(1'b0, REG_MERGED, '0, '0);
+          wait_fabric_phase();
+          axi_queue.push_back(op);
+          wait_edges(2 * offset + 1);
+          if (kind == 0)
+            fork
+              core_reset(RESET_CORE_CYCLES);
+              begin
+                wait_edges(1);
+                axi_expect(REG_STATUS, 32'h0, 32'h0, "STATUS across rst_n");
+              end
+            join
+          else
+            fork
+              axi_reset(RESET_AXI_CYCLES);
+              begin
+                wait_edges(1);
+                axi_expect(REG_STATUS, 32'h0, 32'h0, "STATUS across axi_rst_n");
+              end
+            join
+          while (!op.done && !op.aborted)
+            @(tick);
+          axi_read(REG_HIGH_WATER, data);
+          if (kind == 1 && data[5:0] !== 6'(entries - 4))
+            fail($sformatf("HIGH_WATER %0d after axi_rst_n at transfer cycle %0d", data[5:0], offset));
+          if (kind == 0 && data[5:0] !== old_value[5:0] && !(write && data[5:0] === new_value[5:0]))
+            fail($sformatf("HIGH_WATER %0d after rst_n at transfer cycle %0d, expected %0d%s", data[5:0], offset,
+                           old_value[5:0], write ? $sformatf(" or %0d", new_value[5:0]) : ""));
+          if (kind == 0 && write && op.done && data[5:0] !== new_value[5:0])
+            fail($sformatf("completed write of HIGH_WATER lost across rst_n at transfer cycle %0d", offset));
+        end
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
+    background_on = 1'b1;
+    wait_edges(150);
+    background_on = 1'b0;
+  endtask
+
+  // BIST from the TAP during traffic
+  task automatic run_bist(output logic [17:0] status);
+    logic [31:0] data;
+    longint      start;
+    bist_busy_edges.delete();
+    bist_row0_writes.delete();
+    bist_first_running = -1;
+    bist_last_running  = -1;
+    bist_start_seen    = -1;
+    bist_watch         = 1'b1;
+    excluded_from.push_back(edge_index - 30);
+    tap_bist_run(1'b1);
+    start = edge_index;
+    forever begin
+      axi_read(REG_STATUS, data);
+      if (data[17]) begin
+        if (bist_first_running < 0)
+          bist_first_running = edge_index;
+        bist_last_running = edge_index;
+        if (bist_start_seen >= 0 && data[5:0] !== 6'd0)
+          fail($sformatf("STATUS shows %0d entries in use while BIST runs", data[5:0]));
+      end else if (bist_first_running >= 0)
+        break;
+      if (edge_index - start > 12000) begin
+        fail("BIST did not finish");
+        break;
+      end
+      wait_edges(6);
+    end
+    bist_watch = 1'b0;
+    excluded_to.push_back(edge_index + 10);
+    if (bist_start_seen < 0)
+      fail("no March C- write of row 0 seen on the eight macros");
+    foreach (bist_busy_edges[k])
+      if (bist_busy_edges[k] > bist_start_seen && bist_busy_edges[k] < bist_last_running - 10) begin
+        fail($sformatf("fill_ready, drain_req or elem_ready high at edge %0d while BIST runs", bist_busy_edges[k]));
+        break;
+      end
+    if (bist_first_running < 0)
+      fail("STATUS never showed BIST running");
+    tap_bist_status(status);
+    if (!status[0])
+      fail($sformatf("BIST_STATUS 0x%05h without done after BIST ended", status));
+    tap_bist_run(1'b0);
+  endtask
+
+  task automatic test_bist_pass();
+    logic [17:0] status;
+    logic [31:0] data;
+    tap_check_idcode_after_reset();
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode_after_reset();
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'h3);
+    background_on = 1'b1;
+    background_conflict = 10;
+    wait_edges(200);
+    run_bist(status);
+    if (status[1:0] !== 2'b01 || status[2] !== 1'b0)
+      fail($sformatf("BIST_STATUS 0x%05h, expected done without fail", status));
+    axi_read(REG_STATUS, data);
+    if (data[17] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h after BIST", data));
+    wait_edges(300);
+    background_on = 1'b0;
+  endtask
+
+  task automatic test_bist_fault();
+    logic [17:0] status;
+    tap_check_idcode_after_reset();
+
+    // stuck-at read fault
+    wcb_macro_probe::fault_column = 3;
+    wcb_macro_probe::fault_row    = 17;
+    wcb_macro_probe::fault_bit    = 42;
+    wcb_macro_probe::fault_value  = 1'b1;
+    wcb_macro_probe::fault_on     = 1'b1;
+    run_bist(status);
+    wcb_macro_probe::fault_on = 1'b0;
+    if (status[1:0] !== 2'b11 || status[5:3] !== 3'd3 || status[11:6] !== 6'd17 || status[17:12] !== 6'd42)
+      fail($sformatf("BIST_STATUS 0x%05h for a stuck-at-1 at macro 3 row 17 bit 42 (done %b fail %b macro %0d row %0d bit %0d)",
+                     status, status[0], status[1], status[5:3], status[11:6], status[17:12]));
+
+    // write mask pin stuck at enabled
+    wcb_macro_probe::mask_fault_column = 5;
+    wcb_macro_probe::mask_fault_bit    = 37;
+    wcb_macro_probe::mask_fault_on     = 1'b1;
+    run_bist(status);
+    wcb_macro_probe::mask_fault_on = 1'b0;
+    if (status[1:0] !== 2'b11 || status[5:3] !== 3'd5 || status[17:12] !== 6'd37)
+      fail($sformatf("BIST_STATUS 0x%05h for a write mask stuck enabled at macro 5 bit 37 (done %b fail %b macro %0d row %0d bit %0d)",
+                     status, status[0], status[1], status[5:3], status[11:6], status[17:12]));
+
+    // functional again after a failing run
+    background_on = 1'b1;
+    wait_edges(200);
+    background_on = 1'b0;
+  endtask
+
+  // every register, and the drain rules that they set
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [41:0] held[$];
+    beat_t       beat;
+    longint      start;
+    int          drained;
+    int          slverr_addresses [7] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h044, 12'h100, 12'hFFC};
+
+    axi_ready_percent = 60;
+
+    // reset values
+    axi_expect(REG_CONTROL,    32'h1,    32'h0,              "CONTROL reset value");
+    axi_expect(REG_HIGH_WATER, 32'h3F,   32'(entries - 4),   "HIGH_WATER reset value");
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'(IDLE_LIMIT_RESET), "IDLE_LIMIT reset value");
+    axi_expect(REG_STATUS,     32'h7_003F, 32'h4_0000,       "STATUS after reset");
+    for (int r = 0; r < 7; r++)
+      axi_expect(12'h020 + 12'(4*r), 32'hFFFF_FFFF, 32'h0, "counter reset value");
+
+    // read and write
+    axi_write(REG_HIGH_WATER, 32'h15);
+    axi_expect(REG_HIGH_WATER, 32'h3F, 32'h15, "HIGH_WATER written");
+    axi_write(REG_IDLE_LIMIT, 32'hA5C3);
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'hA5C3, "IDLE_LIMIT written");
+    axi_write(REG_HIGH_WATER, 32'h2A, 4'h0);
+    axi_expect(REG_HIGH_WATER, 32'h3F, 32'h15, "HIGH_WATER after a write with no strobe");
+    axi_write(REG_IDLE_LIMIT, 32'h0001, 4'h0);
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'hA5C3, "IDLE_LIMIT after a write with no strobe");
+    axi_write(REG_CONTROL, 32'h1, 4'h0);
+    axi_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after a write with no strobe");
+
+    // outside the map
+    foreach (slverr_addresses[k]) begin
+      axi_write(12'(slverr_addresses[k]), 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      axi_read(12'(slverr_addresses[k]), data, RESP_SLVERR);
+    end
+    axi_expect(REG_HIGH_WATER, 32'h3F, 32'h15, "HIGH_WATER after writes outside the map");
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'hA5C3, "IDLE_LIMIT after writes outside the map");
+    axi_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after writes outside the map");
+
+    // read-only registers keep their values
+    axi_write(REG_WCB_ID, 32'h0, 4'hF, RESP_OKAY, 1'b0);
+    axi_expect(REG_WCB_ID, 32'hFFFF_FFFF, {16'h0, 8'h01, 8'(entries)}, "WCB_ID after a write");
+    axi_write(REG_MERGED, 32'h1234, 4'hF, RESP_OKAY, 1'b0);
+    axi_expect(REG_MERGED, 32'hFFFF_FFFF, 32'h0, "MERGED after a write");
+
+    // no drain rule met: partial owned lines stay
+    axi_write(REG_HIGH_WATER, 32'h3F);
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    for (int k = 0; k < 3; k++)
+      held.push_back(fresh_line());
+    beat = empty_beat();
+    for (int i = 0; i < 3; i++)
+      beat.lane[i] = make_lane(held[i], i, 8'h0F);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_owned(held, 100);
+    drained = int'(beats_drained);
+    wait_edges(150);
+    if (beats_drained != drained)
+      fail("a partial line drained with no drain rule met");
+    axi_read(REG_STATUS, status);
+    if (status[5:0] !== 6'd3 || status[13:8] !== 6'(reference.credits))
+      fail($sformatf("STATUS 0x%08h with three entries and %0d credits", status, reference.credits));
+
+    // HIGH_WATER: four entries in use close the head, three do not
+    axi_write(REG_HIGH_WATER, 32'd4);
+    held.push_back(fresh_line());
+    beat = empty_beat();
+    beat.lane[0] = make_lane(held[3], 3, 8'h0F);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_edges(80);
+    // The entry closed first stays in use until the edge after its close, so
+    // the next head may meet the same level at that edge.
+    if (beats_drained != drained + 1 && beats_drained != drained + 2)
+      fail($sformatf("%0d lines drained at four entries in use with HIGH_WATER 4, expected 1 or 2", beats_drained - drained));
+    axi_write(REG_HIGH_WATER, 32'd0);
+    wait_edges(40);
+    if (beats_drained != drained + 4)
+      fail($sformatf("%0d lines drained with HIGH_WATER 0, expected 4", beats_drained - drained));
+    axi_write(REG_HIGH_WATER, 32'h3F);
+
+    // IDLE_LIMIT: a partial line drains after its idle time
+    axi_write(REG_IDLE_LIMIT, 32'd50);
+    held.delete();
+    held.push_back(fresh_line());
+    drained = int'(beats_drained);
+    for (int k = 0; k < 6; k++) begin
+      beat = empty_beat();
+      beat.lane[0] = make_lane(held[0], k, 8'h01);
+      push_beat(beat);
+      push_idle(5);
+    end
+    wait_beats_sent();
+    start = last_accept_edge;
+    while (beats_drained == drained && edge_index - start < 200)
+      @(tick);
+    if (edge_index - start < 50 || edge_index - start > 50 + 16)
+      fail($sformatf("line with IDLE_LIMIT 50 drained %0d cycles after its last element", edge_index - start));
+    axi_write(REG_IDLE_LIMIT, 32'd0);
+    drained = int'(beats_drained);
+    beat = empty_beat();
+    beat.lane[0] = make_lane(fresh_line(), 2, 8'h01);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_edges(40);
+    if (beats_drained != drained + 1)
+      fail("owned line not drained at once with IDLE_LIMIT 0");
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+
+    // FLUSH drains every owned line while set
+    held.delete();
+    for (int k = 0; k < 4; k++)
+      held.push_back(fresh_line());
+    beat = empty_beat();
+    for (int i = 0; i < 4; i++)
+      beat.lane[i] = make_lane(held[i], 4 + i, 8'hF0);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_owned(held, 100);
+    drained = int'(beats_drained);
+    wait_edges(40);
+    axi_write(REG_CONTROL, 32'h1);
+    axi_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL written");
+    wait_edges(40);
+    if (beats_drained != drained + 4)
+      fail($sformatf("%0d of 4 lines drained with FLUSH set", beats_drained - drained));
+    axi_write(REG_CONTROL, 32'h0);
+
+    // counters: whole and partial lines, a recall and split beats
+    for (int n = 0; n < 10; n++)
+      push_full_line(fresh_line());
+    for (int n = 0; n < 20; n++)
+      push_beat(random_beat(30, 30, 30));
+    wait_beats_sent();
+    axi_write(REG_IDLE_LIMIT, 32'd0);
+    wait_quiet(1500);
+    wait_edges(10);
+    check_counters("after traffic");
+    read_stalls(data);
+    if (data == 32'd0)
+      fail("STALLS reads 0 after split beats");
+
+    // COUNTER_CLEAR
+    axi_write(REG_COUNTER_CLEAR, 32'h0);
+    axi_expect(REG_MERGED, 32'hFFFF_FFFF, 32'(reference.merged), "MERGED after writing 0 to COUNTER_CLEAR");
+    axi_write(REG_COUNTER_CLEAR, 32'h1);
+    reference.clear_counters();
+    check_counters("after COUNTER_CLEAR");
+    axi_expect(REG_STALLS, 32'hFFFF_FFFF, 32'h0, "STALLS after COUNTER_CLEAR");
+    for (int n = 0; n < 4; n++)
+      push_full_line(fresh_line());
+    wait_beats_sent();
+    wait_quiet(800);
+    wait_edges(10);
+    check_counters("after COUNTER_CLEAR and traffic");
+
+    // FILL_ERROR: a fill for an entry that does not wait is dropped
+    axi_expect(REG_STATUS, 32'h1_0000, 32'h0, "FILL_ERROR prior a stray fill");
+    fill_error_id = entries - 2;
+    wait_edges(20);
+    axi_expect(REG_STATUS, 32'h1_0000, 32'h1_0000, "FILL_ERROR after a stray fill");
+    for (int n = 0; n < 3; n++)
+      push_full_line(fresh_line());
+    wait_beats_sent();
+    wait_quiet(500);
+    axi_expect(REG_STATUS, 32'h1_0000, 32'h1_0000, "FILL_ERROR stays set");
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
+    axi_ready_percent = 100;
+  endtask
+
+  // constrained-random mix of all traffic
+  task automatic test_random();
+    int     phase_edges;
+    longint stop;
+    l2_round_trip_min = 2;
+    l2_round_trip_max = 40;
+    l2_grant_percent  = 70;
+    l2_stray_grant_percent = 20;
+    l2_done_min = 1;
+    l2_done_max = 12;
+    l2_initial_credits = 12;
+    background_conflict = 30;
+    background_on = 1'b1;
+    axi_ready_percent = 70;
+    stop = edge_index + 3000;
+    while (edge_index < stop) begin
+      int choice = rng.range(0, 99);
+      phase_edges = rng.range(60, 200);
+      background_percent = rng.range(30, 95);
+      case (rng.range(0, 4))
+        0: axi_write(REG_IDLE_LIMIT, 32'(rng.chance(50) ? rng.range(0, 8) : rng.range(20, 120)));
+        1: axi_write(REG_HIGH_WATER, 32'(rng.chance(30) ? 0 : rng.range(2, entries)));
+        2: axi_write(REG_CONTROL, 32'(rng.chance(40)));
+        default: ;
+      endcase
+      if (choice < 25) begin
+        // recalls of waiting and owned entries
+        for (int k = 0; k < 4; k++) begin
+          int id = rng.range(0, entries - 1);
+          if (reference.id_state[id] == ID_WAIT) begin
+            bit clash = fill_busy && fill_current.id == id;
+            if (!clash)
+              recall_plans.push_back('{edge_index + 2 + k, id, 0});
+          end else if (reference.id_state[id] == ID_OWNED && id_fill_edge[id] < edge_index - 2)
+            recall_plans.push_back('{edge_index + 2 + k, id, 2});
+        end
+      end else if (choice < 30) begin
+        l2_done_hold = 1'b1;
+        wait_edges(rng.range(10, 40));
+        l2_done_hold = 1'b0;
+      end else if (choice < 33 && stop - edge_index > 600) begin
+        background_on = 1'b0;
+        core_reset(RESET_CORE_CYCLES + rng.range(0, 6));
+        background_on = 1'b1;
+      end else if (choice < 38)
+        // an id above the entries can never be in Wait, so the fill is dropped
+        fill_error_id = rng.range(entries, 63);
+      wait_edges(phase_edges);
+    end
+    background_on = 1'b0;
+    axi_ready_percent = 100;
+    l2_stray_grant_percent = 0;
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin : run
+    for (int id = 0; id < 64; id++)
+      id_fill_edge[id] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng       = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+    reference = new(64);
+    offer     = empty_beat();
+    l2_defaults();
+    case (test_name)
+      "bist_pass", "bist_fault": watchdog_edges = 26000;
+      "resets":                  watchdog_edges = 14000;
+      default:                   watchdog_edges = 12000;
+    endcase
+
+    start_run();
+    case (test_name)
+      "hit_stream":      test_hit_stream();
+      "new_lines":       test_new_lines();
+      "conflicts":       test_conflicts();
+      "ordering":        test_ordering();
+      "recall":          test_recall();
+      "resets":          test_resets();
+      "bist_pass":       test_bist_pass();
+      "bist_fault":      test_bist_fault();
+      "axi":             test_axi();
+      "workload":        test_workload();
+      "random":          test_random();
+      "long_round_trip": test_long_round_trip();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
