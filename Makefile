@@ -28,13 +28,14 @@ model:
 # Flow
 # ==============================================================================
 
--include flow/flow.mk
+include flow/flow.mk
+-include flow/backend.mk
 
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
 
-ci: test early check-floorplan
+ci: test early check_floorplan check_chains
 
 clean:
 	rm -rf build/flow build/signoff

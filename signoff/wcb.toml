@@ -6,7 +6,7 @@ include = "signoff/wcb.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb   = "build/flow/results/6_final.odb"
 gds   = "build/flow/results/6_final.gds"
 

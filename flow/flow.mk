@@ -1,0 +1,81 @@
+# ==============================================================================
+# flow.mk    Koto-WCB synthesis, floorplan, placement and early sign-off
+# ==============================================================================
+
+FLOW_DIR      := build/flow
+FLOW_RESULTS  := $(FLOW_DIR)/results
+FLOW_LOGS     := $(FLOW_DIR)/logs
+FLOW_THREADS  := 8
+
+OPENROAD_RUN   = openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# The platform overwrites DONT_USE_CELLS, so it is set here for synthesis.
+# SLVT is held back for timing repair after placement.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+                 DFFLQx4_ASAP7_75t_* *_ASAP7_75t_SL
+
+ORFS_MAKE      = $(MAKE) -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+                 RESULTS_DIR=$(CURDIR)/$(FLOW_RESULTS) \
+                 LOG_DIR=$(CURDIR)/$(FLOW_LOGS) \
+                 REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/reports \
+                 OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects \
+                 NUM_CORES=$(FLOW_THREADS) \
+                 DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES     := $(wildcard constraints/wcb_*.sdc constraints/wcb_common.tcl)
+STAGE_COMMON  := flow/setup.tcl flow/settings.tcl flow/reports.tcl $(SDC_FILES)
+
+# An unmatched name in a constraint is only a warning in OpenSTA: fail on it.
+CHECK_LOG      = ! grep -E "(WARNING|ERROR) STA-[0-9]+\].* not found"
+
+.PHONY: synth floorplan place early check_floorplan check_chains scan_report clean_flow
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl design.json
+	$(ORFS_MAKE) do-yosys-canonicalize do-yosys
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v flow/floorplan.tcl flow/scan_swap.tcl \
+                                 flow/pdn.tcl $(STAGE_COMMON)
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD_RUN) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl || (rm -f $@; false)
+	$(CHECK_LOG) $(FLOW_LOGS)/2_floorplan.log || (rm -f $@; false)
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_COMMON)
+	$(OPENROAD_RUN) -log $(FLOW_LOGS)/3_place.log flow/place.tcl || (rm -f $@; false)
+	$(CHECK_LOG) $(FLOW_LOGS)/3_place.log || (rm -f $@; false)
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl || (rm -f $@; false)
+
+check_floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check_chains: $(FLOW_RESULTS)/3_place.odb
+	SCAN_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_RUN) scripts/check_chains.tcl
+
+scan_report: $(FLOW_RESULTS)/3_place.odb
+	SCAN_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_RUN) scripts/scan_report.tcl
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/wcb.toml --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_DIR)/signoff_early
+
+clean_flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,61 @@
+# ==============================================================================
+# settings.tcl    Koto-WCB floorplan and placement settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set core_utilization   0.46
+set aspect_ratio       1.5
+set site_width         0.054
+set row_height         0.270
+set core_margin_x      1.080
+set core_margin_y      1.620
+
+# ------------------------------------------------------------------------------
+# Macro field
+# ------------------------------------------------------------------------------
+
+set macro_master       fakeregfile_64x64
+set macro_halo_x       2.000
+set west_columns       {0 1 2 3}
+set east_columns       {4 5 6 7}
+set west_orientation   R0
+set east_orientation   MY
+set east_band_density  0.46
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set power_only_layers  {M8 M9}
+set pin_layers_side    {M4 M6}
+set pin_layers_top     {M5 M7}
+
+# ------------------------------------------------------------------------------
+# Pin edges
+# ------------------------------------------------------------------------------
+
+set pin_edges {
+  elem_*      left
+  drain_*     right
+  rfo_*       right
+  fill_*      right
+  axi_*       top
+  jtag_*      top
+  scan_*      top
+  clk         top
+  rst_n       top
+  clk_phase   top
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.58
+set tap_distance       25
+set max_placed_util    0.52
