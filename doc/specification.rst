@@ -66,7 +66,7 @@ in program order (later beat, or higher lane in one beat) wins.
 Address bits 5:3 select the column and bits 2:0 are not used: byte ``b`` of
 the 8-byte word is ``elem_data[64i+8b+7:64i+8b]``, written when
 ``elem_be[8i+b]`` is set. An element with no byte enable set is accepted and
-then ignored: it allocates nothing and writes nothing, and it is counted in
+then ignored, and takes no part in the column-conflict split: it allocates nothing and writes nothing, and it is counted in
 ``MERGED``.
 
 The write pipeline after E1 stalls only for a fill. A fill takes the write
@@ -252,7 +252,9 @@ L2 can recall the ownership of an entry with ``rfo_recall_valid`` and
 ``rfo_recall_id``, for example to break a deadlock between two cores that own
 each other's head lines. The recall is sampled at edge Q, acted on at Q+1, and
 answered at Q+2 by a one-cycle pulse on ``rfo_recall_ack`` with
-``rfo_recall_drain``. The outcome depends on the entry's state before Q+1.
+``rfo_recall_drain``. The outcome depends on the entry's state before Q+1. For an Owned entry the
+first row of the following table applies, even when a beat of an earlier line
+of the same identifier is still open.
 
 ==========================  ====================================  ================
 Entry state                 Action                                ``rfo_recall_drain``

@@ -34,9 +34,18 @@ package wcb_ref_model;
     ID_FREE,
     ID_WAIT,
     ID_OWNED,
-    ID_RECALL_SENT,
     ID_REQUEST
   } id_state_t;
+
+  // one line held by one entry identifier, from its RFO to its drain_done
+  typedef struct {
+    int          id;
+    logic [41:0] line;
+    longint      rfo_edge;
+    longint      fill_edge;
+    longint      beat_edge;
+    longint      ack_edge;
+  } tenure_t;
 
   class line_state;
     element_t     pending[$];
@@ -70,6 +79,8 @@ package wcb_ref_model;
     id_state_t    id_state[64];
     logic [41:0]  id_line[64];
     int           id_ordinal[64];
+    longint       id_give_up_edge[64];
+    tenure_t      tenures[$];
     int           credits;
     logic [41:0]  open_beats[$];
     segment_t     segments[$];
@@ -106,10 +117,12 @@ package wcb_ref_model;
       lines.delete();
       order.delete();
       open_beats.delete();
+      tenures.delete();
       for (int id = 0; id < 64; id++) begin
-        id_state[id]   = ID_FREE;
-        id_line[id]    = '0;
-        id_ordinal[id] = 0;
+        id_state[id]        = ID_FREE;
+        id_line[id]         = '0;
+        id_ordinal[id]      = 0;
+        id_give_up_edge[id] = -1;
       end
       credits = 0;
     endfunction
@@ -245,7 +258,9 @@ package wcb_ref_model;
         return $sformatf("drain beat for line %h: mask %h, data mismatch, %s", line, mask, text);
       end
 
-      segments.push_back('{state.pending[0].beat, edge_index - 5});
+      // The row is released for reuse at the latest one edge before its read,
+      // and the beat reaches the output register two edges after the read.
+      segments.push_back('{state.pending[0].beat, edge_index - 3});
       for (int j = 0; j <= best; j++)
         void'(state.pending.pop_front());
       elements_drained += best + 1;
@@ -254,6 +269,11 @@ package wcb_ref_model;
       if (state.beats > state.created)
         return $sformatf("drain beat for line %h without an RFO for its entry", line);
       open_beats.push_back(line);
+      foreach (tenures[t])
+        if (tenures[t].line == line && tenures[t].beat_edge < 0) begin
+          tenures[t].beat_edge = edge_index;
+          break;
+        end
       if (dest)
         drains_l1++;
       else
@@ -261,11 +281,19 @@ package wcb_ref_model;
       return "";
     endfunction
 
-    function string done();
+    function string done(longint edge_index);
       logic [41:0] line;
       if (open_beats.size() == 0)
         return "drain_done with no open drain beat";
       line = open_beats.pop_front();
+      foreach (tenures[t])
+        if (tenures[t].line == line && tenures[t].beat_edge >= 0 && tenures[t].ack_edge < 0) begin
+          tenures[t].ack_edge = edge_index;
+          break;
+        end
+      // acknowledged tenures are kept a while for the recall answers in flight
+      while (tenures.size() > 0 && tenures[0].ack_edge >= 0 && tenures[0].ack_edge < edge_index - 16)
+        void'(tenures.pop_front());
       if (lines.exists(line)) begin
         lines[line].acked++;
         retire(line);
@@ -294,6 +322,9 @@ package wcb_ref_model;
         if (id_line[id] != line)
           return $sformatf("RFO id %0d line %h while the recalled entry holds line %h", id, line, id_line[id]);
         id_state[id] = ID_WAIT;
+        if (edge_index <= id_give_up_edge[id])
+          return $sformatf("new RFO of recalled entry %0d at edge %0d, before Q+3 (acknowledge at %0d)",
+                           id, edge_index, id_give_up_edge[id]);
         return "";
       end
       if (!lines.exists(line) || lines[line].pending.size() == 0)
@@ -307,6 +338,7 @@ package wcb_ref_model;
       id_state[id]   = ID_WAIT;
       id_line[id]    = line;
       id_ordinal[id] = state.created;
+      tenures.push_back('{id, line, edge_index, -1, -1, -1});
       return "";
     endfunction
 
@@ -314,37 +346,97 @@ package wcb_ref_model;
       return id < 64 && id_state[id] == ID_WAIT;
     endfunction
 
-    function void fill(int id, logic [511:0] data);
+    function void fill(longint edge_index, int id, logic [511:0] data);
       line_state state;
       fills++;
       id_state[id] = ID_OWNED;
+      for (int t = tenures.size() - 1; t >= 0; t--)
+        if (tenures[t].id == id) begin
+          tenures[t].fill_edge = edge_index;
+          break;
+        end
       state = line_of(id_line[id]);
       state.fill_data = data;
       state.filled    = 1'b1;
     endfunction
 
-    // the drain beat of the entry that last issued a fresh RFO on this id
-    function bit entry_drained(int id);
-      if (!lines.exists(id_line[id]))
-        return 1'b1;
-      return lines[id_line[id]].beats >= id_ordinal[id];
+    // ------------------------------------------------------------------------
+    // Recall answer
+    // ------------------------------------------------------------------------
+
+    // A recall sampled at edge q is judged on the entry's state before q+1,
+    // which the bench sees only through its ports: the tenure of the latest
+    // RFO taken before q, its fill, its drain beat at the output register
+    // (at least five edges after the close) and its drain_done, and a newer
+    // RFO of the same identifier. The answers that some state allowed by
+    // these observations gives are returned, and give_up tells whether an
+    // answer of 0 can only come from an owned entry.
+    function void recall_outcomes(int id, longint q, output bit allow_zero, output bit allow_one, output bit give_up);
+      int  latest;
+      bit  newer;
+      bit  open_beat;
+      bit  owned_possible;
+      bit  closed_possible;
+      bit  free_possible;
+      bit  reused_possible;
+      latest    = -1;
+      newer     = 1'b0;
+      open_beat = 1'b0;
+      foreach (tenures[t])
+        if (tenures[t].id == id) begin
+          if (tenures[t].rfo_edge <= q - 1)
+            latest = t;
+          else if (tenures[t].rfo_edge <= q + 1)
+            newer = 1'b1;
+        end
+      foreach (tenures[t])
+        if (tenures[t].id == id && tenures[t].rfo_edge <= q - 1 && t != latest &&
+            (tenures[t].ack_edge < 0 || tenures[t].ack_edge > q))
+          open_beat = 1'b1;
+      allow_zero = 1'b0;
+      allow_one  = 1'b0;
+      give_up    = 1'b0;
+
+      // no RFO taken yet with this identifier: Free, or a new line in Request or Wait
+      if (latest < 0) begin
+        allow_zero = 1'b1;
+        allow_one  = !newer;
+        return;
+      end
+
+      // recalled and not filled again: Request or Wait for the same line
+      if (id_state[id] == ID_REQUEST || (id_state[id] == ID_WAIT && id_line[id] == tenures[latest].line &&
+                                         id_give_up_edge[id] >= 0 && tenures[latest].fill_edge < id_give_up_edge[id])) begin
+        allow_zero = !open_beat;
+        allow_one  = open_beat;
+        return;
+      end
+
+      if (tenures[latest].fill_edge < 0 || tenures[latest].fill_edge > q - 1) begin
+        // not filled before q: L2 must not recall it, so any answer is taken
+        allow_zero = 1'b1;
+        allow_one  = 1'b1;
+        return;
+      end
+      if (tenures[latest].ack_edge < 0 || tenures[latest].ack_edge > q)
+        open_beat = 1'b1;
+      owned_possible  = !newer && !(tenures[latest].beat_edge >= 0 && tenures[latest].beat_edge <= q + 5);
+      closed_possible = !newer && (tenures[latest].ack_edge < 0 || tenures[latest].ack_edge > q);
+      free_possible   = !newer && tenures[latest].fill_edge <= q - 2;
+      reused_possible = tenures[latest].fill_edge <= q - 3;
+      allow_zero = owned_possible || (reused_possible && !open_beat);
+      allow_one  = closed_possible || free_possible || (reused_possible && open_beat);
+      give_up    = owned_possible && !(reused_possible && !open_beat);
     endfunction
 
-    function id_state_t recall_sent(int id);
-      return id_state[id];
-    endfunction
-
-    // An owned entry answers 0 when it gives up ownership; it then requests
-    // its line again. An entry reused for a new line meanwhile is left alone.
-    function void recall_answered(int id, id_state_t prior, logic [41:0] line, bit drain);
-      if (prior != ID_OWNED || drain)
-        return;
-      if (id_state[id] != ID_OWNED || id_line[id] != line || entry_drained(id))
-        return;
+    // An owned entry gives up ownership and its filled bytes at q+1, and
+    // requests its line again with its written bytes kept.
+    function void recall_give_up(int id, longint answer_edge);
       recalls++;
-      id_state[id] = ID_REQUEST;
-      if (lines.exists(line))
-        lines[line].filled = 1'b0;
+      id_state[id]        = ID_REQUEST;
+      id_give_up_edge[id] = answer_edge;
+      if (lines.exists(id_line[id]))
+        lines[id_line[id]].filled = 1'b0;
     endfunction
 
   endclass

@@ -289,6 +289,7 @@ module wcb_tb;
   typedef struct {
     longint accepted;
     bit     conflict;
+    int     groups;
   } beat_record_t;
   beat_record_t beat_records[$];
 
@@ -304,7 +305,6 @@ module wcb_tb;
   latency_record_t latency_records[$];
   int      match_pending[8][$];
   bit      fill_write_edges[longint];
-  bit      ready_low_edges[longint];
   longint  excluded_from[$];
   longint  excluded_to[$];
 
@@ -322,6 +322,7 @@ module wcb_tb;
     logic [511:0] data;
     logic [63:0]  mask;
     longint       due;
+    bit           written;
   } open_beat_t;
 
   typedef struct {
@@ -332,9 +333,8 @@ module wcb_tb;
 
   typedef struct {
     longint      due;
+    longint      sampled;
     int          id;
-    id_state_t   prior;
-    logic [41:0] line;
     int          expect_drain;
   } recall_wait_t;
 
@@ -375,6 +375,7 @@ module wcb_tb;
   longint       rfo_edges[$];
   longint       fill_edges[$];
   longint       last_fill_accept_edge = -1;
+  longint       any_fill_accept_edge = -1;
   int           last_recall_drain  = -1;
   int           recall_answers     = 0;
   longint       beats_drained      = 0;
@@ -618,14 +619,11 @@ module wcb_tb;
     // elements
     if (offer_active) begin
       offered_edges++;
-      if (!s.elem_ready[0]) begin
-        ready_low_edges[edge_index] = 1'b1;
-        if (count_stalls)
-          stalled_edges++;
-      end
+      if (!s.elem_ready[0] && count_stalls)
+        stalled_edges++;
     end
-    if (!s.elem_ready[0])
-      ready_low_edges[edge_index] = 1'b1;
+    if (verbose && offer_active && !s.elem_ready[0])
+      $display("%0d: elem_ready low", edge_index);
     if (s.elem_valid != 0 && s.elem_ready[0]) begin
       if (!offer_active)
         fail("element accepted that the bench did not offer");
@@ -648,16 +646,18 @@ module wcb_tb;
         fail("rfo_recall_ack with no recall due");
       else begin
         recall_wait_t w = recall_waits.pop_front();
-        // an owned entry that was freed and allocated again before Q+1 is
-        // in Request or Wait, which own nothing
-        if (w.prior == ID_OWNED &&
-            ((reference.id_state[w.id] == ID_WAIT && reference.id_line[w.id] != w.line) ||
-             (s.rfo_valid && int'(s.rfo_id) == w.id && s.rfo_line != w.line)))
-          w.expect_drain = 0;
-        if (w.expect_drain != 2 && s.rfo_recall_drain !== 1'(w.expect_drain))
-          fail($sformatf("recall of entry %0d (state %s) answered drain %0d, expected %0d",
-                         w.id, w.prior.name(), s.rfo_recall_drain, w.expect_drain));
-        reference.recall_answered(w.id, w.prior, w.line, s.rfo_recall_drain);
+        bit allow_zero;
+        bit allow_one;
+        bit give_up;
+        reference.recall_outcomes(w.id, w.sampled, allow_zero, allow_one, give_up);
+        if ($isunknown(s.rfo_recall_drain) || (s.rfo_recall_drain ? !allow_one : !allow_zero))
+          fail($sformatf("recall of entry %0d sampled at edge %0d answered drain %b, no state of the entry allows it (expected %s)",
+                         w.id, w.sampled, s.rfo_recall_drain, allow_zero ? "0" : "1"));
+        else if (w.expect_drain != 2 && s.rfo_recall_drain !== 1'(w.expect_drain))
+          fail($sformatf("recall of entry %0d sampled at edge %0d answered drain %0d, expected %0d",
+                         w.id, w.sampled, s.rfo_recall_drain, w.expect_drain));
+        else if (!s.rfo_recall_drain && give_up)
+          reference.recall_give_up(w.id, edge_index);
         last_recall_drain = int'(s.rfo_recall_drain);
         recall_answers++;
       end
@@ -690,8 +690,11 @@ module wcb_tb;
       insert_request(request);
     end
 
-    // fill
+    // fill, at most every second cycle
+    if (any_fill_accept_edge == edge_index - 1 && s.fill_ready !== 1'b0)
+      fail($sformatf("fill_ready high in the cycle after the fill accepted at edge %0d", any_fill_accept_edge));
     if (s.fill_valid && s.fill_ready) begin
+      any_fill_accept_edge = edge_index;
       if (!fill_busy)
         fail("fill accepted that the bench did not drive");
       else if (fill_is_error) begin
@@ -699,7 +702,7 @@ module wcb_tb;
       end else begin
         if (verbose)
           $display("%0d: fill id %0d", edge_index, fill_current.id);
-        reference.fill(fill_current.id, fill_data);
+        reference.fill(edge_index, fill_current.id, fill_data);
         id_fill_edge[fill_current.id] = edge_index;
         recent_fills.push_back('{edge_index, fill_current.id, fill_data});
         fill_edges.push_back(edge_index);
@@ -720,13 +723,15 @@ module wcb_tb;
     committed = grants_total - dones_total;
     if (s.drain_req && committed >= DRAIN_OUTSTANDING_LIMIT)
       fail($sformatf("drain_req high with %0d beats granted and not acknowledged", committed));
+
+    // a line not granted stays requested, and only a grant or drain_done
+    // changes the outstanding count
+    if (core_high_count > CORE_RESET_GRACE + 1 && snap_prev.drain_req === 1'b1 && snap_prev.drain_grant !== 1'b1 &&
+        s.drain_req !== 1'b1)
+      fail("drain_req fell with no grant");
     if (s.drain_grant && s.drain_req) begin
       grant_edges.push_back(edge_index);
       grants_total++;
-    end
-    if (grant_edges.size() > 0 && edge_index - grant_edges[0] > DRAIN_LATENCY_LIMIT + 1) begin
-      fail($sformatf("grant at edge %0d gave no drain beat", grant_edges[0]));
-      void'(grant_edges.pop_front());
     end
 
     // drain beat
@@ -740,6 +745,8 @@ module wcb_tb;
           worst_drain_latency = latency;
         if (latency > DRAIN_LATENCY_LIMIT)
           fail($sformatf("drain latency %0d cycles over the limit of %0d", latency, DRAIN_LATENCY_LIMIT));
+        else if (latency != DRAIN_LATENCY_CYCLES)
+          fail($sformatf("drain latency %0d cycles, the design gives %0d in every case", latency, DRAIN_LATENCY_CYCLES));
       end
       if (verbose)
         $display("%0d: drain line %h mask %h dest %0d", edge_index, s.drain_line, s.drain_mask, s.drain_dest);
@@ -747,12 +754,16 @@ module wcb_tb;
       if (text != "")
         fail(text);
       beats_drained++;
-      l2_open_beats.push_back('{s.drain_line, s.drain_data, s.drain_mask, edge_index + rng.range(l2_done_min, l2_done_max)});
+      l2_open_beats.push_back('{s.drain_line, s.drain_data, s.drain_mask, edge_index + rng.range(l2_done_min, l2_done_max), 1'b0});
+    end
+    if (grant_edges.size() > 0 && edge_index - 1 - grant_edges[0] >= DRAIN_LATENCY_CYCLES) begin
+      fail($sformatf("grant at edge %0d gave no drain beat at edge %0d", grant_edges[0], grant_edges[0] + DRAIN_LATENCY_CYCLES));
+      void'(grant_edges.pop_front());
     end
 
     // drain_done driven by the bench
     if (s.drain_done) begin
-      text = reference.done();
+      text = reference.done(edge_index);
       if (text != "")
         fail(text);
       dones_total++;
@@ -780,6 +791,7 @@ module wcb_tb;
     last_accept_edge = edge_index;
     record.accepted = edge_index;
     record.conflict = beat_has_column_conflict(beat);
+    record.groups   = beat_groups(beat);
     beat_records.push_back(record);
     for (int i = 0; i < 4; i++)
       if (beat.lane[i].valid) begin
@@ -819,6 +831,8 @@ module wcb_tb;
             fail($sformatf("BIST started with %0d accepted elements not drained", reference.pending_elements()));
         end
       end
+      if (verbose)
+        $display("%0d: macro write column %0d row %0d mask %h", w.cycle, w.column, w.row, w.mask);
       foreach (recent_fills[f])
         if (recent_fills[f].id == w.row && w.cycle > recent_fills[f].at && w.cycle <= recent_fills[f].at + 6 &&
             w.mask != 0 && ((w.data ^ recent_fills[f].data[64*w.column +: 64]) & w.mask) == 0)
@@ -880,6 +894,8 @@ module wcb_tb;
           continue;
         if (l2_requests[i].due > edge_index + 1)
           break;
+        if (recall_open(l2_requests[i].id, edge_index + 1))
+          continue;
         fill_current = l2_requests[i];
         l2_requests.delete(i);
         fill_busy = 1'b1;
@@ -912,34 +928,68 @@ module wcb_tb;
     drain_done = 1'b0;
     if (!l2_done_hold && l2_open_beats.size() > 0 && l2_open_beats[0].due <= edge_index + 1) begin
       open_beat_t beat = l2_open_beats.pop_front();
-      logic [511:0] old;
-      if (!l2_memory.exists(beat.line))
-        l2_memory[beat.line] = line_pattern(beat.line);
-      old = l2_memory[beat.line];
-      for (int b = 0; b < 64; b++)
-        if (beat.mask[b])
-          old[8*b +: 8] = beat.data[8*b +: 8];
-      l2_memory[beat.line] = old;
+      if (!beat.written)
+        l2_write_beat(beat);
       drain_done = 1'b1;
     end
 
     // recalls
     rfo_recall_valid = 1'b0;
-    // no recall at the edge of the entry's own fill
     if (recall_plans.size() > 0 && recall_plans[0].at <= edge_index + 1 &&
         !(fill_busy && !fill_is_error && fill_current.id == recall_plans[0].id)) begin
       recall_plan_t plan = recall_plans.pop_front();
-      recall_wait_t w;
-      rfo_recall_valid = 1'b1;
-      rfo_recall_id    = 6'(plan.id);
-      w.due          = edge_index + 1 + 2;
-      w.id           = plan.id;
-      w.prior        = reference.recall_sent(plan.id);
-      w.line         = reference.id_line[plan.id];
-      w.expect_drain = plan.expect_drain;
-      recall_waits.push_back(w);
+      if (!recall_legal(plan.id)) begin
+        if (plan.expect_drain != 2)
+          fail($sformatf("bench: planned recall of entry %0d (state %s) breaks the rules of L2",
+                         plan.id, reference.id_state[plan.id].name()));
+      end else begin
+        recall_wait_t w;
+        rfo_recall_valid = 1'b1;
+        rfo_recall_id    = 6'(plan.id);
+        w.sampled      = edge_index + 1;
+        w.due          = edge_index + 1 + 2;
+        w.id           = plan.id;
+        w.expect_drain = plan.expect_drain;
+        recall_waits.push_back(w);
+      end
     end
   endtask
+
+  // L2 recalls an identifier for the line of its latest RFO, once that RFO
+  // has been filled; an entry that has given up its line may be recalled again
+  function automatic bit recall_legal(int id);
+    return reference.id_state[id] == ID_OWNED || reference.id_state[id] == ID_REQUEST ||
+           reference.id_state[id] == ID_FREE;
+  endfunction
+
+  function automatic bit recall_open(int id, longint at);
+    foreach (recall_waits[k])
+      if (recall_waits[k].id == id && recall_waits[k].sampled <= at && recall_waits[k].due >= at)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void l2_write_beat(open_beat_t beat);
+    logic [511:0] old;
+    if (!l2_memory.exists(beat.line))
+      l2_memory[beat.line] = line_pattern(beat.line);
+    old = l2_memory[beat.line];
+    for (int b = 0; b < 64; b++)
+      if (beat.mask[b])
+        old[8*b +: 8] = beat.data[8*b +: 8];
+    l2_memory[beat.line] = old;
+  endfunction
+
+  // Another core takes a line that this block released. L2 first writes
+  // every beat of the line that it has received, acknowledged or not.
+  function automatic void other_core_writes(logic [41:0] line);
+    foreach (l2_open_beats[k])
+      if (l2_open_beats[k].line == line && !l2_open_beats[k].written) begin
+        l2_write_beat(l2_open_beats[k]);
+        l2_open_beats[k].written = 1'b1;
+      end
+    l2_memory[line] = rng.wide();
+  endfunction
 
   task automatic drive_elements();
     bit may_offer;
@@ -1365,73 +1415,83 @@ module wcb_tb;
       fail($sformatf("STATUS shows %0d entries in use after the final flush", status[5:0]));
   endtask
 
-  // merge latency over the elements that meet the conditions of the limit
+  // --------------------------------------------------------------------------
+  // Merge latency figure
+  // --------------------------------------------------------------------------
+
+  // The limit of four cycles holds for an element whose own beat has no lane
+  // conflict, that waits behind no split beat and no beat short of free
+  // entries, and that at most one fill delays. An element waits behind an
+  // older beat only while that beat still holds the lookup stage, so the
+  // beats it can wait behind form a chain: a beat is chained to the one
+  // before when it was accepted before that beat's last lookup, which is
+  // at the latest two edges ahead of its last macro write. The exclusions
+  // are applied over that chain alone. A fill accepted at F holds the group
+  // looked up at F and stalls the lookup at F+1, so only fills that write a
+  // column (at F+2) from the first beat of the chain until the element's own
+  // write can delay it, and the element is left out when there are two of
+  // them. Reset and BIST windows are left out as well.
   task automatic merge_latency_figure();
-    int     segment_index;
-    longint beat_first;
+    longint last_write[];
     int     new_lines_of_beat[longint];
     bit     beat_has_room[longint];
+    last_write = new[beat_records.size()];
+    foreach (beat_records[b])
+      last_write[b] = beat_records[b].accepted + 2 + beat_records[b].groups;
+    foreach (latency_records[k])
+      if (latency_records[k].written > last_write[latency_records[k].beat])
+        last_write[latency_records[k].beat] = latency_records[k].written;
     foreach (reference.segments[k])
       new_lines_of_beat[reference.segments[k].first_beat] =
         (new_lines_of_beat.exists(reference.segments[k].first_beat) ? new_lines_of_beat[reference.segments[k].first_beat] : 0) + 1;
 
     foreach (latency_records[k]) begin
       latency_record_t element = latency_records[k];
-      beat_record_t    beat    = beat_records[element.beat];
       bit              eligible = 1'b1;
-      int              fills    = 0;
-      int              in_use   = 0;
-      int              needed;
+      longint          first;
+      int              fills = 0;
       if (element.written < 0)
         continue;
-      if (beat.conflict)
-        eligible = 1'b0;
-      for (longint b = element.beat - 1; b >= 0 && eligible; b--) begin
-        if (beat_records[b].accepted < element.accepted - 8)
-          break;
+
+      // the chain of beats that the element can wait behind
+      first = element.beat;
+      while (first > 0 && element.beat - first < 64 &&
+             beat_records[first].accepted + 1 <= last_write[first - 1] - 2)
+        first--;
+
+      for (longint b = first; b <= element.beat && eligible; b++) begin
         if (beat_records[b].conflict)
           eligible = 1'b0;
+        else if (new_lines_of_beat.exists(b)) begin
+          if (!beat_has_room.exists(b)) begin
+            int in_use = 0;
+            foreach (reference.segments[s])
+              if (reference.segments[s].first_beat < b && reference.segments[s].freed >= beat_records[b].accepted + 1)
+                in_use++;
+            beat_has_room[b] = entries - in_use >= new_lines_of_beat[b];
+          end
+          if (!beat_has_room[b])
+            eligible = 1'b0;
+        end
       end
-      for (longint e = element.accepted - 6; e < element.accepted && eligible; e++)
-        if (ready_low_edges.exists(e))
-          eligible = 1'b0;
-      for (longint e = element.accepted - 6; e <= element.accepted + 6; e++)
+      for (longint e = beat_records[first].accepted + 2; e <= element.written - 1; e++)
         if (fill_write_edges.exists(e))
           fills++;
       if (fills > 1)
         eligible = 1'b0;
       foreach (excluded_from[w])
-        if (element.accepted >= excluded_from[w] && (w >= excluded_to.size() || element.accepted <= excluded_to[w]))
+        if (element.written >= excluded_from[w] && (w >= excluded_to.size() || beat_records[first].accepted <= excluded_to[w]))
           eligible = 1'b0;
       if (!eligible)
         continue;
-      // the beat itself, and the beats just ahead of it, must find free entries
-      for (longint b = element.beat; b >= 0 && eligible; b--) begin
-        longint lookup;
-        if (beat_records[b].accepted < element.accepted - 8)
-          break;
-        needed = new_lines_of_beat.exists(b) ? new_lines_of_beat[b] : 0;
-        if (needed == 0)
-          continue;
-        if (!beat_has_room.exists(b)) begin
-          lookup = beat_records[b].accepted + 1;
-          in_use = 0;
-          foreach (reference.segments[s])
-            if (reference.segments[s].first_beat < b && reference.segments[s].freed >= lookup)
-              in_use++;
-          beat_has_room[b] = entries - in_use >= needed;
-        end
-        if (!beat_has_room[b])
-          eligible = 1'b0;
-      end
-      if (!eligible)
-        continue;
+
       merge_latency_count++;
       if (element.written - element.accepted > worst_merge_latency)
         worst_merge_latency = int'(element.written - element.accepted);
       if (element.written - element.accepted > MERGE_LATENCY_LIMIT && error_count < 30)
-        fail($sformatf("merge latency %0d cycles (element accepted at edge %0d, column %0d) over the limit of %0d",
-                       element.written - element.accepted, element.accepted, element.column, MERGE_LATENCY_LIMIT));
+        fail($sformatf("merge latency %0d cycles (element accepted at edge %0d, column %0d, %0d beats in its chain, %0d fill writes) over the limit of %0d",
+                       element.written - element.accepted, element.accepted, element.column,
+                       element.beat - first + 1, fills, MERGE_LATENCY_LIMIT));
     end
   endtask
 
@@ -1488,7 +1548,7 @@ module wcb_tb;
         for (int t = 0; t < 8 && used[column] != 0; t++)
           column = (column + 1) % 8;
       used[column]++;
-      beat.lane[i] = make_lane(line, column, random_be(full_percent));
+      beat.lane[i] = make_lane(line, column, rng.chance(4) ? 8'h00 : random_be(full_percent));
     end
     return beat;
   endfunction
@@ -1799,7 +1859,7 @@ module wcb_tb;
     wait_beats_sent();
     wait_quiet(3000);
 
-    // column-conflict beat and back-to-back fills around the head's drain
+    // column-conflict beat and two fills at the highest fill rate around the head's drain
     for (int offset = -2; offset <= 3; offset++) begin
       head        = fresh_line();
       first_wait  = fresh_line();
@@ -1845,7 +1905,7 @@ module wcb_tb;
       beat.lane[3] = make_lane(head, 3, 8'h10);
       push_beat(beat);
 
-      // release the two held fills on consecutive edges around the split
+      // release the two held fills together around the split; fill_ready takes them two edges apart
       while (edge_index + 1 < sent + offset + 1)
         @(tick);
       for (int k = 0; k < l2_requests.size(); k++)
@@ -1997,7 +2057,10 @@ module wcb_tb;
     behind_id = id_of_line(behind);
     wait_edges(2);
     l2_hold_line[behind] = 1'b1;
+
+    // recalled again at Q+2, while its new RFO may already be loaded
     recall_plans.push_back('{edge_index + 3, behind_id, 0});
+    recall_plans.push_back('{edge_index + 5, behind_id, 0});
     for (int k = 0; k < 5; k++) begin
       beat = empty_beat();
       beat.lane[0] = make_lane(behind, 2 + k, 8'h11 << (k % 4));
@@ -2008,12 +2071,8 @@ module wcb_tb;
     if (reference.id_state[behind_id] != ID_WAIT)
       fail($sformatf("recalled entry %0d did not request its line again (state %s)", behind_id, reference.id_state[behind_id].name()));
 
-    // waiting entry: recall while its RFO is in flight
-    recall_plans.push_back('{edge_index + 2, behind_id, 0});
-    wait_edges(8);
-
     // another core changes the line prior L2 returns it
-    l2_memory[behind] = rng.wide();
+    other_core_writes(behind);
     l2_hold_line.delete(behind);
     for (int k = 0; k < l2_requests.size(); k++)
       if (l2_requests[k].line == behind)
@@ -2106,8 +2165,8 @@ module wcb_tb;
     wait_edges(10);
 
     // the other core writes both lines, then gives the head line back
-    l2_memory[behind] = rng.wide();
-    l2_memory[head]   = rng.wide();
+    other_core_writes(behind);
+    other_core_writes(head);
     l2_hold_line.delete(head);
     for (int k = 0; k < l2_requests.size(); k++)
       if (l2_requests[k].line == head)
@@ -2118,6 +2177,72 @@ module wcb_tb;
       l2_requests[k].due = 0;
     wait_quiet(600);
     axi_write(REG_CONTROL, 32'h0);
+
+    // reused entry: its old line's beat is open while it holds a new line
+    axi_write(REG_IDLE_LIMIT, 32'd0);
+    l2_credit_on_fill = 1'b0;
+    l2_credit_pending = 0;
+    wait_edges(4);
+    start = edge_index;
+    while (reference.credits > 0 && edge_index - start < 1500) begin
+      beat = empty_beat();
+      beat.lane[0] = make_lane(fresh_line(), 5, 8'h01);
+      push_beat(beat);
+      wait_beats_sent();
+      wait_edges(6);
+    end
+    wait_quiet(300);
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    axi_write(REG_HIGH_WATER, 32'h3F);
+    head = fresh_line();
+    l2_done_hold = 1'b1;
+    l2_credit_pending = 1;
+    push_full_line(head);
+    wait_beats_sent();
+    wait_rfo_of(head, 40, waiting_id);
+    start = edge_index;
+    while (l2_open_beats.size() == 0 && edge_index - start < 100)
+      @(tick);
+    if (l2_open_beats.size() == 0)
+      fail("whole line not drained with drain_done held");
+
+    // every other entry holds an owned partial line, so the new line takes the freed entry
+    owned.delete();
+    for (int k = 0; k < entries - 1; k++)
+      owned.push_back(fresh_line());
+    l2_credit_pending = entries - 1;
+    for (int k = 0; k < entries - 1; k += 4) begin
+      beat = empty_beat();
+      for (int i = 0; i < 4 && k + i < entries - 1; i++)
+        beat.lane[i] = make_lane(owned[k + i], i, 8'h01);
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    wait_owned(owned, 400);
+    rfos = rfo_edges.size();
+    waiting = fresh_line();
+    beat = empty_beat();
+    beat.lane[0] = make_lane(waiting, 6, 8'h02);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_edges(6);
+    if (rfo_edges.size() != rfos)
+      fail("RFO issued with no credit");
+    recall_plans.push_back('{edge_index + 2, waiting_id, 1});
+    wait_edges(8);
+    l2_done_hold = 1'b0;
+    while (l2_open_beats.size() != 0)
+      @(tick);
+    wait_edges(2);
+    recall_plans.push_back('{edge_index + 2, waiting_id, 0});
+    wait_edges(8);
+    axi_expect(REG_STATUS, 32'h3F, 32'(entries), "STATUS entries in use with every entry allocated");
+    l2_credit_on_fill = 1'b1;
+    l2_credit_pending = 24;
+    axi_write(REG_CONTROL, 32'h1);
+    wait_quiet(1500);
+    axi_write(REG_CONTROL, 32'h0);
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
     check_counters("after recalls");
     axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
   endtask
@@ -2392,11 +2517,41 @@ module wcb_tb;
     axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'hA5C3, "IDLE_LIMIT after writes outside the map");
     axi_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after writes outside the map");
 
-    // read-only registers keep their values
-    axi_write(REG_WCB_ID, 32'h0, 4'hF, RESP_OKAY, 1'b0);
+    // read-only registers answer OKAY to a write and keep their values
+    axi_write(REG_WCB_ID, 32'h0);
     axi_expect(REG_WCB_ID, 32'hFFFF_FFFF, {16'h0, 8'h01, 8'(entries)}, "WCB_ID after a write");
-    axi_write(REG_MERGED, 32'h1234, 4'hF, RESP_OKAY, 1'b0);
-    axi_expect(REG_MERGED, 32'hFFFF_FFFF, 32'h0, "MERGED after a write");
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    axi_expect(REG_STATUS, 32'h7_3F3F, 32'h4_0000 | (32'(reference.credits) << 8), "STATUS after a write");
+    for (int r = 0; r < 7; r++) begin
+      axi_write(12'h020 + 12'(4*r), 32'h1234_5678);
+      axi_expect(12'h020 + 12'(4*r), 32'hFFFF_FFFF, 32'h0, "counter after a write");
+    end
+    axi_expect(REG_COUNTER_CLEAR, 32'hFFFF_FFFF, 32'h0, "COUNTER_CLEAR");
+
+    // address bits 1:0 are ignored
+    axi_write(REG_HIGH_WATER | 12'h1, 32'h19);
+    axi_expect(REG_HIGH_WATER | 12'h2, 32'h3F, 32'h19, "HIGH_WATER written at 0x009, read at 0x00A");
+    axi_write(REG_IDLE_LIMIT | 12'h3, 32'h5A5A);
+    axi_expect(REG_IDLE_LIMIT, 32'hFFFF, 32'h5A5A, "IDLE_LIMIT written at 0x00F");
+    axi_expect(REG_WCB_ID | 12'h3, 32'hFFFF_FFFF, {16'h0, 8'h01, 8'(entries)}, "WCB_ID read at 0x003");
+    axi_write(REG_HIGH_WATER, 32'h15);
+    axi_write(REG_IDLE_LIMIT, 32'hA5C3);
+
+    // elements with no byte enable are counted in MERGED and change nothing else
+    drained = int'(beats_drained);
+    for (int n = 0; n < 3; n++) begin
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        beat.lane[i] = make_lane(fresh_line(), (i + 2 * n) % 8, 8'h00);
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    wait_edges(40);
+    if (rfo_edges.size() != 0 || beats_drained != drained)
+      fail($sformatf("elements with no byte enable gave %0d RFOs and %0d drain beats", rfo_edges.size(), beats_drained - drained));
+    axi_expect(REG_MERGED, 32'hFFFF_FFFF, 32'd12, "MERGED after twelve elements with no byte enable");
+    axi_expect(REG_ALLOCATED, 32'hFFFF_FFFF, 32'd0, "ALLOCATED after elements with no byte enable");
+    axi_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS entries in use after elements with no byte enable");
 
     // no drain rule met: partial owned lines stay
     axi_write(REG_HIGH_WATER, 32'h3F);
@@ -2452,6 +2607,49 @@ module wcb_tb;
       @(tick);
     if (edge_index - start < 50 || edge_index - start > 50 + 16)
       fail($sformatf("line with IDLE_LIMIT 50 drained %0d cycles after its last element", edge_index - start));
+
+    // the idle time counts from the edge at which the line became the head
+    held.delete();
+    held.push_back(fresh_line());
+    held.push_back(fresh_line());
+    l2_hold_line[held[0]] = 1'b1;
+    beat = empty_beat();
+    beat.lane[0] = make_lane(held[0], 0, 8'h01);
+    beat.lane[1] = make_lane(held[1], 1, 8'h01);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_edges(100);
+    drained = int'(beats_drained);
+    l2_hold_line.delete();
+    for (int k = 0; k < l2_requests.size(); k++)
+      l2_requests[k].due = 0;
+    while (beats_drained == drained && edge_index - last_accept_edge < 300)
+      @(tick);
+    start = edge_index;
+    while (beats_drained == drained + 1 && edge_index - start < 200)
+      @(tick);
+    if (edge_index - start < 50 - 2 || edge_index - start > 50 + 8)
+      fail($sformatf("second line drained %0d cycles after the first with IDLE_LIMIT 50, expected 50 from becoming the head",
+                     edge_index - start));
+
+    // lowering IDLE_LIMIT below the time already spent as head closes it at once
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    held.delete();
+    held.push_back(fresh_line());
+    beat = empty_beat();
+    beat.lane[0] = make_lane(held[0], 4, 8'h01);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_owned(held, 100);
+    wait_edges(120);
+    drained = int'(beats_drained);
+    axi_write(REG_IDLE_LIMIT, 32'd60);
+    start = edge_index;
+    while (beats_drained == drained && edge_index - start < 100)
+      @(tick);
+    if (edge_index - start > 16)
+      fail($sformatf("head idle for 120 cycles drained %0d cycles after IDLE_LIMIT was lowered to 60", edge_index - start));
+
     axi_write(REG_IDLE_LIMIT, 32'd0);
     drained = int'(beats_drained);
     beat = empty_beat();
@@ -2482,11 +2680,18 @@ module wcb_tb;
       fail($sformatf("%0d of 4 lines drained with FLUSH set", beats_drained - drained));
     axi_write(REG_CONTROL, 32'h0);
 
-    // counters: whole and partial lines, a recall and split beats
+    // counters: whole and partial lines and split beats; partial lines must
+    // drain on their own, or new lines would wait for free entries
+    axi_write(REG_IDLE_LIMIT, 32'd8);
     for (int n = 0; n < 10; n++)
       push_full_line(fresh_line());
-    for (int n = 0; n < 20; n++)
-      push_beat(random_beat(30, 30, 30));
+    for (int n = 0; n < 20; n++) begin
+      beat = random_beat(30, 30, 30);
+      if (n == 0)
+        beat.lane[3] = make_lane(beat.lane[0].valid ? beat.lane[0].addr[47:6] : fresh_line(),
+                                 beat.lane[0].valid ? int'(beat.lane[0].addr[5:3]) : 0, 8'h01);
+      push_beat(beat);
+    end
     wait_beats_sent();
     axi_write(REG_IDLE_LIMIT, 32'd0);
     wait_quiet(1500);
@@ -2551,14 +2756,10 @@ module wcb_tb;
         default: ;
       endcase
       if (choice < 25) begin
-        // recalls of waiting and owned entries
+        // recalls of owned and recalled entries, judged by what the ports show
         for (int k = 0; k < 4; k++) begin
           int id = rng.range(0, entries - 1);
-          if (reference.id_state[id] == ID_WAIT) begin
-            bit clash = fill_busy && fill_current.id == id;
-            if (!clash)
-              recall_plans.push_back('{edge_index + 2 + k, id, 0});
-          end else if (reference.id_state[id] == ID_OWNED && id_fill_edge[id] < edge_index - 2)
+          if ((reference.id_state[id] == ID_OWNED && id_fill_edge[id] < edge_index - 2) || reference.id_state[id] == ID_REQUEST)
             recall_plans.push_back('{edge_index + 2 + k, id, 2});
         end
       end else if (choice < 30) begin

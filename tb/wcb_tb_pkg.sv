@@ -44,6 +44,7 @@ package wcb_tb_pkg;
 
   localparam int MERGE_LATENCY_LIMIT     = 4;
   localparam int DRAIN_LATENCY_LIMIT     = 6;
+  localparam int DRAIN_LATENCY_CYCLES    = 1;
   localparam int DRAIN_OUTSTANDING_LIMIT = 8;
   localparam int ENTRY_OWN_CYCLES        = 5;
   localparam int ENTRIES_ASSUMED         = 32;
@@ -51,13 +52,15 @@ package wcb_tb_pkg;
   localparam int RESET_AXI_CYCLES        = 4;
   localparam int CREDIT_LIMIT            = 63;
 
-  // Two synchronizer stages, then one edge for the registered outputs, so an
-  // output may still move for this many edges after a reset edge is sampled.
+  // Both reset edges pass two synchronizer stages, so the core registers
+  // change at the third edge after rst_n falls or rises. Outputs are judged
+  // from the fourth edge after a fall, and stay low up to the third edge
+  // after a rise.
   localparam int CORE_RESET_GRACE        = 3;
 
-  // The reset synchronizer releases the core two edges after rst_n is first
-  // sampled high, and elem_ready is a register, so the first acceptance can
-  // be at the third edge after that sample.
+  // elem_ready is loaded at the third edge after rst_n rises, so the first
+  // element is accepted at the fourth, three edges after rst_n is first
+  // sampled high.
   localparam int CORE_RELEASE_EDGES      = 3;
 
   // AXI reset paths go through two axi_clk stages; in clk edges, with the
@@ -99,6 +102,36 @@ package wcb_tb_pkg;
         if (beat.lane[i].valid && beat.lane[j].valid && beat.lane[i].addr[5:3] == beat.lane[j].addr[5:3])
           return 1'b1;
     return 1'b0;
+  endfunction
+
+  // lookup groups of a beat: each group is the longest run of the lanes
+  // left over, from the lowest, with no two lanes in one column
+  function automatic int beat_groups(beat_t beat);
+    bit done [4];
+    int groups = 0;
+    int left   = 0;
+    for (int i = 0; i < 4; i++) begin
+      done[i] = !beat.lane[i].valid;
+      left += beat.lane[i].valid;
+    end
+    while (left > 0) begin
+      bit used [8];
+      bit open = 1'b1;
+      for (int c = 0; c < 8; c++)
+        used[c] = 1'b0;
+      for (int i = 0; i < 4 && open; i++)
+        if (!done[i]) begin
+          if (used[beat.lane[i].addr[5:3]])
+            open = 1'b0;
+          else begin
+            used[beat.lane[i].addr[5:3]] = 1'b1;
+            done[i] = 1'b1;
+            left--;
+          end
+        end
+      groups++;
+    end
+    return groups;
   endfunction
 
   function automatic logic [63:0] bytes_to_bits(logic [7:0] be);
