@@ -37,3 +37,18 @@ sdc  = ["constraints/wcb_shift.sdc"]
 [[mode]]
 name = "jtag"
 sdc  = ["constraints/wcb_jtag.sdc"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after global placement; scan_out is rewired from its tie to the last cell of each chain"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1, transparent low) where a chain changes clock or first-level clock branch"
