@@ -29,7 +29,7 @@ model:
 # ==============================================================================
 
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
 
 # ==============================================================================
 # Continuous integration

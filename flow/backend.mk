@@ -1,0 +1,144 @@
+# ==============================================================================
+# backend.mk    Koto-WCB clock tree, routing, finish, ECO and sign-off
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Folders and threads
+# ------------------------------------------------------------------------------
+
+BACKEND_RESULTS  ?= build/flow/results
+BACKEND_REPORTS  ?= build/flow/reports
+BACKEND_LOGS     ?= build/flow/logs
+BACKEND_VIEWS    ?= build/flow/views
+BACKEND_PLACED   ?= $(BACKEND_RESULTS)/3_place.odb
+BACKEND_THREADS  ?= 4
+SIGNOFF_OUT      ?= build/signoff/full
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BACKEND_LIB_DIR  := $(BACKEND_PLATFORM)/lib/NLDM
+BACKEND_VT       := L SL
+MACRO_LIB        := $(BACKEND_LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LEF        := $(BACKEND_PLATFORM)/lef/fakeregfile_64x64.lef
+
+# The macro has a typical view only, which serves both corners.
+backend_libs = $(foreach vt,$(BACKEND_VT), \
+                 $(BACKEND_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(BACKEND_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                 $(BACKEND_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(BACKEND_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                 $(BACKEND_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+               $(MACRO_LIB)
+
+BACKEND_FILL     := $(foreach vt,$(BACKEND_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 \
+                      DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+BACKEND_LEFS     := $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,$(BACKEND_VT),$(BACKEND_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(MACRO_LEF)
+BACKEND_GDS      := $(foreach vt,$(BACKEND_VT),$(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ------------------------------------------------------------------------------
+# Stage settings
+# ------------------------------------------------------------------------------
+
+BACKEND_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*
+BACKEND_SDC      := constraints/wcb_func.sdc
+SETUP_MARGIN     ?= 10
+HOLD_MARGIN      ?= 10
+
+BACKEND_ENV = env PLATFORM_DIR=$(BACKEND_PLATFORM) \
+                  SLOW_LIB_FILES="$(strip $(call backend_libs,SS))" \
+                  FAST_LIB_FILES="$(strip $(call backend_libs,FF))" \
+                  DONT_USE_CELLS="$(BACKEND_DONT_USE)" \
+                  FLOW_SDC=$(BACKEND_SDC) \
+                  SETUP_MARGIN=$(SETUP_MARGIN) \
+                  HOLD_MARGIN=$(HOLD_MARGIN) \
+                  RESULTS_DIR=$(BACKEND_RESULTS) \
+                  REPORTS_DIR=$(BACKEND_REPORTS)
+
+BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
+STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl flow/backend.mk
+
+.PHONY: cts grt route eco finish views signoff
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(BACKEND_RESULTS)/4_cts.odb
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_PLACED) flow/cts.tcl $(STAGE_TCL)
+	@mkdir -p $(BACKEND_RESULTS) $(BACKEND_REPORTS) $(BACKEND_LOGS)
+	$(BACKEND_ENV) PLACED_ODB=$< $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/4_cts.log flow/cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+grt: $(BACKEND_RESULTS)/5_1_grt.odb
+
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/route.tcl $(STAGE_TCL)
+	$(BACKEND_ENV) ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/5_1_grt.log flow/route.tcl
+
+route: $(BACKEND_RESULTS)/5_route.odb
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
+	$(BACKEND_ENV) ROUTE_STEP=detail $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/5_2_route.log flow/route.tcl
+
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+eco: $(BACKEND_RESULTS)/5_eco.odb
+
+$(BACKEND_RESULTS)/5_eco.odb: $(BACKEND_RESULTS)/5_route.odb flow/eco.tcl
+	$(BACKEND_ENV) $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/5_3_eco.log flow/eco.tcl
+
+# ------------------------------------------------------------------------------
+# Fill, final database and GDS
+# ------------------------------------------------------------------------------
+
+finish: $(BACKEND_RESULTS)/6_final.gds
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_eco.odb flow/finish.tcl
+	$(BACKEND_ENV) FINISH_ODB=$< FILL_CELLS="$(BACKEND_FILL)" \
+	  GDS_LEF_FILES="$(BACKEND_LEFS)" GDS_CELL_FILES="$(BACKEND_GDS)" \
+	  $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/6_finish.log flow/finish.tcl
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's Liberty is written in a session of its own, since with
+# several corners loaded every view gets the slow clock-to-output.
+views: $(BACKEND_RESULTS)/6_final.gds
+	@mkdir -p $(BACKEND_VIEWS)
+	$(foreach corner,SS TT FF,$(BACKEND_ENV) FINISH_STEP=views VIEW_CORNER=$(corner) \
+	  VIEW_LIB_FILES="$(strip $(call backend_libs,$(corner)))" VIEWS_DIR=$(BACKEND_VIEWS) \
+	  FINISH_ODB=$(BACKEND_RESULTS)/6_final.odb \
+	  $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/6_views_$(corner).log flow/finish.tcl &&) true
+	cp $(BACKEND_RESULTS)/6_final.gds $(BACKEND_VIEWS)/wcb.gds
+	cp $(BACKEND_RESULTS)/6_final.v $(BACKEND_VIEWS)/wcb.v
+	cp $(BACKEND_RESULTS)/6_final.sdc $(BACKEND_VIEWS)/wcb.sdc
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every check runs even after one fails, and the target fails at the end.
+signoff: $(BACKEND_RESULTS)/6_final.gds
+	@mkdir -p $(SIGNOFF_OUT)-own
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	bash scripts/scan_shift_sim.sh || status=1; \
+	openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/check_chains.tcl || status=1; \
+	bash scripts/reset_x_sim.sh || status=1; \
+	env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(BACKEND_RESULTS)/6_final.odb \
+	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_OUT=$(SIGNOFF_OUT)-own/clock \
+	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_report.tcl || status=1; \
+	env DESIGN_ODB=$(BACKEND_RESULTS)/6_final.odb \
+	  openroad -no_init -exit scripts/design_report.tcl || status=1; \
+	exit $$status

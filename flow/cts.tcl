@@ -1,0 +1,452 @@
+# ==============================================================================
+# cts.tcl    Koto-WCB clock tree and repair after the tree
+# ==============================================================================
+
+# ==============================================================================
+# Design and corners
+# ==============================================================================
+
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+
+read_db $::env(PLACED_ODB)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5
+# at 19 ohm/um, so its wires are estimated as M5.
+set_wire_rc -clock -layer M5
+
+set block       [ord::get_db_block]
+set root_net    [[$block findBTerm clk] getNet]
+set tree_buffer BUFx12_ASAP7_75t_L
+set skew_buffer BUFx4_ASAP7_75t_L
+
+# ==============================================================================
+# Helpers
+# ==============================================================================
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sink_centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [inst_center [$iterm getInst]] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc pin_name {iterm} {
+  return [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+}
+
+proc is_clock_pin {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK wclk rclk}}]
+}
+
+# Register and macro clock pins below a clock net, through buffers,
+# inverters and clock gates.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } elseif {[is_clock_pin $iterm]} {
+      lappend sinks [pin_name $iterm]
+    }
+  }
+  return $sinks
+}
+
+# Early and late arrival of the clock's rising edge. With both corners
+# loaded, the late one is the slow corner's and the early one the fast's.
+proc clock_arrival {pin side} {
+  return [get_property [get_pins $pin] arrival_${side}_rise]
+}
+
+proc mean_arrival {pins side} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $side]}] }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Registers that drive a macro's inputs, through buffers and inverters.
+proc column_port_registers {macro} {
+  set found [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [is_clock_pin $iterm]} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        foreach pin [$inst getITerms] {
+          if {[is_clock_pin $pin]} { dict set found [pin_name $pin] 1 }
+        }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+      set net "NULL"
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} { set net [$pin getNet] }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The database keeps the netlist's escapes in names with brackets.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { error "no instance $name" }
+  return $inst
+}
+
+# One more buffer ahead of the given pins, grouped by the net they are on.
+# It stands at the centroid of its loads, so that it adds its own delay and
+# no long wire.
+proc delay_pins {pins cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach pin $members {
+      lassign [inst_center [find_inst [file dirname $pin]]] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set count [llength $members]
+    set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+    set number [incr ::skew_buffers]
+    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $members] \
+      -location $location -buffer_name clk_skew_$number -net_name clk_skew_net_$number
+  }
+}
+
+# ==============================================================================
+# First-level branches
+# ==============================================================================
+
+# A port buffer on clk, if placement left one, is the root.
+set loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads $iterm }
+}
+if {[llength $loads] == 1} {
+  set port_buffer [[lindex $loads 0] getInst]
+  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+    set root_net [[$port_buffer findITerm Y] getNet]
+  }
+}
+
+# The macro clock pins leave the root net before the tree is built, so that
+# the tree builder does not put them on one macro tree of their own depth.
+# They form their own branch, tuned after the tree to lead the column port
+# registers.
+set macros {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  lappend macros $inst
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq $root_net} { lappend macro_pins $iterm }
+  }
+}
+
+# Each sink joins the branch that scan stitching gave it, so that lockup
+# latches stand exactly where chains cross branches. Untagged sinks (clock
+# gates, non-scan cells) follow the same rules by name, and the rest hang on
+# the entry array branch, the core trunk. The AXI clock gate stays on the
+# root as the head of its own branch.
+set branch_rules {
+  bist  {^u_mbist[./]}
+  lane  {^[^./]*lane[^./]*[./]}
+  west  {^g_column\[[0-3]\][./]}
+  east  {^(g_column\[[4-7]\]|u_fill|u_drain|u_rfo[^./]*)[./]}
+}
+
+proc scan_branch {inst} {
+  foreach {key field} {scan_chain 2 scan_lockup 1} {
+    set property [odb::dbStringProperty_find $inst $key]
+    if {$property ne "NULL"} { return [lindex [$property getValue] $field] }
+  }
+  return ""
+}
+
+set axi_gate  ""
+set branch_of [dict create]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || $iterm in $macro_pins} continue
+  set inst [$iterm getInst]
+  set name [plain_name $inst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_reset* $name]} {
+    set axi_gate $inst
+    continue
+  }
+  set branch [scan_branch $inst]
+  if {$branch eq ""} {
+    set branch entry
+    foreach {candidate pattern} $branch_rules {
+      if {[regexp $pattern $name]} {
+        set branch $candidate
+        break
+      }
+    }
+  }
+  dict lappend branch_of $branch $iterm
+}
+if {[llength $macro_pins]} { dict set branch_of macros $macro_pins }
+
+# One buffer heads each branch, at the centroid of its sinks.
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set branch_heads [dict create]
+dict for {branch iterms} $branch_of {
+  set head [odb::dbInst_create $block $buffer_master clk_branch_$branch]
+  set net  [odb::dbNet_create $block clk_branch_${branch}_net]
+  $net setSigType CLOCK
+  $head setLocation {*}[sink_centroid $iterms]
+  $head setPlacementStatus PLACED
+  [$head findITerm A] connect $root_net
+  [$head findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set branch_heads $branch clk_branch_$branch/A
+  puts "Branch $branch: [llength $iterms] sinks"
+}
+if {$axi_gate ne ""} {
+  dict set branch_heads axi [plain_name $axi_gate]/CLK
+  puts "Branch axi: clock gate [plain_name $axi_gate]"
+}
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+
+# The RTL's clock gates are ICGx1, whose output reached 100 ps of slew at SS
+# on the wire to the first buffer of its subtree. Every one is upsized, and
+# legalized with the branch heads.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates_upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+    incr gates_upsized
+  }
+}
+puts "Clock gates upsized: $gates_upsized"
+detailed_placement
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The branch heads are sinks of the root tree, which counts the insertion
+# delay of the tree below each of them.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $tree_buffer \
+  -buf_list $tree_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+detailed_placement
+
+# The tree builder pads some branches with chains of delay buffers: the AXI
+# gate's input, timed as a clock of its own, came out 180 ps later than the
+# registers of clk, and the macro branch as late as the registers. Both
+# chains go, so that the branch balance sets the AXI branch and the macros
+# stay ahead of their column port registers.
+proc delay_buffers_ahead {pin} {
+  set chain {}
+  while {1} {
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads != 1 || ![string match delaybuf* [$inst getName]]} break
+    lappend chain [$inst getName]
+    set pin [$inst findITerm A]
+  }
+  return $chain
+}
+
+proc delay_buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[string match delaybuf* [$inst getName]]} { lappend found [$inst getName] }
+    lappend found {*}[delay_buffers_below [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+
+set padding {}
+if {$axi_gate ne ""} {
+  lappend padding {*}[delay_buffers_ahead [$axi_gate findITerm CLK]]
+}
+if {[dict exists $branch_heads macros]} {
+  set macro_head [$block findInst clk_branch_macros]
+  lappend padding {*}[delay_buffers_ahead [$macro_head findITerm A]]
+  lappend padding {*}[delay_buffers_below [[$macro_head findITerm Y] getNet]]
+}
+
+# remove_buffers strips every buffer of the design when its argument is
+# empty or matches nothing, so the count is checked.
+if {[llength $padding]} {
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$padding
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $padding]} {
+    error "Delay padding: removed $removed buffers, expected [llength $padding]"
+  }
+}
+puts "Delay padding removed: [llength $padding] buffers"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ==============================================================================
+# Branch balance
+# ==============================================================================
+
+# One skew buffer adds 25 to 45 ps at SS.
+set skew_buffers 0
+set balance_tolerance 15.0
+
+set branch_sinks [dict create]
+dict for {branch head} $branch_heads {
+  if {$branch eq "macros"} continue
+  set output [expr {$branch eq "axi" ? "GCLK" : "Y"}]
+  set net [[[find_inst [file dirname $head]] findITerm $output] getNet]
+  dict set branch_sinks $branch [tree_sinks $net]
+}
+
+# A branch that comes out early gets buffers ahead of its head, until it is
+# within the tolerance of the branch that was latest after the tree. The
+# target stays fixed, so that an overshoot never drags the others along.
+set target ""
+for {set round 0} {$round < 24} {incr round} {
+  set early {}
+  dict for {branch sinks} $branch_sinks {
+    if {![llength $sinks]} continue
+    set value [mean_arrival $sinks max]
+    dict set latency $branch $value
+  }
+  if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $latency]] }
+  dict for {branch value} $latency {
+    puts [format "Round %d branch %-8s latency %6.1f ps, target %6.1f ps" $round $branch $value $target]
+    if {$target - $value > $balance_tolerance} { lappend early [dict get $branch_heads $branch] }
+  }
+  if {![llength $early]} break
+  delay_pins $early $skew_buffer
+  estimate_parasitics -placement
+}
+
+# ==============================================================================
+# Macro clock lead
+# ==============================================================================
+
+# The macros' 50 ps hold is met by clocking them ahead of the registers that
+# drive them, because a hold buffer on each of the 1,136 macro inputs would
+# cost more area than write setup can spare. The lead is set at the fast
+# corner, where hold binds, by delaying the macros alone: a delay on the
+# registers would only move the hold miss to the paths into them.
+set lead_target    40.0
+set lead_tolerance 8.0
+
+proc macro_lead {macro side} {
+  set registers [column_port_registers $macro]
+  set name [plain_name $macro]
+  return [expr {[mean_arrival $registers $side] - [clock_arrival $name/wclk $side]}]
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  set early_macros {}
+  foreach macro $macros {
+    set name [plain_name $macro]
+    set lead [macro_lead $macro min]
+    puts [format "Round %d macro %s lead %6.1f ps fast, %6.1f ps slow" \
+      $round $name $lead [macro_lead $macro max]]
+    if {$lead > $lead_target + $lead_tolerance} {
+      lappend early_macros $name/wclk $name/rclk
+    } elseif {$lead < $lead_target - $lead_tolerance} {
+      utl::warn CTS 990 "Macro $name leads its column port registers by [format %.1f $lead] ps only"
+    }
+  }
+  if {![llength $early_macros]} break
+  delay_pins $early_macros $skew_buffer
+  estimate_parasitics -placement
+}
+puts "Skew buffers added: $skew_buffers"
+detailed_placement
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# ==============================================================================
+# Repair after the tree
+# ==============================================================================
+
+# Port budgets count from the mean register arrival once the tree is built,
+# so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 20 -max_passes 5
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -1,0 +1,226 @@
+# ==============================================================================
+# clock_report.tcl    Koto-WCB clock skew, latency and slew by mode and corner
+# ==============================================================================
+
+set odb        $::env(CLOCK_ODB)
+set out_dir    $::env(CLOCK_OUT)
+set spef_dir   [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+set lib_dir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set modes      [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : {func bist shift jtag}}]
+set corners    {SS TT FF}
+
+# The kit's clock-pin slew limit, judged at the typical corner.
+set kit_limit  60.0
+
+file mkdir $out_dir
+
+# ==============================================================================
+# One session for each mode and corner
+# ==============================================================================
+
+if {![info exists ::env(CLOCK_MODE)]} {
+  set failed {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set log $out_dir/clock_${mode}_$corner.log
+      set status [catch {
+        exec env CLOCK_MODE=$mode CLOCK_CORNER=$corner \
+          openroad -no_init -exit -threads 4 [info script] > $log 2>@1
+      }]
+      set result "RESULT $mode $corner fail: the session ended without a result"
+      catch {set result [exec grep -h "^RESULT" $log]}
+      puts $result
+      if {$status || ![string match "RESULT * pass*" $result]} { lappend failed $mode/$corner }
+    }
+  }
+  if {[llength $failed]} {
+    puts "FAIL: clock report over the limit or not run in [join $failed {, }]"
+    exit 1
+  }
+  puts "PASS: clock slew within the limit in every mode and corner"
+  exit 0
+}
+
+set mode   $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+
+# ==============================================================================
+# Design, parasitics and constraints
+# ==============================================================================
+
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_db $odb
+
+# Sign-off's own extraction is read where it exists. Otherwise the layout is
+# extracted here once, and later sessions read that.
+set spef $spef_dir/$corner.spef
+if {$spef_dir eq "" || ![file exists $spef]} {
+  set spef $out_dir/extracted.spef
+  if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  }
+}
+read_spef $spef
+
+set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_SDC)]} {
+  read_sdc $::env(CLOCK_SDC)
+} else {
+  read_sdc constraints/wcb_$mode.sdc
+}
+
+# A limit from the constraints binds at every corner.
+set sdc_copy $out_dir/clock_${mode}_$corner.sdc
+write_sdc $sdc_copy
+set sdc_limit ""
+set file [open $sdc_copy]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_max_transition\s.*-clock_path} $line] && [regexp {\s([0-9.]+)(\s|$)} $line -> value]} {
+    set sdc_limit [expr {$sdc_limit eq "" ? $value : min($sdc_limit, $value)}]
+  }
+}
+close $file
+
+set limit ""
+set limit_source "none at this corner"
+if {$sdc_limit ne ""} {
+  set limit $sdc_limit
+  set limit_source "constraints"
+} elseif {$corner eq "TT"} {
+  set limit $kit_limit
+  set limit_source "kit, typical corner"
+}
+
+# ==============================================================================
+# Clock network pins
+# ==============================================================================
+
+# Every cell pin that carries a clock: buffers, inverters, gates, muxes and
+# the clock pins of registers and macros.
+set block [ord::get_db_block]
+set tree_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [get_pins -quiet [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![llength [get_property $pin clocks]]} continue
+    lappend tree_pins $pin
+  }
+}
+
+set over {}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin $tree_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$limit ne "" && $slew > $limit} { lappend over [list [get_full_name $pin] $slew] }
+}
+
+puts [format "Mode %s, corner %s: %d clock tree pins, worst slew %.1f ps at %s" \
+  $mode $corner [llength $tree_pins] $worst_slew $worst_pin]
+puts "Slew limit: [expr {$limit eq "" ? "none" : "$limit ps"}] ($limit_source)"
+foreach item [lsort -real -decreasing -index 1 $over] {
+  puts [format "  over limit: %-60s %6.1f ps" {*}$item]
+}
+
+# ==============================================================================
+# Latency and skew
+# ==============================================================================
+
+set register_pins {}
+foreach pin $tree_pins {
+  if {[get_property $pin is_register_clock]} { lappend register_pins $pin }
+}
+
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set arrivals {}
+  foreach pin $register_pins {
+    set names {}
+    foreach pin_clock [get_property $pin clocks] { lappend names [get_full_name $pin_clock] }
+    if {$name ni $names} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} continue
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+  puts [format "Clock %-9s %5d registers, insertion delay mean %6.1f min %6.1f max %6.1f ps, spread %6.1f ps" \
+    $name [llength $arrivals] $mean $low $high [expr {$high - $low}]]
+}
+report_clock_skew -setup
+report_clock_skew -hold
+
+# ==============================================================================
+# Macro clock lead
+# ==============================================================================
+
+# Registers that drive a macro's inputs, through buffers and inverters.
+proc column_port_registers {macro} {
+  set found [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {wclk rclk}} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set name [string map {\\ ""} [$inst getName]]
+      if {[[$inst getMaster] isSequential]} {
+        if {[$inst findITerm CLK] ne "NULL"} { dict set found $name/CLK 1 }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+      set net "NULL"
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} { set net [$pin getNet] }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+if {$mode ne "shift"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set registers [column_port_registers $inst]
+    if {![llength $registers]} {
+      puts "Macro $name: no column port registers found"
+      continue
+    }
+    set sum 0.0
+    foreach pin $registers { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    set register_arrival [expr {$sum / [llength $registers]}]
+    foreach clock_pin {wclk rclk} {
+      set arrival [get_property [get_pins $name/$clock_pin] arrival_max_rise]
+      puts [format "Macro %-28s %s arrival %6.1f ps, column port registers %6.1f ps (%d), lead %6.1f ps" \
+        $name $clock_pin $arrival $register_arrival [llength $registers] [expr {$register_arrival - $arrival}]]
+    }
+  }
+}
+
+# ==============================================================================
+# Result
+# ==============================================================================
+
+if {![llength $tree_pins]} {
+  puts "RESULT $mode $corner fail: no clock tree pins found"
+} elseif {[llength $over]} {
+  puts "RESULT $mode $corner fail: [llength $over] pins over $limit ps, worst [format %.1f $worst_slew] ps"
+} else {
+  puts "RESULT $mode $corner pass: worst slew [format %.1f $worst_slew] ps, limit [expr {$limit eq "" ? "none" : $limit}]"
+}
