@@ -228,7 +228,6 @@ module wcb #(
   wcb_lane_input u_lane_input (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .bist_request (bist_request),
     .bist_active  (bist_active),
     .elem_valid   (elem_valid),
@@ -257,7 +256,6 @@ module wcb #(
   ) u_entry_array (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .lane_active       (lane_active),
     .lane_count        (lane_count),

@@ -7,7 +7,6 @@ module wcb_entry_array #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
 
   // current group
   input  logic                  head_valid,
@@ -186,24 +185,8 @@ module wcb_entry_array #(
   // --------------------------------------------------------------------------
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic        tag_clk;
-    logic        mask_clk;
     logic [41:0] tag_next;
     logic [63:0] mask_next;
-
-    wcb_clock_gate u_tag_gate (
-      .clk         (clk),
-      .enable      (alloc[e]),
-      .test_enable (scan_en),
-      .gated_clk   (tag_clk)
-    );
-
-    wcb_clock_gate u_mask_gate (
-      .clk         (clk),
-      .enable      (touched[e]),
-      .test_enable (scan_en),
-      .gated_clk   (mask_clk)
-    );
 
     always_comb begin
       tag_next  = '0;
@@ -219,11 +202,15 @@ module wcb_entry_array #(
     logic [41:0] tag_q;
     logic [63:0] mask_q;
 
-    always_ff @(posedge tag_clk) begin
-      tag_q <= tag_next;
+    // Allocation and merges are decided by this cycle's lookup, so they are
+    // register enables rather than clock gates, which would be clocked ahead
+    // of the registers and shorten the lookup loop.
+    always_ff @(posedge clk) begin
+      if (alloc[e])
+        tag_q <= tag_next;
     end
 
-    always_ff @(posedge mask_clk) begin
+    always_ff @(posedge clk) begin
       mask_q <= mask_next;
     end
 

@@ -5,7 +5,6 @@
 module wcb_lane_input (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           scan_en,
   input  logic           bist_request,
   input  logic           bist_active,
 
@@ -169,25 +168,11 @@ module wcb_lane_input (
   // Beat registers
   // --------------------------------------------------------------------------
 
-  logic head_clk;
-  logic spare_clk;
-
-  wcb_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  wcb_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (spare_valid) begin
+  // The loads follow from the lookup of this cycle, so they are register
+  // enables: a clock gate here would be clocked ahead of the registers by its
+  // own subtree and cut the lookup loop short by that much.
+  always_ff @(posedge clk) begin
+    if (head_load && spare_valid) begin
       head_lanes   <= spare_lanes;
       head_nonnull <= spare_nonnull;
       head_group   <= spare_group;
@@ -197,7 +182,7 @@ module wcb_lane_input (
       head_column  <= spare_column;
       head_be      <= spare_be;
       head_data    <= spare_data;
-    end else begin
+    end else if (head_load) begin
       head_lanes   <= in_valid;
       head_nonnull <= in_nonnull;
       head_group   <= in_group;
@@ -210,16 +195,18 @@ module wcb_lane_input (
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_lanes   <= in_valid;
-    spare_nonnull <= in_nonnull;
-    spare_group   <= in_group;
-    spare_last    <= in_last;
-    spare_leader  <= in_leader;
-    spare_line    <= in_line;
-    spare_column  <= in_column;
-    spare_be      <= elem_be;
-    spare_data    <= elem_data;
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_lanes   <= in_valid;
+      spare_nonnull <= in_nonnull;
+      spare_group   <= in_group;
+      spare_last    <= in_last;
+      spare_leader  <= in_leader;
+      spare_line    <= in_line;
+      spare_column  <= in_column;
+      spare_be      <= elem_be;
+      spare_data    <= elem_data;
+    end
   end
 
   // --------------------------------------------------------------------------
