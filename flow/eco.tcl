@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 5 -max_passes 5 -max_iterations 60 -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # repair_timing can leave a few hold endpoints each round. Each gets a delay

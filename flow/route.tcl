@@ -69,7 +69,7 @@ if {$route_step ne "detail"} {
   report_stage global_route
 
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 20 -max_passes 5
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 5 -max_passes 5 -max_iterations 60 -skip_gate_cloning -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
   global_route -start_incremental
