@@ -82,6 +82,8 @@ package wcb_ref_model;
     longint       id_give_up_edge[64];
     tenure_t      tenures[$];
     int           credits;
+    int           ready_slack;
+    longint       last_done_edge[logic [41:0]];
     logic [41:0]  open_beats[$];
     segment_t     segments[$];
     longint       merged;
@@ -94,6 +96,7 @@ package wcb_ref_model;
 
     function new(int entries);
       this.entries = entries;
+      ready_slack  = 4;
       next_index   = 0;
       elements_drained = 0;
       clear_counters();
@@ -117,6 +120,7 @@ package wcb_ref_model;
       lines.delete();
       order.delete();
       open_beats.delete();
+      last_done_edge.delete();
       tenures.delete();
       for (int id = 0; id < 64; id++) begin
         id_state[id]        = ID_FREE;
@@ -294,6 +298,7 @@ package wcb_ref_model;
       // acknowledged tenures are kept a while for the recall answers in flight
       while (tenures.size() > 0 && tenures[0].ack_edge >= 0 && tenures[0].ack_edge < edge_index - 16)
         void'(tenures.pop_front());
+      last_done_edge[line] = edge_index;
       if (lines.exists(line)) begin
         lines[line].acked++;
         retire(line);
@@ -311,6 +316,7 @@ package wcb_ref_model;
 
     function string rfo(longint edge_index, int id, logic [41:0] line);
       line_state state;
+      string     text;
       if (id >= entries)
         return $sformatf("RFO id %0d outside the %0d entries", id, entries);
       if (credits <= 0)
@@ -333,12 +339,36 @@ package wcb_ref_model;
       if (state.created != state.acked)
         return $sformatf("RFO id %0d for line %h while %0d older drain beats of the line are not acknowledged",
                          id, line, state.created - state.acked);
+      text = older_ready_line(edge_index, line);
+      if (text != "")
+        return text;
       state.created++;
       allocated++;
       id_state[id]   = ID_WAIT;
       id_line[id]    = line;
       id_ordinal[id] = state.created;
       tenures.push_back('{id, line, edge_index, -1, -1, -1});
+      return "";
+    endfunction
+
+    // Oldest entry first: a line whose pending elements have no RFO and no
+    // open drain beat holds an entry allocated from its oldest pending
+    // element, so no entry allocated from a later beat may request ahead of
+    // it. A line freed by drain_done is given a few edges to become ready.
+    function string older_ready_line(longint edge_index, logic [41:0] line);
+      longint beat = lines[line].pending[0].beat;
+      foreach (lines[other]) begin
+        line_state state = lines[other];
+        if (other == line || state.pending.size() == 0 || state.created != state.acked ||
+            state.pending[0].beat >= beat)
+          continue;
+        if (last_done_edge.exists(other) && edge_index <= last_done_edge[other] + ready_slack)
+          continue;
+        return $sformatf("RFO for line %h (first element in beat %0d) ahead of line %h (first element in beat %0d), which has waited %s",
+                         line, beat, other, state.pending[0].beat,
+                         last_done_edge.exists(other) ? $sformatf("since drain_done at edge %0d", last_done_edge[other]) :
+                                                        "for no drain beat");
+      end
       return "";
     endfunction
 

@@ -389,6 +389,8 @@ module wcb_tb;
 
   // BIST watch
   bit      bist_watch          = 1'b0;
+  bit      tap_running_seen    = 1'b0;
+  bit      bist_done_since_reset = 1'b0;
   longint  bist_first_running  = -1;
   longint  bist_last_running   = -1;
   longint  bist_busy_edges[$];
@@ -1311,6 +1313,7 @@ module wcb_tb;
   // rst_n low for a number of clk edges; the L2 side is reset with it
   task automatic core_reset_begin();
     rst_n = 1'b0;
+    bist_done_since_reset = 1'b0;
     excluded_from.push_back(edge_index - 12);
     drop_core_state();
     axi_abort_request = 1'b1;
@@ -1605,6 +1608,13 @@ module wcb_tb;
       end
     end
   endtask
+
+  function automatic bit line_in_open_beats(logic [41:0] line);
+    foreach (l2_open_beats[k])
+      if (l2_open_beats[k].line == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic wait_rfo_of(logic [41:0] line, int limit, output int id);
     longint start = edge_index;
@@ -1915,6 +1925,45 @@ module wcb_tb;
       wait_beats_sent();
       wait_quiet(400);
     end
+
+    // split beat on one column while its line's entry closes between the
+    // groups, so a later group misses on a line that an earlier one merged into
+    axi_write(REG_IDLE_LIMIT, 32'd0);
+    for (int trial = 0; trial < 24; trial++) begin
+      int          column;
+      int          waiting_id;
+      logic [41:0] other;
+      head  = fresh_line();
+      other = fresh_line();
+      l2_round_trip_min = 3;
+      l2_round_trip_max = 3;
+      l2_hold_line[head] = 1'b1;
+      beat = empty_beat();
+      beat.lane[0] = make_lane(head, 0, 8'h01);
+      push_beat(beat);
+      wait_beats_sent();
+      wait_rfo_of(head, 40, waiting_id);
+      wait_edges(2);
+
+      column = rng.range(0, 7);
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        if (i == 0 || rng.chance(85))
+          beat.lane[i] = make_lane(i == 0 || rng.chance(75) ? head : other, rng.chance(80) ? column : rng.range(0, 7),
+                                   random_be(30));
+      push_beat(beat);
+      sent = edge_index + 1;
+      while (edge_index + 1 < sent + trial % 8 - 2)
+        @(tick);
+      for (int k = 0; k < l2_requests.size(); k++)
+        if (l2_requests[k].line == head)
+          l2_requests[k].due = 0;
+      l2_hold_line.delete();
+      wait_beats_sent();
+      wait_quiet(400);
+    end
+    wait_edges(10);
+    check_counters("after split beats around a close");
     axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
   endtask
 
@@ -1985,6 +2034,117 @@ module wcb_tb;
     end
     wait_beats_sent();
     wait_quiet(1500);
+
+    // A new line of a group is a line whose older beat is still open: closed,
+    // in the drain buffer behind another line, or at L2 behind other beats.
+    // Its RFO waits for that drain_done, and a younger line may not request
+    // ahead of it once it is free.
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    axi_write(REG_HIGH_WATER, 32'h3F);
+    l2_round_trip_min = 4;
+    l2_round_trip_max = 8;
+    for (int n = 0; n < 24; n++) begin
+      logic [41:0] older;
+      logic [41:0] younger[$];
+      longint      start;
+      int          outstanding;
+      int          slot;
+      bit          hold_grant;
+      older = fresh_line();
+      younger.delete();
+      for (int k = 0; k < 5; k++)
+        younger.push_back(fresh_line());
+      outstanding = rng.range(0, 5);
+      slot        = n % 4;
+      hold_grant  = rng.chance(70);
+
+      // beats awaiting drain_done ahead of the older line
+      l2_done_hold = 1'b1;
+      for (int k = 0; k < outstanding; k++)
+        push_full_line(fresh_line());
+      wait_beats_sent();
+      start = edge_index;
+      while (l2_open_beats.size() < outstanding && edge_index - start < 200)
+        @(tick);
+
+      // the older line, alone or second in the drain buffer
+      if (hold_grant) begin
+        l2_grant_percent = 0;
+        if (rng.chance(50))
+          push_full_line(fresh_line());
+      end
+      push_full_line(older);
+      wait_beats_sent();
+      start = edge_index;
+      while (!reference.lines[older].filled && !line_in_open_beats(older) && edge_index - start < 100)
+        @(tick);
+      wait_edges(rng.range(0, 8));
+
+      beat = empty_beat();
+      for (int i = 0; i < slot; i++)
+        beat.lane[i] = make_lane(younger[i], i, 8'h01 << i);
+      beat.lane[slot] = make_lane(older, slot, 8'h01 << slot);
+      push_beat(beat);
+      beat = empty_beat();
+      beat.lane[0] = make_lane(younger[3], 5, 8'h08);
+      push_beat(beat);
+      wait_beats_sent();
+      wait_edges(rng.range(4, 12));
+      l2_done_hold     = 1'b0;
+      l2_grant_percent = 100;
+      start = edge_index;
+      while (reference.lines[older].acked == 0 && edge_index - start < 60)
+        @(tick);
+      beat = empty_beat();
+      beat.lane[n % 4] = make_lane(younger[4], 6, 8'h10);
+      push_beat(beat);
+      wait_beats_sent();
+      start = edge_index;
+      while (!reference.lines[older].filled && edge_index - start < 60)
+        @(tick);
+      if (!reference.lines[older].filled)
+        fail($sformatf("line %h not filled again after the drain_done of its older beat", older));
+
+      axi_write(REG_IDLE_LIMIT, 32'd0);
+      wait_quiet(600);
+      axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    end
+
+    // a few lines closed and opened again while their drain beats are open,
+    // with fresh lines between them
+    axi_write(REG_IDLE_LIMIT, 32'd2);
+    l2_done_min = 4;
+    l2_done_max = 16;
+    l2_round_trip_min = 3;
+    l2_round_trip_max = 12;
+    others.delete();
+    for (int k = 0; k < 8; k++)
+      others.push_back(fresh_line());
+    for (int n = 0; n < 300; n++) begin
+      int order [8];
+      for (int c = 0; c < 8; c++)
+        order[c] = c;
+      for (int c = 7; c > 0; c--) begin
+        int j = rng.range(0, c);
+        int t = order[c];
+        order[c] = order[j];
+        order[j] = t;
+      end
+      beat = empty_beat();
+      for (int i = 0; i < 4; i++)
+        if (rng.chance(85))
+          beat.lane[i] = make_lane(rng.chance(70) ? others[rng.range(0, 7)] : fresh_line(), order[i], random_be(40));
+      push_beat(beat);
+      if (rng.chance(20))
+        push_idle(rng.range(1, 4));
+    end
+    wait_beats_sent();
+    wait_quiet(1500);
+    others.delete();
+    l2_done_min = 1;
+    l2_done_max = 3;
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
 
     // an L2 that leaves reset first returns three credits once rfo_active is up
     core_reset_begin();
@@ -2381,6 +2541,7 @@ module wcb_tb;
   task automatic run_bist(output logic [17:0] status);
     logic [31:0] data;
     longint      start;
+    tap_running_seen = 1'b0;
     bist_busy_edges.delete();
     bist_row0_writes.delete();
     bist_first_running = -1;
@@ -2398,6 +2559,14 @@ module wcb_tb;
         bist_last_running = edge_index;
         if (bist_start_seen >= 0 && data[5:0] !== 6'd0)
           fail($sformatf("STATUS shows %0d entries in use while BIST runs", data[5:0]));
+        if (bist_start_seen >= 0 && !tap_running_seen) begin
+          tap_bist_status(status);
+          tap_running_seen = 1'b1;
+          if (status[2] !== 1'b1)
+            fail($sformatf("BIST_STATUS 0x%05h without running during March C-", status));
+          if (!bist_done_since_reset && status[0] !== 1'b0)
+            fail($sformatf("BIST_STATUS 0x%05h with done during the first run after reset", status));
+        end
       end else if (bist_first_running >= 0)
         break;
       if (edge_index - start > 12000) begin
@@ -2410,6 +2579,8 @@ module wcb_tb;
     excluded_to.push_back(edge_index + 10);
     if (bist_start_seen < 0)
       fail("no March C- write of row 0 seen on the eight macros");
+    if (!tap_running_seen)
+      fail("BIST_STATUS not read while March C- ran");
     foreach (bist_busy_edges[k])
       if (bist_busy_edges[k] > bist_start_seen && bist_busy_edges[k] < bist_last_running - 10) begin
         fail($sformatf("fill_ready, drain_req or elem_ready high at edge %0d while BIST runs", bist_busy_edges[k]));
@@ -2420,7 +2591,16 @@ module wcb_tb;
     tap_bist_status(status);
     if (!status[0])
       fail($sformatf("BIST_STATUS 0x%05h without done after BIST ended", status));
+    bist_done_since_reset = 1'b1;
     tap_bist_run(1'b0);
+  endtask
+
+  // rst_n clears the BIST status, done included
+  task automatic check_bist_status_cleared(string when);
+    logic [17:0] status;
+    tap_bist_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("BIST_STATUS 0x%05h %s, expected done, fail and running low", status, when));
   endtask
 
   task automatic test_bist_pass();
@@ -2431,6 +2611,7 @@ module wcb_tb;
     tap_check_idcode_after_reset();
     tap_check_bypass(IR_BYPASS);
     tap_check_bypass(4'h3);
+    check_bist_status_cleared("after reset, before any BIST run");
     background_on = 1'b1;
     background_conflict = 10;
     wait_edges(200);
@@ -2442,11 +2623,32 @@ module wcb_tb;
       fail($sformatf("STATUS 0x%08h after BIST", data));
     wait_edges(300);
     background_on = 1'b0;
+    wait_beats_sent();
+    core_reset(RESET_CORE_CYCLES);
+    element_after_core_reset();
+    check_bist_status_cleared("after rst_n following a BIST run");
   endtask
 
   task automatic test_bist_fault();
     logic [17:0] status;
+    longint      start;
     tap_check_idcode_after_reset();
+
+    // rst_n in the middle of March C- ends the run and clears its status
+    bist_start_seen = -1;
+    bist_row0_writes.delete();
+    tap_bist_run(1'b1);
+    start = edge_index;
+    while (bist_start_seen < 0 && edge_index - start < 2000)
+      @(tick);
+    if (bist_start_seen < 0)
+      fail("no March C- write of row 0 seen on the eight macros");
+    wait_edges(rng.range(100, 1500));
+    core_reset(RESET_CORE_CYCLES);
+    element_after_core_reset();
+    check_bist_status_cleared("after rst_n during a BIST run");
+    tap_bist_run(1'b0);
+    wait_quiet(300);
 
     // stuck-at read fault
     wcb_macro_probe::fault_column = 3;
