@@ -50,7 +50,7 @@ The findings R1 to R14 are given in the following table.
        (floorplan, section 5.2). Write setup keeps about 1 ns.
      - Hold at the macro pins after the clock tree, fast corner (sign-off
        timing). Hold buffers on macro input nets (run record).
-     - not yet run
+     - run 003: four macros trail their column port registers at FF; hold open
    * - R2
      - A beat looked up in the cycle of the drain grant, with four lanes in one
        column or behind two fills in a row, writes its last element after the
@@ -63,7 +63,7 @@ The findings R1 to R14 are given in the following table.
        section 4.
      - ``test=conflicts`` with fills around the head's drain, and
        ``FIGURE drain_latency_cycles``. Pipeline model.
-     - not yet run
+     - passed (f664458)
    * - R3
      - A fill stalled every merge even when it wrote no column. Lines written
        in two beats (columns 0 to 3, then 4 to 7) then took three cycles each,
@@ -75,7 +75,7 @@ The findings R1 to R14 are given in the following table.
      - ``test=hit_stream`` and ``test=workload``, with
        ``FIGURE merge_elements_per_cycle`` and
        ``FIGURE new_lines_per_cycle``.
-     - not yet run
+     - passed (f664458)
    * - R4
      - An entry is also held for the block's own cycles, so ``ENTRIES``
        entries cannot cover a round trip of 2 x ``ENTRIES`` cycles at one new
@@ -88,7 +88,7 @@ The findings R1 to R14 are given in the following table.
      - ``test=workload`` with L2 answering after 2 x ``ENTRIES`` - 5 cycles
        (``FIGURE new_lines_per_cycle`` at least 0.5).
        ``test=long_round_trip`` for the stated fall in rate.
-     - not yet run
+     - passed (f664458)
    * - R5
      - With one allocation per cycle, a beat of four new lines in columns 0
        to 3 merges lane 3 at E0+7.
@@ -97,7 +97,7 @@ The findings R1 to R14 are given in the following table.
        missing line, and their RFOs leave one per cycle in allocation order
        (2.2, 2.5).
      - ``test=new_lines`` with ``FIGURE merge_latency_cycles``.
-     - not yet run
+     - passed (f664458)
    * - R6
      - With a fill every second cycle about half of the elements meet a fill
        at their write port, and the planned pipeline then wrote them in the
@@ -108,7 +108,7 @@ The findings R1 to R14 are given in the following table.
        so the write pipeline stalls only for a fill (2.1, 2.7). See section 4.
      - ``FIGURE merge_latency_cycles`` over every run, ``test=conflicts`` and
        ``test=workload``.
-     - not yet run
+     - passed (f664458), worst 4 cycles
    * - R7
      - The AXI clock had no phase at the boundary, so an input with 1,250 ps
        of outside delay could arrive on the capture edge. A divider held by
@@ -121,7 +121,7 @@ The findings R1 to R14 are given in the following table.
      - ``test=resets`` (``rst_n`` pulsed during AXI traffic, access in the
        first AXI cycle after it) and ``test=axi``. Func-mode timing of the
        ``axi_`` ports.
-     - not yet run
+     - bench passed (f664458); sign-off timing open
    * - R8
      - A reset of the core alone left L2's side running. Stale fills for
        reused entry ids were taken as new lines, stale credit returns
@@ -133,7 +133,7 @@ The findings R1 to R14 are given in the following table.
        ``drain_req`` are low in reset (2.5, 5.2, interface section 4).
      - ``test=resets`` with the L2 model reset alike and an element in the
        first cycle after. Message model, which includes the reset.
-     - not yet run
+     - passed (f664458)
    * - R9
      - An element accepted in the cycle before BIST started allocated an
        entry and sent an RFO, was then overwritten by March C-, and its fill
@@ -144,7 +144,7 @@ The findings R1 to R14 are given in the following table.
        the entry queue is empty after it (7).
      - ``test=bist_pass``, started from the TAP during traffic, with every
        earlier element drained and checked.
-     - not yet run
+     - passed (f664458)
    * - R10
      - 8,200 scan flops alone take 3,000 um2, so the cells are 7,000 to
        7,500 um2 rather than 6,000. A 45 um entry-array band would then be
@@ -154,7 +154,7 @@ The findings R1 to R14 are given in the following table.
      - The core is sized from the first synthesis at 46%, and the entry array
        takes the width that the other bands leave (floorplan, section 1).
      - Utilization by band from the first placement (run record).
-     - not yet run
+     - run 002: entry array 49%, not below average
    * - R11
      - At about 1.6 to 1.75 W/mm2, with 20 mW in the macro field, a single
        feed point per bump gives 2.7 to 3% of static drop against the limit
@@ -174,7 +174,7 @@ The findings R1 to R14 are given in the following table.
      - Figures corrected (floorplan, section 6.1).
      - Func-mode setup at the slow corner after placement and in sign-off
        timing.
-     - not yet run
+     - run 003: met at placement after repair
    * - R13
      - The plan routed lane data over the macros on M5 to M7. M5 and M7 are
        vertical and M1 to M4 are obstructed, so only M6 crosses, about 437
@@ -220,7 +220,7 @@ The findings R15 to R20 are given in the following table.
        filled bytes, keeps its written bytes and requests the line again
        (3.3).
      - ``test=recall``. Message model with two buffers.
-     - not yet run
+     - passed (f664458); message model passed
    * - R16
      - An element for a line whose entry is closed allocates a new entry.
        Its RFO can reach L2 before the older entry's drain beat is written,
@@ -230,7 +230,7 @@ The findings R15 to R20 are given in the following table.
        written. The RFO of a line with an open drain beat waits for that
        acknowledgement (2.4, 2.5).
      - ``test=ordering``. Message model.
-     - not yet run
+     - passed (f664458); message model passed
    * - R17
      - With a skid buffer for each lane, a lane that stalls keeps its
        element while the other lanes move on, so elements of a later beat
@@ -240,7 +240,7 @@ The findings R15 to R20 are given in the following table.
      - One skid buffer holds whole beats behind one common ready, and the
        four ``elem_ready`` bits are equal (2.1).
      - ``test=ordering``.
-     - not yet run
+     - passed (f664458)
    * - R18
      - L2 can return its initial credits while the block is still leaving
        reset. The credits are dropped, no RFO is ever issued and the block
@@ -249,7 +249,7 @@ The findings R15 to R20 are given in the following table.
      - ``rfo_active`` goes high when the credit counter counts, and L2
        returns its initial credits only after it has sampled it high (2.5).
      - ``test=ordering`` and ``test=resets``.
-     - not yet run
+     - passed (f664458)
    * - R19
      - The meaning of ``clk_phase`` was not stated. Its natural reading, high
        in the cycle that starts at the fabric clock's edge, puts ``axi_clk``
@@ -260,7 +260,7 @@ The findings R15 to R20 are given in the following table.
        clock's rising edge, and ``axi_clk`` rises with the fabric clock
        (5.1).
      - ``test=axi``.
-     - not yet run
+     - passed (f664458)
    * - R20
      - A write-mask pin stuck at enabled writes its bit with every write.
        March C- writes whole words, so it never sees the fault, and scan does
@@ -269,10 +269,10 @@ The findings R15 to R20 are given in the following table.
      - A mask test follows March C-, writing single bytes over an all-zero
        and then an all-one background and reading the whole word back (7).
      - ``test=bist_fault`` with a planted mask fault.
-     - not yet run
+     - passed (f664458)
 
 4. Cases found while writing the specification
-=============================================
+==============================================
 
 Two fixes left a case open, and the specification now covers both.
 

@@ -296,15 +296,15 @@ of ``tck``.
 
 The clocks are given in the following table.
 
-===========  =========================  ========  =============================
-Clock        Source                     Period    Notes
-===========  =========================  ========  =============================
-``clk``      port ``clk``               1.25 ns   core
-``axi_clk``  clock gate on ``clk``,     2.5 ns    divided by two, high 625 ps;
-             enabled by ``clk_phase``             forced on in scan mode
-``tck``      port ``jtag_tck``          40 ns     asynchronous to ``clk``
-``scan_clk`` port ``clk``               10 ns     shift mode only
-===========  =========================  ========  =============================
+============  =========================  ========  =============================
+Clock         Source                     Period    Notes
+============  =========================  ========  =============================
+``clk``       port ``clk``               1.25 ns   core
+``axi_clk``   clock gate on ``clk``,     2.5 ns    divided by two, high 625 ps;
+              enabled by ``clk_phase``             forced on in scan mode
+``tck``       port ``jtag_tck``          40 ns     asynchronous to ``clk``
+``scan_clk``  port ``clk``               10 ns     shift mode only
+============  =========================  ========  =============================
 
 ``clk_phase`` is high during the core cycle that ends at the rising edge of the
 chip's 400 MHz AXI fabric clock. The gate passes that ``clk`` edge, so
@@ -319,22 +319,23 @@ flip-flop but the TAP's has a synchronous reset. The TAP's flip-flops take
 ``jtag_trst_n`` asynchronously. The following table gives what each reset does
 alone and its minimum length.
 
-===============  ===============================================  ============
+===============  ===============================================  ==============
 Reset            Effect                                           Minimum
-===============  ===============================================  ============
-``rst_n``        Clears the core: lanes, entries, queue, credits,  8 ``clk``
-                 fill, drain, MBIST, counters. It is also the      cycles
-                 reset of L2's side of the RFO, fill and drain
-                 channels. AXI accepts no transfer while it is
-                 asserted. Configuration registers keep their
-                 values.
-``axi_rst_n``    Clears the AXI slave and sets the configuration   4 ``axi_clk``
-                 registers to their reset values. AXI accepts no   cycles
-                 transfer while it is asserted. The core goes on.
-``jtag_trst_n``  Clears the TAP: Test-Logic-Reset, instruction     1 ``tck``
-                 IDCODE, ``BIST_CTRL`` cleared. A BIST run that    period
+===============  ===============================================  ==============
+``rst_n``        Clears the core: lanes, entries, queue,          8 ``clk``
+                 credits, fill, drain, MBIST, counters. It is     cycles
+                 also the reset of L2's side of the RFO, fill
+                 and drain channels. AXI accepts no transfer
+                 while it is asserted. Configuration registers
+                 keep their values.
+``axi_rst_n``    Clears the AXI slave and sets the configuration  4 ``axi_clk``
+                 registers to their reset values. AXI accepts no  cycles
+                 transfer while it is asserted. The core goes
+                 on.
+``jtag_trst_n``  Clears the TAP: Test-Logic-Reset, instruction    1 ``tck``
+                 IDCODE, ``BIST_CTRL`` cleared. A BIST run that   period
                  has started goes on to its end.
-===============  ===============================================  ============
+===============  ===============================================  ==============
 
 Both edges of each reset pass a two-stage synchronizer. The registers of the
 core are reset from the third rising edge of ``clk`` after ``rst_n`` falls,

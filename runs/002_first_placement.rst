@@ -33,15 +33,15 @@ flags would take the 64-bit mask selection out of the path.
 
 Utilization by band at ENTRIES = 32 is given in the following table.
 
-===================  =========  ===========  ===========
-Band                 x (um)     Cells (um2)  Utilization
-===================  =========  ===========  ===========
-west edge            1.1-9.1    761          49.4%
-entry array          9.1-85.4   7,213        49.1%
-west macro channel   85.4-93.4  518          33.6%
-macro field          93.4-114.1 0            0%
-east band            114.1-129.4 1,500       51.1%
-===================  =========  ===========  ===========
+====================  =============  ============  ============
+Band                  x (um)         Cells (um2)   Utilization
+====================  =============  ============  ============
+west edge             1.1-9.1        761           49.4%
+entry array           9.1-85.4       7,213         49.1%
+west macro channel    85.4-93.4      518           33.6%
+macro field           93.4-114.1     0             0%
+east band             114.1-129.4    1,500         51.1%
+====================  =============  ============  ============
 
 The entry array is not held below the average density, as the plan asks: at
 49% it matches the rest of the logic, because no fence or region was used.

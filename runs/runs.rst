@@ -1,0 +1,22 @@
+.. ============================================================================
+.. runs.rst    Table of the flow runs
+.. ============================================================================
+
+=====================
+Koto-WCB flow runs
+=====================
+
+Every run of the flow that decided something is listed in the following
+table, with the stage it reached and its figures at that stage. Setup and
+hold are at SS and FF respectively, in ps; placement figures use ideal
+clocks. Each run that decided something has its own record beside this file.
+
+======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
+Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC    Area (um2)   Record
+======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
+001     d7a8d3d   synthesis      not timed   not timed    -        -         -      9,310 (24)   001_first_synthesis.rst
+002a    d7a8d3d   placement, 32  +2.4        0.0          +11.1    -         -      9,878        002_first_placement.rst
+002b    d7a8d3d   placement, 24  +1.0        0.0          +11.0    -         -      8,497        002_first_placement.rst
+003a    13980f0   clock tree     -209.6      -75.3        -        -         -      8,504        003_lookup_register_enables.rst
+003b    867c4d6   clock tree     +3.4        -49.5        -205.7   -         -      8,753        003_lookup_register_enables.rst
+======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================

@@ -1,0 +1,67 @@
+# Koto-WCB
+
+Koto-WCB is the vector scatter write-combining buffer of a server core's
+load-store unit, as one flat hardened block `wcb` in ASAP7 at 800 MHz (SS,
+0.63 V, 100 C). It merges scattered 64-bit element writes from four vector
+store lanes into 64-byte lines, obtains ownership of each line from L2 with a
+read-for-ownership request, fills the bytes that no element wrote, and drains
+owned lines in allocation order. Line data sits in eight `fakeregfile_64x64`
+macros. The block carries full scan in 16 chains, a March C- memory BIST with a
+write-mask test, and an IEEE 1149.1 TAP.
+
+![Placed layout](runs/layout.png)
+
+The specification, interface, floorplan, integration notes, scan chains,
+protocol models and the review table are in `doc/`. Run records are in `runs/`.
+
+## Status
+
+The design is not signed off. See "Open items" below.
+
+## Targets and measured figures
+
+The following table sets the specification's targets against the figures
+measured so far. Each figure names the commit and run that made it.
+Placement figures come from the project's own reports at SS with ideal clocks.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Merge throughput | 4 elements per cycle | 4.000 | f664458, bench test=workload |
+| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | f664458, bench test=workload, test=new_lines |
+| Merge latency | at most 4 cycles | 4 worst, 3 typical | f664458, all bench runs |
+| Drain latency | at most 6 cycles | 1 | f664458, all bench runs |
+| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | f664458, bench test=long_round_trip |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% | f664458, `make test` |
+| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24 (61,695 instances) | 867c4d6, runs/001 and 003 |
+| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | 867c4d6, placement |
+| Utilization | 46% | 46% at floorplan, 47.1% placed | 867c4d6, placement |
+| Outline | 1.5 times taller than wide | 123.3 x 185.0 um die | 867c4d6, floorplan |
+| Placed setup at SS | within 5% of 1.25 ns (-62 ps) | +0.3 ps after repair, -83.5 ps before | 867c4d6, runs/003 |
+| Scan | 16 chains within one flop | 15 of 572, 1 of 573; 5 lockups | 867c4d6, check_chains |
+| SLVT share | at most 35% of cells | 0.1% placed | 867c4d6, placement |
+| Sign-off timing, IR, DRC, LVS | every mode and corner | see Open items | |
+
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off of the
+project), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
+(`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and,
+for `make model`, rumur and a C compiler. The Debian package `rumur` serves the
+Murphi models.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants checks, the flow through placement, early sign-off and the floorplan check |
+| `make bench` | lock, design and bench checks only |
+| `make model` | the two Murphi models and their disabled variants (outside CI) |
+| `make synth floorplan place` | synthesis and the placement stages |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml` and the project's own checks |
+
+`.ci/run` installs what CI uses and calls `make ci`.
+
+## Open items
+
+OPEN_ITEMS
