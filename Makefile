@@ -19,7 +19,7 @@ bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 test:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 model:
 	sh model/murphi/run_models.sh --variants

@@ -54,7 +54,7 @@ Murphi models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants checks, the flow through placement, early sign-off and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants checks, the flow through placement, early sign-off and the floorplan check |
 | `make bench` | lock, design and bench checks only |
 | `make model` | the two Murphi models and their disabled variants (outside CI) |
 | `make synth floorplan place` | synthesis and the placement stages |
