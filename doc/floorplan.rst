@@ -38,12 +38,12 @@ counts of the bands in section 1.2.
 ======================  ==================  ================================
 Figure                  Planning estimate   Value
 ======================  ==================  ================================
-``ENTRIES``             32                  from the first synthesis run
-Scan flops              8,200 to 9,200      from the first synthesis run
-``A_cells``             7,000 to 8,000 um2  from the first synthesis run
-``A_core``              19,300 to 21,500    from the first synthesis run
+``ENTRIES``             32                  24 (run 001)
+Scan flops              8,200 to 9,200      9,153 (run 003)
+``A_cells``             7,000 to 8,000 um2  8,515 um2 (run 003)
+``A_core``              19,300 to 21,500    22,582 um2 (run 003)
                         um2
-Core (W x H)            113 x 170 to        from the first synthesis run
+Core (W x H)            113 x 170 to        122.6 x 184.1 um (run 003)
                         120 x 179 um
 ======================  ==================  ================================
 
@@ -56,8 +56,8 @@ in the utilization by band of the first placement.
 The bands are not fenced. Pins, macros and the keep-out of the macro field
 set them, and the placer fills each with the logic that its pins and macros
 pull in. The following table lists the bands from west to east. The widths
-are estimates for ``ENTRIES`` = 32 and will be replaced by the first
-placement's figures.
+are the planning estimates for ``ENTRIES`` = 32. The placed widths at
+``ENTRIES`` = 24 are given in the run records (runs 002 and 003).
 
 =====================  ===========  ================================================
 Band                   Width        Contents

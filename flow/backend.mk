@@ -13,6 +13,7 @@ BACKEND_VIEWS    ?= build/flow/views
 BACKEND_PLACED   ?= $(BACKEND_RESULTS)/3_place.odb
 BACKEND_THREADS  ?= 4
 SIGNOFF_OUT      ?= build/signoff/full
+SIGNOFF_THREADS  ?= 12
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -103,7 +104,10 @@ $(BACKEND_RESULTS)/5_eco.odb: $(BACKEND_RESULTS)/5_route.odb flow/eco.tcl
 
 finish: $(BACKEND_RESULTS)/6_final.gds
 
-$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_eco.odb flow/finish.tcl
+# FINISH_FROM = 5_route.odb finishes without the ECO round.
+FINISH_FROM ?= 5_eco.odb
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) flow/finish.tcl
 	$(BACKEND_ENV) FINISH_ODB=$< FILL_CELLS="$(BACKEND_FILL)" \
 	  GDS_LEF_FILES="$(BACKEND_LEFS)" GDS_CELL_FILES="$(BACKEND_GDS)" \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/6_finish.log flow/finish.tcl
@@ -132,9 +136,12 @@ views: $(BACKEND_RESULTS)/6_final.gds
 signoff: $(BACKEND_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)-own
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	bash scripts/scan_shift_sim.sh || status=1; \
-	openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/check_chains.tcl || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	SCAN_ODB=$(BACKEND_RESULTS)/6_final.odb \
+	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/scan_report.tcl || status=1; \
+	bash scripts/scan_shift_sim.sh $(BACKEND_RESULTS)/6_final.odb build/dft/scan_chains.txt || status=1; \
+	SCAN_ODB=$(BACKEND_RESULTS)/6_final.odb \
+	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/check_chains.tcl || status=1; \
 	bash scripts/reset_x_sim.sh || status=1; \
 	env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(BACKEND_RESULTS)/6_final.odb \
 	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_OUT=$(SIGNOFF_OUT)-own/clock \

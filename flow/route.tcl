@@ -68,11 +68,12 @@ if {$route_step ne "detail"} {
   estimate_parasitics -global_routing
   report_stage global_route
 
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 5 -max_passes 5 -max_iterations 60 -skip_gate_cloning -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-
+  # Only design rules are repaired here. Setup repair at this point aborted
+  # twice in the resizer's journal (ODB commitEco, SIGABRT), inside and
+  # outside an incremental route, so setup and hold are left to the ECO stage
+  # on the routed database.
   global_route -start_incremental
+  repair_design
   detailed_placement
   if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
     write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
