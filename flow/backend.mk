@@ -61,7 +61,7 @@ BACKEND_ENV = env PLATFORM_DIR=$(BACKEND_PLATFORM) \
                   REPORTS_DIR=$(BACKEND_REPORTS)
 
 BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
-STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl flow/backend.mk
+STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl
 
 .PHONY: cts grt route eco finish views signoff
 

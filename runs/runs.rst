@@ -19,4 +19,5 @@ Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC
 002b    d7a8d3d   placement, 24  +1.0        0.0          +11.0    -         -      8,497        002_first_placement.rst
 003a    13980f0   clock tree     -209.6      -75.3        -        -         -      8,504        003_lookup_register_enables.rst
 003b    867c4d6   clock tree     +3.4        -49.5        -205.7   -         -      8,753        003_lookup_register_enables.rst
+004     867c4d6   global route   -67.9        -37.4        -144.2   0         -      11,831       004_clock_tree_global_route.rst
 ======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================

@@ -39,7 +39,9 @@ Placement figures come from the project's own reports at SS with ideal clocks.
 | Placed setup at SS | within 5% of 1.25 ns (-62 ps) | +0.3 ps after repair, -83.5 ps before | 867c4d6, runs/003 |
 | Scan | 16 chains within one flop | 15 of 572, 1 of 573; 5 lockups | 867c4d6, check_chains |
 | SLVT share | at most 35% of cells | 0.1% placed | 867c4d6, placement |
-| Sign-off timing, IR, DRC, LVS | every mode and corner | see Open items | |
+| Setup / hold after the tree | met at SS / met at FF | +4.6 ps / -129.2 ps | 867c4d6, runs/004 |
+| Global route | no overflow | 0 overflow, 817 mm of wire | 867c4d6, runs/004 |
+| Sign-off timing, IR, DRC, LVS | every mode and corner | not run yet | |
 
 
 ## Tools
@@ -64,4 +66,29 @@ Murphi models.
 
 ## Open items
 
-OPEN_ITEMS
+The full `make signoff` has not been run: the flow has reached global
+route (runs/004), and detailed routing, the ECO, fill, GDS, the hand-off views
+and `signoff run signoff/wcb.toml` with all its checks are still to run. So
+the RTL is not yet frozen and signoff/pending does not exist yet, since it
+must list the failures of a whole run. Known open points:
+
+- Hold after the clock tree: 12,511 hold buffers and -129 ps at FF remain,
+  and four macros trail their column port registers by 32 to 62 ps at FF
+  instead of leading by 40 ps (runs/004).
+- Setup with global-route parasitics is -67.9 ps at SS. Setup repair at
+  global route aborts in OpenROAD's resizer journal (ODB commitEco), so the
+  repair is left to the ECO stage, which has not run on this design.
+- The entry array band is placed at 49%, not below the average density as
+  the plan asks (runs/002).
+- The placed setup before repair is -83.5 ps at SS; it meets the -62 ps bound
+  of the trial netlist only after repair at placement (runs/003).
+- A second mutant draw (`--seed 2`) catches 25 of 30 mutants, one short of
+  the bar; the default draw passes.
+- The IEEE 1149.1 TAP has no boundary-scan register, so no EXTEST or
+  SAMPLE/PRELOAD, and the IDCODE manufacturer field is zero
+  (doc/integration.rst).
+- The bump feed points in signoff/wcb.toml assume a bump grid 25 um in from
+  the die corner; the chip's bump map must confirm it.
+- The write-trace and fault-planting package of the macro model uses
+  SystemVerilog that Icarus does not compile, so the four-state reset
+  simulation uses its own macro model.
