@@ -13,7 +13,10 @@ BACKEND_VIEWS    ?= build/flow/views
 BACKEND_PLACED   ?= $(BACKEND_RESULTS)/3_place.odb
 BACKEND_THREADS  ?= 4
 SIGNOFF_OUT      ?= build/signoff/full
-SIGNOFF_THREADS  ?= 12
+# Each of sign-off's OpenROAD sessions held about 11 GB on this design while
+# it read the constraints, and two of them beside a detailed route ran the
+# 48 GB machine out of memory, so sign-off runs three at a time.
+SIGNOFF_THREADS  ?= 3
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -104,8 +107,9 @@ $(BACKEND_RESULTS)/5_eco.odb: $(BACKEND_RESULTS)/5_route.odb flow/eco.tcl
 
 finish: $(BACKEND_RESULTS)/6_final.gds
 
-# FINISH_FROM = 5_route.odb finishes without the ECO round.
-FINISH_FROM ?= 5_eco.odb
+# The first full pass finishes from the routed database: the ECO round
+# (make eco, then FINISH_FROM=5_eco.odb) has not yet run on this design.
+FINISH_FROM ?= 5_route.odb
 
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) flow/finish.tcl
 	$(BACKEND_ENV) FINISH_ODB=$< FILL_CELLS="$(BACKEND_FILL)" \

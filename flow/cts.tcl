@@ -304,14 +304,15 @@ proc delay_buffers_ahead {pin} {
   return $chain
 }
 
-proc delay_buffers_below {net} {
+# Every buffer of the tree below a net, delay buffers or not.
+proc tree_buffers_below {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    if {[string match delaybuf* [$inst getName]]} { lappend found [$inst getName] }
-    lappend found {*}[delay_buffers_below [[$inst findITerm Y] getNet]]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend found [$inst getName]
+    lappend found {*}[tree_buffers_below [[$inst findITerm Y] getNet]]
   }
   return $found
 }
@@ -320,10 +321,15 @@ set padding {}
 if {$axi_gate ne ""} {
   lappend padding {*}[delay_buffers_ahead [$axi_gate findITerm CLK]]
 }
+# The tree that the builder made below the macro head spans the whole macro
+# field: in the first run it put 100 to 175 ps at the fast corner between
+# the head and the macro pins, so that the macros were clocked up to 62 ps
+# after their column port registers. It goes with the delay padding, and
+# each macro gets one buffer of its own at its clock pins instead.
 if {[dict exists $branch_heads macros]} {
   set macro_head [$block findInst clk_branch_macros]
   lappend padding {*}[delay_buffers_ahead [$macro_head findITerm A]]
-  lappend padding {*}[delay_buffers_below [[$macro_head findITerm Y] getNet]]
+  lappend padding {*}[tree_buffers_below [[$macro_head findITerm Y] getNet]]
 }
 
 # remove_buffers strips every buffer of the design when its argument is
@@ -336,7 +342,40 @@ if {[llength $padding]} {
     error "Delay padding: removed $removed buffers, expected [llength $padding]"
   }
 }
-puts "Delay padding removed: [llength $padding] buffers"
+puts "Delay padding and macro subtree removed: [llength $padding] buffers"
+
+# One buffer for each macro, just outside its clock pins on the left edge.
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {[dict exists $branch_heads macros]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set macro_net [get_full_name [get_nets -of_objects [get_pins clk_branch_macros/Y]]]
+  foreach macro $macros {
+    set name [plain_name $macro]
+    set pins {}
+    set x 0
+    set y 0
+    foreach pin {wclk rclk} {
+      set iterm [$macro findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} continue
+      lappend pins $name/$pin
+      lassign [iterm_center $iterm] px py
+      incr x $px
+      incr y $py
+    }
+    if {![llength $pins]} continue
+    set count [llength $pins]
+    set location [list [expr {double($x) / $count / $dbu - 3.0}] [expr {double($y) / $count / $dbu}]]
+    set number [incr ::macro_buffers]
+    insert_buffer -buffer_cell $tree_buffer -net [get_nets $macro_net] -load_pins [get_pins $pins] \
+      -location $location -buffer_name clk_macro_$number -net_name clk_macro_net_$number
+  }
+  puts "Macro clock buffers: $::macro_buffers"
+}
+set macro_buffers [expr {[info exists ::macro_buffers] ? $::macro_buffers : 0}]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -390,6 +429,11 @@ for {set round 0} {$round < 24} {incr round} {
 set lead_target    40.0
 set lead_tolerance 8.0
 
+# A BUFx4 ahead of a macro's two clock pins added about 40 ps at the fast
+# corner, which overshot the band from every start; a BUFx12 adds about
+# 15 ps there.
+set macro_skew_buffer $tree_buffer
+
 proc macro_lead {macro side} {
   set registers [column_port_registers $macro]
   set name [plain_name $macro]
@@ -410,7 +454,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
   if {![llength $early_macros]} break
-  delay_pins $early_macros $skew_buffer
+  delay_pins $early_macros $macro_skew_buffer
   estimate_parasitics -placement
 }
 puts "Skew buffers added: $skew_buffers"
