@@ -20,4 +20,10 @@ Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC
 003a    13980f0   clock tree     -209.6      -75.3        -        -         -      8,504        003_lookup_register_enables.rst
 003b    867c4d6   clock tree     +3.4        -49.5        -205.7   -         -      8,753        003_lookup_register_enables.rst
 004     867c4d6   global route   -67.9        -37.4        -144.2   0         -      11,831       004_clock_tree_global_route.rst
+005a    df3392e   clock tree     +4.6         0.0          -5.0 *   -         -      11,552       005_macro_clock_branch.rst
+005b    df3392e   global route   -87.9        -73.9        -144.3   0         -      11,553       005_macro_clock_branch.rst
 ======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
+
+\* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
+corners loaded reads -129.2 ps, an artefact of the generated AXI clock's
+latency in a two-corner session (005_macro_clock_branch.rst).

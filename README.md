@@ -39,8 +39,10 @@ Placement figures come from the project's own reports at SS with ideal clocks.
 | Placed setup at SS | within 5% of 1.25 ns (-62 ps) | +0.3 ps after repair, -83.5 ps before | 867c4d6, runs/003 |
 | Scan | 16 chains within one flop | 15 of 572, 1 of 573; 5 lockups | 867c4d6, check_chains |
 | SLVT share | at most 35% of cells | 0.1% placed | 867c4d6, placement |
-| Setup / hold after the tree | met at SS / met at FF | +4.6 ps / -129.2 ps | 867c4d6, runs/004 |
-| Global route | no overflow | 0 overflow, 817 mm of wire | 867c4d6, runs/004 |
+| Setup / hold after the tree | met at SS / met at FF | +4.6 ps / -5.0 ps with FF alone (-129.2 ps in the two-corner session); 8,653 hold buffers | df3392e, runs/005 |
+| Macro clock lead at FF | about 40 ps ahead of the column port registers | 23.7 to 41.3 ps | df3392e, runs/005 |
+| Global route | no overflow | 0 overflow, 806 mm of wire | df3392e, runs/005 |
+| Setup / hold at global route | met at SS / met at FF | -87.9 ps (TNS -73.9 ns) / -144.3 ps | df3392e, runs/005 |
 | Sign-off timing, IR, DRC, LVS | every mode and corner | not run yet | |
 
 
@@ -67,17 +69,26 @@ Murphi models.
 ## Open items
 
 The full `make signoff` has not been run: the flow has reached global
-route (runs/004), and detailed routing, the ECO, fill, GDS, the hand-off views
+route (runs/005), and detailed routing, the ECO, fill, GDS, the hand-off views
 and `signoff run signoff/wcb.toml` with all its checks are still to run. So
 the RTL is not yet frozen and signoff/pending does not exist yet, since it
 must list the failures of a whole run. Known open points:
 
-- Hold after the clock tree: 12,511 hold buffers and -129 ps at FF remain,
-  and four macros trail their column port registers by 32 to 62 ps at FF
-  instead of leading by 40 ps (runs/004).
-- Setup with global-route parasitics is -67.9 ps at SS. Setup repair at
-  global route aborts in OpenROAD's resizer journal (ODB commitEco), so the
-  repair is left to the ECO stage, which has not run on this design.
+- Setup with global-route parasitics is -87.9 ps at SS (TNS -73.9 ns), in the
+  entry array's lookup loop, which met timing after the tree with placement
+  estimates (+4.6 ps). Setup repair at global route aborts in OpenROAD's
+  resizer journal (ODB commitEco), so the repair is left to the ECO stage,
+  which has not run on this design (runs/004, runs/005).
+- Hold after the tree: the flow's two-corner session reads -129 ps at FF at
+  the AXI-domain reset synchronizer's first stage; a session with FF alone
+  reads +37.7 ps there and -5.0 ps worst, on input ports (runs/005). Hold
+  repair should run in a session of one corner; sign-off's timing has not
+  judged this database.
+- Three macros (columns 0, 2, 3) lead their column port registers by 23.7 to
+  31.1 ps at FF, below the plan's 40 ps (runs/005).
+- `make signoff` runs sign-off three sessions at a time: its OpenROAD sessions
+  held about 11 GB each while reading the constraints, and with a detailed
+  route beside them the 48 GB machine ran out of memory.
 - The entry array band is placed at 49%, not below the average density as
   the plan asks (runs/002).
 - The placed setup before repair is -83.5 ps at SS; it meets the -62 ps bound
