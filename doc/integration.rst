@@ -84,6 +84,11 @@ Reset            Minimum         Effect                                 Chip
                                  started goes on to its end.
 ===============  ==============  =====================================  ====================================
 
+``jtag_trst_n`` reaches the TAP's flip-flops without a synchronizer, as IEEE
+1149.1 allows. The chip releases it with ``jtag_tms`` high, so that the TAP
+stays in Test-Logic-Reset and a release near an edge of ``jtag_tck`` changes
+no TAP register.
+
 An AXI transfer in progress when ``rst_n`` or ``axi_rst_n`` is asserted is
 abandoned without a response. The fabric must therefore have no transfer to
 the block outstanding when either reset is asserted, or must end that transfer

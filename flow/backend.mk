@@ -17,6 +17,8 @@ SIGNOFF_OUT      ?= build/signoff/full
 # it read the constraints, and two of them beside a detailed route ran the
 # 48 GB machine out of memory, so sign-off runs three at a time.
 SIGNOFF_THREADS  ?= 3
+# --record renews runs/signoff.csv, the figures that the record check compares.
+SIGNOFF_FLAGS    ?=
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -140,7 +142,7 @@ views: $(BACKEND_RESULTS)/6_final.gds
 signoff: $(BACKEND_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)-own
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	SCAN_ODB=$(BACKEND_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/scan_report.tcl || status=1; \
 	bash scripts/scan_shift_sim.sh $(BACKEND_RESULTS)/6_final.odb build/dft/scan_chains.txt || status=1; \
