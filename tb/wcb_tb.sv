@@ -1366,7 +1366,13 @@ module wcb_tb;
     // the TAP reset is asynchronous, so it must see a falling edge
     wait_edges(1);
     jtag_trst_n = 1'b0;
-    wait_edges(40);
+    // The core's registers take their reset at the third rising edge after
+    // rst_n falls (specification, section 5.2). Until then the macro ports
+    // carry the power-up state, which a netlist run starts from at random or
+    // all ones, so read-write collisions are counted from that edge on.
+    wait_edges(2);
+    wcb_macro_probe::collisions = 0;
+    wait_edges(38);
     jtag_trst_n = 1'b1;
     tap_in_reset = 1'b1;
     wait_fabric_phase();
