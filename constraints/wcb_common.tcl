@@ -2,8 +2,8 @@
 # wcb_common.tcl    Koto-WCB constraints shared by all modes
 # ==============================================================================
 
-if {![info exists mode] || $mode ni {func bist shift jtag}} {
-  error "wcb_common.tcl: set mode to func, bist, shift or jtag before sourcing"
+if {![info exists mode] || $mode ni {func bist shift jtag flow}} {
+  error "wcb_common.tcl: set mode to func, bist, shift, jtag or flow before sourcing"
 }
 
 proc require {objects what} {
@@ -55,6 +55,11 @@ if {$mode eq "shift"} {
   # Scan shift: test mode and shift enable held high
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "flow"} {
+  # Placement, clock tree and routing: scan_en is left free, so that design
+  # repair buffers its net to every scan flop and hold repair sees the shift
+  # paths, which the functional clocks time more tightly than scan_clk.
+  set_case_analysis 0 [get_ports scan_mode]
 } else {
   # Functional, BIST and JTAG: test mode and shift enable held low
   set_case_analysis 0 [get_ports scan_mode]

@@ -11,7 +11,7 @@ BACKEND_REPORTS  ?= build/flow/reports
 BACKEND_LOGS     ?= build/flow/logs
 BACKEND_VIEWS    ?= build/flow/views
 BACKEND_PLACED   ?= $(BACKEND_RESULTS)/3_place.odb
-BACKEND_THREADS  ?= 4
+BACKEND_THREADS  ?= 14
 SIGNOFF_OUT      ?= build/signoff/full
 # Each of sign-off's OpenROAD sessions held about 11 GB on this design while
 # it read the constraints, and two of them beside a detailed route ran the
@@ -51,7 +51,7 @@ BACKEND_GDS      := $(foreach vt,$(BACKEND_VT),$(BACKEND_PLATFORM)/gds/asap7sc7p
 # ------------------------------------------------------------------------------
 
 BACKEND_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*
-BACKEND_SDC      := constraints/wcb_func.sdc
+BACKEND_SDC      := constraints/wcb_flow.sdc
 SETUP_MARGIN     ?= 10
 HOLD_MARGIN      ?= 10
 
@@ -123,16 +123,17 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) flow/finish.tc
 # ------------------------------------------------------------------------------
 
 # Each corner's Liberty is written in a session of its own, since with
-# several corners loaded every view gets the slow clock-to-output.
+# several corners loaded every view gets the slow clock-to-output. The views
+# and their SDC are of the functional mode, not of the flow's constraints.
 views: $(BACKEND_RESULTS)/6_final.gds
 	@mkdir -p $(BACKEND_VIEWS)
-	$(foreach corner,SS TT FF,$(BACKEND_ENV) FINISH_STEP=views VIEW_CORNER=$(corner) \
+	$(foreach corner,SS TT FF,$(BACKEND_ENV) FLOW_SDC=constraints/wcb_func.sdc \
+	  FINISH_STEP=views VIEW_CORNER=$(corner) \
 	  VIEW_LIB_FILES="$(strip $(call backend_libs,$(corner)))" VIEWS_DIR=$(BACKEND_VIEWS) \
 	  FINISH_ODB=$(BACKEND_RESULTS)/6_final.odb \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/6_views_$(corner).log flow/finish.tcl &&) true
 	cp $(BACKEND_RESULTS)/6_final.gds $(BACKEND_VIEWS)/wcb.gds
 	cp $(BACKEND_RESULTS)/6_final.v $(BACKEND_VIEWS)/wcb.v
-	cp $(BACKEND_RESULTS)/6_final.sdc $(BACKEND_VIEWS)/wcb.sdc
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -19,6 +19,7 @@ if {[info exists ::env(FINISH_STEP)] && $::env(FINISH_STEP) eq "views"} {
   read_sdc $::env(FLOW_SDC)
   write_timing_model -library_name wcb_$corner $views/wcb_$corner.lib
   if {$corner eq "SS"} {
+    write_sdc $views/wcb.sdc
     write_spef $views/wcb.spef
     write_abstract_lef -bloat_occupied_layers $views/wcb.lef
   }

@@ -7,7 +7,7 @@ FLOW_RESULTS  := $(FLOW_DIR)/results
 FLOW_LOGS     := $(FLOW_DIR)/logs
 FLOW_THREADS  := 8
 
-OPENROAD_RUN   = openroad -no_init -exit -threads $(FLOW_THREADS)
+OPENROAD_RUN   = env WCB_FLOW_DIR=$(FLOW_DIR) openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # The platform overwrites DONT_USE_CELLS, so it is set here for synthesis.
 # SLVT is held back for timing repair after placement.

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 read_db $results_dir/2_floorplan.odb
-read_sdc constraints/wcb_func.sdc
+read_sdc constraints/wcb_flow.sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

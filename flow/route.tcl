@@ -113,6 +113,9 @@ set route_args [list \
   -drc_report_iter_step 5 \
   -verbose 1]
 detailed_route {*}$route_args
+# Saved before the antenna loop, whose check can take long on a net of many
+# pins, so that the route is kept whatever follows.
+write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Antennas are checked again on the real wires, and each repair needs
 # another pass of the router.
