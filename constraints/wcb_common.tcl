@@ -60,6 +60,10 @@ if {$mode eq "shift"} {
   # repair buffers its net to every scan flop and hold repair sees the shift
   # paths, which the functional clocks time more tightly than scan_clk.
   set_case_analysis 0 [get_ports scan_mode]
+  # scan_en changes only between shift and capture, which are a scan_clk
+  # period apart, so it is bounded by half that period, like the scan
+  # ports' budget in shift mode, and not by the core period.
+  set_max_delay [expr {$scan_period / 2}] -from [require [get_ports scan_en] "scan_en port"]
 } else {
   # Functional, BIST and JTAG: test mode and shift enable held low
   set_case_analysis 0 [get_ports scan_mode]

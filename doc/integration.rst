@@ -240,8 +240,10 @@ Liberty      Timing model at the slow, fast and typical corners. Figures that
 Netlist      Final Verilog netlist with scan chains, lockup latches and the
              clock tree.
 SPEF         Parasitics of the final layout.
-SDC          Constraints for each mode: ``func``, ``bist``, ``shift`` and
-             ``jtag``.
+SDC          Functional-mode constraints, written from the final database.
+             The ``bist``, ``shift`` and ``jtag`` modes are in the
+             repository's ``constraints/`` folder, which also holds the
+             implementation flow's own constraints (``scan_en`` free).
 ===========  ==================================================================
 
 The block meets a static drop of 3% on each rail from its bumps. The chip's
