@@ -149,7 +149,7 @@ signoff: $(BACKEND_RESULTS)/6_final.gds
 	bash scripts/scan_shift_sim.sh $(BACKEND_RESULTS)/6_final.odb build/dft/scan_chains.txt || status=1; \
 	SCAN_ODB=$(BACKEND_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/check_chains.tcl || status=1; \
-	bash scripts/reset_x_sim.sh || status=1; \
+	bash scripts/reset_x_sim.sh $(BACKEND_RESULTS)/1_2_yosys.v || status=1; \
 	env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(BACKEND_RESULTS)/6_final.odb \
 	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_OUT=$(SIGNOFF_OUT)-own/clock \
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_report.tcl || status=1; \
