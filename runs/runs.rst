@@ -22,8 +22,13 @@ Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC
 004     867c4d6   global route   -67.9        -37.4        -144.2   0         -      11,831       004_clock_tree_global_route.rst
 005a    df3392e   clock tree     +4.6         0.0          -5.0 *   -         -      11,552       005_macro_clock_branch.rst
 005b    df3392e   global route   -87.9        -73.9        -144.3   0         -      11,553       005_macro_clock_branch.rst
+006a    8a4b9c0   global route   -33.0        -1.7         -140.9   0         -      11,559       006_first_full_pass.rst
+006b    8a4b9c0   sign-off       -92.3        -67.8        -7.1 +   0         0      11,559       006_first_full_pass.rst
 ======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
 corners loaded reads -129.2 ps, an artefact of the generated AXI clock's
 latency in a two-corner session (005_macro_clock_branch.rst).
+
+\+ Run 006b: sign-off's timing with extracted parasitics, one corner a session;
+hold is the worst over the four modes at SS, TT and FF.

@@ -9,42 +9,65 @@ owned lines in allocation order. Line data sits in eight `fakeregfile_64x64`
 macros. The block carries full scan in 16 chains, a March C- memory BIST with a
 write-mask test, and an IEEE 1149.1 TAP.
 
-![Placed layout](runs/layout.png)
+![Routed layout, run 006](runs/layout.png)
 
 The specification, interface, floorplan, integration notes, scan chains,
 protocol models and the review table are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. See "Open items" below.
+The design is not signed off. The first full `make signoff` (run 006, flow of
+commit 8a4b9c0) ran every check of `signoff run signoff/wcb.toml` in all four
+modes to a verdict: SIGNOFF FAIL, 24 checks passed, 6 not applicable, and
+ir, slack, clocks and electrical failed. `signoff/pending`, written after
+that run, lists each failed item with its figure and cause; no sign-off run
+has judged the list yet. The record is `runs/006_first_full_pass.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 867c4d6, the RTL of run 006. From here on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
 
 ## Targets and measured figures
 
 The following table sets the specification's targets against the figures
-measured so far. Each figure names the commit and run that made it.
-Placement figures come from the project's own reports at SS with ideal clocks.
+measured so far. Each figure names the commit and run that made it. Sign-off
+figures are from `make signoff` on run 006 (signoff 1.6d, extracted
+parasitics, one corner a session).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Merge throughput | 4 elements per cycle | 4.000 | f664458, bench test=workload |
-| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | f664458, bench test=workload, test=new_lines |
-| Merge latency | at most 4 cycles | 4 worst, 3 typical | f664458, all bench runs |
-| Drain latency | at most 6 cycles | 1 | f664458, all bench runs |
-| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | f664458, bench test=long_round_trip |
-| Mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% | f664458, `make test` |
-| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24 (61,695 instances) | 867c4d6, runs/001 and 003 |
-| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | 867c4d6, placement |
-| Utilization | 46% | 46% at floorplan, 47.1% placed | 867c4d6, placement |
+| Merge throughput | 4 elements per cycle | 4.000 | 8a4b9c0, run 006 bench, test=workload |
+| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | 8a4b9c0, run 006 bench, test=workload |
+| Merge latency | at most 4 cycles | 4 worst, 3 typical | 8a4b9c0, run 006 bench, all runs |
+| Drain latency | at most 6 cycles | 1 | 8a4b9c0, run 006 bench, all runs |
+| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | 8a4b9c0, run 006 bench, test=long_round_trip |
+| Mutants | 85% of 30, 70% of 20 control | passed, 2 survivors | 8a4b9c0, run 006 mutants |
+| Coverage | 90% lines and branches | passed | 8a4b9c0, run 006 coverage |
+| Gate-level bench | synthesised and final netlist, 3 random starts and all ones | 24 of 24 | 8a4b9c0, run 006 gatesim |
+| Equivalence | final netlist to synthesis and to RTL | proved (scan_en = 0) | 8a4b9c0, run 006 equiv, rtl |
+| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 70,401 placed instances routed (no fill) | 8a4b9c0, run 006 design_report |
+| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | 8a4b9c0, run 006 design_report |
+| Utilization | 46% | 51.2% routed (cells, taps, macros over core) | 8a4b9c0, run 006 design_report |
 | Outline | 1.5 times taller than wide | 123.3 x 185.0 um die | 867c4d6, floorplan |
-| Placed setup at SS | within 5% of 1.25 ns (-62 ps) | +0.3 ps after repair, -83.5 ps before | 867c4d6, runs/003 |
-| Scan | 16 chains within one flop | 15 of 572, 1 of 573; 5 lockups | 867c4d6, check_chains |
-| SLVT share | at most 35% of cells | 0.1% placed | 867c4d6, placement |
-| Setup / hold after the tree | met at SS / met at FF | +4.6 ps / -5.0 ps with FF alone (-129.2 ps in the two-corner session); 8,653 hold buffers | df3392e, runs/005 |
-| Macro clock lead at FF | about 40 ps ahead of the column port registers | 23.7 to 41.3 ps | df3392e, runs/005 |
-| Global route | no overflow | 0 overflow, 806 mm of wire | df3392e, runs/005 |
-| Setup / hold at global route | met at SS / met at FF | -87.9 ps (TNS -73.9 ns) / -144.3 ps | df3392e, runs/005 |
-| Sign-off timing, IR, DRC, LVS | every mode and corner | not run yet | |
-
+| SLVT share | at most 35% of cells | 1.2% (810 cells) | 8a4b9c0, run 006 design_report |
+| Scan | 16 chains within one flop | 15 of 572, 1 of 573; 5 lockups | 8a4b9c0, run 006 check_chains |
+| Macro clock lead at FF | about 40 ps ahead of the column port registers | 34.8 to 39.7 ps after the tree | 8a4b9c0, run 006 clock tree |
+| Global route | no overflow | 0 overflow, 799 mm | 8a4b9c0, run 006 |
+| Detailed route | no violation | 0 violations, 663 mm, 849,235 vias | 8a4b9c0, run 006 |
+| Setup, func/bist/jtag at SS | >= 0 | -92.3 ps, TNS -67.8 ns, 3,080 endpoints | 8a4b9c0, run 006 slack |
+| Setup, shift at SS | >= 0 | met | 8a4b9c0, run 006 slack |
+| Hold, every mode, SS / TT / FF | >= 0 | func: -7.0 / -1.2 / -5.1 ps; shift: -7.1 / -0.5 / -5.1 ps | 8a4b9c0, run 006 slack |
+| Slew | Liberty limit 320 ps | 35 pins over at SS, worst 347 ps | 8a4b9c0, run 006 electrical |
+| Clock slew at the registers | 60 ps at TT | 70.3 ps, 14 of 9,221 pins over | 8a4b9c0, run 006 clocks |
+| Clock insertion at SS (func) | (no target) | clk 376.8 to 511.9 ps, spread 135.1 ps | 8a4b9c0, run 006 clock_report |
+| IR drop | 3% per rail | VDD 4.42%, VSS 4.22% | 8a4b9c0, run 006 ir |
+| DRC | no class of error beyond a stock block's | passed (deck on 50 of 247 windows) | 8a4b9c0, run 006 drc |
+| LVS | every pin on its net | passed (traced; the kit has no LVS deck) | 8a4b9c0, run 006 lvs |
+| Power | (no target) | 78.9 mW at 800 MHz on the workload (macros at their 2.5 mW estimate) | 8a4b9c0, run 006 power |
+| CDC | every crossing with a listed scheme | passed, 3 entries | 8a4b9c0, run 006 crossings |
+| Scan shift and reset | every chain shifts; no control output unknown after reset | SHIFT PASS; 845 checks, 0 unknown | 8a4b9c0, run 006 scan_shift_sim, reset_x_sim |
 
 ## Tools
 
@@ -68,33 +91,37 @@ Murphi models.
 
 ## Open items
 
-The full `make signoff` has not been run: the flow has reached global
-route (runs/005), and detailed routing, the ECO, fill, GDS, the hand-off views
-and `signoff run signoff/wcb.toml` with all its checks are still to run. So
-the RTL is not yet frozen and signoff/pending does not exist yet, since it
-must list the failures of a whole run. Known open points:
+`signoff/pending` lists every check that failed in run 006 with its figure
+and cause. In short, and with what else is known to be open:
 
-- Setup with global-route parasitics is -87.9 ps at SS (TNS -73.9 ns), in the
-  entry array's lookup loop, which met timing after the tree with placement
-  estimates (+4.6 ps). Setup repair at global route aborts in OpenROAD's
-  resizer journal (ODB commitEco), so the repair is left to the ECO stage,
-  which has not run on this design (runs/004, runs/005).
-- Hold after the tree: the flow's two-corner session reads -129 ps at FF at
-  the AXI-domain reset synchronizer's first stage; a session with FF alone
-  reads +37.7 ps there and -5.0 ps worst, on input ports (runs/005). Hold
-  repair should run in a session of one corner; sign-off's timing has not
-  judged this database.
-- Three macros (columns 0, 2, 3) lead their column port registers by 23.7 to
-  31.1 ps at FF, below the plan's 40 ps (runs/005).
+- Setup misses by 92.3 ps at SS in func, bist and jtag (TNS -67.8 ns), and
+  hold by up to 7.1 ps on scan-in and shift paths. No repair has run on the
+  routed database: the ECO stage (flow/eco.tcl) is written but has not run
+  on this design, and it loads both corners in one session, where the
+  generated AXI clock's latency mixes the corners (runs/005); its hold
+  repair should run with the fast corner alone.
+- 35 pins over Liberty's slew limit at SS, which the same ECO round should
+  repair.
+- Static IR drop 4.42% (VDD) and 4.22% (VSS) against 3%, at the macro of
+  column 4; the grid over the macro field needs more straps or feed points.
+- The project's clock report fails at TT: 94 clock pins over its limit of
+  60 ps (worst 92.2 ps).
+- 70,401 placed instances against the plan's 50,000; 7,746 of them are hold
+  buffers from the two-corner repair after the tree, part of which chase the
+  two-corner artefact (runs/005, runs/006).
+- The run's stages were made separately (build/flow4, same targets and
+  scripts); one `make signoff` from a clean checkout, which would take about
+  four hours on this machine, has not been run.
+- The detailed route of run 005 was stopped in check_antennas on the
+  unbuffered scan-enable net; that net is buffered since run 006.
 - `make signoff` runs sign-off three sessions at a time: its OpenROAD sessions
-  held about 11 GB each while reading the constraints, and with a detailed
-  route beside them the 48 GB machine ran out of memory.
+  held about 11 to 14 GB each, and two beside a detailed route ran the 48 GB
+  machine out of memory.
 - The entry array band is placed at 49%, not below the average density as
   the plan asks (runs/002).
-- The placed setup before repair is -83.5 ps at SS; it meets the -62 ps bound
-  of the trial netlist only after repair at placement (runs/003).
-- A second mutant draw (`--seed 2`) catches 25 of 30 mutants, one short of
-  the bar; the default draw passes.
+- Mutants: two survivors in the default draw (the lane grouping compare in
+  wcb_lane_input and the MBIST testing flag); a second draw (`--seed 2`)
+  catches 25 of 30, one short of the bar.
 - The IEEE 1149.1 TAP has no boundary-scan register, so no EXTEST or
   SAMPLE/PRELOAD, and the IDCODE manufacturer field is zero
   (doc/integration.rst).
@@ -103,3 +130,6 @@ must list the failures of a whole run. Known open points:
 - The write-trace and fault-planting package of the macro model uses
   SystemVerilog that Icarus does not compile, so the four-state reset
   simulation uses its own macro model.
+- The crossings check takes the TAP reset (`jtag_trst_n`) on its listed
+  reason without verifying it; its release with `jtag_tms` high is an
+  integration rule (doc/integration.rst, section 3).
