@@ -86,8 +86,16 @@ Murphi models.
 | `make model` | the two Murphi models and their disabled variants (outside CI) |
 | `make synth floorplan place` | synthesis and the placement stages |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml` and the project's own checks |
+| `make cts grt route finish` | the back-end stages one at a time (build/flow/results) |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, functional SDC (not yet run) |
+| `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, and renews runs/signoff.csv |
 
 `.ci/run` installs what CI uses and calls `make ci`.
+
+The implementation flow repairs against `constraints/wcb_flow.sdc`, the
+functional constraints with `scan_en` free; sign-off judges the four modes
+from `constraints/wcb_func.sdc`, `wcb_bist.sdc`, `wcb_shift.sdc` and
+`wcb_jtag.sdc`.
 
 ## Open items
 
