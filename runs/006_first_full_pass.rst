@@ -147,5 +147,5 @@ Clock slew at the registers (sign-off's clocks check): 70.3 ps at TT against
 every mode; SS and FF pass. The cause has not been analysed: the flow loads
 only the SS and FF libraries, so no step of it looks at TT.
 
-Not run in this session: the ECO stage, the hand-off views (``make views``)
+Not run for this record: the ECO stage, the hand-off views (``make views``)
 and a ``make signoff`` from a clean checkout.
