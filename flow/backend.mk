@@ -11,7 +11,9 @@ BACKEND_REPORTS  ?= build/flow/reports
 BACKEND_LOGS     ?= build/flow/logs
 BACKEND_VIEWS    ?= build/flow/views
 BACKEND_PLACED   ?= $(BACKEND_RESULTS)/3_place.odb
-BACKEND_THREADS  ?= 14
+# The detailed router's result depends on its thread count, so the back end
+# runs at a fixed count: 8, the count at which run 014 placed and routed.
+BACKEND_THREADS  ?= 8
 SIGNOFF_OUT      ?= build/signoff/full
 # Each of sign-off's OpenROAD sessions held about 11 GB on this design while
 # it read the constraints, and two of them beside a detailed route ran the
