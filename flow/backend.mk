@@ -75,7 +75,7 @@ BACKEND_ENV = env PLATFORM_DIR=$(BACKEND_PLATFORM) \
 BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
 STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl
 
-.PHONY: cts grt route eco finish views production_test signoff
+.PHONY: cts grt route eco finish views pictures production_test signoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -191,6 +191,19 @@ views: $(BACKEND_RESULTS)/6_final.gds
 	env FLOW_HOME=$(FLOW_HOME) VIEW_LEFS="$(BACKEND_LEFS)" \
 	  VIEW_LIB_FILES="$(strip $(call backend_libs,TT))" \
 	  bash scripts/check_views.sh $(BACKEND_VIEWS) $(BACKEND_LOGS)
+
+# ------------------------------------------------------------------------------
+# Pictures for the README
+# ------------------------------------------------------------------------------
+
+# The routed picture is drawn from the final GDS by the KLayout module of the
+# installed Python, which needs no display.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+pictures: $(BACKEND_RESULTS)/6_final.gds
+	$(PICTURE_PYTHON) scripts/layout_picture.py $< $(BACKEND_PLATFORM)/KLayout/asap7.lyp \
+	  $(BACKEND_RESULTS)/6_final.png 1200
+	openroad -python -exit scripts/placement_picture.py $(BACKEND_PLACED) $(BACKEND_RESULTS)/3_place.png
 
 # ------------------------------------------------------------------------------
 # Production test on the final netlist

@@ -9,6 +9,7 @@ import struct
 import sys
 import zlib
 
+import klayout.db as kdb
 import odb
 
 database, picture = sys.argv[1], sys.argv[2]
@@ -90,6 +91,31 @@ box = odb.Rect(int(x0 * dbu), int(y0 * dbu), int(x1 * dbu), int(y1 * dbu))
 fill(box, (255, 255, 255), outline=True)
 if not coloured:
     sys.exit("placement_picture: no cell matched a unit")
+
+# Legend below the placement, one row a colour
+glyphs = kdb.TextGenerator.default_generator()
+row_height = 16
+entries = [(label, rgb) for label, _, rgb in units] + [("other cells", other),
+           ("macros and loop window (outlines)", (255, 255, 255))]
+legend = [[(0, 0, 0)] * width for _ in range(row_height * len(entries) + 8)]
+for row, (label, rgb) in enumerate(entries):
+    top = 6 + row * row_height
+    for y in range(top, top + 10):
+        for x in range(6, 16):
+            legend[y][x] = rgb
+    text = glyphs.text(label, 0.001, 1.0)
+    size = text.bbox().height() or 1
+    step = size / 10.0
+    for polygon in text.each():
+        box = polygon.bbox()
+        for y in range(int(box.bottom / step), int(box.top / step) + 1):
+            for x in range(int(box.left / step), int(box.right / step) + 1):
+                column, line = 22 + x, top + 9 - y
+                if column < width and 0 <= line < len(legend) and \
+                        polygon.inside(kdb.Point(int((x + 0.5) * step), int((y + 0.5) * step))):
+                    legend[line][column] = (230, 230, 230)
+pixels += legend
+height = len(pixels)
 
 def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
