@@ -409,6 +409,7 @@ module wcb_tb;
   int      worst_drain_latency = 0;
   int      worst_merge_latency = 0;
   int      merge_latency_count = 0;
+  int      merge_latency_fill_count = 0;
 
   // BIST watch
   bit      bist_watch          = 1'b0;
@@ -881,7 +882,7 @@ module wcb_tb;
           w.cycle <= id_fill_edge[w.row] + 3)
         fill_watch_mask[w.column] |= w.mask;
       foreach (recent_fills[f])
-        if (recent_fills[f].id == w.row && w.cycle > recent_fills[f].at && w.cycle <= recent_fills[f].at + 6 &&
+        if (recent_fills[f].id == w.row && w.cycle == recent_fills[f].at + 3 &&
             w.mask != 0 && ((w.data ^ recent_fills[f].data[64*w.column +: 64]) & w.mask) == 0)
           fill_delay_edges[w.cycle] = 1'b1;
       for (int p = 0; p < match_pending[w.column].size(); p++) begin
@@ -1481,32 +1482,33 @@ module wcb_tb;
   // before when it was accepted before that beat's last lookup, which is
   // at the latest two edges ahead of its last macro write. The exclusions
   // are applied over that chain alone. A fill accepted at F holds the group
-  // looked up at F and stalls the lookup at F+1, so only fills that take a
+  // looked up at F+1 and stalls the lookup at F+2, so only fills that take a
   // column from the first beat of the chain until the element's own write
   // can delay it, and the element is left out when there are two of them.
-  // Such a fill is marked at F+2, its macro write. Reset and BIST windows
+  // Such a fill is marked at F+3, its macro write. Reset and BIST windows
   // are left out as well.
   //
   // A fill takes every column of its entry that is not whole before the
-  // merges of F, even one whose byte mask at F+1 is empty, so it can hold a
-  // group and write nothing. The elements of the entry written by F+1 were
-  // looked up before F, so their bytes are a lower bound of its mask at F,
-  // and the fill is marked unless that bound is already whole.
+  // merges of F+1, even one whose byte mask at F+2 is empty, so it can hold
+  // a group and write nothing. The elements of the entry written by F+2 were
+  // looked up by F, so their bytes are a lower bound of its mask before the
+  // merges of F+1, and the fill is marked unless that bound is already whole.
   task automatic merge_latency_figure();
     longint      last_write[];
     int          new_lines_of_beat[longint];
     bit          beat_has_room[longint];
     logic [63:0] before_fill[longint];
+    int          undelayed_reported = 0;
     foreach (fill_edges[f])
       before_fill[fill_edges[f]] = '0;
     foreach (fill_pending_at[k]) begin
       latency_record_t element = latency_records[fill_pending_index[k]];
-      if (element.written >= 0 && element.written <= fill_pending_at[k] + 1)
+      if (element.written >= 0 && element.written <= fill_pending_at[k] + 2)
         before_fill[fill_pending_at[k]] |= 64'(element.be) << (8 * element.column);
     end
     foreach (before_fill[f])
       if (before_fill[f] != '1)
-        fill_delay_edges[f + 2] = 1'b1;
+        fill_delay_edges[f + 3] = 1'b1;
 
     last_write = new[beat_records.size()];
     foreach (beat_records[b])
@@ -1559,12 +1561,25 @@ module wcb_tb;
         continue;
 
       merge_latency_count++;
+      if (fills == 1)
+        merge_latency_fill_count++;
       if (element.written - element.accepted > worst_merge_latency)
         worst_merge_latency = int'(element.written - element.accepted);
       if (element.written - element.accepted > MERGE_LATENCY_LIMIT && error_count < 30)
         fail($sformatf("merge latency %0d cycles (element accepted at edge %0d, column %0d, %0d beats in its chain, %0d fill writes) over the limit of %0d",
                        element.written - element.accepted, element.accepted, element.column,
                        element.beat - first + 1, fills, MERGE_LATENCY_LIMIT));
+
+      // An element that no fill can have delayed takes exactly the undelayed
+      // latency. Only whole-word elements are held to it, because a partial
+      // one can be matched to another element's write in the trace.
+      if (fills == 0 && element.be == 8'hFF && element.written - element.accepted != MERGE_LATENCY_CYCLES &&
+          undelayed_reported < 5) begin
+        fail($sformatf("merge latency %0d cycles (element accepted at edge %0d, column %0d, %0d beats in its chain, no fill write), the design gives %0d",
+                       element.written - element.accepted, element.accepted, element.column,
+                       element.beat - first + 1, MERGE_LATENCY_CYCLES));
+        undelayed_reported++;
+      end
     end
   endtask
 
@@ -1601,8 +1616,8 @@ module wcb_tb;
       fail("no element qualified for the merge latency figure");
     $display("FIGURE merge_latency_cycles %0d", worst_merge_latency);
     $display("FIGURE drain_latency_cycles %0d", worst_drain_latency);
-    $display("run %s: %0d edges, %0d elements, %0d beats drained, %0d elements timed",
-             test_name, edge_index, elements_accepted, beats_drained, merge_latency_count);
+    $display("run %s: %0d edges, %0d elements, %0d beats drained, %0d elements timed, %0d of them behind one fill",
+             test_name, edge_index, elements_accepted, beats_drained, merge_latency_count, merge_latency_fill_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -43,6 +43,7 @@ package wcb_tb_pkg;
   // --------------------------------------------------------------------------
 
   localparam int MERGE_LATENCY_LIMIT     = 4;
+  localparam int MERGE_LATENCY_CYCLES    = 3;
   localparam int DRAIN_LATENCY_LIMIT     = 6;
   localparam int DRAIN_LATENCY_CYCLES    = 1;
   localparam int DRAIN_OUTSTANDING_LIMIT = 8;

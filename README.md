@@ -119,10 +119,26 @@ best figures, are in `signoff/pending`:
   of the drain-tag OR, which needs two entries read at once where the head
   is one-hot, and bit 2 of the sequence number written to open-beat slot 7,
   which only ever holds beats 7 and 15, where that bit is 1.
-- The bench's merge-latency figure still counts fill delays at the fill's
-  earlier timing (an element written by F+1, a fill write at F+2); it affects
-  only which elements the figure counts, since fill writes are also taken
-  from the write trace.
+- The bench's merge-latency figure counts fill delays at the current fill
+  timing. A fill accepted at edge F is taken as a delay at its macro write
+  F+3, unless the elements of its entry written by F+2 already cover the
+  line, and an element is left out of the figure when two such fills fall
+  between the first beat that it can wait behind and its own write. An
+  element that no fill can have delayed and that writes a whole word must
+  take exactly 3 cycles. In the bench run on RTL 8a633a0 with the corrected
+  figure (`make bench THREADS=2`), every run passed and the figure timed
+  11,119 elements over the twelve runs (9,957 before the correction), 1,590
+  of them behind one fill, with 4 cycles worst and 3 in the workload run.
+  On a copy of the RTL with one register added between the write steer and
+  the column ports, the workload run failed on the 3-cycle check and four
+  runs gave a figure of 5 to 7 cycles (4 in three of them before the
+  correction). Two weaknesses remain. The bench matches an element to its
+  macro write by column and bytes but not by row, so a single-byte element
+  can be matched to another element's write (two elements read 2 cycles in
+  the conflicts and recall runs), which could hide a slow one; the 3-cycle
+  check is therefore limited to whole-word elements. The workload run's
+  fills are for lines already written in full, so the fill-delayed cases
+  come from the random, reset and BIST runs only.
 - The TAP has no boundary-scan register, so no EXTEST or SAMPLE/PRELOAD, and
   the IDCODE manufacturer field is zero (`doc/tap.rst`).
 - The bump feed points assume a bump grid 25 um in from the die corner; the
