@@ -177,14 +177,41 @@ foreach segment $segments {
 # Restitching
 # ------------------------------------------------------------------------------
 
+# A hop between two leaf clusters can be long, and its wire then loads the
+# functional output of the cell that launches it: in run 014 a 99 um hop
+# from a lane line register slowed its clock-to-output from 72 to 163 ps on
+# the worst lookup paths. A hop longer than this gets a buffer beside the
+# launching cell, so that the cell drives the buffer's pin alone.
+set hop_buffer_length 20.0
+set hop_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hop_buffers 0
+
+proc hop_net {net from to_place} {
+  global block dbu cell_place hop_buffer_length hop_buffer_master hop_buffers
+  if {[distance $cell_place($from) $to_place] <= $hop_buffer_length * $dbu} { return $net }
+  set number [incr hop_buffers]
+  set buffer [odb::dbInst_create $block $hop_buffer_master scan_hop_buffer_$number]
+  set buffered [odb::dbNet_create $block scan_hop_net_$number]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}$cell_place($from)
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
 # Every segment's entry and exit pins were found before any change.
+set dbu [$block getDbUnitsPerMicron]
 foreach segment $reordered {
   lassign $segment chain net exit order
+  set previous {}
   foreach cell $order {
+    if {$previous ne ""} { set net [hop_net $net $previous $cell_place($cell)] }
     set input [$cell findITerm SI]
     if {[$input getNet] ne $net} { reconnect $input $net }
     set net [[$cell findITerm QN] getNet]
+    set previous $cell
   }
+  set net [hop_net $net $previous [center [$exit getInst]]]
   if {[$exit getNet] ne $net} { reconnect $exit $net }
 }
 remove_unloaded
@@ -204,8 +231,8 @@ foreach segment $reordered {
 # Summary
 # ------------------------------------------------------------------------------
 
-set dbu [$block getDbUnitsPerMicron]
 puts "scan reorder  [llength $segments] segments in $chain_count chains"
 puts [format "leaf changes  %d stitched, %d reordered" $changes_before $changes_after]
 puts [format "scan wire     %.0f um stitched, %.0f um reordered" \
   [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
+puts [format "hop buffers   %d on hops over %.0f um" $hop_buffers $hop_buffer_length]
