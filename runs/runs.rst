@@ -34,6 +34,8 @@ Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC
 013c    ea4fbc1   placement, GP  +1.3         -            -        7 *       -      -            013_loop_window.rst
 014     ea4fbc1   global route   -68.2        -33.2        -159.6   0         -      11,510       014_grouped_lane_pins.rst
 015     ea4fbc1   ECO check      -24.2        -0.3         +5.4 x   -         0      -            015_local_eco.rst
+017a    4b05af2   global route   -16.3        -0.03        -47.7 o  0         -      11,517       017_scan_hop_buffers.rst
+017b    4b05af2   global route   -15.3        -0.02        -47.7 o  0         -      11,530       017_scan_hop_buffers.rst
 ======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -65,3 +67,7 @@ judged at global placement only.
 Run 014 is timed at global route with both corners in one session, as runs
 011 and 012. Run 015 is the ECO of run 007's routed database, timed as run
 008 (x).
+
+o Run 017: hold at the fast corner alone after the tree, from a session of
+its own; the global route's two-corner session carries the AXI clock's
+artefact in its hold figure.
