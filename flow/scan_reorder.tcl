@@ -27,17 +27,58 @@ if {[array size stitched] != $chain_count} {
 }
 
 # Returns {load kind driver}: the pin where a scan path leaves its source
-# net, traced back through repeaters from the far end
+# net, traced back from the far end through repeaters that carry the scan
+# path alone. A repeater whose output has other loads also drives functional
+# logic, so the path stops ahead of it: in runs 014 and 016 the restitch
+# moved such a buffer, with its functional loads, to another cell's output,
+# and the final netlist of run 016 failed equivalence on lane_line[140].
 proc scan_path {net load} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     lassign [net_driver $net] kind driver
-    if {$kind ne "cell" || ![is_repeater [$driver getInst]]} {
+    set sinks [expr {[llength [net_loads $net]] + [llength [$net getBTerms]] - ($kind eq "port")}]
+    if {$kind ne "cell" || ![is_repeater [$driver getInst]] || $sinks != 1} {
       return [list $load $kind $driver]
     }
     set load [lindex [signal_pins [$driver getInst] INPUT] 0]
     set net [$load getNet]
   }
   return {{} none {}}
+}
+
+# Returns {kind driver}: the cell or port where a net's signal starts,
+# through every repeater
+proc net_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "cell" || ![is_repeater [$driver getInst]]} {
+      return [list $kind $driver]
+    }
+    set net [[lindex [signal_pins [$driver getInst] INPUT] 0] getNet]
+  }
+  return {none {}}
+}
+
+proc source_name {net} {
+  lassign [net_source $net] kind driver
+  if {$kind eq "port"} { return [$driver getName] }
+  if {$kind eq "cell"} { return [[$driver getInst] getName]/[[$driver getMTerm] getName] }
+  return $kind
+}
+
+# Source of every functional input, through repeaters: the reorder may change
+# scan inputs and lockup latches alone.
+proc functional_sources {} {
+  set sources [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_repeater $inst] || [string match DLL* [[$inst getMaster] getName]]} continue
+    foreach iterm [signal_pins $inst INPUT] {
+      if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      dict set sources [$inst getName]/[[$iterm getMTerm] getName] [source_name $net]
+    }
+  }
+  return $sources
 }
 
 proc source_place {kind driver} {
@@ -75,7 +116,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       set latch_leaf {}
     } else {
-      lassign [scan_path [[[lindex $next 0] findITerm SI] getNet] {}] load kind latch
+      lassign [net_source [[[lindex $next 0] findITerm SI] getNet]] kind latch
       if {$kind ne "cell" || ![string match DLL* [[[$latch getInst] getMaster] getName]]} {
         utl::error FLW 907 "chain $chain: no lockup ahead of [plain_name [lindex $next 0]]"
       }
@@ -83,6 +124,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch_leaf [[$latch findITerm CLK] getNet]
       lassign [scan_path [[$latch findITerm D] getNet] [$latch findITerm D]] exit kind driver
     }
+    lassign [net_source [$exit getNet]] kind driver
     if {$kind ne "cell" || [$driver getInst] ne [lindex $run end]} {
       utl::error FLW 907 "chain $chain: the path after [plain_name [lindex $run end]] starts elsewhere"
     }
@@ -200,6 +242,7 @@ proc hop_net {net from to_place} {
 }
 
 # Every segment's entry and exit pins were found before any change.
+set sources_before [functional_sources]
 set dbu [$block getDbUnitsPerMicron]
 foreach segment $reordered {
   lassign $segment chain net exit order
@@ -215,6 +258,17 @@ foreach segment $reordered {
   if {[$exit getNet] ne $net} { reconnect $exit $net }
 }
 remove_unloaded
+
+set moved 0
+dict for {pin source} [functional_sources] {
+  if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
+    if {[incr moved] <= 10} { puts "functional input moved: $pin from [expr {[dict exists $sources_before $pin] ? [dict get $sources_before $pin] : {nothing}}] to $source" }
+  }
+}
+if {$moved} {
+  utl::error FLW 908 "scan reorder moved $moved functional inputs to another source"
+}
+puts "functional inputs unchanged: [dict size $sources_before]"
 
 set position_of {}
 foreach segment $reordered {
