@@ -386,6 +386,10 @@ module wcb_tb;
   longint       fills_late         = 0;
   longint       id_fill_edge[64];
 
+  // every RFO sampled, while the open-beat test watches them
+  bit           rfo_log_on     = 1'b0;
+  rfo_request_t rfo_log[$];
+
   // first drain beat of one line
   logic [41:0]  watch_line     = '0;
   logic [63:0]  watch_mask     = '0;
@@ -717,6 +721,8 @@ module wcb_tb;
       request.due     = edge_index + (l2_exact_round_trip ? l2_round_trip_min : rng.range(l2_round_trip_min, l2_round_trip_max));
       request.held    = l2_hold_line.exists(s.rfo_line);
       insert_request(request);
+      if (rfo_log_on)
+        rfo_log.push_back(request);
     end
 
     // fill, at most every second cycle
@@ -4054,6 +4060,459 @@ module wcb_tb;
     axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
   endtask
 
+  // --------------------------------------------------------------------------
+  // RFO behind an open drain beat
+  // --------------------------------------------------------------------------
+
+  int open_beat_trials  = 0;
+  int open_beat_held    = 0;
+  int open_beat_window  [3];
+  bit open_beat_covered [64][3];
+
+  // L2 samples the RFO of an entry allocated at lookup edge A at A+2 when
+  // nothing holds it. An entry whose line has an older beat open and whose
+  // drain_done is sampled at D >= A is released at D+1 and loads the RFO
+  // register at D+2 at the earliest. One register load is made per edge,
+  // oldest entry first, so with credits held and no other entry ready the
+  // sampled edges follow exactly. The entries are given in age order, each
+  // with the drain_done edge of its line's older beat, or -1 for none.
+  function automatic void rfo_schedule(longint allocated, longint done_edges [$], output longint sampled [$]);
+    longint earliest [$];
+    bit     loaded [$];
+    int     left;
+    longint at;
+    sampled.delete();
+    foreach (done_edges[j]) begin
+      longint from = allocated + 1;
+      if (done_edges[j] >= 0 && done_edges[j] + 2 > from)
+        from = done_edges[j] + 2;
+      earliest.push_back(from);
+      loaded.push_back(1'b0);
+      sampled.push_back(-1);
+    end
+    left = done_edges.size();
+    at   = allocated + 1;
+    while (left > 0) begin
+      int pick = -1;
+      foreach (earliest[j])
+        if (pick < 0 && !loaded[j] && earliest[j] <= at)
+          pick = j;
+      if (pick >= 0) begin
+        loaded[pick]  = 1'b1;
+        sampled[pick] = at + 1;
+        left--;
+      end
+      at++;
+    end
+  endfunction
+
+  function automatic longint rfo_sampled_after(logic [41:0] line, longint after, output int id);
+    id = -1;
+    foreach (rfo_log[k])
+      if (rfo_log[k].line == line && rfo_log[k].sampled > after) begin
+        id = rfo_log[k].id;
+        return rfo_log[k].sampled;
+      end
+    return -1;
+  endfunction
+
+  // The new entries, in age order, against the schedule above. Every RFO
+  // of a line must also come after the drain_done of its older beat.
+  task automatic open_beat_check(string name, logic [41:0] lines [$], int lanes [$], longint allocated,
+                                 longint done_edges [$], longint after);
+    longint expected [$];
+    rfo_schedule(allocated, done_edges, expected);
+    foreach (lines[j]) begin
+      int     id;
+      longint seen = rfo_sampled_after(lines[j], after, id);
+      if (seen < 0)
+        fail($sformatf("%s: no RFO for line %h of lane %0d, allocated at edge %0d (older drain_done at edge %0d), expected at edge %0d",
+                       name, lines[j], lanes[j], allocated, done_edges[j], expected[j]));
+      else begin
+        if (done_edges[j] >= 0 && seen <= done_edges[j])
+          fail($sformatf("%s: RFO of line %h (entry %0d) sampled at edge %0d while its older drain beat was open, drain_done at edge %0d",
+                         name, lines[j], id, seen, done_edges[j]));
+        if (seen != expected[j])
+          fail($sformatf("%s: RFO of line %h (lane %0d, entry %0d) allocated at edge %0d sampled at edge %0d, expected %0d (older drain_done at edge %0d)",
+                         name, lines[j], lanes[j], id, allocated, seen, expected[j], done_edges[j]));
+        if (id >= 0 && id < 64 && lanes[j] < 3 && done_edges[j] >= allocated)
+          open_beat_covered[id][lanes[j]] = 1'b1;
+      end
+      if (done_edges[j] >= allocated)
+        open_beat_held++;
+    end
+    open_beat_trials++;
+  endtask
+
+  task automatic open_beat_flush();
+    axi_write(REG_CONTROL, 32'h1);
+    wait_quiet(600);
+    axi_write(REG_CONTROL, 32'h0);
+  endtask
+
+  function automatic void shuffle_columns(output int columns [8]);
+    for (int c = 0; c < 8; c++)
+      columns[c] = c;
+    for (int c = 7; c > 0; c--) begin
+      int j = rng.range(0, c);
+      int t = columns[c];
+      columns[c] = columns[j];
+      columns[j] = t;
+    end
+  endfunction
+
+  // A whole line L is owned and closed at C = F+1, and L2 holds each
+  // drain_done for twelve cycles after the beat. One element of L, or a
+  // beat whose lanes 0 and 1 open new lines and whose lane 2 is on L, is
+  // looked up at A = C + step. Returns D - C.
+  task automatic open_beat_step_trial(int step, bit three_lanes, output int span);
+    logic [41:0] line;
+    logic [41:0] lines [$];
+    int          lanes [$];
+    longint      done_edges [$];
+    int          columns [8];
+    int          id;
+    longint      released;
+    longint      fill_at;
+    longint      allocated;
+    longint      done_at;
+    longint      start;
+    beat_t       beat;
+    string       name;
+
+    span = -1;
+    wait_quiet(400);
+    rfo_log.delete();
+    line = fresh_line();
+    l2_hold_line[line] = 1'b1;
+    push_full_line(line);
+    wait_beats_sent();
+    wait_rfo_of(line, 60, id);
+    if (id < 0)
+      return;
+    wait_edges(6);
+
+    shuffle_columns(columns);
+    beat = empty_beat();
+    if (three_lanes) begin
+      for (int i = 0; i < 2; i++) begin
+        lines.push_back(fresh_line());
+        lanes.push_back(i);
+        beat.lane[i] = make_lane(lines[i], columns[i], random_be(30));
+      end
+      beat.lane[2] = make_lane(line, columns[2], random_be(30));
+      lanes.push_back(2);
+    end else begin
+      beat.lane[0] = make_lane(line, columns[0], random_be(30));
+      lanes.push_back(0);
+    end
+    lines.push_back(line);
+
+    // the fill is accepted two edges after its release, and so is a beat
+    released = edge_index;
+    release_held_fill(line);
+    wait_edges(step);
+    push_beat(beat);
+    wait_beats_sent();
+    allocated = last_accept_edge + 1;
+    fill_at   = id_fill_edge[id];
+    name = $sformatf("open beat, %s looked up at C+%0d", three_lanes ? "three new lines" : "one element", step);
+    if (fill_at != released + 2 || allocated != fill_at + 1 + step) begin
+      fail($sformatf("%s: bench placed the fill at edge %0d and the lookup at edge %0d, planned %0d and %0d",
+                     name, fill_at, allocated, released + 2, released + 3 + step));
+      return;
+    end
+
+    start = edge_index;
+    while (edge_index - start < 120 && (!reference.last_done_edge.exists(line) || rfo_log.size() < 1 + lines.size()))
+      @(tick);
+    done_at = reference.last_done_edge.exists(line) ? reference.last_done_edge[line] : -1;
+    if (done_at < 0) begin
+      fail($sformatf("%s: no drain_done for the older beat of line %h", name, line));
+      return;
+    end
+    span = int'(done_at - fill_at - 1);
+    foreach (lines[j])
+      done_edges.push_back(j == lines.size() - 1 ? done_at : -1);
+    open_beat_check(name, lines, lanes, allocated, done_edges, fill_at);
+    if (done_at == allocated - 1)
+      open_beat_window[0]++;
+    else if (done_at == allocated)
+      open_beat_window[1]++;
+    else if (done_at == allocated + 1)
+      open_beat_window[2]++;
+    if (verbose)
+      $display("%0d: %s, fill at %0d, drain_done at %0d", edge_index, name, fill_at, done_at);
+    open_beat_flush();
+  endtask
+
+  // Padding lines and lines L, M and N drain, and their beats are held at
+  // L2. One beat then puts lanes 0 to 2 on a rotation of L, M and N, and
+  // the drain_done of L, M and N follow three cycles apart, from the lookup
+  // edge on. Every entry must wait for its own line's beat alone.
+  task automatic open_beat_lanes_trial(int trial, int padding);
+    int          rotation [6][3] = '{'{0, 1, 2}, '{1, 2, 0}, '{2, 0, 1}, '{0, 2, 1}, '{2, 1, 0}, '{1, 0, 2}};
+    logic [41:0] older [$];
+    logic [41:0] lines [$];
+    int          lanes [$];
+    longint      done_edges [$];
+    int          columns [8];
+    int          turn;
+    int          offset;
+    longint      planned;
+    longint      allocated;
+    longint      start;
+    beat_t       beat;
+    string       name;
+
+    wait_quiet(400);
+    rfo_log.delete();
+    l2_done_hold = 1'b1;
+    for (int k = 0; k < padding + 3; k++) begin
+      older.push_back(fresh_line());
+      push_full_line(older[k]);
+    end
+    wait_beats_sent();
+    start = edge_index;
+    while (l2_open_beats.size() < padding + 3 && edge_index - start < 300)
+      @(tick);
+    if (l2_open_beats.size() != padding + 3) begin
+      fail($sformatf("open beat lanes, trial %0d: %0d of %0d drain beats open", trial, l2_open_beats.size(), padding + 3));
+      l2_done_hold = 1'b0;
+      return;
+    end
+
+    turn   = (trial + trial / 6) % 6;
+    offset = trial % 4;
+    shuffle_columns(columns);
+    beat = empty_beat();
+    for (int i = 0; i < 3; i++) begin
+      lines.push_back(older[padding + rotation[turn][i]]);
+      lanes.push_back(i);
+      beat.lane[i] = make_lane(lines[i], columns[i], random_be(30));
+    end
+    name = $sformatf("open beat lanes, trial %0d, lanes on beats %0d %0d %0d, first drain_done at A+%0d",
+                     trial, rotation[turn][0], rotation[turn][1], rotation[turn][2], offset);
+
+    // drain_done is sampled at the due edge of each beat, in beat order
+    planned = edge_index + 3;
+    foreach (l2_open_beats[k])
+      l2_open_beats[k].due = k < padding ? planned + offset - (padding - k) : planned + offset + 3 * (k - padding);
+    l2_done_hold = 1'b0;
+    push_beat(beat);
+    wait_beats_sent();
+    allocated = last_accept_edge + 1;
+    if (allocated != planned)
+      fail($sformatf("%s: bench placed the lookup at edge %0d, planned %0d", name, allocated, planned));
+
+    start = edge_index;
+    while (rfo_log.size() < padding + 6 && edge_index - start < 120)
+      @(tick);
+    foreach (lines[j])
+      done_edges.push_back(reference.last_done_edge.exists(lines[j]) ? reference.last_done_edge[lines[j]] : -1);
+    open_beat_check(name, lines, lanes, allocated, done_edges, allocated);
+    open_beat_flush();
+  endtask
+
+  // Idle rule around a fill. A merge into the head is looked up at F and at
+  // F+2, and the head had been idle past IDLE_LIMIT before. A merge restarts
+  // the count, which reads zero in the cycle after the lookup and counts one
+  // more each cycle, so the head closes at the first edge C from F+1 on at
+  // which the count before it reaches IDLE_LIMIT. Two more lanes are looked
+  // up at C, which still merges, and at C+1, which opens a new entry behind
+  // the head's drain beat.
+  task automatic open_beat_idle_trial(int limit);
+    logic [41:0] line;
+    longint      offsets [$];
+    beat_t       merges [$];
+    int          columns [8];
+    int          id;
+    int          first;
+    longint      released;
+    longint      fill_at;
+    longint      close_at;
+    longint      after_close;
+    longint      start;
+    logic [63:0] expected_mask;
+    beat_t       beat;
+    string       name;
+
+    wait_quiet(400);
+    rfo_log.delete();
+    axi_write(REG_IDLE_LIMIT, 32'(limit));
+    name = $sformatf("open beat idle rule, IDLE_LIMIT %0d", limit);
+    line = fresh_line();
+    l2_hold_line[line] = 1'b1;
+    shuffle_columns(columns);
+    beat = empty_beat();
+    beat.lane[0] = make_lane(line, columns[0], random_be(30));
+    expected_mask = 64'(beat.lane[0].be) << (8 * columns[0]);
+    push_beat(beat);
+    wait_beats_sent();
+    wait_rfo_of(line, 60, id);
+    if (id < 0)
+      return;
+    wait_edges(24);
+
+    // close edge from the merges at F and F+2 alone
+    offsets.push_back(0);
+    offsets.push_back(2);
+    close_at = 1;
+    forever begin
+      longint last = -1000;
+      foreach (offsets[j])
+        if (offsets[j] < close_at && offsets[j] > last)
+          last = offsets[j];
+      if (close_at - 1 - last >= limit)
+        break;
+      close_at++;
+    end
+    // a lane looked up at F+1 would be held by the fill and move the next lookup
+    if (close_at != 1 && close_at != 2)
+      offsets.push_back(close_at);
+    if (close_at + 1 != 2)
+      offsets.push_back(close_at + 1);
+    after_close = -1;
+    foreach (offsets[j]) begin
+      beat = empty_beat();
+      beat.lane[0] = make_lane(line, columns[1 + j], random_be(30));
+      merges.push_back(beat);
+      if (offsets[j] <= close_at)
+        expected_mask |= 64'(beat.lane[0].be) << (8 * columns[1 + j]);
+      else if (after_close < 0)
+        after_close = offsets[j];
+    end
+
+    // a lane looked up at F + d is pushed at d - 1 edges after the release
+    watch_line = line;
+    watch_seen = 1'b0;
+    watch_rfos = 0;
+    first      = beat_records.size();
+    released   = edge_index + 1;
+    push_beat(merges[0]);
+    wait_edges(1);
+    release_held_fill(line);
+    for (int j = 1; j < merges.size(); j++) begin
+      while (edge_index < released + offsets[j] - 1)
+        @(tick);
+      push_beat(merges[j]);
+    end
+    wait_beats_sent();
+    fill_at = id_fill_edge[id];
+    if (fill_at != released + 2) begin
+      fail($sformatf("%s: bench placed the fill at edge %0d, planned %0d", name, fill_at, released + 2));
+      return;
+    end
+    foreach (offsets[j])
+      if (beat_records.size() <= first + j || beat_records[first + j].accepted + 1 != fill_at + offsets[j]) begin
+        fail($sformatf("%s: bench did not place the lookup at F+%0d", name, offsets[j]));
+        return;
+      end
+
+    start = edge_index;
+    while (edge_index - start < 120 && (!watch_seen || !reference.last_done_edge.exists(line) ||
+                                        (after_close >= 0 && watch_rfos == 0)))
+      @(tick);
+    wait_edges(4);
+    if (!watch_seen)
+      fail($sformatf("%s: line %h never drained", name, line));
+    else if (watch_mask !== expected_mask)
+      fail($sformatf("%s: line %h drained mask %h, expected %h for a close at F+%0d (fill at edge %0d, lanes looked up at F+%p)",
+                     name, line, watch_mask, expected_mask, close_at, fill_at, offsets));
+    if (watch_rfos != (after_close >= 0 ? 1 : 0))
+      fail($sformatf("%s: line %h got %0d new entries after a close at F+%0d, expected %0d",
+                     name, line, watch_rfos, close_at, after_close >= 0 ? 1 : 0));
+    else if (after_close >= 0) begin
+      logic [41:0] lines [$];
+      int          lanes [$];
+      longint      done_edges [$];
+      lines.push_back(line);
+      lanes.push_back(0);
+      done_edges.push_back(reference.last_done_edge.exists(line) ? reference.last_done_edge[line] : -1);
+      open_beat_check(name, lines, lanes, fill_at + after_close, done_edges, fill_at);
+    end
+    open_beat_flush();
+  endtask
+
+  task automatic test_open_beat();
+    int idle_limits [3] = '{4, 1, 0};
+    int span;
+    int widest;
+    int padding;
+    int trials;
+    int missing;
+
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    axi_write(REG_HIGH_WATER, 32'h3F);
+    wait_quiet(1500);
+    if (reference.credits < 16) begin
+      l2_credit_pending += 16 - reference.credits;
+      wait_edges(24);
+    end
+    l2_round_trip_min = 4;
+    l2_round_trip_max = 4;
+    l2_grant_percent  = 100;
+    l2_done_min       = 12;
+    l2_done_max       = 12;
+    rfo_log_on        = 1'b1;
+    for (int w = 0; w < 3; w++)
+      open_beat_window[w] = 0;
+    for (int id = 0; id < 64; id++)
+      for (int i = 0; i < 3; i++)
+        open_beat_covered[id][i] = 1'b0;
+
+    // lookup from C+1 to D+2, alone and as the third lane
+    widest = 0;
+    for (int step = 1; step <= 40; step++) begin
+      if (step > 1 && step > widest + 2)
+        break;
+      for (int lanes = 0; lanes < 2; lanes++) begin
+        open_beat_step_trial(step, lanes == 1, span);
+        if (span > widest)
+          widest = span;
+      end
+    end
+
+    // Each trial allocates 6 + padding entries. A step prime to the queue
+    // length puts lane 0 at every tail position within one pass, and two
+    // passes meet every entry with each rotation of the lanes.
+    padding = 1;
+    while (padding < 5) begin
+      int a = 6 + padding;
+      int b = entries;
+      while (b != 0) begin
+        int t = a % b;
+        a = b;
+        b = t;
+      end
+      if (a == 1)
+        break;
+      padding++;
+    end
+    trials = 2 * entries;
+    for (int trial = 0; trial < trials; trial++)
+      open_beat_lanes_trial(trial, padding);
+
+    foreach (idle_limits[k])
+      open_beat_idle_trial(idle_limits[k]);
+
+    missing = 0;
+    for (int id = 0; id < entries; id++)
+      for (int i = 0; i < 3; i++)
+        missing += !open_beat_covered[id][i];
+    $display("open beat: %0d trials up to C+%0d, %0d entries held, drain_done at A-1, A and A+1 in %0d, %0d and %0d trials, %0d of %0d entry and lane pairs held",
+             open_beat_trials, widest + 2, open_beat_held, open_beat_window[0], open_beat_window[1], open_beat_window[2],
+             3 * entries - missing, 3 * entries);
+    if (open_beat_window[0] == 0 || open_beat_window[1] == 0 || open_beat_window[2] == 0 || missing != 0)
+      fail("open beat: a case was not reached");
+
+    rfo_log_on = 1'b0;
+    rfo_log.delete();
+    l2_defaults();
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
   // constrained-random mix of all traffic
   task automatic test_random();
     int     phase_edges;
@@ -4123,6 +4582,7 @@ module wcb_tb;
     case (test_name)
       "bist_pass", "bist_fault": watchdog_edges = 26000;
       "resets":                  watchdog_edges = 20000;
+      "ordering":                watchdog_edges = 24000;
       default:                   watchdog_edges = 12000;
     endcase
 
@@ -4130,7 +4590,13 @@ module wcb_tb;
     case (test_name)
       "hit_stream":      test_hit_stream();
       "conflicts":       test_conflicts();
-      "ordering":        test_ordering();
+      // The bench list is at its limit of twelve runs, so the ordering run
+      // also carries the open-beat test.
+      "ordering":        begin
+                           test_ordering();
+                           test_open_beat();
+                         end
+      "open_beat":       test_open_beat();
       "recall":          test_recall();
       "resets":          test_resets();
       "bist_pass":       test_bist_pass();
