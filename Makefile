@@ -7,7 +7,7 @@ CONFIG   := signoff/wcb.toml
 THREADS  ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci test bench equiv_prior mutants coverage model signoff views clean
+.PHONY: all ci test bench mutants coverage model signoff views clean
 
 all: place
 
@@ -18,11 +18,8 @@ all: place
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
-test: equiv_prior
+test:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/test
-
-equiv_prior:
-	bash scripts/equiv_prior.sh
 
 model:
 	sh model/murphi/run_models.sh --variants

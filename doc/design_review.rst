@@ -340,57 +340,3 @@ are given in the following table.
        entry is whole before its column decision.
      - ``test=fill_hazard``.
      - open
-
-6. Registered allocation in the RFO and drain control
-=====================================================
-
-After run 014 the RFO control's blocked flags and wait sequence numbers and
-the drain's idle count were moved one edge behind the lookup. The block's
-ports behave the same in every functional mode, which a sequential
-equivalence proof of both units against the previous RTL shows at 24 and 32
-entries (``make equiv_prior``). The change adds 117 scan flops at 24 entries
-(96 for the allocation, 16 for the beat sequence numbers, 4 for the waits and
-1 for the merge), so each scan chain grows by about 7 or 8 flops. Finding R24
-is given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 35 8 30 27 10
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-     - Status
-   * - R24
-     - At the global route of run 014, 16 of the 25 worst setup endpoints at
-       SS (-68.2 to -53.0 ps) ran from the lane line registers through the
-       lookup compare and the allocation into the RFO control's blocked
-       flags and wait sequence numbers, and into the drain's idle count,
-       which a merge into the close candidate restarts. The lookup loop
-       reached past the entry registers into units that need its result
-       only a cycle later. Most of that loss came from a scan hop that
-       loaded ``lane_line[80]`` (run 017), and with the hop buffered these
-       paths missed by 3.2 ps at most.
-     - Serious
-     - The allocation, each lane's open-beat check and the merge into the
-       close candidate are registered at the lookup edge, and the flags,
-       sequence numbers and count are written one edge later. In the cycle
-       between, an entry allocated at the lookup edge is held back by the
-       registered check, and the idle count reads as zero. The new
-       registers are still loop endpoints at the depth of
-       ``alloc_select``, and only the decode behind them (two to three
-       gate levels) leaves the loop (floorplan, section 6.1).
-     - Sign-off setup at SS on a placed run, with the RFO pick path
-       (``select_seen`` to ``rfo_issue``, ``rfo_line`` and ``rfo_id``) and
-       the close path (``merged_seen`` to ``close_now``) checked by name.
-       The equivalence proof, which passes at 24 and 32 entries and fails
-       with a counterexample on a removed hold-back and on a close compare
-       of the registered count. ``test=open_beat``, run within
-       ``test=ordering``: an element allocated behind its line's open drain
-       beat, swept against ``drain_done``, three lanes on three open lines
-       and the idle close at ``IDLE_LIMIT`` 0, 1 and 4; it fails on a removed
-       hold-back, on the registered count in the close compare and on
-       mutant 23 of the mutants check.
-     - open

@@ -426,38 +426,6 @@ Slack against 1,250 ps                                            527
 The loop fits one cycle with a margin that allows the logic and wire delay to
 grow by about 80% before it fails. The placed figure replaces this estimate.
 
-The RFO control registers each lane's allocation (``select_seen``), open-beat
-check (``beat_wait_seen``) and beat sequence number (``beat_seq_seen``) at the
-lookup edge, and the drain registers the merge into the close candidate
-(``merged_seen``). These registers are still endpoints of the loop. They take
-the allocation at the depth of ``alloc_select``, one OR short of the tag
-enables, so the loop itself is not shorter. Only the decode behind them
-leaves the loop: the OR of the four lanes for each entry, the AND-OR of the
-lanes' waits and the enable or clear of the blocked flag and wait sequence
-number (two to three gate levels), and the clear of the 16-bit idle count.
-Run 014 missed setup at extraction by 111.2 ps, which is more than these
-levels, so the placed run must show whether the gain is enough.
-
-The decode now lies at the start of two paths that end a cycle later, and
-these gain its levels. They are the timing risks to check at placement, and
-are given in the following table.
-
-=======================  ==========================  ==========================================
-Path                     From                        Through and to
-=======================  ==========================  ==========================================
-RFO pick                 ``select_seen``,            ``blocked``, ``ready``, oldest-entry pick,
-                         ``beat_wait_seen``          ``rfo_issue``, the ``rfo_tag`` AND-OR over
-                                                     24 entries of 42 bits in the entry array,
-                                                     across the macro field to ``rfo_line`` and
-                                                     ``rfo_id`` in the east band
-Close                    ``merged_seen``             ``idle_count``, compare with
-                                                     ``IDLE_LIMIT``, ``close_now``, entry state
-=======================  ==========================  ==========================================
-
-The issue signal of the RFO pick also enables the 48 flops of ``rfo_line`` and
-``rfo_id`` and drives the credit counter, ``rfo_valid`` and the entries'
-Request and Wait state.
-
 6.2 Paths across the macro field
 --------------------------------
 

@@ -209,10 +209,6 @@ or output register, or a beat that has not been acknowledged by
 is loaded at the edge after allocation at the earliest, and ``rfo_valid`` is
 high for one cycle per request.
 
-The RFO of a line is not issued before the ``drain_done`` of the older beat of
-that line. For an entry allocated at edge A behind a beat whose ``drain_done``
-is sampled at edge D, L2 samples the RFO at max(A+2, D+3) at the earliest.
-
 The credit counter is zero after reset. Each cycle with ``rfo_credit`` high
 adds one credit, each RFO takes one. The counter saturates at 63. L2 returns
 its initial credits only after it has sampled ``rfo_active`` high.

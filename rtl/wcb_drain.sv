@@ -71,27 +71,16 @@ module wcb_drain #(
   // --------------------------------------------------------------------------
 
   logic [15:0] idle_count;
-  logic [15:0] idle_count_q;
-  logic        merged_seen;
-
-  // A merge into the close candidate is registered and restarts the count one
-  // edge later, which takes the counter's clear out of the lookup. In the
-  // cycle between, the count reads as zero, as if it had restarted at once.
-  assign idle_count = merged_seen ? 16'd0 : idle_count_q;
 
   // The count goes up and is compared with the limit, so a new IDLE_LIMIT
   // takes effect at once, also on a head that has already waited.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merged_seen  <= 1'b0;
-      idle_count_q <= '0;
-    end else begin
-      merged_seen <= close_merged;
-      if (close_now)
-        idle_count_q <= '0;
-      else if (idle_count != 16'hffff)
-        idle_count_q <= idle_count + 16'd1;
-    end
+    if (!rst_n)
+      idle_count <= '0;
+    else if (close_now || close_merged)
+      idle_count <= '0;
+    else if (idle_count != 16'hffff)
+      idle_count <= idle_count + 16'd1;
   end
 
   // --------------------------------------------------------------------------

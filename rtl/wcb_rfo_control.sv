@@ -79,72 +79,43 @@ module wcb_rfo_control #(
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Blocked entries
-  // --------------------------------------------------------------------------
-
-  // The allocation and each lane's beat are registered at the lookup edge and
-  // written into the entry one edge later, which takes the per-entry decode
-  // out of the lookup. In the cycle between, blocked and wait_seq are taken
-  // from the registered allocation, so that an entry allocated at the lookup
-  // edge cannot issue its RFO ahead of the older drain beat of its line.
-  logic [ENTRIES-1:0] select_seen [4];
-  logic [3:0]         beat_wait_seen;
-  logic [3:0]         beat_seq_seen [4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      beat_wait_seen <= '0;
-    else
-      beat_wait_seen <= beat_wait;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      select_seen[i]   <= alloc_select[ENTRIES*i +: ENTRIES];
-      beat_seq_seen[i] <= beat_seq[i];
-    end
-  end
-
-  logic [ENTRIES-1:0] allocated_seen;
   logic [ENTRIES-1:0] blocked;
-  logic [ENTRIES-1:0] blocked_q;
-  logic [3:0]         wait_seq   [ENTRIES];
-  logic [3:0]         wait_seq_q [ENTRIES];
-  logic [ENTRIES-1:0] beat_done;
+  logic [3:0]         wait_seq [ENTRIES];
+  logic [ENTRIES-1:0] allocated;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      allocated_seen[e] = select_seen[0][e] | select_seen[1][e] |
-                          select_seen[2][e] | select_seen[3][e];
-      blocked[e]        = blocked_q[e];
-      wait_seq[e]       = wait_seq_q[e];
-      if (allocated_seen[e]) begin
-        blocked[e]  = (select_seen[0][e] & beat_wait_seen[0]) |
-                      (select_seen[1][e] & beat_wait_seen[1]) |
-                      (select_seen[2][e] & beat_wait_seen[2]) |
-                      (select_seen[3][e] & beat_wait_seen[3]);
-        wait_seq[e] = (select_seen[0][e] ? beat_seq_seen[0] : 4'd0) |
-                      (select_seen[1][e] ? beat_seq_seen[1] : 4'd0) |
-                      (select_seen[2][e] ? beat_seq_seen[2] : 4'd0) |
-                      (select_seen[3][e] ? beat_seq_seen[3] : 4'd0);
-      end
-      beat_done[e] = done_pop & (wait_seq[e] == done_seq);
+      allocated[e] = alloc_select[e] | alloc_select[ENTRIES+e] |
+                     alloc_select[2*ENTRIES+e] | alloc_select[3*ENTRIES+e];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      blocked_q <= '0;
-    else
-      blocked_q <= blocked & ~beat_done;
+    if (!rst_n) begin
+      blocked <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocated[e]) begin
+          blocked[e] <= (alloc_select[e] & beat_wait[0]) |
+                        (alloc_select[ENTRIES+e] & beat_wait[1]) |
+                        (alloc_select[2*ENTRIES+e] & beat_wait[2]) |
+                        (alloc_select[3*ENTRIES+e] & beat_wait[3]);
+        end else if (done_pop && wait_seq[e] == done_seq) begin
+          blocked[e] <= 1'b0;
+        end
+      end
+    end
   end
 
   // The sequence number only matters while the entry is blocked
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (allocated_seen[e])
-        wait_seq_q[e] <= wait_seq[e];
+      if (allocated[e]) begin
+        wait_seq[e] <= (alloc_select[e] ? beat_seq[0] : 4'd0) |
+                       (alloc_select[ENTRIES+e] ? beat_seq[1] : 4'd0) |
+                       (alloc_select[2*ENTRIES+e] ? beat_seq[2] : 4'd0) |
+                       (alloc_select[3*ENTRIES+e] ? beat_seq[3] : 4'd0);
+      end
     end
   end
 
