@@ -33,30 +33,58 @@ the macros:
 ``A_macros`` is 8 x 8.36 um x 28.0 um = 1,872.6 um2. The following table gives
 the figures. The planning estimate takes 7,000 to 8,000 um2 of cells, of which
 3,000 to 3,350 um2 are scan flops. The upper figures follow from the flop
-counts of the bands in section 1.2.
+counts of the bands in section 1.2. The sizing column is the design-time
+derivation that fixed the core, and the last column gives the floorplan of
+the final database (run 016).
 
-======================  ==================  ================================
-Figure                  Planning estimate   Value
-======================  ==================  ================================
-``ENTRIES``             32                  24 (run 001)
-Scan flops              8,200 to 9,200      9,153 (run 003)
-``A_cells``             7,000 to 8,000 um2  8,515 um2 (run 003)
-``A_core``              19,300 to 21,500    22,582 um2 (run 003)
+======================  ==================  ====================  ====================
+Figure                  Planning estimate   Sizing                Run 016
+======================  ==================  ====================  ====================
+``ENTRIES``             32                  24 (run 001)          24
+Scan flops              8,200 to 9,200      9,153 (run 003)       9,209
+``A_cells``             7,000 to 8,000 um2  8,515 um2 (run 003)   8,512.0 um2
+``A_core``              19,300 to 21,500    22,582 um2 (run 003)  22,581.8 um2
                         um2
-Core (W x H)            113 x 170 to        122.6 x 184.1 um (run 003)
-                        120 x 179 um
-======================  ==================  ================================
+Core (W x H)            113 x 170 to        122.6 x 184.1 um      122.634 x
+                        120 x 179 um        (run 003)             184.140 um
+======================  ==================  ====================  ====================
 
 Repair and the clock tree add area after the core is sized. Their share shows
 in the utilization by band of the first placement.
 
 At RTL freeze the outline became a limit: the core is fixed at
 122.634 x 184.140 um and the die at 124.794 x 187.380 um (23,383.9 um2, height
-over width 1.5015), the figures of run 006's floorplan log. Utilization is
-stated, as above, as the cells and macros of the scan-swapped synthesized
-netlist over the core area at floorplan. It was 46.0% for the netlist of
-run 006 and for that of the fill change (run 012), 47.6% after placement and
-repair (run 012), and 51.2% routed with taps and hold buffers (run 007).
+over width 1.5015), the figures of run 006's floorplan log, and the final
+database of run 016 has exactly this outline. Utilization is stated, as
+above, as the cells and macros of the scan-swapped synthesized netlist over
+the core area at floorplan. It was 46.0% for the netlists of runs 006, 012
+and 016 alike, and 47.6% after placement and repair (run 012). In the final
+database of run 016 the cells, taps and macros take 11,661.7 um2, 51.6% of
+the core.
+
+The instances of the final database of run 016 are counted in the following
+table.
+
+==============================  ========  ===========================================
+Instances                       Count     Notes
+==============================  ========  ===========================================
+Standard cells                  66,916    9,679.6 um2, of which 1,032 SLVT
+Scan flops                      9,209     ``SDFHx1`` to ``SDFHx4``
+TAP flops                       63        ``DFFASRHQNx1``, not scanned
+Lockup latches                  5         ``DLLx1`` and ``DLLx2``
+Clock gates                     15        ``ICGx4``
+Hold buffers                    8,200     6,244 after the clock tree, 1,956 from
+                                          the timing ECO, 597.8 um2
+Clock tree buffers              1,122     on ``clk``, with 10 more on ``jtag_tck``
+                                          (section 5.1)
+Macros                          8         ``fakeregfile_64x64``
+Tap cells                       3,754     ``TAPCELL_ASAP7_75t_L``, also the row ends
+Decap cells                     46,418    ``DECAPx1`` to ``DECAPx10``
+Filler cells                    41,704    ``FILLER`` and ``FILLERxp5``
+==============================  ========  ===========================================
+
+The flops, latches, gates and buffers are among the standard cells. Placed
+instances without decap and filler cells number 70,678.
 
 1.2 Bands
 ---------
@@ -92,7 +120,10 @@ East band              about 21 um  Column port registers of columns 4 to 7, fil
 The east band is sized from the cell area of its own units at 46% density
 over the core height, ``W_east = A_east / (H_core * 0.46)``. It holds about
 3,000 flops (about 1,100 um2 of scan flops and 1,650 um2 of cells in all), so
-it is about 21 um wide.
+it is about 21 um wide by the plan. In run 016 the east band's units have
+1,346.0 um2 of cells, so ``W_east`` is 15.891 um. The macro field then spans
+x = 89.100 to 105.820 um and its keep-out x = 87.100 to 107.820 um, which
+leaves 15.894 um to the east edge of the core.
 
 1.3 Lookup loop window
 ----------------------
@@ -184,10 +215,26 @@ Column   Stack        Orientation  Pins
 The stacks abut at their pinless faces, so the field is 16.72 um wide. The
 field keeps a 2 um halo on each side, and placement is blocked over the
 whole core height inside it. The gaps between macro rows (``H_core`` / 4 - 28
-um, about 14.5 um) therefore stay free of cells, and their M2, M4 and M6
-tracks carry wiring between the two sides. Each macro origin is snapped to a
-cell row that also lies on the M4 track grid, so the 0.096 um pin pitch meets
-the tracks in both orientations.
+um, 18.035 um before the snap below) therefore stay free of cells, and their
+M2, M4 and M6 tracks carry wiring between the two sides. Each macro origin is
+snapped to a cell row that also lies on the M4 track grid, so the 0.096 um
+pin pitch meets the tracks in both orientations.
+
+The macro origins of the final database (run 016) are given in the following
+table. The snap moves each macro row by at most 1 um from the centre of its
+quarter, so the gaps are 17.36, 19.52 and 17.36 um from south to north.
+
+==========  ===========  ===========  ==========
+Macro row   Columns      y (um)       y to (um)
+==========  ===========  ===========  ==========
+0           0 and 4      10.80        38.80
+1           1 and 5      56.16        84.16
+2           2 and 6      103.68       131.68
+3           3 and 7      149.04       177.04
+==========  ===========  ===========  ==========
+
+Columns 0 to 3 stand at x = 89.10 um in R0 and columns 4 to 7 at
+x = 97.46 um in MY, and every macro is FIRM.
 
 2.3 Routing over the macros
 ---------------------------
@@ -222,12 +269,14 @@ Drain byte mask of columns ``r`` and ``r`` + 4            16
 Sum                                                       231
 ========================================================  ==========
 
-The 231 wires take 65% of the free tracks. About 150 further wires cross the
-field once (RFO line and id, drain line, fill id, recall, credit, grant and
-done, the read row of columns 0 to 3, the MBIST controls and results). They
-use the gaps, where each 14.5 um gap offers about 400 M2, 300 M4 and 180 free
-M6 tracks. The MBIST comparators of columns 4 to 7 are placed beside their
-macros, so only their results cross. Stacks facing each other would put the
+The 231 wires take 65% of the free tracks. In the final database (run 016)
+the straps over each macro row block 66 to 75 track centres, so 362 to 372
+tracks are free and the 231 wires take at most 64% of them. About 150 further
+wires cross the field once (RFO line and id, drain line, fill id, recall,
+credit, grant and done, the read row of columns 0 to 3, the MBIST controls
+and results). They use the gaps, where each gap of run 016 offers at least
+449 M2, 361 M4 and 221 free M6 tracks. The MBIST comparators of columns 4 to
+7 are placed beside their macros, so only their results cross. Stacks facing each other would put the
 fill and drain bits of all eight columns, some 1,100 wires, over the east
 stack, so the back-to-back placement halves the crossing.
 
@@ -235,43 +284,62 @@ stack, so the back-to-back placement halves the crossing.
 =======
 
 Pins are placed by edge and interface. On the west and east edges they use M4
-and M6, and on the north edge M5 and M7. The fill data, drain data and drain
-mask bits of each column lie in the quarter of the east edge beside its macro
-row. The following table gives the pin counts from the interface and the pin
-pitch that each edge needs at the planning size (113 x 170 um).
+and M6, and on the north edge M5 and M7. Pins of one layer keep two tracks
+apart (0.096 um on M4 and M5, 0.128 um on M6 and M7). The plan spread the
+pins over each edge at the planning size (113 x 170 um), which needed a pitch
+of 0.35 um for the 488 west pins and 0.156 um for the 272 fill and drain pins
+of two columns in a quarter of the east edge. The flow instead gives each
+group a span of its own, and the pin placer puts the pins of a group near the
+logic that they serve. The following table gives the pin groups of the final
+database (run 016), with the span of their centres and their pins on the
+lower and upper layer of their edge (M4 and M6, or M5 and M7).
 
-=========================================  =====  ===========  ===========  ============
-Edge and interfaces                        Pins   Length (um)  Pitch (um)   Layers
-=========================================  =====  ===========  ===========  ============
-West: ``elem_``                            488    170          0.35         M4, M6
-East, one quarter: ``fill_data``,          272    42.5         0.156        M4, M6
-``drain_data``, ``drain_mask`` of two
-columns
-East, whole edge: other ``rfo_``,          115    170          interleaved  M4, M6
-``fill_``, ``drain_``
-East in all                                1,203  170          0.141        M4, M6
-North: ``axi_``, ``jtag_``, ``scan_``,     150    113          0.75         M5, M7
+======================================  =====  ==================  =====  =====
+Edge and group                          Pins   Span (um)           Lower  Upper
+======================================  =====  ==================  =====  =====
+West: ``elem_addr``, ``elem_valid``,    200    y 80.46 to 117.61   200    0
+``elem_ready``
+West: data and byte enables of lanes    144    y 117.71 to 126.16  89     55
+0 and 1
+West: data and byte enables of lanes    144    y 55.88 to 69.61    144    0
+2 and 3
+East: ``fill_data``, ``drain_data``,    272    y 15.76 to 38.80    92     180
+``drain_mask`` of columns 0 and 4
+East: the same of columns 1 and 5       272    y 61.20 to 84.11    92     180
+East: the same of columns 2 and 6       272    y 103.69 to 122.80  200    72
+East: the same of columns 3 and 7       272    y 149.10 to 168.20  200    72
+East: the other ``rfo_``, ``fill_``     115    y 86.42 to 101.01   0      115
+and ``drain_`` pins
+North: ``axi_``, ``jtag_``, ``scan_``,  150    x 55.18 to 122.70   37     113
 ``clk``, ``rst_n``, ``clk_phase``
-=========================================  =====  ===========  ===========  ============
+All                                     1,841                      1,054  787
+======================================  =====  ==================  =====  =====
 
-On the west edge the 200 address, valid and ready pins of the four lanes lie
-in a 48 um span centred on the core height (y = 69.69 to 117.69 um), facing
-the middle of the loop window (section 1.3). The lane registers that they
-feed are placed between the pins and the entry array, within the 710 ps
-that the ``elem_`` input budget leaves inside the block (section 6.3). The data and byte enable pins of lanes 0 and 1 lie north of
-that span and those of lanes 2 and 3 south of it, 144 pins on each side.
+On the west edge the 200 address, valid and ready pins of the four lanes are
+held to a 48 um span centred on the core height (y = 69.69 to 117.69 um),
+facing the middle of the loop window (section 1.3), and take y = 80.46 to
+117.61 um of it. The lane registers that they feed are placed between the
+pins and the entry array, within the 710 ps that the ``elem_`` input budget
+leaves inside the block (section 6.3). The data and byte enable pins of lanes
+0 and 1 lie north of that span and those of lanes 2 and 3 south of it, 144
+pins on each side.
 
-Alternating the two layers, the densest quarter of the east edge puts a pin on
-every 6.5th M4 track and every 4.9th M6 track. The pins face a band of port
-registers whose skew is held to the specification's limit for port
-registers.
+The fill data, drain data and drain mask bits of columns ``c`` and ``c`` + 4
+are held to the height of macro row ``c`` on the east edge. Rows 2 and 3 put
+200 of their 272 pins on M4 at the two-track pitch, which fills 19.1 um of the
+28 um row. The other 115 east pins may lie anywhere on the edge and came to
+lie in the gap between macro rows 1 and 2. The ``clk`` pin is on M5 at
+x = 64.33 um, within 2 um of the middle of the north edge. The pins face a
+band of port registers whose skew is held to the specification's limit for
+port registers.
 
 4. Power grid
 =============
 
 The grid runs from the M1 and M2 cell rails to straps on M8 and M9, which
 carry power only. Each pitch in the following table is from one ``VDD`` strap
-to the next, with its ``VSS`` strap beside it at the given spacing.
+to the next, with its ``VSS`` strap beside it at the given spacing. The final
+database of run 016 has every width, spacing and pitch of the table.
 
 =======  ==========  ==========  ==========  ==========  ================================
 Layer    Direction   Width (um)  Spacing     Pitch (um)  Use
@@ -291,8 +359,10 @@ The chip's bumps lie on a 50 um pitch for each rail, VDD at 25 um and VSS at
 50 um from the die corner, so 8 VDD and 6 VSS bumps fall on the block. The M8
 and M9 pitch is 25 um / 4.5, so that a strap of each rail runs through the
 centre of every bump of that rail and each pad covers three straps of its
-rail. Each bump is modelled as its pad footprint (taken as a 16 um square) on
-the M9 straps below it, and those footprints are the block's supply pins.
+rail. The block's supply pins are the M9 straps themselves, 21 ``VDD`` and
+22 ``VSS`` straps over the core height (run 016). The IR check feeds each rail
+only at its bumps, each modelled as its pad footprint (taken as a 16 um
+square) on the M9 straps below it.
 The static drop is judged at the typical corner against 3% of the supply on
 each rail, with the activity of the sustained workload and the macro power of
 the power check. That check adds the specification's 2.5 mW per macro to the
@@ -313,30 +383,41 @@ the east band and at the macros; the grid above was probed at 1.82% and
 
 The root of ``clk`` enters on the north edge. Each first-level branch is
 headed by one buffer at the centroid of its sinks, and the tree is built
-below and above these heads. The following table gives the branches. The
-sink counts are estimates for ``ENTRIES`` = 32.
+below and above these heads. The following table gives the branches, with
+the sinks planned for ``ENTRIES`` = 32 and the sinks and buffers of the final
+database (run 016). The buffers of a branch are counted from its head to its
+sinks, the head included. The AXI branch is headed by its clock gate.
 
-==========  ======  ==========================================================
-Branch      Sinks   Contents
-==========  ======  ==========================================================
-entries     4,200   Entry array and write steer
-lanes       950     Lane input registers and skid buffer
-west        570     Column port registers of columns 0 to 3
-macros      16      ``wclk`` and ``rclk`` of the eight macros
-east        3,000   Column port registers of columns 4 to 7, fill, drain, RFO
-axi         350     AXI clock gate, then the AXI slave registers on
-                    ``axi_clk``
-bist        100     MBIST controller and comparators
-==========  ======  ==========================================================
+==========  =======  ========  ========  ==============================================
+Branch      Planned  Sinks,    Buffers,  Contents
+            sinks    run 016   run 016
+==========  =======  ========  ========  ==============================================
+entries     4,200    3,386     338       Entry array, and write steer behind its gate
+lanes       950      1,030     107       Lane input registers and skid buffer
+west        570      317       54        Column port registers of columns 0 to 3,
+                                         with their four write gates
+macros      16       16        65        ``wclk`` and ``rclk`` of the eight macros
+east        3,000    3,688     428       Column port registers of columns 4 to 7,
+                                         fill, drain, RFO, with eight clock gates
+axi         350      108       9         AXI clock gate, then the AXI slave registers
+                                         on ``axi_clk``
+bist        100      685       95        MBIST controller and comparators, with one
+                                         clock gate
+==========  =======  ========  ========  ==============================================
 
-Sinks outside these units (reset synchronizers, counters on ``clk``) join the
-nearest branch. ``scan_clk`` uses the same tree from the ``clk`` port. The
-TAP has its own small tree on ``jtag_tck``. A scan chain that passes from one
-branch to another does so through a lockup latch.
+Each register joins the branch that scan stitching gave it, so that lockup
+latches stand exactly where chains cross branches. Clock gates and registers
+off the chains join a branch by the unit in their instance name, and the rest
+(reset synchronizers, counters on ``clk``) hang on the entries branch.
+``scan_clk`` uses the same tree from the ``clk`` port. The TAP has its own
+small tree on ``jtag_tck``, which in run 016 holds its pin buffer, 9 BUFx12
+and 7 inverters of the netlist for the falling-edge registers, and clocks
+the 63 TAP flops. A scan chain that passes from one branch to another does
+so through a lockup latch.
 
 The tree is built for 60 ps of slew at the slow corner on every pin of the
 tree, so that the typical and fast corners follow. Its levels are given in
-the following table.
+the following table, with the cells of run 016.
 
 ==========================  ==================================================
 Level                       Structure
@@ -345,13 +426,24 @@ Pin buffer                  one BUFx12 at the ``clk`` pin (middle of the north
                             edge) and one at the ``jtag_tck`` pin, so that the
                             port's driver sees only a short stub
 Trunk and branch heads      one BUFx12 per first-level branch at the centroid
-                            of its sinks, fed by the tree builder's root
-Branch trees                BUFx12 only, levels balanced, every clock net cut
-                            to 45 um of wire by buffering
+                            of its sinks, fed by the tree builder's root. In
+                            run 016 the trunk above the heads holds 26
+                            buffers, 7 of them BUFx4 that delay early heads.
+Branch trees                BUFx12, levels balanced, every clock net cut to
+                            45 um of wire by buffering. Net-length and
+                            design-rule repair add buffers of other sizes.
 Leaves                      clusters of at most 12 sinks within 24 um, about
                             20 fF per leaf net
-Macros                      one BUFx12 per macro clock pin (25 fF each)
+Macros                      one BUFx12 per macro clock pin (25 fF each),
+                            beside the macro's pin face outside the halo,
+                            then one to four BUFx12 between it and the pin
+                            that set the lead (44 in all in run 016)
 ==========================  ==================================================
+
+Of the 1,122 buffers on the ``clk`` tree of run 016, 1,043 are BUFx12. The
+others are the 7 BUFx4 ahead of branch heads and 72 buffers from BUFx3 to
+BUFx16f that repair placed on clock nets, 64 of them SLVT. The tree builder
+also hangs 235 dummy loads on ``clk`` leaf nets to even out their load.
 
 A BUFx12 drives 45 um of M5 (about 0.9 kohm and 8 fF) and its loads within
 about 40 ps at the slow corner. The tree of run 006 had nets of 100 to 200 um

@@ -20,7 +20,11 @@ provide and what it may assume. The AXI4-Lite slave has no ``AWPROT`` or
 
 The figures below name the run that made them. Run 006 is the first full pass
 to GDS with the whole sign-off, at ``ENTRIES`` = 24 on a die of 124.8 by
-187.4 um. The block is not signed off yet.
+187.4 um. Run 016 built the final database of the current RTL (commit
+8a633a0) on the same die, and the hand-off views of section 8 come from it.
+The IR drop of section 7.2 comes from its sign-off, while the timing and
+power figures below are still those of run 006. The block is not signed
+off, and the final netlist of run 016 fails equivalence on one register.
 
 2. Clocks
 =========
@@ -323,13 +327,15 @@ described for the test team in the scan description.
 7.1 Bumps
 ---------
 
-The block's supply pins are its M9 straps. The grid and the drop figures
-assume the chip's bumps on a 50 um pitch for each rail, with ``VDD`` bumps at
-(25 + 50i, 25 + 50j) um and ``VSS`` bumps at (50 + 50i, 50 + 50j) um from the
-lower left corner of the die. Each bump is taken as a pad of 16 by 16 um that
-feeds every M9 strap of its rail below it. On the die of run 006 this puts 8
-``VDD`` and 6 ``VSS`` bumps on the block. The chip's bump map must confirm
-these positions, since the drop figures hold only for them.
+The block's supply pins are its M9 straps, 21 ``VDD`` and 22 ``VSS`` straps
+1.7 um wide on a 5.556 um pitch for each rail, over the whole core height
+(run 016). The grid and the drop figures assume the chip's bumps on a 50 um
+pitch for each rail, with ``VDD`` bumps at (25 + 50i, 25 + 50j) um and
+``VSS`` bumps at (50 + 50i, 50 + 50j) um from the lower left corner of the
+die. Each bump is taken as a pad of 16 by 16 um that feeds every M9 strap of
+its rail below it. On the die of runs 006 and 016 this puts 8 ``VDD`` and 6
+``VSS`` bumps on the block. The chip's bump map must confirm these positions,
+since the drop figures hold only for them.
 
 7.2 IR drop
 -----------
@@ -339,19 +345,20 @@ share of the static drop, from its bump pads to its cells, with ideal supplies
 at the pads. The drops of the levels add, so the chip's budget for each rail
 must hold the block's share, and the chip's own levels (package, bumps and
 any chip grid above the pads) get only what remains of that budget. The
-following table gives the block's figures from the sign-off of run 006, at
-the typical corner (0.7 V) with the power of section 7.3.
+following table gives the block's figures from the sign-off of release run
+016, at the typical corner (0.7 V), and those of run 006 with the grid
+before it was rebuilt. Both add the specification's 2.5 mW of each macro to
+its own Liberty power, so they bound the specification's case from above.
 
-+----------+-------------+------------------+------------------------------------------+
-| Rail     | Limit       | Run 006          | Worst point                              |
-+==========+=============+==================+==========================================+
-| ``VDD``  | 3% (21 mV)  | 4.42% (31.0 mV)  | macro of column 4, at (101.8, 24.7) um   |
-+----------+-------------+------------------+------------------------------------------+
-| ``VSS``  | 3% (21 mV)  | 4.22% (29.5 mV)  | macro of column 4, at (101.8, 24.7) um   |
-+----------+-------------+------------------+------------------------------------------+
++----------+-------------+------------------+------------------+
+| Rail     | Limit       | Run 016          | Run 006          |
++==========+=============+==================+==================+
+| ``VDD``  | 3% (21 mV)  | 1.89% (13.3 mV)  | 4.42% (31.0 mV)  |
++----------+-------------+------------------+------------------+
+| ``VSS``  | 3% (21 mV)  | 1.56% (10.9 mV)  | 4.22% (29.5 mV)  |
++----------+-------------+------------------+------------------+
 
-The block does not meet its share yet. Until a run shows it within 3%, the
-chip must leave the block the drop measured here.
+The block meets its share on the layout of run 016.
 
 7.3 Power
 ---------
@@ -406,33 +413,42 @@ therefore upper bounds of the specification's case.
 =================
 
 The repository's Makefile builds the views in the following table from the
-final layout (``make views``). They were not built in run 006, so no view has
-been checked against the block's sign-off figures yet.
+final layout (``make views``). The views listed were built from the layout of
+run 016's final database, and the view check of ``make views`` loaded each of
+them in the tool that uses it without a failure. They have not been checked
+against run 016's sign-off figures yet.
 
-+-----------+------------------------------------------------------------------------+
-| View      | Content                                                                |
-+===========+========================================================================+
-| GDS       | Final layout. The macros are references without layout, since the kit  |
-|           | ships none for them, and the chip merges their layout.                 |
-+-----------+------------------------------------------------------------------------+
-| LEF       | Abstract: outline, signal pins by edge on M4 and M6 (west and east)    |
-|           | and M5 and M7 (north), supply pins on the M9 straps, and every layer   |
-|           | that holds a shape obstructed over the block.                          |
-+-----------+------------------------------------------------------------------------+
-| Liberty   | Timing model at the slow, typical and fast corners, each corner timed  |
-|           | on its own with the functional constraints.                            |
-+-----------+------------------------------------------------------------------------+
-| Netlist   | Final Verilog netlist with scan chains, lockup latches and the clock   |
-|           | tree, with and without the physical-only cells.                        |
-+-----------+------------------------------------------------------------------------+
-| SPEF      | Parasitics of the final layout. The kit's extraction rules hold one    |
-|           | corner, so the three corners have the same wire parasitics.            |
-+-----------+------------------------------------------------------------------------+
-| SDC       | The constraints of the four modes (func, bist, shift, jtag), written   |
-|           | flat from the final database. The implementation flow's own            |
-|           | constraints, with ``scan_en`` free, stay in the repository's           |
-|           | ``constraints/`` folder.                                               |
-+-----------+------------------------------------------------------------------------+
++-----------------------+----------------------------------------------------------------+
+| View and file         | Content                                                        |
++=======================+================================================================+
+| GDS, ``wcb.gds``      | Final layout. The macros are references to an empty cell,      |
+|                       | since the kit ships no layout for them, and the chip merges    |
+|                       | their layout.                                                  |
++-----------------------+----------------------------------------------------------------+
+| LEF, ``wcb.lef``      | Abstract of 124.794 by 187.380 um: 1,841 signal pins by edge   |
+|                       | on M4 and M6 (west and east) and M5 and M7 (north), supply     |
+|                       | pins ``VDD`` and ``VSS`` on the M9 straps, and every layer     |
+|                       | that holds a shape (M1 to M9 and the threshold implants)       |
+|                       | obstructed over the block.                                     |
++-----------------------+----------------------------------------------------------------+
+| Liberty,              | Timing model at the slow, typical and fast corners, each       |
+| ``wcb_SS.lib``,       | corner timed on its own with the functional constraints.       |
+| ``wcb_TT.lib``,       |                                                                |
+| ``wcb_FF.lib``        |                                                                |
++-----------------------+----------------------------------------------------------------+
+| Netlist, ``wcb.v``,   | Final Verilog netlist with scan chains, lockup latches and the |
+| ``wcb_physical.v``    | clock tree (66,924 instances with the macros), and the same    |
+|                       | with the 91,876 tap, decap and filler cells.                   |
++-----------------------+----------------------------------------------------------------+
+| SPEF, ``wcb_SS.spef``,| Parasitics of the final layout. The kit's extraction rules     |
+| ``wcb_TT.spef``,      | hold one corner, so the three files have the same wire         |
+| ``wcb_FF.spef``       | parasitics.                                                    |
++-----------------------+----------------------------------------------------------------+
+| SDC, ``wcb_func.sdc``,| The constraints of the four modes (func, bist, shift, jtag),   |
+| ``wcb_bist.sdc``,     | written flat from the final database. The implementation       |
+| ``wcb_shift.sdc``,    | flow's own constraints, with ``scan_en`` free, stay in the     |
+| ``wcb_jtag.sdc``      | repository's ``constraints/`` folder.                          |
++-----------------------+----------------------------------------------------------------+
 
 9. Estimates
 ============

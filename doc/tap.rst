@@ -192,9 +192,11 @@ are bounded to one ``clk`` period in every mode.
 
 The production test (``make production_test``, ``scripts/production_test.sh``)
 runs the TAP's own tests on a netlist of the block. The following table
-gives its last results, on the placed netlist of RTL 8a633a0 (run 012's
-placement, zero-delay simulation with the project's macro model). No final
-netlist of this RTL has been built yet, so the tests have not run on one.
+gives its results on the final netlist of release 1.0 (run 016, RTL
+8a633a0), in a zero-delay simulation with the project's macro model, where
+all 22 production tests passed. The same tests had passed on the placed
+netlist of run 012 and on the routed netlist of run 014 before its timing
+ECO.
 
 =====================  ======  ====================================================
 Test                   Result  Figure

@@ -34,6 +34,7 @@ Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC
 013c    ea4fbc1   placement, GP  +1.3         -            -        7 *       -      -            013_loop_window.rst
 014     ea4fbc1   global route   -68.2        -33.2        -159.6   0         -      11,510       014_grouped_lane_pins.rst
 015     ea4fbc1   ECO check      -24.2        -0.3         +5.4 x   -         0      -            015_local_eco.rst
+016     aeeed46   sign-off       -13.9        -0.15        -21.5 +   0         0      11,662       016_release_1_0.rst
 017a    4b05af2   global route   -16.3        -0.03        -47.7 o  0         -      11,517       017_scan_hop_buffers.rst
 017b    4b05af2   global route   -15.3        -0.02        -47.7 o  0         -      11,530       017_scan_hop_buffers.rst
 ======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================

@@ -9,106 +9,113 @@ owned lines in allocation order. Line data sits in eight `fakeregfile_64x64`
 macros. The block carries full scan in 16 chains, a March C- memory BIST with a
 write-mask test, and an IEEE 1149.1 TAP.
 
-![Routed layout of run 007](runs/layout.png)
+![Routed layout of release 1.0 (run 016): M1 grey, M2 blue, M3 red, M4 green; the M5 to M9 grid is left out](runs/016_layout.png)
 
 The specification, interface, TAP, scan chains, floorplan, integration notes,
 protocol models and the review table are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The last
-whole sign-off (run 007, one `make signoff` from a clean checkout of commit
-0892868) gave SIGNOFF OPEN with setup, hold, slew, clock slew and IR drop
-failing. Since then the RTL takes the fill out of the lookup loop (commits
-8d3cdc7 and 8a633a0, after a review of the change), and the power grid,
-the clock tree, the repair by corner, the chain order and the lane pins were
-rebuilt (runs 010 to 014). With the lanes' address pins grouped at the middle
-of the west edge, the placer gathers the entry array there: half-perimeter
-wire 525,828 um against 755,000 um, placed setup +110.0 ps at SS with its
-110 ps margin, and no overflow at global route, where setup at SS is -68.2
-ps (run 014; run 012: -175.4 ps). Run 014 was routed with 0 violations and
-judged by part of sign-off before any ECO: IR drop (1.88% and 1.56%) and
-sign-off's clock check now pass, while setup (-111.2 ps at SS), hold
-(-51.9 ps), slew (111 pins) and the clock report's limits miss. The timing ECO, which took run 007's layout
-from -92.3 to -24.2 ps with hold and slew met (run 015), has not yet run on
-it, and no whole `make signoff` of the current RTL has been run.
-`signoff/pending` lists every open class with its best figure and cause.
+The design is not signed off. Release 1.0 is commit aeeed46, built by one
+`make signoff` from a clean checkout (run 016), whose sign-off did not finish
+and so gave no verdict. Its final netlist is not correct: equivalence fails
+on one register (`u_lane_input.lane_line[140]`) and the gate-level bench
+fails 9 of its 12 runs on it, because the scan reorder after the clock tree
+moved a placement buffer that also drove functional logic. Commit 7b78681
+fixes the reorder and makes the tree step fail on any such move, but no
+layout has been built with it, so the netlist, views and GDS of release 1.0
+must not be taken as a working design. Setup at SS misses by 13.9 ps on 23
+endpoints launched by one register, hold in shift mode by 21.5 ps on AXI
+input ports, and the clock report misses at SS (10 tree pins over 60 ps,
+worst 63.6 ps) and at FF (macro clock lead of columns 1 and 2). IR drop,
+DRC, LVS, routing, slew and the production test pass.
+
+After release 1.0 the scan reorder also buffers long scan hops (commit
+4b05af2), which took global route from -68.2 to -16.3 ps at SS on run 016's
+placement (run 017), and the bench's merge-latency figure counts fill delays
+at the current fill timing (commit dba52fd). Neither is in release 1.0, and
+no layout has been routed with them. A change that writes the RFO control's
+wait and the drain's idle count one edge after the lookup (commit f3887a4,
+review row R24, with an equivalence proof against the previous units and a
+directed test of its one-cycle window) was reverted in commit b342c65: with
+it, global placement left 8 inverters inside the macro field's keep-out,
+which CI's floorplan check fails. With the hop buffers, the paths that it
+shortens missed by 3.2 ps at most at global route (run 017). `signoff/pending` lists every open class of run 016 with its figure and
+cause.
 
 ## Targets and measured figures
 
 The following table sets the specification's targets against the figures
-measured so far, each with the commit and run that made it. Layout figures
-of runs 006 and 007 are of the RTL before the fill change.
+measured so far, each with the commit and run that made it. Run 016 is
+release 1.0: commit aeeed46, the RTL of commit 8a633a0.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Merge throughput | 4 elements per cycle | 4.000 | 8a633a0, bench |
-| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | 8a633a0, bench |
-| Merge latency | at most 4 cycles | 4 worst, 3 typical | 8a633a0, bench |
-| Drain latency | at most 6 cycles | 1 | 8a633a0, bench |
-| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | 8a633a0, bench |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 control (one proved equivalent, one set aside); `--seed 2`: 28 of 30, 20 of 20 with the test of RUN at the release of `rst_n` (27 of 30 before it) | 8a633a0, mutants; 8a633a0, mutants `--seed 2` |
-| Coverage | 90% lines and branches | 99.66% lines, 95.76% branches | 8a633a0, coverage |
-| Gate-level bench | synthesised and final netlist | 24 of 24 | 0892868, run 007 gatesim |
-| Equivalence | final netlist to synthesis and to RTL | proved (scan_en = 0) | 0892868, run 007 equiv, rtl |
-| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 70,401 placed instances routed | 0892868, run 007 design_report |
-| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | 0892868, run 007 |
-| Outline (die area, aspect) | 23,000 to 23,850 um2, 1.49 to 1.51 | 23,383.9 um2, 124.794 x 187.380 um, 1.5015 | 0892868, run 007 floorplan log |
-| Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 47.2% placed, 51% after the tree and hold buffers (run 014); 51.2% routed (run 007) | ea4fbc1, run 014 |
-| SLVT share | at most 35% of cells | 1.2% (810 cells) | 0892868, run 007 design_report |
-| Scan | 16 chains within one flop | 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; ordered by leaf cluster after the tree, 1,286 leaf changes against 4,352 | ea4fbc1, run 014 |
-| Macro clock lead at FF | 40 +/- 8 ps | 32.2 to 49.8 ps extracted, column 1 outside (run 014); 45.3 to 53.2 ps (run 007) | ea4fbc1, run 014 clock report; run 007 |
-| Setup, func/bist/jtag at SS | >= 0 | -92.3 ps (run 007); -67.7 ps after the ECO (run 008); current RTL: -175.4 ps at global route (run 012), -68.2 ps at global route and -111.2 ps extracted before the ECO (run 014) | 0892868, run 007 slack; runs 008, 012; ea4fbc1, run 014 slack |
-| Hold, every mode and corner | >= 0 | -7.1 ps (run 007); current RTL before the ECO: -51.9, -44.9, -40.2 ps at SS, TT, FF (run 014); ECO of run 007's layout: met (run 015) | 0892868, run 007 slack; ea4fbc1, runs 014, 015 |
-| Slew | Liberty limit 320 ps | 35 pins over at SS (run 007), 0 after the ECO (runs 008, 015); 111 over at SS, worst 402.5 ps, current RTL before the ECO (run 014) | run 007 electrical; runs 008, 015; ea4fbc1, run 014 electrical |
-| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | run 014 extracted: sign-off clocks pass, 55.7 ps worst at TT, 6 tree pins over 60 ps at SS (worst 60.8 ps); 70.3 ps at TT (run 007) | ea4fbc1, run 014 clocks and clock report; run 007 clocks |
-| IR drop | 3% per rail | 1.88% VDD, 1.56% VSS at 80.4 mW, an upper bound since each macro counts its Liberty power plus the 2.5 mW estimate (run 014); 4.42% and 4.22% with the old grid (run 007) | ea4fbc1, run 014 ir |
-| DRC, LVS | no class beyond a stock block's; every pin on its net | passed | 0892868, run 007 drc, lvs |
-| Power | (no target) | 78.9 mW at 800 MHz on the workload; macros at 6.97 mW each (Liberty plus the 2.5 mW estimate) | 0892868, run 007 power |
-| CDC | every crossing with a listed scheme | passed, 3 entries | 0892868, run 007 crossings |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | SHIFT PASS; 845 checks, 0 unknown (run 007); 16 chains of 575 or 576 cells shift through their 5 lockups, 9,209 of 9,209 flops on a chain (production test on the placed netlist) | 0892868, run 007; 8a633a0, run 012 placement |
-| Memory BIST on the final netlist | March C- and mask test pass, planted faults logged | 7 of 7 through the TAP, with stuck bits and mask pins logged exactly, and 5 of 5 around an `rst_n` reset, on the routed netlist of run 014 before its ECO (22 of 22 production tests). BIST is started from the TAP only, and the three AXI starts were dropped from the production test, since the register map has no BIST control | ea4fbc1, production test on run 014 |
-| TAP on the final netlist | IDCODE, BYPASS, capture, BIST registers, reset | 6 of 6 on the routed netlist of run 014 before its ECO | ea4fbc1, production test on run 014 |
+| Merge throughput | 4 elements per cycle | 4.000 | aeeed46, run 016 bench |
+| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | aeeed46, run 016 bench |
+| Merge latency | at most 4 cycles | 4 worst, 3 typical; with the corrected figure also 4 worst, 11,119 elements timed | aeeed46, run 016 bench; dba52fd, bench |
+| Drain latency | at most 6 cycles | 1 | aeeed46, run 016 bench |
+| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | aeeed46, run 016 bench |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 control (one equivalent and one control mutant set aside, by the command's rule) | aeeed46, run 016 mutants |
+| Coverage | 90% lines and branches | passed (99.66% lines, 95.76% branches on the same RTL in an earlier run of the check) | aeeed46, run 016 coverage |
+| Gate-level bench | synthesised and final netlist | synthesized 12 of 12; final netlist 3 of 12, failing from every initial state (equivalence fault below) | aeeed46, run 016 gatesim |
+| Equivalence | final netlist to synthesis and to RTL | fails on 1 of 9,274 registers (`lane_line[140]`, scan reorder fault, fixed in 7b78681); to the RTL: 4,918 of 9,458 registers not proved, likely downstream of that fault (not shown) | aeeed46, run 016 equiv, rtl |
+| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 66,916 standard cells and 8 macros, 70,678 placed instances without decap and filler cells | aeeed46, run 016 final database |
+| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | aeeed46, run 016 |
+| Outline (die area, aspect) | 23,000 to 23,850 um2, 1.49 to 1.51 | 23,383.9 um2, 124.794 x 187.380 um, 1.5015 | aeeed46, run 016 |
+| Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 51.6% in the final database with taps and 8,200 hold buffers | aeeed46, run 016 |
+| SLVT share | at most 35% of cells | 1.5% (1,032 cells) | aeeed46, run 016 final database |
+| Scan | 16 chains within one flop | 16 chains of 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; shift simulation 0 mismatches in 4,119 bits | aeeed46, run 016 |
+| Macro clock lead at FF | 40 +/- 8 ps | 31.7 to 50.4 ps; column 1 (50.4 and 48.7 ps) and column 2's rclk (31.7 ps) outside | aeeed46, run 016 clock report |
+| Setup, func/bist/jtag at SS | >= 0 | -13.9 ps, 23 endpoints, TNS -0.15 ns (-111.2 ps before the ECO); met at TT (+172.0) and FF (+256.0) | aeeed46, run 016 slack |
+| Hold, every mode and corner | >= 0 | met in func, bist and jtag at SS, TT and FF; shift: -21.5, -17.5 and -15.5 ps at SS, TT and FF on AXI input ports | aeeed46, run 016 slack |
+| Slew | Liberty limit 320 ps | 0 pins over (111 before the ECO) | aeeed46, run 016 electrical |
+| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report: 10 tree pins over 60 ps at SS (worst 63.6 ps), TT passes (57.1 ps), shift-mode sessions end in an error; sign-off's clocks group did not finish | aeeed46, run 016 clocks and clock report |
+| IR drop | 3% per rail | 1.89% VDD, 1.56% VSS, an upper bound since each macro counts its Liberty power plus the 2.5 mW estimate | aeeed46, run 016 ir |
+| DRC, LVS | no class beyond a stock block's; every pin on its net | passed (DRC on 50 of 247 windows, as the command draws them) | aeeed46, run 016 drc, lvs |
+| Power | (no target) | passed; its figure was not read out, since the run's report was not written | aeeed46, run 016 power |
+| CDC | every crossing with a listed scheme | passed | aeeed46, run 016 crossings |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles; 845 checks, 0 unknown | aeeed46, run 016 |
+| Memory BIST on the final netlist | March C- and mask test pass, planted faults logged | 7 of 7 through the TAP, with three stuck bits and three mask pins logged exactly, and 7 of 7 reset tests, BIST around an `rst_n` reset and resets around AXI writes (22 of 22 production tests, zero-delay simulation). BIST is started from the TAP only, since the register map has no BIST control | aeeed46, production test on run 016 |
+| TAP on the final netlist | IDCODE, BYPASS, capture, BIST registers, reset | 6 of 6 | aeeed46, production test on run 016 |
 
 ## Signed off and open
 
-Nothing is signed off. The checks that passed in run 007 (the function
-checks, equivalence, crossings, placement, routing, DRC, LVS and the rest of
-its 23) passed for the RTL before the fill change. The open items, with their
-best figures, are in `signoff/pending`:
+Nothing is signed off. The open items of run 016, with their figures and
+causes, are in `signoff/pending`:
 
-- Setup at SS. Run 007 missed by 92.3 ps on the fill path, which the RTL
-  change removed from the lookup loop. With the current RTL, the lookup loop
-  and the paths that it feeds (the RFO control's wait sequence, the drain's
-  idle count, the lane leaders behind the `elem_be` pins) miss by 51 to 89
-  ps at global route (run 014), after +110.0 ps at placement, and by 111.2
-  ps with extracted parasitics on its routed layout before the ECO. The loss from
-  placement to global route (178 ps) is larger than the 110 ps margin that
-  runs/010 measured. The setup repair after the tree made no progress and
-  once aborted in the resizer (runs/011), so setup is left to placement and
-  the ECO.
-- Hold: -7.1 ps on shift and scan-in paths in run 007, and -51.9 ps at SS
-  on run 014's routed layout before the ECO. After the tree of run 014,
-  6,244 hold buffers reach the resizer's buffer cap with -47.7 ps left at
-  the fast corner, mostly shift paths into SI pins inside the 20 ps
-  margin. Ordering the chains by leaf cluster cut the shift paths that miss
-  hold from 896 to 176 but not the buffer count (runs 013 and 014).
-- Clock slew and the clock report on run 014's routed layout: 6 tree pins
-  are over 60 ps at SS (worst 60.8 ps), TT passes, and at FF the macro
-  clock lead of column 1 is 49.8 ps against 40 +/- 8 ps.
-- IR drop passes on run 014 (1.88% and 1.56%), so its pending row is gone.
-- The ECO is a stage of `make signoff`. It moves only the cells that it adds
-  or resizes, routes again only the nets that it changes, times those nets
-  on their incremental global routes, and fails if it leaves setup worse.
-  On run 007's routed database it took setup at SS from -92.3 to -24.2 ps
-  (TNS -67.8 to -0.28 ns), met hold at SS, TT and FF, and left no slew
-  violation, with 0 route violations (commit ea4fbc1, which also carries
-  the flow change of its title). It has not yet run on a layout of the
-  current RTL.
-- Production test: it passed 22 of 22 on the routed netlist of run 014
-  (current RTL, before its ECO, zero-delay simulation), and has not run on
-  the ECO's layout, which `make signoff` signs off. BIST is started from the
-  TAP only, so the production test has no AXI start.
+- Equivalence and gate-level simulation. The final netlist of run 016
+  differs from the synthesized netlist in the next state of
+  `u_lane_input.lane_line[140]`, and 9 of the 12 gate-level bench runs fail
+  on it. The scan reorder after the clock tree had moved a placement buffer
+  that drove both a scan path and functional logic (runs/016, section 4).
+  Commit 7b78681 fixes the reorder and fails the tree step on any such
+  move; it has been run on the placed database of run 016 but no layout has
+  been routed with it. The check against the RTL fails on 4,918 registers,
+  likely downstream of the same fault, which was not shown.
+- Setup at SS: -13.9 ps on 23 endpoints after the ECO, all launched by
+  `u_lane_input.lane_line[149]`, whose compare loads lie 32 to 47 um away;
+  TT and FF meet setup. With the scan hop buffers of commit 4b05af2 global
+  route reads -16.3 ps against -68.2 ps before (run 017), so the ECO starts
+  closer.
+- Hold in shift mode: -21.5 ps at SS on AXI input ports, which the flow's
+  constraints time against `axi_clk`, while shift mode has only `scan_clk`
+  and `tck`, so no stage of the flow checks them as sign-off does. Func, bist and jtag meet hold at every corner.
+- Clock report: 10 tree pins over 60 ps at SS, the macro clock lead of
+  columns 1 and 2 outside 40 +/- 8 ps at FF, and no result for shift mode,
+  whose sessions stop with a Tcl domain error.
+- Sign-off did not finish on run 016: the timing audits ran for more than an
+  hour a mode against 16 minutes in run 007, so the clocks, sdc,
+  constrained and exceptions groups, the goals and the record were not
+  given, and `runs/signoff.csv` was not renewed.
+- Passed on run 016: lvs, drc, routing, grid, placement, macros, corners,
+  parasitics, ir (1.89% and 1.56%), power, crossings, structure, size,
+  design, bench (16 of 16), coverage and mutants, slew (0 pins after the
+  ECO), the scan shift and four-state reset simulations, the chain check
+  and the production test (22 of 22).
+
+The following limits and weaknesses are known besides the open items:
+
 - The power and IR checks add the specification's 2.5 mW per macro to the
   macro's own Liberty power, 6.97 mW per macro in all, so the power and IR
   figures bound the specification's case from above.
@@ -144,23 +151,29 @@ best figures, are in `signoff/pending`:
 - The bump feed points assume a bump grid 25 um in from the die corner; the
   chip's bump map must confirm it.
 - The entry array band is at 48.6% after placement against 47.2% over the
-  core (run 014), so it is still not below the average as the plan asks.
-  Global route of run 014 used 39% of the routing resources with no
-  overflow. The entry array's cells lie 84.3% inside the loop window of
+  core (runs 014 and 016), so it is still not below the average as the plan
+  asks. Global route used 39% of the routing resources with no overflow. The entry array's cells lie 84.3% inside the loop window of
   `doc/floorplan.rst`; the seeded window that held 91 to 93% congested
   global route and was dropped (run 013).
+- The production test is a zero-delay simulation of test modes and does not
+  exercise the lookup logic, so it passed on the faulty netlist of run 016.
 
 ## Release 1.0
 
-Release 1.0 has not been made. `signoff run signoff/wcb.toml --release` was
-not run, since its bars allow nothing open and no whole sign-off of the
-current RTL has been run. The release waits for one `make signoff` from a
-clean checkout with the ECO inside it, and for the views, the chain
-description and the production tests to be made again from that layout.
-What exists is: the RTL with its specification and review, the bench and
-production tests, the flow to GDS with the local ECO and the views, and the
-documents for the chip's test and integration teams, each checked as the
-table above says.
+Release 1.0 is commit aeeed46: the RTL of commit 8a633a0 with its
+specification, review and bench, the flow to GDS with the timing ECO, the
+production tests and the documents, with the back end pinned at 8 threads.
+One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of it (run 016,
+`runs/016_release_1_0.rst`) rebuilt every stage through the ECO and finish.
+Its sign-off ran for 1 h 33 min and had given every group but clocks, sdc,
+constrained and exceptions when it was stopped, so it has no verdict line,
+and `runs/signoff.csv` was not renewed. The chain description
+(`doc/scan.rst`, `doc/wcb_scan_chains.def`), the hand-off views, the
+pictures and the production tests come from that run's final database.
+`signoff run signoff/wcb.toml --release` was not run: it compares the
+figures with the record that run 016 did not renew, and it could not have
+finished in the time left. It would fail, since items are open. Release 1.0
+is not signed off, and its final netlist fails equivalence.
 
 ## Tools
 
@@ -183,6 +196,8 @@ models.
 | `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml`, the production tests and the project's own checks |
 | `make production_test` | memory BIST, BIST around a reset, TAP tests and the scan chains on the final netlist; `bash scripts/production_test.sh DATABASE` runs them on another database |
 | `make views` | the hand-off views in build/flow/views, each loaded by its tool (below) |
+| `make pictures` | the routed picture of the final GDS (KLayout module of `$PYTHON_EXE`, no display needed) and the placement picture with the units' colours |
+| `make equiv_prior` | the equivalence proof of the RFO control and the drain against their previous RTL in `tests/cases/prior`, with two planted faults that must fail; part of `make test` |
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, and renews runs/signoff.csv |
 
 `.ci/run` installs the Debian packages that CI uses (make, python3 and time)
@@ -208,7 +223,9 @@ from `constraints/wcb_func.sdc`, `wcb_bist.sdc`, `wcb_shift.sdc` and
 
 `make views` builds the views from `6_final.odb` and `6_final.gds` and loads
 each with `scripts/check_views.sh`. They are built, not committed, and were
-last built from the layout of run 007.
+last built from the final database of run 016 (release 1.0), where every
+view loaded and the check printed `VIEWS PASS`. The netlist and the
+timing models of that layout carry the equivalence fault of release 1.0.
 
 | View | Files | Loaded by |
 |---|---|---|
