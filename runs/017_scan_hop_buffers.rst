@@ -68,6 +68,12 @@ cap as well, left the same hold at FF (-47.7 ps, TNS -14.3 ns) and gained
 ``elem_be[10]``, although the resizer saw the slow corner while it
 inserted them. Trial 017b's flow change was therefore not kept.
 
+The same trial with commit 7b78681, whose reorder traces chains only
+through repeaters that carry the scan path alone and checks that no
+functional input changes source, left all 128,400 functional inputs of the
+placed database on their sources and read -15.8 ps (TNS -0.02 ns) at global
+route with no overflow.
+
 3. Open
 =======
 

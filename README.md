@@ -208,11 +208,11 @@ and the chain check then run together on `3_2_place_stitched.odb`, and
 detailed placement and setup repair are left to `make place`. Each target is
 timed and counted, a target that an earlier failure kept from running counts
 as failed, and the last line gives the counts. On a clean clone of commit
-2e741dc with an empty home folder, `.ci/run` took 20.3 minutes and printed
-`ci: 7 passed, 0 failed`: synthesis 701 s, floorplan 7 s, global placement
-395 s, early sign-off 115 s, the floorplan and chain checks 2 s and 1 s, and
-the function checks 408 s beside them. Another flow run (run 014's placement
-and clock tree) shared the machine.
+174faec with an empty home folder, `.ci/run` took 19.6 minutes and printed
+`ci: 7 passed, 0 failed`: synthesis 684 s, floorplan 7 s, global placement
+363 s, early sign-off 119 s, the floorplan and chain checks 3 s and 1 s, and
+the function checks 410 s beside them. A clock tree and global route trial
+(run 017) shared the machine for part of it.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
