@@ -135,6 +135,16 @@ set_port_budget $core_outside $core_half {rst_n clk_phase}
 set_port_budget $core_outside $core_half scan_*
 set_port_budget $tck_outside  $tck_half {jtag_tms jtag_tdi}
 
+if {$mode eq "flow"} {
+  # Shift mode times the AXI inputs against scan_clk, whose mean arrival
+  # counts every register, while the AXI registers sit behind the AXI clock
+  # gate and were clocked 66 ps after that mean at SS in run 016. Their D
+  # pins keep the library's unconditional hold check with scan_en held high,
+  # so the flow's hold repair takes that requirement from clk's mean too.
+  set_input_delay {*}$core_outside -min 0 -add_delay \
+    [require [get_ports -filter "direction == input" axi_*] "AXI inputs"]
+}
+
 # TDO changes on the falling edge of tck and must be valid at the next rising
 # edge, where the next device samples it, so its budget counts from the fall.
 set tdo_ports [require [get_ports {jtag_tdo jtag_tdo_en}] "TDO ports"]

@@ -121,9 +121,9 @@ eco: $(BACKEND_RESULTS)/5_eco.odb
 ECO_DIR     = $(BACKEND_RESULTS)/eco
 ECO_DEPS    = flow/eco.tcl $(STAGE_TCL)
 ECO_ENV     = $(BACKEND_ENV) ECO_DIR=$(ECO_DIR) ECO_OUT=$(ECO_DIR)/eco.odb
-# The route step's detailed router peaks at about 18 GB at four threads, and
-# each further thread adds to that, so the ECO keeps a thread count of its own.
-ECO_THREADS ?= 4
+# The ECO runs with nothing beside it, at the back end's fixed count, so that
+# its route repeats exactly (run 016 routed it at 4 threads in 13.6 GB).
+ECO_THREADS ?= $(BACKEND_THREADS)
 eco_run     = openroad -no_init -exit -threads $(ECO_THREADS) -log $(BACKEND_LOGS)/5_3_eco_$(1).log flow/eco.tcl
 eco_check   = $(ECO_ENV) ECO_STEP=check CHECK_CORNER=$(1) CHECK_ROLE=$(2) CHECK_ODB=$(3) CHECK_SPEF=$(4) \
                 CHECK_LIB_FILES="$(strip $(call backend_libs,$(1)))" $(call eco_run,check_$(2)_$(1))
@@ -144,13 +144,28 @@ $(ECO_DIR)/slow.odb: $(ECO_DIR)/route_slow.spef
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/slow.odb
 	$(ECO_ENV) ECO_STEP=route $(call eco_run,route)
 
+# The repair times the flow's merged constraints; each of sign-off's modes is
+# then timed at each corner on its own constraints, four sessions at a time,
+# for the record (5_3_eco_mode_MODE_CORNER.log).
+ECO_MODES   = func bist shift jtag
+
 $(BACKEND_RESULTS)/5_eco.odb: $(ECO_DIR)/eco.odb
 	$(ECO_ENV) ECO_STEP=extract ECO_ODB=$< ECO_SPEF=$(ECO_DIR)/eco.spef \
 	  $(call eco_run,extract_repaired)
 	$(foreach corner,SS TT FF, \
 	  $(call eco_check,$(corner),routed,$(BACKEND_RESULTS)/5_route.odb,$(ECO_DIR)/route.spef) && \
 	  $(call eco_check,$(corner),repaired,$<,$(ECO_DIR)/eco.spef) &&) true
+	printf '%s\n' $(foreach mode,$(ECO_MODES),$(foreach corner,SS TT FF,$(mode):$(corner))) | \
+	  xargs -P 4 -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; $(MAKE) --no-print-directory eco_mode ECO_MODE=$$mode ECO_CORNER=$$corner' sh {}
 	cp $< $@
+
+# One mode at one corner on the repaired database
+.PHONY: eco_mode
+eco_mode:
+	$(ECO_ENV) ECO_STEP=check CHECK_CORNER=$(ECO_CORNER) CHECK_ROLE=repaired CHECK_MODE=$(ECO_MODE) \
+	  CHECK_ODB=$(ECO_DIR)/eco.odb CHECK_SPEF=$(ECO_DIR)/eco.spef \
+	  CHECK_LIB_FILES="$(strip $(call backend_libs,$(ECO_CORNER)))" \
+	  $(call eco_run,mode_$(ECO_MODE)_$(ECO_CORNER))
 
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS

@@ -470,16 +470,33 @@ if {$step eq "route"} {
 # check: the routed and the repaired layout, each with its own extraction
 # ==============================================================================
 
+# The flow's merged constraints by default; CHECK_MODE names one of
+# sign-off's modes, whose own constraints file is then timed, to show what
+# the repair against the merged constraints leaves in each mode.
 if {$step eq "check"} {
-  read_corner $::env(CHECK_LIB_FILES)
+  set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "flow"}]
+  if {$mode eq "flow"} {
+    read_corner $::env(CHECK_LIB_FILES)
+  } else {
+    source flow/liberty.tcl
+    foreach file $::env(CHECK_LIB_FILES) { read_liberty_mended $file $eco/liberty_${mode}_$::env(CHECK_CORNER) }
+  }
   read_db $::env(CHECK_ODB)
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  violations "check of [file tail $::env(CHECK_ODB)] at $::env(CHECK_CORNER)"
+  read_sdc [expr {$mode eq "flow" ? $::env(FLOW_SDC) : "constraints/wcb_$mode.sdc"}]
+  violations "check of [file tail $::env(CHECK_ODB)] at $::env(CHECK_CORNER) in mode $mode"
   report_tns -min
   report_checks -path_delay max -format end -group_path_count 5
   report_checks -path_delay min -format end -group_path_count 5
+  if {$mode ne "flow"} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    # Figures for the run record; sign-off judges each mode.
+    puts [format "ECO mode %s of %s at %s: setup %.1f ps, hold %.1f ps" $mode $::env(CHECK_ROLE) \
+            $::env(CHECK_CORNER) $setup $hold]
+    exit
+  }
 
   # Setup against the routed database
   set wns [expr {[sta::worst_slack_cmd max] * 1e12}]

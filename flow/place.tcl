@@ -20,6 +20,38 @@ set dbu    [$block getDbUnitsPerMicron]
 
 source flow/reports.tcl
 
+# The floorplan's keep-out over the macro field is a hard placement blockage
+# with its rows cut, which detailed placement holds. Global placement only
+# counts its area: with the RTL of the RFO wait change it left 8 inverters
+# between the east columns' address registers and their macro pins 0.2 um
+# inside the keep-out, where the floorplan check and the scan stitching read
+# them. Every cell that reaches into a hard blockage goes to the blockage's
+# nearer side, at the same height.
+proc hold_blockages {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+      set box [$inst getBBox]
+      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] ||
+          [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre - [$area xMin] < [$area xMax] - $centre} {
+        set x [expr {[$area xMin] - $width}]
+      } else {
+        set x [$area xMax]
+      }
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+  }
+  puts "Blockages held: $moved cells moved out of hard blockages"
+}
+
 if {$place_step eq "global"} {
 
   # ============================================================================
@@ -32,6 +64,7 @@ if {$place_step eq "global"} {
   buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
   global_placement -density $place_density -timing_driven
+  hold_blockages
   write_db $results_dir/3_1_global_place.odb
 
   # Chains are stitched by placement here, so repair_design then buffers
