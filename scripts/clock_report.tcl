@@ -54,8 +54,11 @@ set corner $::env(CLOCK_CORNER)
 # Design, parasitics and constraints
 # ==============================================================================
 
+# The clock gates' Liberty is mended as sign-off mends it, or a gate held
+# open in shift mode would pass no rising edge (flow/liberty.tcl).
+source flow/liberty.tcl
 foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty_mended $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $out_dir/liberty_${mode}_$corner
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
@@ -78,11 +81,16 @@ if {$spef_dir eq "" || ![file exists $spef]} {
 read_spef $spef
 
 set ::clock_tree_built 1
-if {[info exists ::env(CLOCK_SDC)]} {
-  read_sdc $::env(CLOCK_SDC)
-} else {
-  read_sdc constraints/wcb_$mode.sdc
+set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/wcb_$mode.sdc"}]
+read_sdc $sdc
+
+# read_sdc runs the constraints at global level, where they set mode for
+# the shared file. A file written for another mode would relabel this one.
+if {$mode ne $::env(CLOCK_MODE)} {
+  puts "RESULT $::env(CLOCK_MODE) $corner fail: $sdc holds the constraints of mode $mode"
+  exit 1
 }
+puts "Constraints: $sdc"
 
 # A limit from the constraints binds at every corner.
 set sdc_copy $out_dir/clock_${mode}_$corner.sdc
@@ -151,14 +159,66 @@ foreach pin $tree_pins {
   if {[get_property $pin is_register_clock]} { lappend register_pins $pin }
 }
 
+# Transition at which a register samples, taken from its setup check, so
+# falling-edge flops and latches are measured on their own edge
+set active_transitions [dict create]
+proc active_transition {pin} {
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set port [get_property $pin lib_pin_name]
+  set key [get_full_name $cell]/$port
+  if {![dict exists $::active_transitions $key]} {
+    set transition rise
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] ne "setup" || [get_full_name [$arc_set from]] ne $port} continue
+      set transition [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      break
+    }
+    dict set ::active_transitions $key $transition
+  }
+  return [dict get $::active_transitions $key]
+}
+
+# Arrival of that transition less the time of the clock edge that caused it,
+# or empty where no edge of the clock reaches the pin as that transition
+proc insertion_delay {pin clock} {
+  set sources {}
+  foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+  set waveform [$clock waveform]
+  set delay ""
+  set paths [[lindex [$pin vertices] 0] path_iterator [active_transition $pin] max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set start [$path start_path]
+    if {$start eq "NULL" || [get_full_name [$start pin]] ni $sources} continue
+    set edge_time [lindex $waveform [expr {[$start edge] eq "^" ? 0 : 1}]]
+    set value [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+    if {$delay eq "" || $value > $delay} { set delay $value }
+  }
+  $paths finish
+  return $delay
+}
+
+sta::find_timing
+set latency [dict create]
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set arrivals {}
+  set left_out {}
   foreach pin $register_pins {
     set names {}
     foreach pin_clock [get_property $pin clocks] { lappend names [get_full_name $pin_clock] }
     if {$name ni $names} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set delay [insertion_delay $pin $clock]
+    if {$delay eq ""} {
+      lappend left_out [get_full_name $pin]
+      continue
+    }
+    lappend arrivals $delay
+    dict set latency [get_full_name [$pin instance]] $delay
+  }
+  if {[llength $left_out]} {
+    puts [format "Clock %-9s %5d registers left out, no %s edge reaches their clock pin as the transition that clocks them, e.g. %s" \
+      $name [llength $left_out] $name [lindex $left_out 0]]
   }
   if {![llength $arrivals]} continue
   set low  [tcl::mathfunc::min {*}$arrivals]
@@ -174,23 +234,41 @@ report_clock_skew -hold
 # Skew by branch pair
 # ------------------------------------------------------------------------------
 
-# Scan stitching tags each scan flop with its first-level branch.
+# Scan stitching tags each scan flop with its first-level branch. Every
+# tagged cell is counted, so a branch that lost its clock still shows up.
 set branch_sum [dict create]
 set branch_count [dict create]
-foreach pin $register_pins {
-  set inst [sta::sta_to_db_inst [$pin instance]]
+set branch_left_out [dict create]
+foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst scan_chain]
   if {$property eq "NULL"} continue
   set branch [lindex [$property getValue] 2]
+  if {![dict exists $branch_sum $branch]} {
+    dict set branch_sum $branch 0.0
+    dict set branch_count $branch 0
+    dict set branch_left_out $branch 0
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {![dict exists $latency $name]} {
+    dict incr branch_left_out $branch
+    continue
+  }
   dict incr branch_count $branch
-  if {![dict exists $branch_sum $branch]} { dict set branch_sum $branch 0.0 }
-  dict set branch_sum $branch [expr {[dict get $branch_sum $branch] + [get_property $pin arrival_max_rise]}]
+  dict set branch_sum $branch [expr {[dict get $branch_sum $branch] + [dict get $latency $name]}]
 }
 set branch_mean [dict create]
+set empty_branches {}
 foreach branch [lsort [dict keys $branch_count]] {
-  dict set branch_mean $branch [expr {[dict get $branch_sum $branch] / [dict get $branch_count $branch]}]
-  puts [format "Branch %-8s %5d registers, mean latency %6.1f ps" $branch \
-    [dict get $branch_count $branch] [dict get $branch_mean $branch]]
+  set count [dict get $branch_count $branch]
+  set left [dict get $branch_left_out $branch]
+  if {!$count} {
+    lappend empty_branches $branch
+    puts [format "Branch %-8s %5d registers, none measured" $branch $left]
+    continue
+  }
+  dict set branch_mean $branch [expr {[dict get $branch_sum $branch] / $count}]
+  puts [format "Branch %-8s %5d registers, mean latency %6.1f ps%s" $branch $count [dict get $branch_mean $branch] \
+    [expr {$left ? ", $left left out" : ""}]]
 }
 set skew_over 0
 foreach first [lsort [dict keys $branch_mean]] {
@@ -261,6 +339,10 @@ if {$mode ne "shift"} {
 
 if {![llength $tree_pins]} {
   puts "RESULT $mode $corner fail: no clock tree pins found"
+} elseif {![dict size $branch_count]} {
+  puts "RESULT $mode $corner fail: no register carries a branch tag, so branch skew was not measured"
+} elseif {[llength $empty_branches]} {
+  puts "RESULT $mode $corner fail: no register measured in branch [join $empty_branches {, }]"
 } elseif {[llength $over]} {
   puts "RESULT $mode $corner fail: [llength $over] pins over $limit ps, worst [format %.1f $worst_slew] ps"
 } elseif {[llength $lead_misses]} {
