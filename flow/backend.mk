@@ -92,7 +92,7 @@ $(BACKEND_RESULTS)/4_1_cts_tree.odb: $(BACKEND_PLACED) flow/cts.tcl flow/scan_st
 $(BACKEND_RESULTS)/4_2_cts_slow.odb: $(BACKEND_RESULTS)/4_1_cts_tree.odb
 	$(BACKEND_ENV) CTS_STEP=slow $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/4_2_cts_slow.log flow/cts.tcl
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/4_2_cts_slow.odb
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/4_2_cts_slow.odb flow/port_nets.tcl
 	$(BACKEND_ENV) CTS_STEP=fast $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/4_3_cts_fast.log flow/cts.tcl
 
 # ------------------------------------------------------------------------------
@@ -119,7 +119,7 @@ eco: $(BACKEND_RESULTS)/5_eco.odb
 # repaired database at each corner for the run record, and fails where the
 # repair left setup worse than the route; sign-off judges the finished layout.
 ECO_DIR     = $(BACKEND_RESULTS)/eco
-ECO_DEPS    = flow/eco.tcl $(STAGE_TCL)
+ECO_DEPS    = flow/eco.tcl flow/macro_lead.tcl flow/port_nets.tcl $(STAGE_TCL)
 ECO_ENV     = $(BACKEND_ENV) ECO_DIR=$(ECO_DIR) ECO_OUT=$(ECO_DIR)/eco.odb
 # The ECO runs with nothing beside it, at the back end's fixed count, so that
 # its route repeats exactly (run 016 routed it at 4 threads in 13.6 GB).

@@ -4,9 +4,9 @@
 
 # Three sessions, run in this order by make cts:
 #
-#   tree   the branches, the clock tree, its balance and the macro clock lead,
-#          with both corners loaded
-#   slow   design-rule and setup repair at the slow corner alone
+#   tree   the branches, the clock tree, its slew, balance and macro clock
+#          lead, with both corners loaded
+#   slow   design-rule repair at the slow corner alone
 #   fast   hold repair at the fast corner alone
 #
 # Repair runs one corner a session: with both corners loaded, the generated
@@ -59,11 +59,14 @@ if {$step in {slow fast}} {
     # commitEco) as it had at global route. Placement repaired against the
     # same margin, and the ECO repairs setup on extracted parasitics.
   } else {
+    source flow/port_nets.tcl
+    puts "Port nets kept from the hold repair: [keep_port_nets 1]"
     # A hold repair that reaches its buffer limit leaves the rest to the ECO
     # on the routed database, so the flow goes on to routing.
     if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10} message]} {
       puts "WARNING: hold repair after the tree stopped: $message"
     }
+    keep_port_nets 0
   }
   detailed_placement
   check_placement -verbose
@@ -475,6 +478,64 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ==============================================================================
+# Clock pin slew
+# ==============================================================================
+
+# Run 016's tree drove 13 to 16 leaf buffers over 40 um from one BUFx12,
+# and the net repair buffered long wires with cells as small as BUFx6f.
+# Sign-off's extraction put those nets 6 to 14 ps above this estimate, at
+# up to 63.6 ps against the kit's 60 ps. A driver whose loads see more than
+# 40 ps here is upsized one step a round.
+set slew_target 40.0
+set upsized_drivers 0
+set next_size {BUFx2 BUFx12 BUFx3 BUFx12 BUFx4 BUFx12 BUFx4f BUFx12 BUFx5 BUFx12 BUFx6f BUFx12
+               BUFx8 BUFx12 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+
+proc clock_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [plain_name $inst]/Y]
+    if {$pin eq "" || ![llength [get_property $pin clocks]]} continue
+    lappend drivers $inst
+  }
+  return $drivers
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [pin_name $iterm]]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set swapped 0
+  foreach inst [clock_drivers] {
+    if {[worst_load_slew $inst] <= $slew_target} continue
+    lassign [split [[$inst getMaster] getName] _] size
+    if {![dict exists $next_size $size]} continue
+    set vt [lindex [split [[$inst getMaster] getName] _] end]
+    set master [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
+    if {$master eq "NULL"} { set master [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_L] }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "Round $round clock slew: $swapped drivers upsized"
+  incr upsized_drivers $swapped
+  if {!$swapped} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Clock drivers upsized for slew: $upsized_drivers"
 
 # ==============================================================================
 # Branch balance

@@ -202,7 +202,11 @@ if {$step eq "fast"} {
   write_snapshot $eco/snapshot.txt
   violations "fast, routed"
 
+  source flow/macro_lead.tcl
+  source flow/port_nets.tcl
+  keep_port_nets 1
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  keep_port_nets 0
   violations "fast, repaired"
 
   # The resizer places a hold buffer along the path to its load, often over
@@ -254,7 +258,10 @@ if {$step eq "slow"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
   violations "slow, setup repaired"
+  source flow/port_nets.tcl
+  keep_port_nets 1
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  keep_port_nets 0
   violations "slow, hold repaired"
 
   legalize $eco/snapshot_slow.txt $::env(REPORTS_DIR)/eco_slow_legalize.rpt
