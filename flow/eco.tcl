@@ -36,19 +36,30 @@ proc set_routing_adjustments {} {
 # nets' guides from the database and routes again only the nets that the
 # repair and the legalization change. The constraints are read after the
 # parasitics, since the port budgets take their reference clock pin from the
-# propagated arrivals.
-proc setup_design {odb spef estimate} {
+# propagated arrivals. A step given as the last argument runs on the
+# extracted parasitics and the constraints before the estimate is set up,
+# since a cell that it resizes after that leaves the estimate inconsistent
+# (EST-0104) for the repair.
+proc setup_design {odb spef estimate {before_estimate ""}} {
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_routing_adjustments
+  if {$before_estimate ne ""} {
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    uplevel #0 $before_estimate
+  }
   global_route -start_incremental
   estimate_parasitics $estimate
   read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
+  if {$before_estimate eq ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+  }
 }
 
 proc violations {label} {
@@ -198,11 +209,12 @@ if {$step eq "extract"} {
 # neither corner has on its own.
 if {$step eq "fast"} {
   read_corner $::env(FAST_LIB_FILES)
-  setup_design $routed $eco/route.spef -placement
-  write_snapshot $eco/snapshot.txt
-  violations "fast, routed"
+  setup_design $routed $eco/route.spef -placement {
+    write_snapshot $eco/snapshot.txt
+    violations "fast, routed"
+    source flow/macro_lead.tcl
+  }
 
-  source flow/macro_lead.tcl
   source flow/port_nets.tcl
   keep_port_nets 1
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
@@ -210,8 +222,10 @@ if {$step eq "fast"} {
   violations "fast, repaired"
 
   # The resizer places a hold buffer along the path to its load, often over
-  # a macro, so a buffer with one load is first put on that load and then
-  # legalized next to it.
+  # a macro, so a buffer with one load is first put on that load's pin and
+  # then legalized next to it. A macro's pins lie on its edge, from which
+  # the halo's edge is within the legalizer's reach, while its middle was
+  # not in a trial on run 016's routed layout.
   set snapshot [read_snapshot $eco/snapshot.txt]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $snapshot [$inst getName]]} continue
@@ -219,7 +233,7 @@ if {$step eq "fast"} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $inst} { lappend loads [$load getInst] }
+        if {[$load getInst] ne $inst} { lappend loads $load }
       }
     }
     if {[llength $loads] != 1} continue

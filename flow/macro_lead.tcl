@@ -66,14 +66,14 @@ foreach macro [[ord::get_db_block] getInsts] {
     set best $size
     set best_lead $before
     foreach candidate $lead_sizes {
-      replace_cell [lead_plain_name $driver] ${candidate}_ASAP7_75t_$vt
+      $driver swapMaster [[ord::get_db] findMaster ${candidate}_ASAP7_75t_$vt]
       set lead [lead_of $registers $pin]
       if {abs($lead - $lead_target) < abs($best_lead - $lead_target) - 0.5} {
         set best $candidate
         set best_lead $lead
       }
     }
-    replace_cell [lead_plain_name $driver] ${best}_ASAP7_75t_$vt
+    $driver swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_$vt]
     if {$best ne $size} { incr lead_changes }
     puts [format "Macro lead %s/%s: %.1f ps with %s, %.1f ps with %s" $name $clock_pin $before $size $best_lead $best]
   }

@@ -1,0 +1,158 @@
+.. ============================================================================
+.. 018_release_1_1.rst    Release 1.1, make signoff from a clean checkout
+.. ============================================================================
+
+==========================================
+Run 018: release 1.1, make signoff
+==========================================
+
+Run 018 is one ``make signoff`` in a fresh clone of main, its ``build/``
+linked to an empty folder under /var/cache. Synthesis, floorplan and
+placement ran at commit 0ee0f32; the clock tree, global and detailed route
+ran at commit daef0de, when the tree-stage fixes below were in. The back end
+ran at 8 threads (``BACKEND_THREADS``), and from this run the ECO runs at
+the same count (``ECO_THREADS``, 4 in run 016). Sections 1 and 2 give the
+fixes made before the run and the trials that chose them.
+
+1. Fixes before the run
+=======================
+
+1.1 Shift-mode hold on the AXI inputs
+-------------------------------------
+
+The AXI registers are on the chains (``u_clock_reset.u_axi_own_reset_sync``
+and ``u_axi`` stand in ``doc/wcb_scan_chains.def``), and ``scan_en`` held at
+1 does reach their SE pins. The D pin keeps a hold check in shift mode
+because the Liberty of ``SDFHx1`` has, beside the two hold arcs of D under
+``!SE``, a third one with no condition, which the timer applies whatever SE
+holds. Shift mode times the AXI inputs against ``scan_clk``, whose mean
+arrival counts every register, while the AXI registers sit behind the AXI
+clock gate and were clocked 66 ps after that mean at SS in run 016. The
+flow's constraints time the same inputs against ``axi_clk`` alone, so no
+stage of the flow saw this check.
+
+The flow's constraints (mode ``flow`` of ``constraints/wcb_common.tcl``) now
+add a minimum input delay of 0 from ``clk``'s mean arrival on every AXI
+input, which is shift mode's requirement, so the tree's hold repair and the
+ECO repair it. On run 016's final database the merged constraints now read
+-20.8 ps of hold at SS on these ports.
+
+The ECO now also times each of sign-off's modes at each corner on its own
+constraints file (``5_3_eco_mode_MODE_CORNER.log``). A first reading of
+shift mode on run 016's final database found no AXI path at all: the kit's
+clock gates give the falling arc from CLK to GCLK the condition
+``ENA + !ENA * SE``, and where that holds (SE is 1 in shift mode) the timer
+drops the gate's unconditional arc, so the gated clocks carry no rising
+edge and every register behind a gate is unclocked. Sign-off reads a copy
+of that Liberty without the condition; ``flow/liberty.tcl`` makes the same
+copy for the ECO's mode checks and the clock report. With it, the ECO's own
+timing of shift mode on run 016's final database reads -21.5, -17.5 and
+-15.5 ps at SS, TT and FF, the figures that sign-off read.
+
+1.2 Clock tree and clock report
+-------------------------------
+
+Run 016's pins over 60 ps at SS were the inputs of leaf buffers driven by
+one BUFx12 over 13 to 16 leaf buffers and 40 um (``clkbuf_2_1__f`` of
+``u_fill.data_clk``, ``clkbuf_3_5__f`` of the lane branch), and a column 5
+flop behind a BUFx6f of the net repair. The tree's estimate put them at 46
+to 58 ps against 60.0 to 63.6 ps extracted. The tree step now upsizes every
+clock driver whose loads see more than 40 ps at SS, one size a round
+(BUFx12 to BUFx16f to BUFx24, smaller buffers to BUFx12). On run 016's
+placement it upsized 31 drivers.
+
+The macro clock lead is set by the tree on placement estimates, and
+extraction put run 016's leads 7 to 17 ps above them. The ECO's fast step
+(``flow/macro_lead.tcl``) now sizes the driver of each macro clock pin on
+the routed layout's extraction to bring its lead nearest 40 ps. On run
+016's routed layout it took the leads from 32.2 to 49.8 ps to 36.1 to 45.0 ps.
+
+The clock report (``scripts/clock_report.tcl``) had three faults. In shift
+mode 3,985 registers behind clock gates read ``-inf``, for the clock gate
+reason of section 1.1, and the session stopped on a Tcl domain error; it
+now reads the mended Liberty. Registers on the falling edge of ``tck``
+were measured on the rising edge, up to 20,116.9 ps; each register is now
+measured on its active edge (94.0 to 116.9 ps at SS). The jtag session did
+read ``constraints/wcb_jtag.sdc``, whose timing of the clocks is the same
+as func's, so its figures are the same. The report now fails where a
+branch has no measured register, where no register carries a branch tag,
+and where a constraints file of another mode is given. Each of these was
+seen to fail on a bad input: ``RESULT func TT fail: no register measured in
+branch west`` with the west registers' clock stopped, ``RESULT jtag TT fail:
+constraints/wcb_func.sdc holds the constraints of mode func``, and ``RESULT
+func TT fail: no register carries a branch tag, so branch skew was not
+measured`` on a database copy without tags. On run 016's final layout shift
+mode now passes at FF (56.2 ps) and fails at SS on the same 10 slew pins as
+func.
+
+1.3 Hold repair and setup
+-------------------------
+
+The resizer's hold repair walks a failing path from its start and buffers
+the first net that it may change, for every load of that net that fails.
+An input port's net has one load, its input buffer, whose hold slack is the
+worst of all registers behind the port, so the buffer delayed them all. In
+run 014 and trial 017b that put five BUFx2 (134 ps at SS) on ``elem_be[8]``
+and ``elem_be[10]`` ahead of the setup-critical lane leaders, whose own hold
+needs none; loading the slow corner did not change where the buffers went.
+The hold repairs after the tree and in the ECO now keep the input ports'
+nets from the resizer (``flow/port_nets.tcl``), so that it buffers the
+input buffer's net for the failing loads alone.
+
+1.4 Keep-out
+------------
+
+The macro field's keep-out was already a hard placement blockage with its
+rows cut. Global placement counts a blockage's area but does not keep cells
+out of it, and with the RTL of the RFO wait change it left 8 inverters
+0.2 um inside, where CI reads the globally placed database. Placement now
+moves every cell that reaches into a hard blockage to the blockage's nearer
+side after global placement. On that RTL's placement it moved the 8
+inverters; on the current RTL it moved none, and run 018's placed database
+is byte for byte run 016's.
+
+1.5 Sign-off time
+-----------------
+
+Run 016's func timing audit at SS (``timing/func/SS/audit.log`` and
+``audit.tcl``) ran 67 minutes and had not finished. The same audit took 16
+to 18 minutes a mode in run 007's sign-off, and 12 minutes for func and for
+bist in a partial sign-off of an ECO database of 67,311 cells with 8,410
+hold buffers, the size of run 016's (66,916 cells, 8,200 hold buffers). Its
+commands trace the timing paths of each of the 1,803 ports, before and
+after the exceptions, one port at a time in one thread. Nothing in run
+016's audit log points at the design or the constraints (no loop, no
+unconstrained clock, no report of every path). While it ran, the sign-off
+ran two other groups beside it and a CI run and two placement trials
+shared the machine, so the cause is the shared machine. The release run's
+sign-off gets the machine alone.
+
+2. Trials
+=========
+
+The trials repeated the clock tree and global route from run 016's placed
+database at 4 threads.
+
+=======================================  ==============  ==============  ==============
+Stage                                    Run 016         018a            018c
+=======================================  ==============  ==============  ==============
+Clock drivers upsized for slew           0               31              31
+Clock tree, slow corner alone, WNS       -28.6 ps        +29.2 ps        +29.2 ps
+Hold buffers after the tree              6,244 (cap)     6,581 + 6,911   6,253 (cap)
+Hold at FF alone after the tree          -47.7 ps        -24.3 ps        -50.9 ps
+Global route, setup at SS                -68.2 ps        -16.7 ps        +2.4 ps
+Global route, TNS at SS                  -33.2 ns        -0.12 ns        0
+=======================================  ==============  ==============  ==============
+
+Trial 018a put the hold delay of every register behind an input port at the
+register's own D pin, as far as its setup slack at SS allowed. It took
+6,581 buffers at 1,634 registers before the resizer's own 6,911, and the
+buffers at a D pin delayed the register's internal paths as well: the worst
+path at global route ran from a tag register through three of them into
+``u_lane_input.spare_data[105]`` (-16.7 ps). Trial 018b limited that to the
+ports that start a path within 150 ps of setup and was stopped, since the
+worst path of each lane leader started at another port than the one that
+took the hold buffers. Trial 018c kept the port nets from the resizer, as
+in section 1.3, and read +2.4 ps at global route with no failing endpoint,
+its worst path into ``u_rfo_control.wait_seq[0][23]``. Run 018 repeated
+018c exactly to global route.
