@@ -160,7 +160,9 @@ proc record_changes {label file} {
 
 # Only the cells that the step added or changed may move, by at most 10 um
 # along the row and 3 um across it, and every other cell is locked where the
-# route left it. Legalization fails rather than move a cell farther.
+# route left it. In run 018 the fast step's hold buffers left 21 cells with
+# no free site that near, so those go as far as 40 um and 12 um in a second
+# pass. Legalization fails rather than move a cell farther.
 proc legalize {snapshot_file report} {
   lassign [changes [read_snapshot $snapshot_file]] changed
   set movable [dict create]
@@ -172,7 +174,10 @@ proc legalize {snapshot_file report} {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {10 3} -report_file_name $report
+  if {[catch {detailed_placement -max_displacement {10 3} -report_file_name $report} message]} {
+    puts "ECO legalization within 10 um: $message"
+    detailed_placement -max_displacement {40 12} -report_file_name $report
+  }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
   puts "ECO legalization: [llength $changed] cells movable, [llength $locked] locked"
