@@ -35,10 +35,10 @@ the figures. The planning estimate takes 7,000 to 8,000 um2 of cells, of which
 3,000 to 3,350 um2 are scan flops. The upper figures follow from the flop
 counts of the bands in section 1.2. The sizing column is the design-time
 derivation that fixed the core, and the last column gives the floorplan of
-the final database (run 016).
+the final database (run 018).
 
 ======================  ==================  ====================  ====================
-Figure                  Planning estimate   Sizing                Run 016
+Figure                  Planning estimate   Sizing                Run 018
 ======================  ==================  ====================  ====================
 ``ENTRIES``             32                  24 (run 001)          24
 Scan flops              8,200 to 9,200      9,153 (run 003)       9,209
@@ -55,36 +55,36 @@ in the utilization by band of the first placement.
 At RTL freeze the outline became a limit: the core is fixed at
 122.634 x 184.140 um and the die at 124.794 x 187.380 um (23,383.9 um2, height
 over width 1.5015), the figures of run 006's floorplan log, and the final
-database of run 016 has exactly this outline. Utilization is stated, as
+database of run 018 has exactly this outline. Utilization is stated, as
 above, as the cells and macros of the scan-swapped synthesized netlist over
 the core area at floorplan. It was 46.0% for the netlists of runs 006, 012
 and 016 alike, and 47.6% after placement and repair (run 012). In the final
-database of run 016 the cells, taps and macros take 11,661.7 um2, 51.6% of
+database of run 018 the cells, taps and macros take 11,711.9 um2, 51.9% of
 the core.
 
-The instances of the final database of run 016 are counted in the following
+The instances of the final database of run 018 are counted in the following
 table.
 
 ==============================  ========  ===========================================
 Instances                       Count     Notes
 ==============================  ========  ===========================================
-Standard cells                  66,916    9,679.6 um2, of which 1,032 SLVT
+Standard cells                  67,595    9,729.8 um2, of which 991 SLVT
 Scan flops                      9,209     ``SDFHx1`` to ``SDFHx4``
 TAP flops                       63        ``DFFASRHQNx1``, not scanned
 Lockup latches                  5         ``DLLx1`` and ``DLLx2``
 Clock gates                     15        ``ICGx4``
-Hold buffers                    8,200     6,244 after the clock tree, 1,956 from
-                                          the timing ECO, 597.8 um2
-Clock tree buffers              1,122     on ``clk``, with 10 more on ``jtag_tck``
+Hold buffers                    8,789     6,253 after the clock tree, 2,536 from
+                                          the timing ECO, 640.7 um2
+Clock tree buffers              1,120     on ``clk``, with 10 more on ``jtag_tck``
                                           (section 5.1)
 Macros                          8         ``fakeregfile_64x64``
 Tap cells                       3,754     ``TAPCELL_ASAP7_75t_L``, also the row ends
-Decap cells                     46,418    ``DECAPx1`` to ``DECAPx10``
-Filler cells                    41,704    ``FILLER`` and ``FILLERxp5``
+Decap cells                     46,388    ``DECAPx1`` to ``DECAPx10``
+Filler cells                    42,609    ``FILLER`` and ``FILLERxp5``
 ==============================  ========  ===========================================
 
 The flops, latches, gates and buffers are among the standard cells. Placed
-instances without decap and filler cells number 70,678.
+instances without decap and filler cells number 71,357.
 
 1.2 Bands
 ---------
@@ -220,7 +220,7 @@ M2, M4 and M6 tracks carry wiring between the two sides. Each macro origin is
 snapped to a cell row that also lies on the M4 track grid, so the 0.096 um
 pin pitch meets the tracks in both orientations.
 
-The macro origins of the final database (run 016) are given in the following
+The macro origins of the final database (run 018) are given in the following
 table. The snap moves each macro row by at most 1 um from the centre of its
 quarter, so the gaps are 17.36, 19.52 and 17.36 um from south to north.
 
@@ -269,12 +269,12 @@ Drain byte mask of columns ``r`` and ``r`` + 4            16
 Sum                                                       231
 ========================================================  ==========
 
-The 231 wires take 65% of the free tracks. In the final database (run 016)
+The 231 wires take 65% of the free tracks. In the final database (run 018)
 the straps over each macro row block 66 to 75 track centres, so 362 to 372
 tracks are free and the 231 wires take at most 64% of them. About 150 further
 wires cross the field once (RFO line and id, drain line, fill id, recall,
 credit, grant and done, the read row of columns 0 to 3, the MBIST controls
-and results). They use the gaps, where each gap of run 016 offers at least
+and results). They use the gaps, where each gap of run 018 offers at least
 449 M2, 361 M4 and 221 free M6 tracks. The MBIST comparators of columns 4 to
 7 are placed beside their macros, so only their results cross. Stacks facing each other would put the
 fill and drain bits of all eight columns, some 1,100 wires, over the east
@@ -291,7 +291,7 @@ of 0.35 um for the 488 west pins and 0.156 um for the 272 fill and drain pins
 of two columns in a quarter of the east edge. The flow instead gives each
 group a span of its own, and the pin placer puts the pins of a group near the
 logic that they serve. The following table gives the pin groups of the final
-database (run 016), with the span of their centres and their pins on the
+database (run 018), with the span of their centres and their pins on the
 lower and upper layer of their edge (M4 and M6, or M5 and M7).
 
 ======================================  =====  ==================  =====  =====
@@ -339,7 +339,7 @@ port registers.
 The grid runs from the M1 and M2 cell rails to straps on M8 and M9, which
 carry power only. Each pitch in the following table is from one ``VDD`` strap
 to the next, with its ``VSS`` strap beside it at the given spacing. The final
-database of run 016 has every width, spacing and pitch of the table.
+database of run 018 has every width, spacing and pitch of the table.
 
 =======  ==========  ==========  ==========  ==========  ================================
 Layer    Direction   Width (um)  Spacing     Pitch (um)  Use
@@ -360,7 +360,7 @@ The chip's bumps lie on a 50 um pitch for each rail, VDD at 25 um and VSS at
 and M9 pitch is 25 um / 4.5, so that a strap of each rail runs through the
 centre of every bump of that rail and each pad covers three straps of its
 rail. The block's supply pins are the M9 straps themselves, 21 ``VDD`` and
-22 ``VSS`` straps over the core height (run 016). The IR check feeds each rail
+22 ``VSS`` straps over the core height (run 018). The IR check feeds each rail
 only at its bumps, each modelled as its pad footprint (taken as a 16 um
 square) on the M9 straps below it.
 The static drop is judged at the typical corner against 3% of the supply on
@@ -385,18 +385,18 @@ The root of ``clk`` enters on the north edge. Each first-level branch is
 headed by one buffer at the centroid of its sinks, and the tree is built
 below and above these heads. The following table gives the branches, with
 the sinks planned for ``ENTRIES`` = 32 and the sinks and buffers of the final
-database (run 016). The buffers of a branch are counted from its head to its
+database (run 018). The buffers of a branch are counted from its head to its
 sinks, the head included. The AXI branch is headed by its clock gate.
 
 ==========  =======  ========  ========  ==============================================
 Branch      Planned  Sinks,    Buffers,  Contents
-            sinks    run 016   run 016
+            sinks    run 018   run 018
 ==========  =======  ========  ========  ==============================================
 entries     4,200    3,386     338       Entry array, and write steer behind its gate
 lanes       950      1,030     107       Lane input registers and skid buffer
 west        570      317       54        Column port registers of columns 0 to 3,
                                          with their four write gates
-macros      16       16        65        ``wclk`` and ``rclk`` of the eight macros
+macros      16       16        63        ``wclk`` and ``rclk`` of the eight macros
 east        3,000    3,688     428       Column port registers of columns 4 to 7,
                                          fill, drain, RFO, with eight clock gates
 axi         350      108       9         AXI clock gate, then the AXI slave registers
@@ -410,14 +410,14 @@ latches stand exactly where chains cross branches. Clock gates and registers
 off the chains join a branch by the unit in their instance name, and the rest
 (reset synchronizers, counters on ``clk``) hang on the entries branch.
 ``scan_clk`` uses the same tree from the ``clk`` port. The TAP has its own
-small tree on ``jtag_tck``, which in run 016 holds its pin buffer, 9 BUFx12
+small tree on ``jtag_tck``, which in run 018 holds its pin buffer, 9 BUFx12
 and 7 inverters of the netlist for the falling-edge registers, and clocks
 the 63 TAP flops. A scan chain that passes from one branch to another does
 so through a lockup latch.
 
 The tree is built for 60 ps of slew at the slow corner on every pin of the
 tree, so that the typical and fast corners follow. Its levels are given in
-the following table, with the cells of run 016.
+the following table, with the cells of run 018.
 
 ==========================  ==================================================
 Level                       Structure
@@ -427,23 +427,32 @@ Pin buffer                  one BUFx12 at the ``clk`` pin (middle of the north
                             port's driver sees only a short stub
 Trunk and branch heads      one BUFx12 per first-level branch at the centroid
                             of its sinks, fed by the tree builder's root. In
-                            run 016 the trunk above the heads holds 26
+                            run 018 the trunk above the heads holds 26
                             buffers, 7 of them BUFx4 that delay early heads.
 Branch trees                BUFx12, levels balanced, every clock net cut to
                             45 um of wire by buffering. Net-length and
                             design-rule repair add buffers of other sizes.
+                            A driver whose loads see more than 40 ps at SS by
+                            the placement estimate is upsized, a BUFx12 to
+                            BUFx16f and then BUFx24.
 Leaves                      clusters of at most 12 sinks within 24 um, about
                             20 fF per leaf net
 Macros                      one BUFx12 per macro clock pin (25 fF each),
                             beside the macro's pin face outside the halo,
                             then one to four BUFx12 between it and the pin
-                            that set the lead (44 in all in run 016)
+                            that set the lead (42 in all in run 018). The
+                            timing ECO sizes the last of them, the pin's
+                            driver, on the routed layout's extraction. In
+                            run 018 it resized 15 of the 16 drivers, to
+                            sizes from BUFx4f to BUFx16f.
 ==========================  ==================================================
 
-Of the 1,122 buffers on the ``clk`` tree of run 016, 1,043 are BUFx12. The
-others are the 7 BUFx4 ahead of branch heads and 72 buffers from BUFx3 to
-BUFx16f that repair placed on clock nets, 64 of them SLVT. The tree builder
-also hangs 235 dummy loads on ``clk`` leaf nets to even out their load.
+Of the 1,120 buffers on the ``clk`` tree of run 018, 1,011 are BUFx12. The
+others are 15 tree buffers upsized for slew (8 BUFx16f and 7 BUFx24), the 15
+macro pin drivers that the ECO resized, the 7 BUFx4 ahead of branch heads,
+and 72 buffers from BUFx3 to BUFx24 that repair placed on clock nets, 64 of
+them SLVT. The tree builder also hangs 235 dummy loads on ``clk`` leaf nets
+to even out their load.
 
 A BUFx12 drives 45 um of M5 (about 0.9 kohm and 8 fF) and its loads within
 about 40 ps at the slow corner. The tree of run 006 had nets of 100 to 200 um

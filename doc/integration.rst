@@ -23,7 +23,9 @@ to GDS with the whole sign-off, at ``ENTRIES`` = 24 on a die of 124.8 by
 187.4 um. Run 016 built the final database of the current RTL (commit
 8a633a0) on the same die, and the hand-off views of section 8 come from it.
 The IR drop of section 7.2 comes from its sign-off, while the timing and
-power figures below are still those of run 006. The block is not signed
+power figures below are still those of run 006. Run 018 rebuilt the final
+database from the same placement with a new clock tree and timing ECO, and
+the supply straps of section 7.1 are read from it. The block is not signed
 off, and the final netlist of run 016 fails equivalence on one register.
 
 2. Clocks
@@ -329,13 +331,13 @@ described for the test team in the scan description.
 
 The block's supply pins are its M9 straps, 21 ``VDD`` and 22 ``VSS`` straps
 1.7 um wide on a 5.556 um pitch for each rail, over the whole core height
-(run 016). The grid and the drop figures assume the chip's bumps on a 50 um
+(run 018). The grid and the drop figures assume the chip's bumps on a 50 um
 pitch for each rail, with ``VDD`` bumps at (25 + 50i, 25 + 50j) um and
 ``VSS`` bumps at (50 + 50i, 50 + 50j) um from the lower left corner of the
 die. Each bump is taken as a pad of 16 by 16 um that feeds every M9 strap of
-its rail below it. On the die of runs 006 and 016 this puts 8 ``VDD`` and 6
-``VSS`` bumps on the block. The chip's bump map must confirm these positions,
-since the drop figures hold only for them.
+its rail below it. On the die of runs 006, 016 and 018 this puts 8 ``VDD``
+and 6 ``VSS`` bumps on the block. The chip's bump map must confirm these
+positions, since the drop figures hold only for them.
 
 7.2 IR drop
 -----------

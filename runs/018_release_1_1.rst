@@ -156,3 +156,130 @@ took the hold buffers. Trial 018c kept the port nets from the resizer, as
 in section 1.3, and read +2.4 ps at global route with no failing endpoint,
 its worst path into ``u_rfo_control.wait_seq[0][23]``. Run 018 repeated
 018c exactly to global route.
+
+3. Figures by stage
+===================
+
+The following table gives the stage figures of run 018 at SS for setup
+and FF for hold, each with its own estimate, against run 016. Run 018's
+placed database is byte for byte run 016's, and from the tree to global
+route it is byte for byte trial 018c's.
+
+=======================================  ==============  ==============
+Stage                                    Run 016         Run 018
+=======================================  ==============  ==============
+Placement, repaired (110 ps margin)      +110.0 ps       +110.0 ps
+Clock drivers upsized for slew           0               31
+Clock tree, slow corner alone            -28.6 ps        +29.2 ps
+Hold buffers after the tree              6,244 (cap)     6,253 (cap)
+Hold at FF after the tree's repair       -47.7 ps        -50.9 ps
+Global route, setup at SS                -68.2 ps        +2.4 ps
+Global route, TNS at SS                  -33.2 ns        0
+Global route overflow                    0               0
+Global route wire (um)                   814,962         808,676
+Detailed route wire (um), vias           679,509,        674,214,
+                                         838,209         831,419
+Detailed route violations                0               0
+Detailed route time, peak memory         71 min          61 min, 26.5 GB
+=======================================  ==============  ==============
+
+3.1 Loss from placement to the tree
+-----------------------------------
+
+``scripts/tree_loss_report.tcl`` split the loss of the 200 worst setup
+endpoints at SS from placement to the tree (on trial 018c, whose databases
+run 018 repeats). The worst endpoint lost 88.1 ps (``fill_valid`` into
+``u_fill.fill_onehot[21]``, +110.0 ps placed, +22.9 ps after the tree). The
+mean loss was 66.5 ps: 20.4 ps of nominal clock skew, 41.8 ps of the 5%
+derate on the clock paths that launch and capture do not share, 9.5 ps of
+the launch register's clock-to-output delay and 2.2 ps of hold buffers; 6
+of the 200 paths hold a hold buffer. The derate alone is more than the
+40 ps that the closure request allows from placement to the tree, and it
+comes from the tree's insertion delay of about 500 ps at SS with branches
+that part at the root, so the gate was not met. The following lines are
+from the report (``runs/018_tree_loss.txt``)::
+
+  stage       wns_ps       tns_ps  failing
+  place        110.0          0.0        0
+  tree          22.9          0.0        0
+  grt            2.4          0.0        0
+
+3.2 Hold buffers by cause
+-------------------------
+
+The following table counts the hold buffers after the tree by the endpoint
+of the worst hold path through each, at FF.
+
+=============================================  =======  =========  ==============
+Class                                          Buffers  Endpoints  Still failing
+=============================================  =======  =========  ==============
+functional D from input port (``axi_*``)       102      46         22
+functional D from input port (``elem_*``)      1,803    616        0
+functional D from input port (``fill_*``)      518      518        518
+functional D from input port (``jtag_*``)      4        3          0
+functional D from input port (``rfo_*``)       6        6          6
+functional D from input port (``rst_*``)       3        1          1
+functional D from input port (``scan_*``)      1        1          0
+functional register to register                1,367    666        36
+macro input                                    1,367    570        0
+scan SI from ``scan_in``                       12       12         10
+scan SI in shift, within a branch              1,070    964        40
+=============================================  =======  =========  ==============
+
+The ``elem_*`` inputs took 1,803 buffers against 2,448 in run 014, now
+on the input buffers' nets for the failing registers alone. The resizer
+stopped at its cap of 10% of the instances with -50.9 ps left at FF, so
+hold after the tree is not met; the ECO repairs the rest on extracted
+parasitics (section 4).
+
+4. Timing ECO
+=============
+
+The ECO ran at commit d51549a. Its first attempt, at commit 21f793e,
+stopped in the fast step's legalization with 21 hold buffers that found no
+free site within 10 um along the row and 3 um across it, all other cells
+being locked; commit d51549a gives those cells a second pass of 40 um and
+12 um, which placed all 2,551 changed cells. The following table gives the
+ECO's own check, with extracted parasitics and one corner a session,
+against the flow's constraints (setup and hold in ps, TNS in ns).
+
+=======  ======================  ===================  ===================
+Corner   Figure                  Routed               After the ECO
+=======  ======================  ===================  ===================
+SS       setup WNS / TNS         -26.6 / -0.77        +4.8 / 0
+SS       hold WNS / TNS          -72.6 / -13.37       +23.4 / 0
+SS       slew violations         77                   0
+TT       setup WNS               +178.7               +178.6
+TT       hold WNS / TNS          -58.6 / -12.21       +13.9 / 0
+FF       setup WNS               +261.6               +261.5
+FF       hold WNS / TNS          -50.6 / -13.10       +6.2 / 0
+all      capacitance violations  0                    0
+all      route violations        0                    0
+=======  ======================  ===================  ===================
+
+The fast step sized the drivers of 15 of the 16 macro clock pins, which
+took the leads at FF from 29.6 to 49.0 ps to 33.6 to 43.9 ps on the routed
+layout's extraction, and repaired hold on 866 endpoints at FF (the resizer's
+line reads 323 hold buffers; 2,551 cells changed in all). The slow step
+repaired 30 slew violations (36 buffers, 15 resized) and setup on 287
+endpoints by resizing 31 cells, 22 of them to a faster threshold voltage,
+which its incremental global routes put at +10.7 ps; it found no hold
+violation. The route step routed 4,238 nets again (4,218 changed, 20 with a
+wire point on a gcell line over their own pin) with 0 violations, and 489
+kept wires changed. The ECO took 75 minutes at 8 threads, 55 of them in its
+route, with a peak of 34.5 GB.
+
+Each of sign-off's modes was then timed at each corner on its own
+constraints file, with the clock gates' Liberty mended (section 1.1).
+
+=======  =====================  =====================  =====================
+Mode     SS setup / hold (ps)   TT setup / hold (ps)   FF setup / hold (ps)
+=======  =====================  =====================  =====================
+func     +4.8 / +23.4           +178.6 / +13.9         +261.5 / +6.2
+bist     +4.8 / +23.4           +178.6 / +13.9         +261.5 / +6.2
+shift    +1046.2 / +20.0        +1108.3 / +8.2         +1144.3 / +0.2
+jtag     +4.8 / +23.4           +178.6 / +13.9         +261.5 / +6.2
+=======  =====================  =====================  =====================
+
+Shift mode meets hold at FF by 0.2 ps in the ECO's own timing, so
+sign-off's extraction may find it short.

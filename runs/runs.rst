@@ -37,6 +37,9 @@ Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC
 016     aeeed46   sign-off       -13.9        -0.15        -21.5 +   0         0      11,662       016_release_1_0.rst
 017a    4b05af2   global route   -16.3        -0.03        -47.7 o  0         -      11,517       017_scan_hop_buffers.rst
 017b    4b05af2   global route   -15.3        -0.02        -47.7 o  0         -      11,530       017_scan_hop_buffers.rst
+018a    -         global route   -16.7        -0.12        -24.3 o  0         -      -            018_release_1_1.rst
+018c    daef0de   global route   +2.4         0.0          -50.9 o  0         -      -            018_release_1_1.rst
+018     d51549a   ECO check      +4.8         0.0          +0.2 x   0         0      11,712       018_release_1_1.rst
 ======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -72,3 +75,9 @@ Run 014 is timed at global route with both corners in one session, as runs
 o Run 017: hold at the fast corner alone after the tree, from a session of
 its own; the global route's two-corner session carries the AXI clock's
 artefact in its hold figure.
+
+Runs 018a and 018c are trials at 4 threads from run 016's placed database,
+timed as run 017 (o); 018a's hold repair at the port registers' D pins was
+not kept and was never committed, and 018c is the flow of commit daef0de,
+which run 018 repeats byte for byte to global route. Run 018's row is the
+ECO's own check (x) over the four modes; its sign-off is in its record.
