@@ -21,12 +21,13 @@ provide and what it may assume. The AXI4-Lite slave has no ``AWPROT`` or
 The figures below name the run that made them. Run 006 is the first full pass
 to GDS with the whole sign-off, at ``ENTRIES`` = 24 on a die of 124.8 by
 187.4 um. Run 016 built the final database of the current RTL (commit
-8a633a0) on the same die, and the hand-off views of section 8 come from it.
-The IR drop of section 7.2 comes from its sign-off, while the timing and
-power figures below are still those of run 006. Run 018 rebuilt the final
-database from the same placement with a new clock tree and timing ECO, and
-the supply straps of section 7.1 are read from it. The block is not signed
-off, and the final netlist of run 016 fails equivalence on one register.
+8a633a0) on the same die, and the IR drop of section 7.2 comes from its
+sign-off, while the timing and power figures below are still those of run
+006. Run 018 rebuilt the final database from the same placement with a new
+clock tree and timing ECO; the supply straps of section 7.1 are read from
+it and the hand-off views of section 8 come from it. Its final netlist is
+equivalent to the synthesized netlist and to the RTL. The block is not
+signed off.
 
 2. Clocks
 =========
@@ -416,9 +417,9 @@ therefore upper bounds of the specification's case.
 
 The repository's Makefile builds the views in the following table from the
 final layout (``make views``). The views listed were built from the layout of
-run 016's final database, and the view check of ``make views`` loaded each of
+run 018's final database, and the view check of ``make views`` loaded each of
 them in the tool that uses it without a failure. They have not been checked
-against run 016's sign-off figures yet.
+against run 018's sign-off figures, since that sign-off did not finish.
 
 +-----------------------+----------------------------------------------------------------+
 | View and file         | Content                                                        |
@@ -439,8 +440,8 @@ against run 016's sign-off figures yet.
 | ``wcb_FF.lib``        |                                                                |
 +-----------------------+----------------------------------------------------------------+
 | Netlist, ``wcb.v``,   | Final Verilog netlist with scan chains, lockup latches and the |
-| ``wcb_physical.v``    | clock tree (66,924 instances with the macros), and the same    |
-|                       | with the 91,876 tap, decap and filler cells.                   |
+| ``wcb_physical.v``    | clock tree (67,603 instances with the macros), and the same    |
+|                       | with the 92,751 tap, decap and filler cells.                   |
 +-----------------------+----------------------------------------------------------------+
 | SPEF, ``wcb_SS.spef``,| Parasitics of the final layout. The kit's extraction rules     |
 | ``wcb_TT.spef``,      | hold one corner, so the three files have the same wire         |

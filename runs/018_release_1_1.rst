@@ -115,17 +115,27 @@ is byte for byte run 016's.
 -----------------
 
 Run 016's func timing audit at SS (``timing/func/SS/audit.log`` and
-``audit.tcl``) ran 67 minutes and had not finished. The same audit took 16
-to 18 minutes a mode in run 007's sign-off, and 12 minutes for func and for
-bist in a partial sign-off of an ECO database of 67,311 cells with 8,410
-hold buffers, the size of run 016's (66,916 cells, 8,200 hold buffers). Its
-commands trace the timing paths of each of the 1,803 ports, before and
-after the exceptions, one port at a time in one thread. Nothing in run
-016's audit log points at the design or the constraints (no loop, no
-unconstrained clock, no report of every path). While it ran, the sign-off
-ran two other groups beside it and a CI run and two placement trials
-shared the machine, so the cause is the shared machine. The release run's
-sign-off gets the machine alone.
+``audit.tcl``) ran 67 minutes and had not finished. Its commands trace the
+timing paths from each of the 1,803 ports, before and after the
+exceptions, one port at a time in one thread, and nothing in its log
+points at a loop, an unconstrained clock or a report of every path. The
+same audit took 16 to 18 minutes a mode in run 007's sign-off, and 12
+minutes for func and for bist in a partial sign-off of an earlier ECO
+database of the same size (67,311 cells with 8,410 hold buffers, against
+run 016's 66,916 and 8,200). Before run 018, the machine being shared was
+taken as the cause, and run 018's sign-off was given the machine alone.
+
+Run 018's own audit showed that this was wrong (section 5): alone on the
+machine, it traced 0.7 ports a second, and a session of the project's own
+that repeats one port's search as the audit makes it, with the same
+Liberty, constraints and timer settings, took 1.9 to 2.7 s a port on run
+018's final layout against 0.23 s on that earlier ECO layout. The timer
+holds the same number of tags on both (41,604 against 41,376) but 25.3
+million arrivals against 4.2 million, so each search from a port
+propagates six times as many arrivals. The cause is therefore in the
+layout, not the machine; which structure multiplies the arrivals per pin
+(the clock tree's branch points as seen by reconvergence pessimism removal
+is the first suspect) was not found, and is the next step.
 
 2. Trials
 =========
@@ -283,3 +293,115 @@ jtag     +4.8 / +23.4           +178.6 / +13.9         +261.5 / +6.2
 
 Shift mode meets hold at FF by 0.2 ps in the ECO's own timing, so
 sign-off's extraction may find it short.
+
+5. Sign-off
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on the finished layout
+at 05:06 with nothing else on the machine (``signoff 1.6d``, ``-j 3``). The
+following groups ended, with their times from the start.
+
+==============  ==========  =========  ============================================
+Group           Result      Time       Note
+==============  ==========  =========  ============================================
+lock            N/A         0 s        the clone has no ../shared/lock
+placement       PASS        23 s
+size            PASS        28 s       49,223 of the 100,000 cells planned
+structure       PASS        30 s
+grid            PASS        39 s
+design          PASS        46 s
+lvs             PASS        127 s
+equiv           FAIL        294 s      6 of 7: only the stale pending row
+macros          PASS        396 s
+power           PASS        1,267 s
+crossings       PASS        1,411 s
+coverage        PASS        1,692 s
+bench           PASS        1,696 s    16 of 16
+parasitics      PASS        1,711 s
+electrical      PASS        1,712 s    25 of 25
+slack           FAIL        1,714 s    84 of 86: only the two stale pending rows
+corners         PASS        1,714 s
+ir              PASS        1,814 s
+routing         PASS        2,124 s
+gatesim         FAIL        2,459 s    24 of 25: only the stale pending row
+drc             PASS        2,504 s
+mutants         PASS        2,746 s
+rtl             FAIL        3,235 s    6 of 9: only the three stale pending rows
+==============  ==========  =========  ============================================
+
+Every item of the design passed in these groups. Equivalence with the
+synthesized netlist holds on every register and output (with ``scan_en``
+at 0, the scan outputs not compared), the check against the RTL proves
+every register, output and macro input, and the gate-level bench passes on
+the final netlist, so the reorder fault of release 1.0 is gone. The five
+failures are the rows of ``signoff/pending`` that release 1.0 left and
+under which nothing failed any more (``remove the row``); they are now
+removed.
+
+Sign-off's timing at SS, TT and FF, with its own extraction, gives the
+same figures as the ECO's mode checks: setup +4.8 ps at SS in func, bist
+and jtag, +178.6 ps at TT and +261.5 ps at FF; hold +23.4, +13.9 and
++6.2 ps in those modes and +20.0, +8.2 and +0.2 ps in shift; output hold
++21.2 ps at worst.
+
+The func timing audit at SS, which the clocks, sdc, constrained and
+exceptions groups wait for, ran from 05:34. At 06:24, with the audit alone
+on the machine for ten minutes, it had traced 774 of the 1,803 ports of its
+second pass, at 0.7 ports a second, so the four audits would have taken
+about five hours (section 1.5). The sign-off was stopped there, and the
+clocks, sdc, constrained, exceptions, goals, record and faults groups, the
+verdict line and ``runs/signoff.csv`` are not given. ``make signoff`` then
+went on with the project's own checks.
+
+6. The project's own checks
+===========================
+
+``make signoff`` ran the project's scripts on run 018's final database
+after the sign-off was stopped.
+
+================================  ==========================================================
+Check                             Result
+================================  ==========================================================
+Scan report                       16 chains of 575 or 576 cells, 5 lockups; ``doc/scan.rst``
+                                  and ``doc/wcb_scan_chains.def`` written again
+Scan shift simulation             SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles
+Chain check                       CHECK PASS, 9,209 of 9,209 flops outside the TAP
+Four-state reset                  RESET X PASS, 845 checks, 0 unknown
+Production test                   PRODUCTION PASS, 22 of 22 on the final netlist
+Clock report, func at SS          fail: 14 pins over 60 ps, worst 90.5 ps
+================================  ==========================================================
+
+The 14 clock pins over 60 ps at SS are 5 macro clock pins and the
+outputs of 9 of their drivers (``clk_skew_9`` at 90.5 ps, a BUFx4f on column 0's
+``rclk``). The ECO's macro lead step sized those drivers down to BUFx4f,
+BUFx5 and BUFx6f to set the lead at FF, in a session with the fast corner
+alone, so it never saw their slew at SS. The tree's own pins, which failed
+in run 016, are now all under 60 ps in this session. The step must keep
+to the sizes that meet the slew at SS (BUFx8 and up on a 25 fF macro pin)
+or time the slow corner too, and must then reach the band with a delay
+ahead of the driver; that is the next change. The report's other eleven
+sessions had not ended when this record was written.
+
+7. Views and pictures
+=====================
+
+``make views`` at commit d51549a built the views from the final database
+and loaded each one (``VIEWS PASS``); ``make pictures`` drew the routed
+picture of the final GDS (``runs/018_layout.png``). The placement picture
+is run 016's (``runs/016_placement.png``), since the placed database is the
+same.
+
+8. Open
+=======
+
+- The sign-off's clocks, sdc, constrained, exceptions, goals, record and
+  faults groups were not given, and there is no verdict line and no
+  ``--release`` run: the func timing audit alone would have taken well
+  over an hour, and all four about five hours (section 1.5). Its cause in
+  the layout, six times as many arrivals as the earlier ECO layout with the
+  same tags, is the next thing to find.
+- The clock report fails at SS on the macro clock pins (section 6).
+- The loss from placement to the tree is 88.1 ps at the worst endpoint
+  against the 40 ps allowed, mostly the clock derate, and hold after the
+  tree is not met (section 3).
+- Shift-mode hold at FF is met by 0.2 ps.

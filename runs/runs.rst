@@ -11,36 +11,36 @@ table, with the stage it reached and its figures at that stage. Setup and
 hold are at SS and FF respectively, in ps; placement figures use ideal
 clocks. Each run that decided something has its own record beside this file.
 
-======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
-Run     Commit    Stage reached  WNS (ps)    TNS (ns)     Hold     Overflow  DRC    Area (um2)   Record
-======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
-001     d7a8d3d   synthesis      not timed   not timed    -        -         -      9,310 (24)   001_first_synthesis.rst
-002a    d7a8d3d   placement, 32  +2.4        0.0          +11.1    -         -      9,878        002_first_placement.rst
-002b    d7a8d3d   placement, 24  +1.0        0.0          +11.0    -         -      8,497        002_first_placement.rst
-003a    13980f0   clock tree     -209.6      -75.3        -        -         -      8,504        003_lookup_register_enables.rst
-003b    867c4d6   clock tree     +3.4        -49.5        -205.7   -         -      8,753        003_lookup_register_enables.rst
-004     867c4d6   global route   -67.9        -37.4        -144.2   0         -      11,831       004_clock_tree_global_route.rst
-005a    df3392e   clock tree     +4.6         0.0          -5.0 *   -         -      11,552       005_macro_clock_branch.rst
-005b    df3392e   global route   -87.9        -73.9        -144.3   0         -      11,553       005_macro_clock_branch.rst
-006a    8a4b9c0   global route   -33.0        -1.7         -140.9   0         -      11,559       006_first_full_pass.rst
-006b    8a4b9c0   sign-off       -92.3        -67.8        -7.1 +   0         0      11,559       006_first_full_pass.rst
-007     0892868   sign-off       -92.3        -67.8        -7.1 +   0         0      11,559       007_clean_checkout.rst
-008     881b5a5   ECO check      -67.7        -57.5        -4.5 x   -         0      11,610       008_timing_eco.rst
-010     a94e80e   placement      +93.8        0.0          +11.0    -         -      10,709       010_correlation_grid_tree.rst
-011     8d3cdc7   global route   -118.6       -36.1        -170.7   0         -      11,625       011_fill_at_acceptance.rst
-012     8a633a0   global route   -175.4       -46.6        -188.2   0         -      11,709       012_fill_after_acceptance.rst
-013a    dd8cabf   placement      +120.1       0.0          +11.0    -         -      9,048        013_loop_window.rst
-013b    dd8cabf   global route   stopped      -            -        30,826 *  -      9,048        013_loop_window.rst
-013c    ea4fbc1   placement, GP  +1.3         -            -        7 *       -      -            013_loop_window.rst
-014     ea4fbc1   global route   -68.2        -33.2        -159.6   0         -      11,510       014_grouped_lane_pins.rst
-015     ea4fbc1   ECO check      -24.2        -0.3         +5.4 x   -         0      -            015_local_eco.rst
-016     aeeed46   sign-off       -13.9        -0.15        -21.5 +   0         0      11,662       016_release_1_0.rst
-017a    4b05af2   global route   -16.3        -0.03        -47.7 o  0         -      11,517       017_scan_hop_buffers.rst
-017b    4b05af2   global route   -15.3        -0.02        -47.7 o  0         -      11,530       017_scan_hop_buffers.rst
-018a    -         global route   -16.7        -0.12        -24.3 o  0         -      -            018_release_1_1.rst
-018c    daef0de   global route   +2.4         0.0          -50.9 o  0         -      -            018_release_1_1.rst
-018     d51549a   ECO check      +4.8         0.0          +0.2 x   0         0      11,712       018_release_1_1.rst
-======  ========  =============  ==========  ===========  =======  ========  =====  ===========  ================================
+======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
+Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC     Area (um2)  Record
+======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
+001     d7a8d3d  synthesis      not timed  not timed  -        -         -       9,310 (24)  001_first_synthesis.rst
+002a    d7a8d3d  placement, 32  +2.4       0.0        +11.1    -         -       9,878       002_first_placement.rst
+002b    d7a8d3d  placement, 24  +1.0       0.0        +11.0    -         -       8,497       002_first_placement.rst
+003a    13980f0  clock tree     -209.6     -75.3      -        -         -       8,504       003_lookup_register_enables.rst
+003b    867c4d6  clock tree     +3.4       -49.5      -205.7   -         -       8,753       003_lookup_register_enables.rst
+004     867c4d6  global route   -67.9      -37.4      -144.2   0         -       11,831      004_clock_tree_global_route.rst
+005a    df3392e  clock tree     +4.6       0.0        -5.0 *   -         -       11,552      005_macro_clock_branch.rst
+005b    df3392e  global route   -87.9      -73.9      -144.3   0         -       11,553      005_macro_clock_branch.rst
+006a    8a4b9c0  global route   -33.0      -1.7       -140.9   0         -       11,559      006_first_full_pass.rst
+006b    8a4b9c0  sign-off       -92.3      -67.8      -7.1 +   0         0       11,559      006_first_full_pass.rst
+007     0892868  sign-off       -92.3      -67.8      -7.1 +   0         0       11,559      007_clean_checkout.rst
+008     881b5a5  ECO check      -67.7      -57.5      -4.5 x   -         0       11,610      008_timing_eco.rst
+010     a94e80e  placement      +93.8      0.0        +11.0    -         -       10,709      010_correlation_grid_tree.rst
+011     8d3cdc7  global route   -118.6     -36.1      -170.7   0         -       11,625      011_fill_at_acceptance.rst
+012     8a633a0  global route   -175.4     -46.6      -188.2   0         -       11,709      012_fill_after_acceptance.rst
+013a    dd8cabf  placement      +120.1     0.0        +11.0    -         -       9,048       013_loop_window.rst
+013b    dd8cabf  global route   stopped    -          -        30,826 *  -       9,048       013_loop_window.rst
+013c    ea4fbc1  placement, GP  +1.3       -          -        7 *       -       -           013_loop_window.rst
+014     ea4fbc1  global route   -68.2      -33.2      -159.6   0         -       11,510      014_grouped_lane_pins.rst
+015     ea4fbc1  ECO check      -24.2      -0.3       +5.4 x   -         0       -           015_local_eco.rst
+016     aeeed46  sign-off       -13.9      -0.15      -21.5 +  0         0       11,662      016_release_1_0.rst
+017a    4b05af2  global route   -16.3      -0.03      -47.7 o  0         -       11,517      017_scan_hop_buffers.rst
+017b    4b05af2  global route   -15.3      -0.02      -47.7 o  0         -       11,530      017_scan_hop_buffers.rst
+018a    -        global route   -16.7      -0.12      -24.3 o  0         -       -           018_release_1_1.rst
+018c    daef0de  global route   +2.4       0.0        -50.9 o  0         -       -           018_release_1_1.rst
+018     d51549a  ECO check      +4.8       0.0        +0.2 x   0         0       11,712      018_release_1_1.rst
+======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
 corners loaded reads -129.2 ps, an artefact of the generated AXI clock's

@@ -9,110 +9,96 @@ owned lines in allocation order. Line data sits in eight `fakeregfile_64x64`
 macros. The block carries full scan in 16 chains, a March C- memory BIST with a
 write-mask test, and an IEEE 1149.1 TAP.
 
-![Routed layout of release 1.0 (run 016): M1 grey, M2 blue, M3 red, M4 green; the M5 to M9 grid is left out](runs/016_layout.png)
+![Routed layout of release 1.1 (run 018): M1 grey, M2 blue, M3 red, M4 green; the M5 to M9 grid is left out](runs/018_layout.png)
 
 The specification, interface, TAP, scan chains, floorplan, integration notes,
 protocol models and the review table are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit aeeed46, built by one
-`make signoff` from a clean checkout (run 016), whose sign-off did not finish
-and so gave no verdict. Its final netlist is not correct: equivalence fails
-on one register (`u_lane_input.lane_line[140]`) and the gate-level bench
-fails 9 of its 12 runs on it, because the scan reorder after the clock tree
-moved a placement buffer that also drove functional logic. Commit 7b78681
-fixes the reorder and makes the tree step fail on any such move, but no
-layout has been built with it, so the netlist, views and GDS of release 1.0
-must not be taken as a working design. Setup at SS misses by 13.9 ps on 23
-endpoints launched by one register, hold in shift mode by 21.5 ps on AXI
-input ports, and the clock report misses at SS (10 tree pins over 60 ps,
-worst 63.6 ps) and at FF (macro clock lead of columns 1 and 2). IR drop,
-DRC, LVS, routing, slew and the production test pass.
+The design is not signed off. Release 1.1 is built by run 018, one `make
+signoff` in a clean clone of main: synthesis to placement at commit 0ee0f32,
+the clock tree and routes at daef0de, the timing ECO, finish, views and
+pictures at d51549a, and `signoff run --record` at d51549a
+(`runs/018_release_1_1.rst`). In the ECO's own timing with extracted
+parasitics, every mode (func, bist, shift, jtag) meets setup and hold at
+SS, TT and FF, the worst setup at SS being +4.8 ps and the worst hold
++0.2 ps (shift at FF), with no slew or capacitance violation. Sign-off's
+verdict is given under "Signed off and open" as far as the run had reached
+when this was written.
 
-After release 1.0 the scan reorder also buffers long scan hops (commit
-4b05af2), which took global route from -68.2 to -16.3 ps at SS on run 016's
-placement (run 017), and the bench's merge-latency figure counts fill delays
-at the current fill timing (commit dba52fd). Neither is in release 1.0, and
-no layout has been routed with them. A change that writes the RFO control's
-wait and the drain's idle count one edge after the lookup (commit f3887a4,
-review row R24, with an equivalence proof against the previous units and a
-directed test of its one-cycle window) was reverted in commit b342c65: with
-it, global placement left 8 inverters inside the macro field's keep-out,
-which CI's floorplan check fails. With the hop buffers, the paths that it
-shortens missed by 3.2 ps at most at global route (run 017). `signoff/pending` lists every open class of run 016 with its figure and
-cause.
+Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
+final netlist failed equivalence on one register because of a scan reorder
+fault, its sign-off did not finish, and it missed setup at SS, hold in
+shift mode and the clock report. Run 018 has the reorder fix of commit
+7b78681, the scan hop buffers of commit 4b05af2, and the fixes of section 1
+of its record: shift mode's AXI hold in the flow's constraints, clock
+drivers upsized for slew, the macro clock lead set by the ECO on extracted
+parasitics, the port nets kept from the hold repair, and the keep-out held
+after global placement. The RFO wait and drain idle count change of commit
+f3887a4 (review row R24) stays reverted, since run 018's setup at SS is met
+without it.
 
 ## Targets and measured figures
 
 The following table sets the specification's targets against the figures
-measured so far, each with the commit and run that made it. Run 016 is
-release 1.0: commit aeeed46, the RTL of commit 8a633a0.
+measured so far, each with the commit and run that made it. Run 018 is
+release 1.1: the RTL of commit 8a633a0, built as section 1 of its record
+gives.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Merge throughput | 4 elements per cycle | 4.000 | aeeed46, run 016 bench |
-| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | aeeed46, run 016 bench |
-| Merge latency | at most 4 cycles | 4 worst, 3 typical; with the corrected figure also 4 worst, 11,119 elements timed | aeeed46, run 016 bench; dba52fd, bench |
-| Drain latency | at most 6 cycles | 1 | aeeed46, run 016 bench |
-| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | aeeed46, run 016 bench |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 control (one equivalent and one control mutant set aside, by the command's rule) | aeeed46, run 016 mutants |
-| Coverage | 90% lines and branches | passed (99.66% lines, 95.76% branches on the same RTL in an earlier run of the check) | aeeed46, run 016 coverage |
-| Gate-level bench | synthesised and final netlist | synthesized 12 of 12; final netlist 3 of 12, failing from every initial state (equivalence fault below) | aeeed46, run 016 gatesim |
-| Equivalence | final netlist to synthesis and to RTL | fails on 1 of 9,274 registers (`lane_line[140]`, scan reorder fault, fixed in 7b78681); to the RTL: 4,918 of 9,458 registers not proved, likely downstream of that fault (not shown) | aeeed46, run 016 equiv, rtl |
-| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 66,916 standard cells and 8 macros, 70,678 placed instances without decap and filler cells | aeeed46, run 016 final database |
-| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | aeeed46, run 016 |
-| Outline (die area, aspect) | 23,000 to 23,850 um2, 1.49 to 1.51 | 23,383.9 um2, 124.794 x 187.380 um, 1.5015 | aeeed46, run 016 |
-| Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 51.6% in the final database with taps and 8,200 hold buffers | aeeed46, run 016 |
-| SLVT share | at most 35% of cells | 1.5% (1,032 cells) | aeeed46, run 016 final database |
-| Scan | 16 chains within one flop | 16 chains of 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; shift simulation 0 mismatches in 4,119 bits | aeeed46, run 016 |
-| Macro clock lead at FF | 40 +/- 8 ps | 31.7 to 50.4 ps; column 1 (50.4 and 48.7 ps) and column 2's rclk (31.7 ps) outside | aeeed46, run 016 clock report |
-| Setup, func/bist/jtag at SS | >= 0 | -13.9 ps, 23 endpoints, TNS -0.15 ns (-111.2 ps before the ECO); met at TT (+172.0) and FF (+256.0) | aeeed46, run 016 slack |
-| Hold, every mode and corner | >= 0 | met in func, bist and jtag at SS, TT and FF; shift: -21.5, -17.5 and -15.5 ps at SS, TT and FF on AXI input ports | aeeed46, run 016 slack |
-| Slew | Liberty limit 320 ps | 0 pins over (111 before the ECO) | aeeed46, run 016 electrical |
-| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report: 10 tree pins over 60 ps at SS (worst 63.6 ps), TT passes (57.1 ps), shift-mode sessions end in an error; sign-off's clocks group did not finish | aeeed46, run 016 clocks and clock report |
-| IR drop | 3% per rail | 1.89% VDD, 1.56% VSS, an upper bound since each macro counts its Liberty power plus the 2.5 mW estimate | aeeed46, run 016 ir |
-| DRC, LVS | no class beyond a stock block's; every pin on its net | passed (DRC on 50 of 247 windows, as the command draws them) | aeeed46, run 016 drc, lvs |
-| Power | (no target) | passed; its figure was not read out, since the run's report was not written | aeeed46, run 016 power |
-| CDC | every crossing with a listed scheme | passed | aeeed46, run 016 crossings |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles; 845 checks, 0 unknown | aeeed46, run 016 |
-| Memory BIST on the final netlist | March C- and mask test pass, planted faults logged | 7 of 7 through the TAP, with three stuck bits and three mask pins logged exactly, and 7 of 7 reset tests, BIST around an `rst_n` reset and resets around AXI writes (22 of 22 production tests, zero-delay simulation). BIST is started from the TAP only, since the register map has no BIST control | aeeed46, production test on run 016 |
-| TAP on the final netlist | IDCODE, BYPASS, capture, BIST registers, reset | 6 of 6 | aeeed46, production test on run 016 |
+| Merge throughput | 4 elements per cycle | 4.000 | d51549a, run 018 bench |
+| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | d51549a, run 018 bench |
+| Merge latency | at most 4 cycles | 4 worst, 3 in the workload run | d51549a, run 018 bench |
+| Drain latency | at most 6 cycles | 1 | d51549a, run 018 bench |
+| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | d51549a, run 018 bench |
+| Mutants | 85% of 30, 70% of 20 control | passed (2 of 2 items; the counts are in the report that the stopped run did not write) | d51549a, run 018 mutants |
+| Coverage | 90% lines and branches | passed (3 of 3 items) | d51549a, run 018 coverage |
+| Gate-level bench | synthesised and final netlist | passed on the synthesized and on the final netlist | d51549a, run 018 gatesim |
+| Equivalence | final netlist to synthesis and to RTL | to the synthesized netlist: every register and output, with `scan_en` = 0 (scan outputs not compared); to the RTL: every register, output and macro input proved | d51549a, run 018 equiv, rtl |
+| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 67,595 standard cells and 8 macros, 71,357 placed instances without decap and filler cells | d51549a, run 018 final database |
+| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | d51549a, run 018 |
+| Outline (die area, aspect) | 23,000 to 23,850 um2, 1.49 to 1.51 | 23,383.9 um2, 124.794 x 187.380 um, 1.5015 | d51549a, run 018 |
+| Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 51.9% in the final database with taps and 8,789 hold buffers | d51549a, run 018 |
+| SLVT share | at most 35% of cells | 1.5% (991 cells) | d51549a, run 018 final database |
+| Scan | 16 chains within one flop | 16 chains of 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; shift simulation 0 mismatches in 4,119 bits; chain check passes | d51549a, run 018 |
+| Macro clock lead at FF | 40 +/- 8 ps | 33.6 to 43.9 ps at FF on the ECO's extraction; at SS the clock report reads 58.9 to 71.4 ps (the band is judged at FF); the report's FF session had not ended when this was written | d51549a, run 018 clock report |
+| Setup at SS | >= 0 | +4.8 ps in func, bist and jtag (-26.6 ps before the ECO), +1,046.2 ps in shift; +178.6 ps at TT and +261.5 ps at FF | d51549a, run 018 slack |
+| Hold, every mode and corner | >= 0 | met: worst +23.4, +13.9 and +6.2 ps at SS, TT and FF in func, bist and jtag; +20.0, +8.2 and +0.2 ps in shift | d51549a, run 018 slack |
+| Slew, capacitance, fanout | Liberty and constraints | 25 of 25 items pass (77 slew pins before the ECO) | d51549a, run 018 electrical |
+| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report at SS: 14 pins over 60 ps, worst 90.5 ps, all at the macro clock pins and the outputs of their drivers, which the ECO sized down to BUFx4f, BUFx5 and BUFx6f to set the lead at FF without looking at SS; the other sessions and sign-off's clocks group had not ended when this was written | d51549a, run 018 clocks and clock report |
+| IR drop | 3% per rail | passed; its figures are in the report that the stopped run did not write | d51549a, run 018 ir |
+| DRC, LVS | no class beyond a stock block's; every pin on its net | passed; LVS passed | d51549a, run 018 drc, lvs |
+| Power | (no target) | passed; its figure is in the report that the stopped run did not write | d51549a, run 018 power |
+| CDC | every crossing with a listed scheme | passed | d51549a, run 018 crossings |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles; RESET X PASS, 845 checks, 0 unknown | d51549a, run 018 |
+| Memory BIST on the final netlist | March C- and mask test pass, planted faults logged | 7 of 7 through the TAP, with three stuck bits and three mask pins logged exactly, and 7 of 7 reset tests, BIST around an `rst_n` reset and resets around AXI writes (22 of 22 production tests, zero-delay simulation). BIST is started from the TAP only, since the register map has no BIST control | d51549a, production test on run 018 |
+| TAP on the final netlist | IDCODE, BYPASS, capture, BIST registers, reset | 6 of 6 | d51549a, production test on run 018 |
 
 ## Signed off and open
 
-Nothing is signed off. The open items of run 016, with their figures and
-causes, are in `signoff/pending`:
+Nothing is signed off. Run 018's `signoff run --record` was started at
+05:06 on the machine alone and had not finished when this was written; it
+was still in its timing audits, so the clocks, sdc, constrained and
+exceptions groups, the goals, the record and the verdict line are not
+given, and `runs/signoff.csv` is not renewed. Every group that had ended
+passed every item of the design: placement, size, structure, grid, design,
+lvs, equiv, macros, power, crossings, coverage, bench (16 of 16),
+parasitics, electrical (25 of 25), slack (every setup, hold, recovery and
+output item in func, bist, shift and jtag at SS, TT and FF), corners, ir,
+routing, gatesim (the final netlist too), drc, mutants and rtl. Each of
+equiv, slack, gatesim and rtl failed only on rows of `signoff/pending` that
+release 1.0 had left and under which nothing failed any more; those rows
+are now removed, so the verdict of this run, when it comes, is FAIL on them
+at least.
 
-- Equivalence and gate-level simulation. The final netlist of run 016
-  differs from the synthesized netlist in the next state of
-  `u_lane_input.lane_line[140]`, and 9 of the 12 gate-level bench runs fail
-  on it. The scan reorder after the clock tree had moved a placement buffer
-  that drove both a scan path and functional logic (runs/016, section 4).
-  Commit 7b78681 fixes the reorder and fails the tree step on any such
-  move; it has been run on the placed database of run 016 but no layout has
-  been routed with it. The check against the RTL fails on 4,918 registers,
-  likely downstream of the same fault, which was not shown.
-- Setup at SS: -13.9 ps on 23 endpoints after the ECO, all launched by
-  `u_lane_input.lane_line[149]`, whose compare loads lie 32 to 47 um away;
-  TT and FF meet setup. With the scan hop buffers of commit 4b05af2 global
-  route reads -16.3 ps against -68.2 ps before (run 017), so the ECO starts
-  closer.
-- Hold in shift mode: -21.5 ps at SS on AXI input ports, which the flow's
-  constraints time against `axi_clk`, while shift mode has only `scan_clk`
-  and `tck`, so no stage of the flow checks them as sign-off does. Func, bist and jtag meet hold at every corner.
-- Clock report: 10 tree pins over 60 ps at SS, the macro clock lead of
-  columns 1 and 2 outside 40 +/- 8 ps at FF, and no result for shift mode,
-  whose sessions stop with a Tcl domain error.
-- Sign-off did not finish on run 016: the timing audits ran for more than an
-  hour a mode against 16 minutes in run 007, so the clocks, sdc,
-  constrained and exceptions groups, the goals and the record were not
-  given, and `runs/signoff.csv` was not renewed.
-- Passed on run 016: lvs, drc, routing, grid, placement, macros, corners,
-  parasitics, ir (1.89% and 1.56%), power, crossings, structure, size,
-  design, bench (16 of 16), coverage and mutants, slew (0 pins after the
-  ECO), the scan shift and four-state reset simulations, the chain check
-  and the production test (22 of 22).
+The project's own checks (scan report and shift simulation, chain check,
+four-state reset, production test, clock report, design report) run after
+`signoff run` in `make signoff` and had not run on run 018 either, so the
+`clock_report` row of `signoff/pending` stays open. What remains is to
+finish that sign-off and the own checks on run 018's build folder, and
+then `signoff run signoff/wcb.toml --release`.
 
 The following limits and weaknesses are known besides the open items:
 
@@ -157,23 +143,44 @@ The following limits and weaknesses are known besides the open items:
   global route and was dropped (run 013).
 - The production test is a zero-delay simulation of test modes and does not
   exercise the lookup logic, so it passed on the faulty netlist of run 016.
+- Run 018 lost 88.1 ps of setup at SS from placement to the tree at its
+  worst endpoint, against the 40 ps that the closure request allows; of the
+  200 worst endpoints' mean loss of 66.5 ps, 41.8 ps is the 5% derate on
+  clock paths that launch and capture do not share, which follows from the
+  tree's insertion delay of about 500 ps at SS. Hold after the tree is not
+  met (-50.9 ps at FF, with the resizer at its 10% buffer cap), so the ECO
+  carries the rest on extracted parasitics (runs/018, section 3).
+- Hold in shift mode at FF is met by 0.2 ps (`u_mbist.locate_valid`), and
+  the smallest macro clock lead that the ECO set is 33.6 ps against the
+  band's 32 ps, both on the ECO's extraction.
+- The sign-off's timing audits are single-threaded and slow down with
+  whatever runs beside them, its own groups included: run 018's func audit
+  took over 40 minutes for its first half while the sign-off's other
+  groups ran (runs/018, section 1.5).
+
+## Release 1.1
+
+Release 1.1 is the layout of run 018 (`runs/018_release_1_1.rst`): the RTL
+of commit 8a633a0 with the flow of commit d51549a, the last commit that
+changed a stage, built from a clean clone in one build folder. Synthesis to
+placement ran at commit 0ee0f32, the clock tree and routes at daef0de, and
+the ECO, finish, views and pictures at d51549a; the commits between them
+change no stage that had already run, so a clean clone of d51549a rebuilds
+the same results. The hand-off views were made by `make views` from its
+final database (`VIEWS PASS`) and the routed picture by `make pictures`.
+Its sign-off and the own checks had not finished when this was written
+(section above), so there is no verdict and no `--release` run yet, and
+release 1.1 is not signed off.
 
 ## Release 1.0
 
-Release 1.0 is commit aeeed46: the RTL of commit 8a633a0 with its
-specification, review and bench, the flow to GDS with the timing ECO, the
-production tests and the documents, with the back end pinned at 8 threads.
-One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of it (run 016,
-`runs/016_release_1_0.rst`) rebuilt every stage through the ECO and finish.
-Its sign-off ran for 1 h 33 min and had given every group but clocks, sdc,
-constrained and exceptions when it was stopped, so it has no verdict line,
-and `runs/signoff.csv` was not renewed. The chain description
-(`doc/scan.rst`, `doc/wcb_scan_chains.def`), the hand-off views, the
-pictures and the production tests come from that run's final database.
-`signoff run signoff/wcb.toml --release` was not run: it compares the
-figures with the record that run 016 did not renew, and it could not have
-finished in the time left. It would fail, since items are open. Release 1.0
-is not signed off, and its final netlist fails equivalence.
+Release 1.0 is commit aeeed46 (run 016, `runs/016_release_1_0.rst`). It is
+superseded by release 1.1: its final netlist fails equivalence on
+`u_lane_input.lane_line[140]` and 9 of 12 gate-level runs because of a scan
+reorder fault (fixed in commit 7b78681), its sign-off was stopped after
+1 h 33 min with no verdict, and it missed setup at SS by 13.9 ps, hold in
+shift mode by 21.5 ps and the clock report. Its netlist, views and GDS must
+not be used.
 
 ## Tools
 
@@ -208,11 +215,11 @@ and the chain check then run together on `3_2_place_stitched.odb`, and
 detailed placement and setup repair are left to `make place`. Each target is
 timed and counted, a target that an earlier failure kept from running counts
 as failed, and the last line gives the counts. On a clean clone of commit
-174faec with an empty home folder, `.ci/run` took 19.6 minutes and printed
-`ci: 7 passed, 0 failed`: synthesis 684 s, floorplan 7 s, global placement
-363 s, early sign-off 119 s, the floorplan and chain checks 3 s and 1 s, and
-the function checks 410 s beside them. A clock tree and global route trial
-(run 017) shared the machine for part of it.
+daef0de with an empty home folder, `.ci/run` took 18.5 minutes and printed
+`ci: 7 passed, 0 failed`: synthesis 610 s, floorplan 8 s, global placement
+378 s, early sign-off 112 s, the floorplan and chain checks 2 s and 1 s, and
+the function checks 366 s beside them, while run 018's detailed route
+shared the machine. The commits after it change only the ECO and documents.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
@@ -223,9 +230,8 @@ from `constraints/wcb_func.sdc`, `wcb_bist.sdc`, `wcb_shift.sdc` and
 
 `make views` builds the views from `6_final.odb` and `6_final.gds` and loads
 each with `scripts/check_views.sh`. They are built, not committed, and were
-last built from the final database of run 016 (release 1.0), where every
-view loaded and the check printed `VIEWS PASS`. The netlist and the
-timing models of that layout carry the equivalence fault of release 1.0.
+last built from the final database of run 018 (release 1.1) at commit
+d51549a, where every view loaded and the check printed `VIEWS PASS`.
 
 | View | Files | Loaded by |
 |---|---|---|
