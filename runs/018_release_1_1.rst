@@ -133,9 +133,14 @@ Liberty, constraints and timer settings, took 1.9 to 2.7 s a port on run
 holds the same number of tags on both (41,604 against 41,376) but 25.3
 million arrivals against 4.2 million, so each search from a port
 propagates six times as many arrivals. The cause is therefore in the
-layout, not the machine; which structure multiplies the arrivals per pin
-(the clock tree's branch points as seen by reconvergence pessimism removal
-is the first suspect) was not found, and is the next step.
+design, not the machine. The extra arrivals sit in the lookup loop: the
+D pins of ``u_lane_input.lane_leader[14]``, ``u_rfo_control.wait_seq[0][23]``
+and ``u_entry_array.g_entry[3].tag_q[5]`` carry 319, 239 and 274 rising
+arrivals at SS on run 018's layout against 5, 4 and 4 on the earlier one,
+while a drain data register carries 1 on both. The earlier layout's build
+was not recorded, so whether its RTL or its tree differs was not shown,
+and what tells those arrivals apart (clock edge, reconvergence point or an
+exception's state) is the next thing to read.
 
 2. Trials
 =========
@@ -368,7 +373,9 @@ Scan shift simulation             SHIFT PASS, 0 mismatches in 4,119 bits over 83
 Chain check                       CHECK PASS, 9,209 of 9,209 flops outside the TAP
 Four-state reset                  RESET X PASS, 845 checks, 0 unknown
 Production test                   PRODUCTION PASS, 22 of 22 on the final netlist
-Clock report, func at SS          fail: 14 pins over 60 ps, worst 90.5 ps
+Clock report, func and bist, SS   fail: 14 pins over 60 ps, worst 90.5 ps
+Clock report, func, TT            fail: 1 pin over 60 ps, 60.2 ps
+Clock report, func, FF            pass: worst slew 50.7 ps, macro clock lead 35.0 to 43.5 ps
 ================================  ==========================================================
 
 The 14 clock pins over 60 ps at SS are 5 macro clock pins and the
@@ -379,8 +386,12 @@ alone, so it never saw their slew at SS. The tree's own pins, which failed
 in run 016, are now all under 60 ps in this session. The step must keep
 to the sizes that meet the slew at SS (BUFx8 and up on a 25 fF macro pin)
 or time the slow corner too, and must then reach the band with a delay
-ahead of the driver; that is the next change. The report's other eleven
-sessions had not ended when this record was written.
+ahead of the driver; that is the next change. The report's shift and jtag
+sessions had not ended when this record was written. At FF the macro
+clock lead of all 16 pins lies between 35.0 and 43.5 ps on sign-off's
+extraction, within 40 +/- 8 ps (run 016: 31.7 to 50.4 ps), so the step set
+the lead as intended. The branches bist and west are 27.6 ps apart at SS,
+over the report's 25 ps target, which the report counts but does not fail.
 
 7. Views and pictures
 =====================

@@ -24,8 +24,8 @@ pictures at d51549a, and `signoff run --record` at d51549a
 parasitics, every mode (func, bist, shift, jtag) meets setup and hold at
 SS, TT and FF, the worst setup at SS being +4.8 ps and the worst hold
 +0.2 ps (shift at FF), with no slew or capacitance violation. Sign-off's
-verdict is given under "Signed off and open" as far as the run had reached
-when this was written.
+run was stopped in its timing audits; what it gave is under "Signed off
+and open".
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -63,11 +63,11 @@ gives.
 | Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 51.9% in the final database with taps and 8,789 hold buffers | d51549a, run 018 |
 | SLVT share | at most 35% of cells | 1.5% (991 cells) | d51549a, run 018 final database |
 | Scan | 16 chains within one flop | 16 chains of 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; shift simulation 0 mismatches in 4,119 bits; chain check passes | d51549a, run 018 |
-| Macro clock lead at FF | 40 +/- 8 ps | 33.6 to 43.9 ps at FF on the ECO's extraction; at SS the clock report reads 58.9 to 71.4 ps (the band is judged at FF); the report's FF session had not ended when this was written | d51549a, run 018 clock report |
+| Macro clock lead at FF | 40 +/- 8 ps | 35.0 to 43.5 ps, all 16 pins in the band (31.7 to 50.4 ps in run 016) | d51549a, run 018 clock report |
 | Setup at SS | >= 0 | +4.8 ps in func, bist and jtag (-26.6 ps before the ECO), +1,046.2 ps in shift; +178.6 ps at TT and +261.5 ps at FF | d51549a, run 018 slack |
 | Hold, every mode and corner | >= 0 | met: worst +23.4, +13.9 and +6.2 ps at SS, TT and FF in func, bist and jtag; +20.0, +8.2 and +0.2 ps in shift | d51549a, run 018 slack |
 | Slew, capacitance, fanout | Liberty and constraints | 25 of 25 items pass (77 slew pins before the ECO) | d51549a, run 018 electrical |
-| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report at SS: 14 pins over 60 ps, worst 90.5 ps, all at the macro clock pins and the outputs of their drivers, which the ECO sized down to BUFx4f, BUFx5 and BUFx6f to set the lead at FF without looking at SS; the other sessions and sign-off's clocks group had not ended when this was written | d51549a, run 018 clocks and clock report |
+| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report: at SS 14 pins over 60 ps, worst 90.5 ps, and at TT 1 pin at 60.2 ps, all at the macro clock pins and their drivers, which the ECO sized down to BUFx4f to BUFx6f to set the lead at FF without looking at SS; FF passes (50.7 ps); sign-off's clocks group was not given | d51549a, run 018 clock report |
 | IR drop | 3% per rail | passed; its figures are in the report that the stopped run did not write | d51549a, run 018 ir |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | passed; LVS passed | d51549a, run 018 drc, lvs |
 | Power | (no target) | passed; its figure is in the report that the stopped run did not write | d51549a, run 018 power |
@@ -79,10 +79,10 @@ gives.
 ## Signed off and open
 
 Nothing is signed off. Run 018's `signoff run --record` was started at
-05:06 on the machine alone and had not finished when this was written; it
-was still in its timing audits, so the clocks, sdc, constrained and
-exceptions groups, the goals, the record and the verdict line are not
-given, and `runs/signoff.csv` is not renewed. Every group that had ended
+05:06 on the machine alone and stopped in its timing audits, so the
+clocks, sdc, constrained and exceptions groups, the goals, the record and
+the verdict line are not given, and `runs/signoff.csv` is not renewed.
+Every group that had ended
 passed every item of the design: placement, size, structure, grid, design,
 lvs, equiv, macros, power, crossings, coverage, bench (16 of 16),
 parasitics, electrical (25 of 25), slack (every setup, hold, recovery and
@@ -90,15 +90,26 @@ output item in func, bist, shift and jtag at SS, TT and FF), corners, ir,
 routing, gatesim (the final netlist too), drc, mutants and rtl. Each of
 equiv, slack, gatesim and rtl failed only on rows of `signoff/pending` that
 release 1.0 had left and under which nothing failed any more; those rows
-are now removed, so the verdict of this run, when it comes, is FAIL on them
-at least.
+are now removed.
 
-The project's own checks (scan report and shift simulation, chain check,
-four-state reset, production test, clock report, design report) run after
-`signoff run` in `make signoff` and had not run on run 018 either, so the
-`clock_report` row of `signoff/pending` stays open. What remains is to
-finish that sign-off and the own checks on run 018's build folder, and
-then `signoff run signoff/wcb.toml --release`.
+The sign-off was stopped at 06:24 in its func timing audit, which traced
+0.7 ports a second with the machine to itself, so the four audits would
+have taken about five hours. The cause is in the design, not the machine:
+the lookup loop's pins carry hundreds of arrivals each (319 at
+`lane_leader[14]`'s D pin against 5 on an earlier layout), and finding what
+tells them apart is the next step (runs/018, section 1.5).
+
+`make signoff` then ran the project's own checks on run 018's final
+database. The scan shift simulation, the chain check, the four-state reset
+simulation and the production test (22 of 22) pass, and the chain
+description came out the same as before. The clock report fails at SS (14
+pins over 60 ps, worst 90.5 ps) and at TT (one pin at 60.2 ps), all at the
+macro clock pins, whose drivers the ECO's lead step sized down to set the
+lead at FF without timing SS; at FF it passes, with every macro clock lead
+between 35.0 and 43.5 ps. That is the `clock_report` row of
+`signoff/pending`. What remains for release 1.1 is the lead step kept to
+drivers that meet the slew at SS, the audit's arrivals, a finished
+sign-off with its verdict, and `signoff run signoff/wcb.toml --release`.
 
 The following limits and weaknesses are known besides the open items:
 
@@ -168,9 +179,8 @@ the ECO, finish, views and pictures at d51549a; the commits between them
 change no stage that had already run, so a clean clone of d51549a rebuilds
 the same results. The hand-off views were made by `make views` from its
 final database (`VIEWS PASS`) and the routed picture by `make pictures`.
-Its sign-off and the own checks had not finished when this was written
-(section above), so there is no verdict and no `--release` run yet, and
-release 1.1 is not signed off.
+Its sign-off was stopped in its timing audits (section above), so there is
+no verdict and no `--release` run yet, and release 1.1 is not signed off.
 
 ## Release 1.0
 
