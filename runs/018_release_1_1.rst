@@ -416,3 +416,10 @@ same.
   against the 40 ps allowed, mostly the clock derate, and hold after the
   tree is not met (section 3).
 - Shift-mode hold at FF is met by 0.2 ps.
+
+The next attempt, in the same build folder: keep the macro lead step to
+drivers that meet 60 ps at SS and add a delay ahead of a driver where the
+lead needs more, run the ECO again from its fast step, find what
+multiplies the lookup loop's arrivals and fix it where it is the design's,
+then finish ``make signoff SIGNOFF_FLAGS=--record`` with the machine alone
+and run ``signoff run signoff/wcb.toml --release``.

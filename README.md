@@ -176,8 +176,9 @@ of commit 8a633a0 with the flow of commit d51549a, the last commit that
 changed a stage, built from a clean clone in one build folder. Synthesis to
 placement ran at commit 0ee0f32, the clock tree and routes at daef0de, and
 the ECO, finish, views and pictures at d51549a; the commits between them
-change no stage that had already run, so a clean clone of d51549a rebuilds
-the same results. The hand-off views were made by `make views` from its
+change no input of a stage that had already run, so a clean clone of
+d51549a runs every stage on the same inputs (this was not rebuilt to
+show it). The hand-off views were made by `make views` from its
 final database (`VIEWS PASS`) and the routed picture by `make pictures`.
 Its sign-off was stopped in its timing audits (section above), so there is
 no verdict and no `--release` run yet, and release 1.1 is not signed off.
