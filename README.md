@@ -164,10 +164,11 @@ The following limits and weaknesses are known besides the open items:
 - Hold in shift mode at FF is met by 0.2 ps (`u_mbist.locate_valid`), and
   the smallest macro clock lead that the ECO set is 33.6 ps against the
   band's 32 ps, both on the ECO's extraction.
-- The sign-off's timing audits are single-threaded and slow down with
-  whatever runs beside them, its own groups included: run 018's func audit
-  took over 40 minutes for its first half while the sign-off's other
-  groups ran (runs/018, section 1.5).
+- The sign-off's timing audits trace the paths from each port one at a
+  time in one thread, and on run 018's layout each search takes about 2 s
+  against 0.23 s on an earlier layout, because the lookup loop's pins carry
+  hundreds of arrivals each (runs/018, section 1.5); until that is found, a
+  full sign-off takes about five hours beyond the other groups.
 
 ## Release 1.1
 
