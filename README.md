@@ -67,7 +67,7 @@ gives.
 | Setup at SS | >= 0 | +4.8 ps in func, bist and jtag (-26.6 ps before the ECO), +1,046.2 ps in shift; +178.6 ps at TT and +261.5 ps at FF | d51549a, run 018 slack |
 | Hold, every mode and corner | >= 0 | met: worst +23.4, +13.9 and +6.2 ps at SS, TT and FF in func, bist and jtag; +20.0, +8.2 and +0.2 ps in shift | d51549a, run 018 slack |
 | Slew, capacitance, fanout | Liberty and constraints | 25 of 25 items pass (77 slew pins before the ECO) | d51549a, run 018 electrical |
-| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report: at SS 14 pins over 60 ps, worst 90.5 ps, and at TT 1 pin at 60.2 ps, all at the macro clock pins and their drivers, which the ECO sized down to BUFx4f to BUFx6f to set the lead at FF without looking at SS; FF passes (50.7 ps); sign-off's clocks group was not given | d51549a, run 018 clock report |
+| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report: at SS 14 pins over 60 ps, worst 90.5 ps, and at TT 1 pin at 60.2 ps, all at the macro clock pins and their drivers, which the ECO sized down to BUFx4f to BUFx6f to set the lead at FF without looking at SS; FF passes (50.7 ps); the same in all four modes; sign-off's clocks group was not given | d51549a, run 018 clock report |
 | IR drop | 3% per rail | passed; its figures are in the report that the stopped run did not write | d51549a, run 018 ir |
 | DRC, LVS | no class beyond a stock block's; every pin on its net | passed; LVS passed | d51549a, run 018 drc, lvs |
 | Power | (no target) | passed; its figure is in the report that the stopped run did not write | d51549a, run 018 power |
