@@ -132,8 +132,17 @@ $(ECO_DIR)/route.spef: $(BACKEND_RESULTS)/5_route.odb $(ECO_DEPS)
 	@mkdir -p $(ECO_DIR) $(BACKEND_REPORTS) $(BACKEND_LOGS)
 	$(ECO_ENV) ECO_STEP=extract ECO_ODB=$< ECO_SPEF=$@ $(call eco_run,extract)
 
+# The lead step's two sessions, at SS and TT, run side by side at four
+# threads each before the fast step.
 $(ECO_DIR)/fast.odb: $(ECO_DIR)/route.spef
+	printf '%s\n' SS TT | xargs -P 2 -I{} $(MAKE) --no-print-directory eco_lead ECO_CORNER={}
 	$(ECO_ENV) ECO_STEP=fast $(call eco_run,fast)
+
+.PHONY: eco_lead
+eco_lead:
+	$(ECO_ENV) ECO_STEP=lead LEAD_CORNER=$(ECO_CORNER) \
+	  LEAD_LIB_FILES="$(strip $(call backend_libs,$(ECO_CORNER)))" \
+	  openroad -no_init -exit -threads 4 -log $(BACKEND_LOGS)/5_3_eco_lead_$(ECO_CORNER).log flow/eco.tcl
 
 $(ECO_DIR)/route_slow.spef: $(ECO_DIR)/fast.odb flow/spef_drop_nets.py
 	python3 flow/spef_drop_nets.py $(ECO_DIR)/route.spef $(ECO_DIR)/fast_nets.txt $@

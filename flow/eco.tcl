@@ -205,6 +205,26 @@ if {$step eq "extract"} {
 }
 
 # ==============================================================================
+# lead: the macro clock drivers' slews at the slow and typical corners
+# ==============================================================================
+
+# The fast step sizes the macro clock drivers for their lead at the fast
+# corner (flow/macro_lead.tcl); these sessions, one for each other corner,
+# give it the slew of every candidate size on the extracted load.
+if {$step eq "lead"} {
+  read_corner $::env(LEAD_LIB_FILES)
+  read_db $routed
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $eco/route.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set lead_mode slew
+  set lead_table $eco/lead_slew_$::env(LEAD_CORNER).txt
+  source flow/macro_lead.tcl
+  exit
+}
+
+# ==============================================================================
 # fast: hold at the fast corner
 # ==============================================================================
 
@@ -214,6 +234,8 @@ if {$step eq "extract"} {
 # neither corner has on its own.
 if {$step eq "fast"} {
   read_corner $::env(FAST_LIB_FILES)
+  set lead_mode choose
+  set lead_tables [list $eco/lead_slew_SS.txt $eco/lead_slew_TT.txt]
   setup_design $routed $eco/route.spef -placement {
     write_snapshot $eco/snapshot.txt
     violations "fast, routed"
