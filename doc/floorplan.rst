@@ -59,32 +59,35 @@ database of run 018 has exactly this outline. Utilization is stated, as
 above, as the cells and macros of the scan-swapped synthesized netlist over
 the core area at floorplan. It was 46.0% for the netlists of runs 006, 012
 and 016 alike, and 47.6% after placement and repair (run 012). In the final
-database of run 018 the cells, taps and macros take 11,711.9 um2, 51.9% of
-the core.
+database of run 018, second ECO, the cells, taps and macros take
+11,712.3 um2, 51.9% of the core.
 
-The instances of the final database of run 018 are counted in the following
-table.
+Release 1.1's final database repeats run 018 up to the route and then runs
+the timing ECO again, with each macro clock driver held to sizes whose slew
+stays within 57 ps at SS, TT and FF (run 018, second ECO). Figures that this
+ECO leaves as they were are named by run 018. The instances of the final
+database of run 018, second ECO, are counted in the following table.
 
 ==============================  ========  ===========================================
 Instances                       Count     Notes
 ==============================  ========  ===========================================
-Standard cells                  67,595    9,729.8 um2, of which 991 SLVT
+Standard cells                  67,593    9,730.2 um2, of which 991 SLVT
 Scan flops                      9,209     ``SDFHx1`` to ``SDFHx4``
 TAP flops                       63        ``DFFASRHQNx1``, not scanned
 Lockup latches                  5         ``DLLx1`` and ``DLLx2``
 Clock gates                     15        ``ICGx4``
-Hold buffers                    8,789     6,253 after the clock tree, 2,536 from
-                                          the timing ECO, 640.7 um2
+Hold buffers                    8,787     6,253 after the clock tree, 2,534 from
+                                          the timing ECO, 640.6 um2
 Clock tree buffers              1,120     on ``clk``, with 10 more on ``jtag_tck``
                                           (section 5.1)
 Macros                          8         ``fakeregfile_64x64``
 Tap cells                       3,754     ``TAPCELL_ASAP7_75t_L``, also the row ends
-Decap cells                     46,388    ``DECAPx1`` to ``DECAPx10``
-Filler cells                    42,609    ``FILLER`` and ``FILLERxp5``
+Decap cells                     46,389    ``DECAPx1`` to ``DECAPx10``
+Filler cells                    42,611    ``FILLER`` and ``FILLERxp5``
 ==============================  ========  ===========================================
 
 The flops, latches, gates and buffers are among the standard cells. Placed
-instances without decap and filler cells number 71,357.
+instances without decap and filler cells number 71,355.
 
 1.2 Bands
 ---------
@@ -270,7 +273,7 @@ Sum                                                       231
 ========================================================  ==========
 
 The 231 wires take 65% of the free tracks. In the final database (run 018)
-the straps over each macro row block 66 to 75 track centres, so 362 to 372
+the straps over each macro row block 66 to 75 track centres, so 362 to 371
 tracks are free and the 231 wires take at most 64% of them. About 150 further
 wires cross the field once (RFO line and id, drain line, fill id, recall,
 credit, grant and done, the read row of columns 0 to 3, the MBIST controls
@@ -442,17 +445,22 @@ Macros                      one BUFx12 per macro clock pin (25 fF each),
                             then one to four BUFx12 between it and the pin
                             that set the lead (42 in all in run 018). The
                             timing ECO sizes the last of them, the pin's
-                            driver, on the routed layout's extraction. In
-                            run 018 it resized 15 of the 16 drivers, to
-                            sizes from BUFx4f to BUFx16f.
+                            driver, on the routed layout's extraction,
+                            among the sizes whose slew stays within 57 ps
+                            at SS, TT and FF. Where no such size brings the
+                            lead within 40 +/- 8 ps, a delay buffer goes
+                            ahead of the driver. In run 018, second ECO, it
+                            resized all 16 drivers, 9 to BUFx8, 5 to
+                            BUFx12f and 2 to BUFx16f, and needed no delay
+                            buffer.
 ==========================  ==================================================
 
-Of the 1,120 buffers on the ``clk`` tree of run 018, 1,011 are BUFx12. The
-others are 15 tree buffers upsized for slew (8 BUFx16f and 7 BUFx24), the 15
-macro pin drivers that the ECO resized, the 7 BUFx4 ahead of branch heads,
-and 72 buffers from BUFx3 to BUFx24 that repair placed on clock nets, 64 of
-them SLVT. The tree builder also hangs 235 dummy loads on ``clk`` leaf nets
-to even out their load.
+Of the 1,120 buffers on the ``clk`` tree of run 018, second ECO, 1,010 are
+BUFx12. The others are 15 tree buffers upsized for slew (8 BUFx16f and 7
+BUFx24), the 16 macro pin drivers that the ECO resized, the 7 BUFx4 ahead of
+branch heads, and 72 buffers from BUFx3 to BUFx24 that repair placed on clock
+nets, 64 of them SLVT. The tree builder also hangs 235 dummy loads on ``clk``
+leaf nets to even out their load.
 
 A BUFx12 drives 45 um of M5 (about 0.9 kohm and 8 fF) and its loads within
 about 40 ps at the slow corner. The tree of run 006 had nets of 100 to 200 um

@@ -22,12 +22,15 @@ The figures below name the run that made them. Run 006 is the first full pass
 to GDS with the whole sign-off, at ``ENTRIES`` = 24 on a die of 124.8 by
 187.4 um. Run 016 built the final database of the current RTL (commit
 8a633a0) on the same die, and the IR drop of section 7.2 comes from its
-sign-off, while the timing and power figures below are still those of run
-006. Run 018 rebuilt the final database from the same placement with a new
-clock tree and timing ECO; the supply straps of section 7.1 are read from
-it and the hand-off views of section 8 come from it. Its final netlist is
-equivalent to the synthesized netlist and to the RTL. The block is not
-signed off.
+sign-off. The TDO timing and power figures below are still those of run 006.
+Run 018 rebuilt the final database from the same placement with a new clock
+tree and timing ECO. The supply straps of section 7.1 are read from it, the
+hand-off views of section 8 come from it, and its final netlist is
+equivalent to the synthesized netlist and to the RTL. Release 1.1's final
+database repeats run 018 up to the route and runs the timing ECO again, with
+the macro clock drivers held to sizes whose slew stays within 57 ps at SS, TT
+and FF (run 018, second ECO). The clock insertion delays of section 2.1 are
+read from it. The block is not signed off.
 
 2. Clocks
 =========
@@ -39,9 +42,10 @@ signed off.
 setup and 8 ps of hold uncertainty and 5% on-chip variation. The block's
 clock insertion delay and the skew of its port registers are carried in its
 Liberty view, and the chip balances its own registers on the L2, L1 and
-store-unit paths against them. In run 006 the insertion delay of ``clk`` at
-the slow corner was 376.8 to 511.9 ps (mean 473.0 ps), and that of
-``axi_clk`` 451.3 to 456.9 ps.
+store-unit paths against them. On the final database of run 018, second ECO,
+with extracted parasitics, the insertion delay of ``clk`` at the slow corner
+is 414.3 to 541.6 ps (mean 493.8 ps), and that of ``axi_clk`` 495.8 to
+501.9 ps.
 
 2.2 AXI clock and clk_phase
 ---------------------------
