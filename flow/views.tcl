@@ -55,6 +55,12 @@ if {$step eq "corner"} {
 
   read_spef $views/wcb_$corner.spef
   set ::clock_tree_built 1
+
+  # write_timing_model adds the driving cell of the clock port to every arc
+  # of the model, and the input pins' slew is already a table axis, so the
+  # constraints are read here without their input drive.
+  rename ::set_driving_cell ::set_driving_cell_unused
+  proc ::set_driving_cell {args} {}
   read_sdc constraints/wcb_func.sdc
 
   # write_timing_model forms checks only against clocks defined on ports.
