@@ -15,10 +15,14 @@ BACKEND_PLACED   ?= $(BACKEND_RESULTS)/3_place.odb
 # runs at a fixed count: 8, the count at which run 014 placed and routed.
 BACKEND_THREADS  ?= 8
 SIGNOFF_OUT      ?= build/signoff/full
-# Each of sign-off's OpenROAD sessions held about 11 GB on this design while
-# it read the constraints, and two of them beside a detailed route ran the
-# 48 GB machine out of memory, so sign-off runs three at a time.
-SIGNOFF_THREADS  ?= 3
+# Sign-off's timing sessions go to a pool of this many workers in the order
+# func SS, TT, FF, bist SS and so on, and the corners of a mode wait on one
+# audit of that mode, so four workers run two audits side by side. On run
+# 018's final layout a timing session peaked at 3.07 GB and an audit at
+# 2.86 GB, but sign-off's own process (14 GB early, 19.6 GB late) and
+# the rtl check's reads of the RTL (11.2 GB each, two at once) decide the
+# count: 13 ran the 49.5 GB machine out of memory, and 4 leaves 6 GB spare.
+SIGNOFF_THREADS  ?= 4
 # --record renews runs/signoff.csv, the figures that the record check compares.
 SIGNOFF_FLAGS    ?=
 
