@@ -420,10 +420,10 @@ therefore upper bounds of the specification's case.
 =================
 
 The repository's Makefile builds the views in the following table from the
-final layout (``make views``). The views listed were built from the layout of
-run 018's final database, and the view check of ``make views`` loaded each of
-them in the tool that uses it without a failure. They have not been checked
-against run 018's sign-off figures, since that sign-off did not finish.
+final layout (``make views``). The views listed were built from the final
+database of run 018, second ECO, and the view check of ``make views`` loaded
+each of them in the tool that uses it without a failure. They have not been
+compared with that layout's sign-off figures.
 
 +-----------------------+----------------------------------------------------------------+
 | View and file         | Content                                                        |
@@ -439,13 +439,13 @@ against run 018's sign-off figures, since that sign-off did not finish.
 |                       | obstructed over the block.                                     |
 +-----------------------+----------------------------------------------------------------+
 | Liberty,              | Timing model at the slow, typical and fast corners, each       |
-| ``wcb_SS.lib``,       | corner timed on its own with the functional constraints.       |
-| ``wcb_TT.lib``,       |                                                                |
-| ``wcb_FF.lib``        |                                                                |
+| ``wcb_SS.lib``,       | corner timed on its own with the functional constraints but    |
+| ``wcb_TT.lib``,       | without their input drive, so that the chip's own drivers are  |
+| ``wcb_FF.lib``        | not counted twice.                                             |
 +-----------------------+----------------------------------------------------------------+
 | Netlist, ``wcb.v``,   | Final Verilog netlist with scan chains, lockup latches and the |
-| ``wcb_physical.v``    | clock tree (67,603 instances with the macros), and the same    |
-|                       | with the 92,751 tap, decap and filler cells.                   |
+| ``wcb_physical.v``    | clock tree (67,601 instances with the macros), and the same    |
+|                       | with the 92,754 tap, decap and filler cells.                   |
 +-----------------------+----------------------------------------------------------------+
 | SPEF, ``wcb_SS.spef``,| Parasitics of the final layout. The kit's extraction rules     |
 | ``wcb_TT.spef``,      | hold one corner, so the three files have the same wire         |

@@ -14,6 +14,13 @@ ran at 8 threads (``BACKEND_THREADS``), and from this run the ECO runs at
 the same count (``ECO_THREADS``, 4 in run 016). Sections 1 and 2 give the
 fixes made before the run and the trials that chose them.
 
+The build folder of this run was lost with its machine. Run 018 was then
+built again from a clean clone of commit ec0a090, in which no stage up to
+the detailed route has a changed input, and it repeated every figure of
+those stages (section 8.1). Its timing ECO ran with the macro lead step of
+section 8.2 (the second ECO), and that final layout is release 1.1.
+Sections 4 to 7 give the first ECO and what was read on its layout.
+
 1. Fixes before the run
 =======================
 
@@ -140,7 +147,7 @@ arrivals at SS on run 018's layout against 5, 4 and 4 on the earlier one,
 while a drain data register carries 1 on both. The earlier layout's build
 was not recorded, so whether its RTL or its tree differs was not shown,
 and what tells those arrivals apart (clock edge, reconvergence point or an
-exception's state) is the next thing to read.
+exception's state) is the next thing to read. Section 10 reads it.
 
 2. Trials
 =========
@@ -302,6 +309,9 @@ sign-off's extraction may find it short.
 5. Sign-off
 ===========
 
+This section is the sign-off of the first ECO's layout. The whole run on
+release 1.1's final layout is in section 9.3.
+
 ``make signoff SIGNOFF_FLAGS=--record`` was started on the finished layout
 at 05:06 with nothing else on the machine (``signoff 1.6d``, ``-j 3``). The
 following groups ended, with their times from the start.
@@ -403,24 +413,354 @@ picture of the final GDS (``runs/018_layout.png``). The placement picture
 is run 016's (``runs/016_placement.png``), since the placed database is the
 same.
 
-8. Open
-=======
+8. Rebuild and second ECO
+=========================
 
-- The sign-off's clocks, sdc, constrained, exceptions, goals, record and
-  faults groups were not given, and there is no verdict line and no
-  ``--release`` run: the func timing audit alone would have taken well
-  over an hour, and all four about five hours (section 1.5). Its cause in
-  the layout, six times as many arrivals as the earlier ECO layout with the
-  same tags, is the next thing to find.
-- The clock report fails at SS on the macro clock pins (section 6).
+8.1 Rebuild
+-----------
+
+``make finish`` ran in a clean clone of commit ec0a090 with ``build/``
+linked to an empty folder, at the pinned counts (8 threads for the flow, the
+back end and the ECO). Trials of the next release ran beside it from 08:40
+at 4 to 8 threads, lowered in priority from 09:50, so its stage times are
+not those of a machine alone. Every stage up to the detailed route gave run
+018's figures, as the following table shows.
+
+=======================================  ==============  ==============
+Stage                                    Run 018         Rebuild
+=======================================  ==============  ==============
+Synthesized netlist                      MD5 8d0fb573    MD5 8d0fb573
+Placement, repaired, and legalized wire  +110.0 ps,      +110.0 ps,
+                                         525,828 um      525,828 um
+Clock tree, slow corner alone            +29.2 ps        +29.2 ps
+Hold buffers after the tree              6,253 (cap)     6,253 (cap)
+Global route, setup at SS, wire          +2.4 ps,        +2.4 ps,
+                                         808,676 um      808,676 um
+Detailed route wire (um), vias           674,214,        674,214,
+                                         831,419         831,419
+Detailed route violations                0               0
+=======================================  ==============  ==============
+
+Synthesis took 10 minutes, floorplan and placement 9, the clock tree 9,
+global route 5 and detailed route 74 (peak 27.2 GB), the ECO 78 (its
+route 59, peak 35.2 GB) and finish 1: 3 hours 6 minutes from 08:10. Memory
+figures in this record are the largest VmHWM of a process as a 5-second
+poll of /proc read it, in units of 10^6 kB; the machine has 49.5 of them.
+
+8.2 Macro lead step
+-------------------
+
+The lead step (``flow/macro_lead.tcl``) now lets the driver of a macro
+clock pin take only a size whose slew, the largest on the driver's input
+net, output net and the macro pin, is within 57 ps at SS, TT and FF on the
+routed layout's extraction. Two sessions before the fast step, at SS and
+at TT, write the slew of every candidate size for each of the 16 drivers;
+the fast step reads both tables, measures FF itself and chooses among the
+allowed sizes the one whose lead at FF is nearest 40 ps. Where that lead
+is still above 48 ps, a BUFx2, BUFx3 or BUFx4 goes ahead of the driver;
+where it is below 32 ps with the largest allowed size, the step stops,
+since no delay makes the pin earlier. The 3 ps below the 60 ps limit are
+kept for the hold buffers and legalization that follow. At SS a BUFx8
+drove the macro pin and its wire at 52.5 to 54.1 ps, a BUFx6f at 62.5 to
+64.5 ps and a BUFx4f at 89.3 to 92.1 ps, so BUFx8 is the smallest size
+allowed on every pin.
+
+The choice at the real target used no delay buffer. The other branches
+were run on the routed layout by ``scripts/macro_lead_probe.tcl``, which
+does not write the database. At a target of 30 ps the step put 9 delay
+buffers ahead (8 BUFx4 and one BUFx3) and brought all 16 leads to 29.2 to
+36.2 ps; at 60 ps it stopped as intended::
+
+  Macro lead: 14 clock pin drivers resized, 9 delay buffers ahead
+  PROBE ERROR: macro_lead.tcl: g_column[0].u_port.u_ram.u_macro/wclk leads
+  by 48.9 ps with its largest allowed size; no delay ahead makes it earlier
+
+The step judges a delay buffer's own slew at FF only. No delay buffer is in
+the final layout, and the clock report would show its slew at SS and TT,
+but the step itself does not.
+
+8.3 Second ECO
+--------------
+
+The ECO ran from its fast step on the rebuilt routed database. The
+following table sets it against the first ECO.
+
+=========================================  ======================  ======================
+Figure                                     First ECO               Second ECO
+=========================================  ======================  ======================
+Macro clock drivers resized                15 of 16, BUFx4f to     16 of 16: 9 BUFx8,
+                                           BUFx16f                 5 BUFx12f, 2 BUFx16f
+Macro lead at FF, routed extraction (ps)   33.6 to 43.9            33.6 to 46.9
+Delay buffers ahead of a driver            -                       0
+Fast step: hold endpoints, cells changed   866, 2,551              864, 2,550
+Slow step: slew repairs, setup             30 (36 buffers), +10.7  30 (36 buffers), +10.7
+Nets routed again, kept wires changed      4,238, 489              4,236, 525
+Route violations                           0                       0
+SS setup WNS / hold WNS (ps)               +4.8 / +23.4            +4.7 / +21.5
+TT setup WNS / hold WNS (ps)               +178.6 / +13.9          +178.7 / +12.3
+FF setup WNS / hold WNS (ps)               +261.5 / +6.2           +261.5 / +6.5
+Slew and capacitance violations            0                       0
+Time, of which route; peak memory          75 min, 55; 34.5 GB     78 min, 59; 35.2 GB
+=========================================  ======================  ======================
+
+Each of sign-off's modes, timed at each corner on its own constraints with
+the mended clock-gate Liberty, meets setup and hold.
+
+=======  =====================  =====================  =====================
+Mode     SS setup / hold (ps)   TT setup / hold (ps)   FF setup / hold (ps)
+=======  =====================  =====================  =====================
+func     +4.7 / +21.5           +178.7 / +12.3         +261.5 / +6.5
+bist     +4.7 / +21.5           +178.7 / +12.3         +261.5 / +6.5
+shift    +1046.2 / +21.3        +1108.3 / +8.2         +1144.3 / +0.1
+jtag     +4.7 / +21.5           +178.7 / +12.3         +261.5 / +6.5
+=======  =====================  =====================  =====================
+
+Shift-mode hold at FF is +0.1 ps (+0.2 ps after the first ECO). The path
+runs from ``rst_n``, whose input delay in shift mode is 0 from the mean
+arrival of ``scan_clk`` (264.1 ps), through its input buffer, an OR2, an
+OAI21 and a NOR2 (44.0 ps) to the D pin of ``u_mbist.locate_valid``, whose
+clock arrives at 295.2 ps, 31.1 ps after the mean::
+
+  265.1 v rst_n (in)
+  309.1 v u_mbist.locate_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+  303.2 ^ u_mbist.locate_valid$_SDFF_PN0_/CLK, with 8.0 ps uncertainty
+    0.1   slack (MET)
+
+The flow's constraints time ``rst_n`` against ``clk`` without this
+minimum delay, so the ECO's hold repair, with its 10 ps margin, does not
+see it; the AXI inputs were given such a delay for the same reason
+(section 1.1).
+
+The finish step's log reads -161.6 ps of hold. That session loads both
+corners and no parasitics, and the endpoints are the AXI registers
+(``u_axi.ar_index[1]`` from ``axi_araddr[3]``), where the generated AXI
+clock takes the slow corner's latency at the fast corner too. It is not a
+figure of the layout.
+
+8.4 Clock report
+----------------
+
+``scripts/clock_report.tcl`` measured the final layout in each mode at each
+corner, one session each on its own extraction (20 minutes at 2 threads,
+beside the sign-off of section 9), and passed in all twelve::
+
+  PASS: clock slew within the limit in every mode and corner
+
+=======  ======================  ======================  ======================  ===================
+Mode     SS worst slew (ps)      TT worst slew (ps)      FF worst slew (ps)      Macro lead at FF
+=======  ======================  ======================  ======================  ===================
+func     54.2                    50.2                    50.7                    34.8 to 46.2 ps
+bist     54.2                    50.2                    50.7                    34.8 to 46.2 ps
+shift    54.2                    50.2                    50.7                    not measured
+jtag     54.2                    50.2                    50.7                    34.8 to 46.2 ps
+=======  ======================  ======================  ======================  ===================
+
+The worst pin at SS is the output of a macro clock driver, a BUFx8
+(``clk_skew_4712376``); at TT and FF it is a leaf buffer input of the lane
+branch. Against the first ECO, the 14 pins over 60 ps at SS and the 60.2 ps
+pin at TT are gone, and the macro leads at FF lie within 40 +/- 8 ps (35.0
+to 43.5 ps after the first ECO). The report measures the lead in func,
+bist and jtag, and not in shift mode. The insertion delay
+of ``clk`` at SS is 414.3 to 541.6 ps (mean 493.8 ps). The branches bist
+and west are 27.7 ps apart at SS, over the report's 25 ps target, which it
+counts and does not fail.
+
+8.5 Own checks on the final layout
+----------------------------------
+
+The project's other checks ran on the final database beside the sign-off
+of section 9, by the commands that ``make signoff`` runs, and gave the
+first ECO's results.
+
+================================  ==========================================================
+Check                             Result
+================================  ==========================================================
+Scan report                       16 chains of 575 or 576 cells, 5 lockups; ``doc/scan.rst``
+                                  and ``doc/wcb_scan_chains.def`` written again, unchanged
+Scan shift simulation             SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles
+Chain check                       CHECK PASS, 9,209 of 9,209 flops outside the TAP
+Four-state reset                  RESET X PASS, 845 checks, 0 unknown
+Production test                   PRODUCTION PASS, 22 of 22 on the final netlist
+Clock report                      pass in every mode at SS, TT and FF (section 8.4)
+Design report                     PASS: 51.9% utilization, 71,355 placed instances, SLVT 1.5%
+================================  ==========================================================
+
+8.6 Views and pictures
+----------------------
+
+``make views`` built the hand-off views from the final database and loaded
+each (``VIEWS PASS``: 67,601 instances in ``wcb.v``, 92,754 fill, decap and
+tap cells in ``wcb_physical.v``). The timing models are now written from
+the constraints without their input drive (commit c37a620), since
+``write_timing_model`` added the clock port's BUFx2 to every arc. Against a
+model written as before from the same database, the FF view's
+clock-to-output arcs are 3.7 to 4.0 ps shorter and its setup and hold arcs
+move by -14.4 to +13.8 ps (mean -1.3 and +0.5 ps). ``make pictures`` drew
+the routed picture of the final GDS (``runs/018_layout.png``).
+
+9. Sign-off's schedule and memory
+=================================
+
+9.1 Schedule
+------------
+
+Sign-off's timing check (``checks/timing.py`` of ``signoff 1.6d``, read and
+not changed) makes its sessions with ``job.each`` over the pairs of mode
+and corner in the configuration's order, func SS, TT and FF, then bist,
+shift and jtag. ``each`` submits them in that order to a pool of
+max(2, ``-j``) workers. ``audits`` calls the audit of each session through
+the same pool, and the audit is a product made once for each mode, which
+the other corners of that mode wait for on its lock. At ``-j 3`` the three
+workers take func SS, TT and FF and all wait on func's audit, so the four
+audits ran one after another in run 018's first sign-off, about 75 minutes
+each. At ``-j 4`` the fourth worker takes bist SS and runs bist's audit
+beside func's, and all four audits start together only at 10 workers. In
+both runs of this section, at ``-j 10`` and ``-j 13``, the four audits
+started within 2 s of each other (11:37:40 to 11:37:42 in the whole run,
+7.7 minutes after its start).
+
+9.2 Memory
+----------
+
+A 5-second poll of every process over 0.5 GB read the peaks below. The
+timing group alone ran first (``signoff run --only timing -j 10``, 11:17)
+and was stopped once its audits had run 7 minutes; the whole run with
+``--record`` at ``-j 13`` followed at 11:30.
+
+==============================================  =================  =========
+Process                                         Peak (GB)          Run
+==============================================  =================  =========
+Sign-off's own process, timing group alone      1.2                ``-j 10``
+Sign-off's own process, whole run               19.6               ``-j 13``
+Timing session at SS (TT, FF)                   3.07 (2.40, 2.09)  both
+Timing audit                                    2.86               both
+rtl check, each of three reads of the RTL       10.6 to 11.2       ``-j 13``
+rtl check, proof                                10.9               ``-j 13``
+routing check, each of six tiles (4 threads)    7.2 to 11.0        ``-j 13``
+==============================================  =================  =========
+
+The machine holds 49.5 GB (MemTotal). At ``-j 13`` the whole run reached
+47.6 GB in use at 11:32, with the rtl check's first two reads, a routing
+tile and the audits running together, and the kernel ended two processes
+at 11:33: the rtl check's read of the RTL by read_slang (11.2 GB) and a
+1.6 GB session of the project's own that ran beside it. The rtl check then
+passed 6 of 6 items on its other reads. By the timing sessions and audits
+alone, 13 sessions at 3.07 GB would have left 6 GB spare, but that count
+leaves out sign-off's own process and its largest tools, which decide it.
+With the peaks taken in the phase where they occur (sign-off's process at
+14.0 GB while the rtl check read the RTL, 19.6 GB later), four workers
+leave at least 6 GB spare in every combination of four single-thread runs
+or one routing tile: at the start 14.0 + 11.2 + 11.1 + 2 x 3.07 = 42.4 GB,
+later 19.6 + 10.9 + 3 x 3.07 = 39.7 GB. Five workers would reach 45.5 GB at
+the start. ``SIGNOFF_THREADS`` is therefore 4, so that two audits run side
+by side.
+
+9.3 Whole run with --record
+---------------------------
+
+``signoff run signoff/wcb.toml -j 13 --record --out build/signoff/full``
+ran from 11:30 to 13:13 on the final layout, from the clean clone at commit
+ec0a090 with the views change of commit c37a620 and the probe script
+beside it, and renewed ``runs/signoff.csv``. The following groups ended,
+with their times from the start.
+
+==============  ==========  =========  ============================================
+Group           Result      Time       Note
+==============  ==========  =========  ============================================
+lock            N/A         0 s        the clone has no ../shared/lock
+placement       PASS        25 s
+size            PASS        27 s       49,223 of the 100,000 cells planned
+structure       PASS        31 s
+grid            PASS        41 s
+design          PASS        44 s
+crossings       PASS        91 s
+equiv           PASS        185 s      6 of 6, scan outputs not compared
+lvs             PASS        321 s
+macros          PASS        454 s
+coverage        PASS        455 s      99.7% of lines, 95.8% of branches
+electrical      PASS        463 s      25 of 25
+parasitics      PASS        467 s
+corners         PASS        468 s
+slack           PASS        470 s      84 of 84
+bench           PASS        648 s      16 of 16
+drc             PASS        665 s
+gatesim         PASS        674 s      24 of 24
+power           PASS        770 s      80.6 mW
+routing         PASS        831 s
+mutants         PASS        842 s      100% of both sets
+ir              PASS        852 s      1.89% (13.2 mV)
+rtl             PASS        1,397 s    6 of 6, after the read killed at 11:33
+exceptions      PASS        6,170 s    3 of 3
+constrained     PASS        6,170 s    33 of 33
+clocks          PASS        6,170 s    41 of 41
+sdc             PASS        6,173 s    39 of 39
+goals           PASS        0 s        10 of 10, printed at the end
+record          N/A         6,173 s    19 figures written, not compared
+==============  ==========  =========  ============================================
+
+The four audits ran side by side from 11:37:40 to about 13:12, 94 minutes
+with the machine shared, against about 75 minutes each one after another
+at ``-j 3``. The run's last line::
+
+  SIGNOFF PASS wcb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's timing gives setup +4.7 ps at SS in func, bist and jtag, +178.7
+ps at TT and +261.5 ps at FF, and hold +21.5, +12.3 and +6.5 ps in those
+modes and +21.3, +8.2 and +0.1 ps in shift, the figures of the ECO's mode
+checks (section 8.3). The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` in this build at four workers, has not been run.
+It takes about 3 hours (two pairs of audits) on the machine alone.
+
+10. Arrivals in the lookup loop
+===============================
+
+Section 1.5 left open what multiplies the arrivals at the lookup loop's
+pins. The reading tested here is that with propagated clocks and on-chip
+variation, OpenSTA keeps at a pin one late arrival for each launching
+register's clock path, and drops one only when it lies further below the
+latest than a clock reconvergence credit. ``scripts/audit_arrivals.tcl``
+lists, in one session of func mode at SS with the constraints and mended
+Liberty that sign-off's audit reads, the rising late arrivals kept at a
+pin, and for each one the late less early clock arrival of its launching
+register, which is the largest credit that its path can get. On the final
+layout (second ECO) it read the following at the D pin of
+``u_lane_input.lane_leader[14]`` (2 minutes 44 seconds, 2.5 GB)::
+
+  Tags 41600, tag groups 42293, paths 25236351
+  318 rising late arrivals kept, 317 launched by 317 registers, 1 from input ports
+  Latest launched by a register: 1544.6 ps from u_lane_input.lane_line[62]$_DFFE_PP_/CLK,
+    whose clock arrives 62.7 ps late less early
+  Spread of the register-launched arrivals below it: 62.6 ps; within its late less
+    early: 317 of 317; within their own: 298 of 317
+  Launch clock late less early over the launching registers: 58.8 to 62.8 ps
+
+Each kept arrival comes from a register of its own, so the first part of
+the reading holds. The window is not each path's own credit, since 19 of
+the kept arrivals lie below the latest by more than their own: every
+arrival within the latest arrival's credit (62.7 ps here) is kept, as
+OpenSTA prunes against the credit of the path that holds the latest
+arrival. On the earlier ECO layout of section 1.5, which missed setup, the
+same pin kept 5 arrivals (4 from registers), the latest from
+``u_fill.fill_waddr[1]`` with a credit of 56.3 ps, and the timer held 4.2
+million paths against 25.2 million here. After run 018's ECO met setup,
+the lookup loop's paths into a lane leader lie within about 63 ps of each
+other, and the credit of about 60 ps comes from the 5% derate each way on
+clock paths of over 500 ps at SS. Both are properties of this layout, not of the
+sign-off, and the tree's insertion delay is the part that release 1.2
+changes.
+
+11. Open
+========
+
+- ``make signoff SIGNOFF_FLAGS=--release`` on this final layout, in the
+  same build, has not been run (section 9.3). Until its verdict is given,
+  release 1.1 is not signed off at the release bars.
+- The whole run at ``-j 13`` ran the machine out of memory once (section
+  9.2); the rtl check passed on its other reads after its read_slang read
+  was ended. The release run at four workers repeats that check whole.
+- Shift-mode hold at FF is met by 0.1 ps on ``rst_n``, whose shift-mode
+  input delay the flow's constraints do not carry (section 8.3).
+- The lead step judges a delay buffer's slew at FF only (section 8.2).
 - The loss from placement to the tree is 88.1 ps at the worst endpoint
   against the 40 ps allowed, mostly the clock derate, and hold after the
-  tree is not met (section 3).
-- Shift-mode hold at FF is met by 0.2 ps.
-
-The next attempt, in the same build folder: keep the macro lead step to
-drivers that meet 60 ps at SS and add a delay ahead of a driver where the
-lead needs more, run the ECO again from its fast step, find what
-multiplies the lookup loop's arrivals and fix it where it is the design's,
-then finish ``make signoff SIGNOFF_FLAGS=--record`` with the machine alone
-and run ``signoff run signoff/wcb.toml --release``.
+  tree is not met (section 3). Both belong to the next release's tree.

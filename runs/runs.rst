@@ -40,6 +40,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 018a    -        global route   -16.7      -0.12      -24.3 o  0         -       -           018_release_1_1.rst
 018c    daef0de  global route   +2.4       0.0        -50.9 o  0         -       -           018_release_1_1.rst
 018     d51549a  ECO check      +4.8       0.0        +0.2 x   0         0       11,712      018_release_1_1.rst
+018r    ec0a090  sign-off       +4.7       0.0        +0.1 +   0         0       11,712      018_release_1_1.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -81,3 +82,7 @@ timed as run 017 (o); 018a's hold repair at the port registers' D pins was
 not kept and was never committed, and 018c is the flow of commit daef0de,
 which run 018 repeats byte for byte to global route. Run 018's row is the
 ECO's own check (x) over the four modes; its sign-off is in its record.
+Run 018r is run 018 built again from a clean clone of commit ec0a090, the
+same figures to the detailed route, with the second ECO's macro lead step;
+its row is the whole sign-off run with ``--record`` (SIGNOFF PASS), whose
+hold is the worst over the four modes at SS, TT and FF (+).

@@ -9,23 +9,25 @@ owned lines in allocation order. Line data sits in eight `fakeregfile_64x64`
 macros. The block carries full scan in 16 chains, a March C- memory BIST with a
 write-mask test, and an IEEE 1149.1 TAP.
 
-![Routed layout of release 1.1 (run 018): M1 grey, M2 blue, M3 red, M4 green; the M5 to M9 grid is left out](runs/018_layout.png)
+![Routed layout of release 1.1 (run 018, second ECO): M1 grey, M2 blue, M3 red, M4 green; the M5 to M9 grid is left out](runs/018_layout.png)
 
 The specification, interface, TAP, scan chains, floorplan, integration notes,
 protocol models and the review table are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Release 1.1 is built by run 018, one `make
-signoff` in a clean clone of main: synthesis to placement at commit 0ee0f32,
-the clock tree and routes at daef0de, the timing ECO, finish, views and
-pictures at d51549a, and `signoff run --record` at d51549a
-(`runs/018_release_1_1.rst`). In the ECO's own timing with extracted
-parasitics, every mode (func, bist, shift, jtag) meets setup and hold at
-SS, TT and FF, the worst setup at SS being +4.8 ps and the worst hold
-+0.2 ps (shift at FF), with no slew or capacitance violation. Sign-off's
-run was stopped in its timing audits; what it gave is under "Signed off
-and open".
+Release 1.1 is the final layout of run 018 as built again from a clean clone
+of commit ec0a090, with the timing ECO's macro lead step held to driver
+sizes that meet the clock slew at SS, TT and FF (the second ECO,
+`runs/018_release_1_1.rst` section 8). The whole sign-off run with
+`--record` on it, at commit ec0a090 with the views change of commit
+c37a620, ended `SIGNOFF PASS wcb: 27 passed` and renewed
+`runs/signoff.csv`. The release run, `make signoff SIGNOFF_FLAGS=--release`
+in the same build, has not been run yet, so release 1.1 is not signed off
+at the release bars. Every mode (func, bist, shift, jtag) meets setup and
+hold at SS, TT and FF in sign-off's timing, the worst setup being +4.7 ps
+at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
+report passes in every mode at every corner.
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -44,72 +46,65 @@ without it.
 The following table sets the specification's targets against the figures
 measured so far, each with the commit and run that made it. Run 018 is
 release 1.1: the RTL of commit 8a633a0, built as section 1 of its record
-gives.
+gives, and rebuilt with the second ECO at commit ec0a090 (section 8).
+"Record run" is the whole sign-off run with `--record` on that layout.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Merge throughput | 4 elements per cycle | 4.000 | d51549a, run 018 bench |
-| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | d51549a, run 018 bench |
-| Merge latency | at most 4 cycles | 4 worst, 3 in the workload run | d51549a, run 018 bench |
-| Drain latency | at most 6 cycles | 1 | d51549a, run 018 bench |
-| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | d51549a, run 018 bench |
-| Mutants | 85% of 30, 70% of 20 control | passed (2 of 2 items; the counts are in the report that the stopped run did not write) | d51549a, run 018 mutants |
-| Coverage | 90% lines and branches | passed (3 of 3 items) | d51549a, run 018 coverage |
-| Gate-level bench | synthesised and final netlist | passed on the synthesized and on the final netlist | d51549a, run 018 gatesim |
-| Equivalence | final netlist to synthesis and to RTL | to the synthesized netlist: every register and output, with `scan_en` = 0 (scan outputs not compared); to the RTL: every register, output and macro input proved | d51549a, run 018 equiv, rtl |
-| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 67,595 standard cells and 8 macros, 71,357 placed instances without decap and filler cells | d51549a, run 018 final database |
-| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | d51549a, run 018 |
-| Outline (die area, aspect) | 23,000 to 23,850 um2, 1.49 to 1.51 | 23,383.9 um2, 124.794 x 187.380 um, 1.5015 | d51549a, run 018 |
-| Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 51.9% in the final database with taps and 8,789 hold buffers | d51549a, run 018 |
-| SLVT share | at most 35% of cells | 1.5% (991 cells) | d51549a, run 018 final database |
-| Scan | 16 chains within one flop | 16 chains of 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; shift simulation 0 mismatches in 4,119 bits; chain check passes | d51549a, run 018 |
-| Macro clock lead at FF | 40 +/- 8 ps | 35.0 to 43.5 ps, all 16 pins in the band (31.7 to 50.4 ps in run 016) | d51549a, run 018 clock report |
-| Setup at SS | >= 0 | +4.8 ps in func, bist and jtag (-26.6 ps before the ECO), +1,046.2 ps in shift; +178.6 ps at TT and +261.5 ps at FF | d51549a, run 018 slack |
-| Hold, every mode and corner | >= 0 | met: worst +23.4, +13.9 and +6.2 ps at SS, TT and FF in func, bist and jtag; +20.0, +8.2 and +0.2 ps in shift | d51549a, run 018 slack |
-| Slew, capacitance, fanout | Liberty and constraints | 25 of 25 items pass (77 slew pins before the ECO) | d51549a, run 018 electrical |
-| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | clock report: at SS 14 pins over 60 ps, worst 90.5 ps, and at TT 1 pin at 60.2 ps, all at the macro clock pins and their drivers, which the ECO sized down to BUFx4f to BUFx6f to set the lead at FF without looking at SS; FF passes (50.7 ps); the same in all four modes; sign-off's clocks group was not given | d51549a, run 018 clock report |
-| IR drop | 3% per rail | passed; its figures are in the report that the stopped run did not write | d51549a, run 018 ir |
-| DRC, LVS | no class beyond a stock block's; every pin on its net | passed; LVS passed | d51549a, run 018 drc, lvs |
-| Power | (no target) | passed; its figure is in the report that the stopped run did not write | d51549a, run 018 power |
-| CDC | every crossing with a listed scheme | passed | d51549a, run 018 crossings |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles; RESET X PASS, 845 checks, 0 unknown | d51549a, run 018 |
-| Memory BIST on the final netlist | March C- and mask test pass, planted faults logged | 7 of 7 through the TAP, with three stuck bits and three mask pins logged exactly, and 7 of 7 reset tests, BIST around an `rst_n` reset and resets around AXI writes (22 of 22 production tests, zero-delay simulation). BIST is started from the TAP only, since the register map has no BIST control | d51549a, production test on run 018 |
-| TAP on the final netlist | IDCODE, BYPASS, capture, BIST registers, reset | 6 of 6 | d51549a, production test on run 018 |
+| Merge throughput | 4 elements per cycle | 4.000 | ec0a090, run 018 record run, bench |
+| New lines | 0.5 per cycle at R = 2 x ENTRIES - 5 | 0.500 | ec0a090, run 018 record run, bench |
+| Merge latency | at most 4 cycles | 4 worst, 3 in the workload run | ec0a090, run 018 record run, bench |
+| Drain latency | at most 6 cycles | 1 | ec0a090, run 018 record run, bench |
+| Long round trip | ENTRIES / (R + 5) | 0.273 (24 / 88) | ec0a090, run 018 record run, bench |
+| Mutants | 85% of 30, 70% of 20 control | 100% of both sets | ec0a090, run 018 record run, mutants |
+| Coverage | 90% lines and branches | 99.7% of lines, 95.8% of branches | ec0a090, run 018 record run, coverage |
+| Gate-level bench | synthesised and final netlist | passed on the synthesized and on the final netlist (24 of 24) | ec0a090, run 018 record run, gatesim |
+| Equivalence | final netlist to synthesis and to RTL | to the synthesized netlist: every register and output, with `scan_en` = 0 (scan outputs not compared); to the RTL: every register, output and macro input proved | ec0a090, run 018 record run, equiv, rtl |
+| ENTRIES | 24 to 48, nearest 50,000 placed instances | 24; 67,593 standard cells and 8 macros, 71,355 placed instances without decap and filler cells | ec0a090, run 018 second ECO, final database |
+| Macro area | 1,872.0 to 1,873.3 um2 | 1,872.6 um2 | ec0a090, run 018 record run |
+| Outline (die area, aspect) | 23,000 to 23,850 um2, 1.49 to 1.51 | 23,383.9 um2, 124.794 x 187.380 um, 1.5015 | ec0a090, run 018 record run |
+| Utilization | 46% at floorplan (scan-swapped netlist with macros over the core) | 46.0% at floorplan, 51.9% in the final database with taps and 8,787 hold buffers | ec0a090, run 018 second ECO |
+| SLVT share | at most 35% of cells | 1.5% (991 cells) | ec0a090, run 018 second ECO, design report |
+| Scan | 16 chains within one flop | 16 chains of 575 or 576 cells, 5 lockups, 9,209 of 9,209 flops; shift simulation 0 mismatches in 4,119 bits; chain check passes | ec0a090, run 018 second ECO |
+| Macro clock lead at FF | 40 +/- 8 ps | 34.8 to 46.2 ps, all 16 pins in the band (35.0 to 43.5 ps after the first ECO, 31.7 to 50.4 ps in run 016) | ec0a090, run 018 second ECO, clock report |
+| Setup at SS | >= 0 | +4.7 ps in func, bist and jtag (-26.6 ps before the ECO), +1,046.2 ps in shift; +178.7 ps at TT and +261.5 ps at FF | ec0a090, run 018 record run, slack |
+| Hold, every mode and corner | >= 0 | met: worst +21.5, +12.3 and +6.5 ps at SS, TT and FF in func, bist and jtag; +21.3, +8.2 and +0.1 ps in shift | ec0a090, run 018 record run, slack |
+| Slew, capacitance, fanout | Liberty and constraints | 25 of 25 items pass (77 slew pins before the ECO) | ec0a090, run 018 record run, electrical |
+| Clock slew | 60 ps at TT (sign-off), 60 ps at every corner (clock report) | sign-off: clocks group 41 of 41; clock report: worst 54.2, 50.2 and 50.7 ps at SS, TT and FF in every mode | ec0a090, run 018 record run, clocks; clock report |
+| IR drop | 3% per rail | 1.89% (13.2 mV) | ec0a090, run 018 record run, ir |
+| DRC, LVS | no class beyond a stock block's; every pin on its net | 0 violations (49,287 markers in 15 rules that stock blocks break too, not judged); LVS passed | ec0a090, run 018 record run, drc, lvs |
+| Power | (no target) | 80.6 mW, of which 55.7 mW in the macros and 7.2 mW in the clock | ec0a090, run 018 record run, power |
+| CDC | every crossing with a listed scheme | passed (82 crossings) | ec0a090, run 018 record run, crossings |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | SHIFT PASS, 0 mismatches in 4,119 bits over 832 cycles; RESET X PASS, 845 checks, 0 unknown | ec0a090, run 018 second ECO |
+| Memory BIST on the final netlist | March C- and mask test pass, planted faults logged | 7 of 7 through the TAP, with three stuck bits and three mask pins logged exactly, and 7 of 7 reset tests, BIST around an `rst_n` reset and resets around AXI writes (22 of 22 production tests, zero-delay simulation). BIST is started from the TAP only, since the register map has no BIST control | ec0a090, production test on run 018 second ECO |
+| TAP on the final netlist | IDCODE, BYPASS, capture, BIST registers, reset | 6 of 6 | ec0a090, production test on run 018 second ECO |
 
 ## Signed off and open
 
-Nothing is signed off. Run 018's `signoff run --record` was started at
-05:06 on the machine alone and stopped in its timing audits, so the
-clocks, sdc, constrained and exceptions groups, the goals, the record and
-the verdict line are not given, and `runs/signoff.csv` is not renewed.
-Every group that had ended
-passed every item of the design: placement, size, structure, grid, design,
-lvs, equiv, macros, power, crossings, coverage, bench (16 of 16),
-parasitics, electrical (25 of 25), slack (every setup, hold, recovery and
-output item in func, bist, shift and jtag at SS, TT and FF), corners, ir,
-routing, gatesim (the final netlist too), drc, mutants and rtl. Each of
-equiv, slack, gatesim and rtl failed only on rows of `signoff/pending` that
-release 1.0 had left and under which nothing failed any more; those rows
-are now removed.
+Release 1.1 is not yet signed off at the release bars. The whole sign-off
+run with `--record` on its final layout ended `SIGNOFF PASS wcb: 27
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record` (runs/018, section 9.3): every group passed, the timing audits
+included, and `runs/signoff.csv` is renewed from it. `signoff/pending` is
+empty. What remains is `make signoff SIGNOFF_FLAGS=--release` in the same
+build at four workers, which takes about 3 hours.
 
-The sign-off was stopped at 06:24 in its func timing audit, which traced
-0.7 ports a second with the machine to itself, so the four audits would
-have taken about five hours. The cause is in the design, not the machine:
-the lookup loop's pins carry hundreds of arrivals each (319 at
-`lane_leader[14]`'s D pin against 5 on an earlier layout), and finding what
-tells them apart is the next step (runs/018, section 1.5).
+The four timing audits took about 75 minutes each one after another at
+three workers; at four workers two run side by side, and at ten or more all
+four (94 minutes in the record run at 13 workers). Thirteen workers ran the
+machine out of memory once, since sign-off's own process reached 19.6 GB
+and the rtl check reads the RTL in 11.2 GB twice at once, so
+`SIGNOFF_THREADS` is 4 (runs/018, section 9.2). The audit's length comes
+from the lookup loop: at `lane_leader[14]`'s D pin the timer keeps all 318
+arrivals that lie within the latest arrival's clock reconvergence credit of
+62.7 ps, which follows from the tree's insertion delay of about 500 ps at
+SS (runs/018, section 10).
 
-`make signoff` then ran the project's own checks on run 018's final
-database. The scan shift simulation, the chain check, the four-state reset
-simulation and the production test (22 of 22) pass, and the chain
-description came out the same as before. The clock report fails at SS (14
-pins over 60 ps, worst 90.5 ps) and at TT (one pin at 60.2 ps), all at the
-macro clock pins, whose drivers the ECO's lead step sized down to set the
-lead at FF without timing SS; at FF it passes, with every macro clock lead
-between 35.0 and 43.5 ps. That is the `clock_report` row of
-`signoff/pending`. What remains for release 1.1 is the lead step kept to
-drivers that meet the slew at SS, the audit's arrivals, a finished
-sign-off with its verdict, and `signoff run signoff/wcb.toml --release`.
+The project's own checks on the final layout pass: the clock report in
+every mode at SS, TT and FF, the scan shift simulation, the chain check,
+the four-state reset simulation, the production test (22 of 22) and the
+design report. The hand-off views were rebuilt (`VIEWS PASS`), now without
+the input drive in the timing models.
 
 The following limits and weaknesses are known besides the open items:
 
@@ -161,28 +156,34 @@ The following limits and weaknesses are known besides the open items:
   tree's insertion delay of about 500 ps at SS. Hold after the tree is not
   met (-50.9 ps at FF, with the resizer at its 10% buffer cap), so the ECO
   carries the rest on extracted parasitics (runs/018, section 3).
-- Hold in shift mode at FF is met by 0.2 ps (`u_mbist.locate_valid`), and
-  the smallest macro clock lead that the ECO set is 33.6 ps against the
-  band's 32 ps, both on the ECO's extraction.
-- The sign-off's timing audits trace the paths from each port one at a
-  time in one thread, and on run 018's layout each search takes about 2 s
-  against 0.23 s on an earlier layout, because the lookup loop's pins carry
-  hundreds of arrivals each (runs/018, section 1.5); until that is found, a
-  full sign-off takes about five hours beyond the other groups.
+- Hold in shift mode at FF is met by 0.1 ps (`rst_n` into
+  `u_mbist.locate_valid`), since the flow's constraints do not carry shift
+  mode's minimum input delay on `rst_n`; the smallest macro clock lead at
+  FF is 34.8 ps against the band's 32 ps.
+- The ECO's lead step judges the slew of a delay buffer that it puts ahead
+  of a macro clock driver at FF only; none is in release 1.1's layout.
 
 ## Release 1.1
 
-Release 1.1 is the layout of run 018 (`runs/018_release_1_1.rst`): the RTL
-of commit 8a633a0 with the flow of commit d51549a, the last commit that
-changed a stage, built from a clean clone in one build folder. Synthesis to
-placement ran at commit 0ee0f32, the clock tree and routes at daef0de, and
-the ECO, finish, views and pictures at d51549a; the commits between them
-change no input of a stage that had already run, so a clean clone of
-d51549a runs every stage on the same inputs (this was not rebuilt to
-show it). The hand-off views were made by `make views` from its
-final database (`VIEWS PASS`) and the routed picture by `make pictures`.
-Its sign-off was stopped in its timing audits (section above), so there is
-no verdict and no `--release` run yet, and release 1.1 is not signed off.
+Release 1.1 is commit c33a46c: the RTL of commit 8a633a0 with the flow of
+commit e801135, the last commit that changed a stage (the ECO's macro lead
+step), the timing views written without input drive (commit c37a620),
+sign-off at four workers and the renewed `runs/signoff.csv`. Its layout is
+run 018's (`runs/018_release_1_1.rst`). Run 018's first build folder was
+lost with its machine, and `make finish` in a clean clone of commit
+ec0a090 built it again: every stage to the detailed route repeated run
+018's figures exactly (section 8.1), and the ECO ran with the new lead
+step. The hand-off views were made by `make views` from that final
+database (`VIEWS PASS`) and the routed picture by `make pictures`.
+
+| Run | Result |
+|---|---|
+| Record run (`signoff run -j 13 --record`, 11:30 to 13:13) | `SIGNOFF PASS wcb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` |
+| Release run (`make signoff SIGNOFF_FLAGS=--release`) | not run yet |
+| Clock report, every mode at SS, TT and FF | pass |
+| Production test on the final netlist | 22 of 22 |
+
+Release 1.1 is signed off only once the release run gives `SIGNOFF PASS`.
 
 ## Release 1.0
 
@@ -212,7 +213,7 @@ models.
 | `make synth floorplan place` | synthesis and the placement stages |
 | `make cts grt route finish` | the back-end stages one at a time (build/flow/results) |
 | `make eco`, then `make finish FINISH_FROM=5_eco.odb` | the timing ECO on the routed database (flow/eco.tcl), then fill and GDS from it |
-| `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml`, the production tests and the project's own checks |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml` at four workers (`SIGNOFF_THREADS`; about 3 hours on release 1.1, most of it in the timing audits), the production tests and the project's own checks |
 | `make production_test` | memory BIST, BIST around a reset, TAP tests and the scan chains on the final netlist; `bash scripts/production_test.sh DATABASE` runs them on another database |
 | `make views` | the hand-off views in build/flow/views, each loaded by its tool (below) |
 | `make pictures` | the routed picture of the final GDS (KLayout module of `$PYTHON_EXE`, no display needed) and the placement picture with the units' colours |
@@ -242,8 +243,11 @@ from `constraints/wcb_func.sdc`, `wcb_bist.sdc`, `wcb_shift.sdc` and
 
 `make views` builds the views from `6_final.odb` and `6_final.gds` and loads
 each with `scripts/check_views.sh`. They are built, not committed, and were
-last built from the final database of run 018 (release 1.1) at commit
-d51549a, where every view loaded and the check printed `VIEWS PASS`.
+last built from release 1.1's final database (run 018, second ECO) with the
+views script of commit c37a620, where every view loaded and the check
+printed `VIEWS PASS`. The timing models are written from the func
+constraints without their input drive, so the chip's own drivers are not
+counted twice.
 
 | View | Files | Loaded by |
 |---|---|---|
