@@ -228,11 +228,11 @@ and the chain check then run together on `3_2_place_stitched.odb`, and
 detailed placement and setup repair are left to `make place`. Each target is
 timed and counted, a target that an earlier failure kept from running counts
 as failed, and the last line gives the counts. On a clean clone of commit
-daef0de with an empty home folder, `.ci/run` took 18.5 minutes and printed
-`ci: 7 passed, 0 failed`: synthesis 610 s, floorplan 8 s, global placement
-378 s, early sign-off 112 s, the floorplan and chain checks 2 s and 1 s, and
-the function checks 366 s beside them, while run 018's detailed route
-shared the machine. The commits after it change only the ECO and documents.
+c33a46c with an empty home folder, `.ci/run` took 18.7 minutes and printed
+`ci: 7 passed, 0 failed`: synthesis 608 s, floorplan 8 s, global placement
+379 s, early sign-off 123 s, the floorplan and chain checks 2 s and 1 s, and
+the function checks 364 s beside them, with clock tree trials at 4 threads on
+the machine. The commits after it change only documents.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
