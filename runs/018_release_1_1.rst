@@ -319,7 +319,7 @@ following groups ended, with their times from the start.
 ==============  ==========  =========  ============================================
 Group           Result      Time       Note
 ==============  ==========  =========  ============================================
-lock            N/A         0 s        the clone has no ../shared/lock
+lock            N/A         0 s        no locked copy beside the clone, so nothing compared
 placement       PASS        23 s
 size            PASS        28 s       49,223 of the 100,000 cells planned
 structure       PASS        30 s
@@ -667,7 +667,7 @@ with their times from the start.
 ==============  ==========  =========  ============================================
 Group           Result      Time       Note
 ==============  ==========  =========  ============================================
-lock            N/A         0 s        the clone has no ../shared/lock
+lock            N/A         0 s        no locked copy beside the clone, so nothing compared
 placement       PASS        25 s
 size            PASS        27 s       49,223 of the 100,000 cells planned
 structure       PASS        31 s
