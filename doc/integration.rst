@@ -30,7 +30,8 @@ equivalent to the synthesized netlist and to the RTL. Release 1.1's final
 database repeats run 018 up to the route and runs the timing ECO again, with
 the macro clock drivers held to sizes whose slew stays within 57 ps at SS, TT
 and FF (run 018, second ECO). The clock insertion delays of section 2.1 are
-read from it. The block is not signed off.
+read from it. Its release run ended ``SIGNOFF PASS`` (run 018, section 9.4),
+so release 1.1 is signed off.
 
 2. Clocks
 =========

@@ -707,9 +707,82 @@ at ``-j 3``. The run's last line::
 Sign-off's timing gives setup +4.7 ps at SS in func, bist and jtag, +178.7
 ps at TT and +261.5 ps at FF, and hold +21.5, +12.3 and +6.5 ps in those
 modes and +21.3, +8.2 and +0.1 ps in shift, the figures of the ECO's mode
-checks (section 8.3). The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` in this build at four workers, has not been run.
-It takes about 3 hours (two pairs of audits) on the machine alone.
+checks (section 8.3). The release run is section 9.4.
+
+9.4 Release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in the same build, from the
+clean clone at commit 766653b, whose stages are those of the release commit
+c33a46c (``make -n signoff`` listed only the sign-off recipe, so no stage
+was built again). Sign-off (``signoff run signoff/wcb.toml -j 4 --release``)
+ran from 14:03:39 to 17:40:33, and the project's own checks after it until
+18:08:46. A first start at 13:56 was stopped after 7 minutes, since the
+clone had no locked copy beside it and its lock group read not applicable;
+with the copy in place the lock group compared the locked files. The
+following groups ended, with their times from the start.
+
+==============  ==========  =========  ============================================
+Group           Result      Time       Note
+==============  ==========  =========  ============================================
+lock            PASS        0 s        3 of 3: the locked files match
+placement       PASS        25 s
+size            PASS        26 s
+structure       PASS        29 s
+grid            PASS        40 s
+design          PASS        42 s
+crossings       PASS        122 s
+lvs             PASS        146 s
+macros          PASS        431 s
+equiv           PASS        744 s      6 of 6, scan outputs not compared
+bench           PASS        969 s      16 of 16
+coverage        PASS        1,174 s
+power           PASS        1,279 s    80.603 mW
+parasitics      PASS        1,390 s
+electrical      PASS        1,390 s    25 of 25
+slack           PASS        1,393 s    84 of 84
+corners         PASS        1,393 s
+routing         PASS        1,397 s
+ir              PASS        1,603 s
+gatesim         PASS        1,987 s    24 of 24
+drc             PASS        2,036 s
+mutants         PASS        2,311 s
+rtl             PASS        2,742 s    6 of 6
+exceptions      PASS        13,011 s   3 of 3
+clocks          PASS        13,011 s   41 of 41
+constrained     PASS        13,011 s   33 of 33
+sdc             PASS        13,014 s   39 of 39
+goals           PASS        0 s        10 of 10, printed at the end
+record          PASS        0 s        21 of 21: every figure equals runs/signoff.csv
+==============  ==========  =========  ============================================
+
+The audits ran two at a time, func and bist from 14:26 to 16:04 and jtag
+and shift from 16:04 to 17:40, about 97 minutes a pair. The figures equal
+those of the record run: setup +4.736 ps, hold +0.114 ps, 80.603 mW, 81,736
+timed endpoints. The run's last line::
+
+  SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is signed off at the release bars.
+
+The memory poller (5 s, ``VmHWM`` of each large process) read sign-off's
+own process at 23.8 GB at most (19.6 GB in the record run), and 40.3 GB in
+use by sign-off alone at 14:19, with its process at 21.8 GB, the equivalence
+proof at 10.4 GB and a routing tile at 8.1 GB. Two trials of the next
+release's tree (4 threads each, their tree and global route steps, 1.5 GB
+each) ran beside it, and at 14:17 to 14:19 and 14:24 the machine had about
+5.5 GB free (42.9 GB in use at most), under the 6 GB that were to stay
+spare, for under a minute each time. No route or ECO ran beside it.
+
+The project's own checks after sign-off: the scan report
+(its chain description equal to the committed one), ``SHIFT PASS`` (0
+mismatches in 4,119 bits over 832 cycles), ``CHECK PASS``, ``RESET X PASS``
+(845 checks, 0 unknown), ``PRODUCTION PASS`` (22 tests), the clock report
+passing in func, bist, shift and jtag at SS, TT and FF (worst slew 54.2, 50.2
+and 50.7 ps; bist and west 27.7 ps apart at SS, over the report's 25 ps
+target, which it counts and does not fail, as in section 8.4) and the
+design report (51.9% utilization, 71,355 placed instances, SLVT 1.5% of the
+cells). ``make signoff`` ended with status 0.
 
 10. Arrivals in the lookup loop
 ===============================
@@ -752,12 +825,14 @@ changes.
 11. Open
 ========
 
-- ``make signoff SIGNOFF_FLAGS=--release`` on this final layout, in the
-  same build, has not been run (section 9.3). Until its verdict is given,
-  release 1.1 is not signed off at the release bars.
 - The whole run at ``-j 13`` ran the machine out of memory once (section
   9.2); the rtl check passed on its other reads after its read_slang read
-  was ended. The release run at four workers repeats that check whole.
+  was ended. The release run at four workers repeated that check whole and
+  passed it (section 9.4).
+- In the release run sign-off's own process reached 23.8 GB, above the
+  19.6 GB that section 9.2 counted, and with two tree trials beside it the
+  machine had about 5.5 GB free for under a minute, under the 6 GB to be
+  kept spare (section 9.4).
 - Shift-mode hold at FF is met by 0.1 ps on ``rst_n``, whose shift-mode
   input delay the flow's constraints do not carry (section 8.3).
 - The lead step judges a delay buffer's slew at FF only (section 8.2).

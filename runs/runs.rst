@@ -85,4 +85,6 @@ ECO's own check (x) over the four modes; its sign-off is in its record.
 Run 018r is run 018 built again from a clean clone of commit ec0a090, the
 same figures to the detailed route, with the second ECO's macro lead step;
 its row is the whole sign-off run with ``--record`` (SIGNOFF PASS), whose
-hold is the worst over the four modes at SS, TT and FF (+).
+hold is the worst over the four modes at SS, TT and FF (+). The release
+run (``--release``) in the same build ended SIGNOFF PASS with the same
+figures.

@@ -23,8 +23,10 @@ sizes that meet the clock slew at SS, TT and FF (the second ECO,
 `--record` on it, at commit ec0a090 with the views change of commit
 c37a620, ended `SIGNOFF PASS wcb: 27 passed` and renewed
 `runs/signoff.csv`. The release run, `make signoff SIGNOFF_FLAGS=--release`
-in the same build, has not been run yet, so release 1.1 is not signed off
-at the release bars. Every mode (func, bist, shift, jtag) meets setup and
+in the same build (runs/018, section 9.4), ended `SIGNOFF PASS wcb: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the
+locked files compared and every figure equal to `runs/signoff.csv`:
+release 1.1 is signed off. Every mode (func, bist, shift, jtag) meets setup and
 hold at SS, TT and FF in sign-off's timing, the worst setup being +4.7 ps
 at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
 report passes in every mode at every corner.
@@ -81,20 +83,25 @@ gives, and rebuilt with the second ECO at commit ec0a090 (section 8).
 
 ## Signed off and open
 
-Release 1.1 is not yet signed off at the release bars. The whole sign-off
-run with `--record` on its final layout ended `SIGNOFF PASS wcb: 27
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-record` (runs/018, section 9.3): every group passed, the timing audits
-included, and `runs/signoff.csv` is renewed from it. `signoff/pending` is
-empty. What remains is `make signoff SIGNOFF_FLAGS=--release` in the same
-build at four workers, which takes about 3 hours.
+Release 1.1 is signed off. The release run, `make signoff
+SIGNOFF_FLAGS=--release` in the build of its final layout at four workers
+(14:03 to 17:40 for sign-off), ended `SIGNOFF PASS wcb: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults` (runs/018, section
+9.4): every group passed, the lock and the record included, the timing
+audits two at a time in about 97 minutes a pair. The whole run with
+`--record` before it had renewed `runs/signoff.csv` (section 9.3).
+`signoff/pending` is empty.
 
 The four timing audits took about 75 minutes each one after another at
 three workers; at four workers two run side by side, and at ten or more all
 four (94 minutes in the record run at 13 workers). Thirteen workers ran the
 machine out of memory once, since sign-off's own process reached 19.6 GB
 and the rtl check reads the RTL in 11.2 GB twice at once, so
-`SIGNOFF_THREADS` is 4 (runs/018, section 9.2). The audit's length comes
+`SIGNOFF_THREADS` is 4 (runs/018, section 9.2). In the release run at four
+workers sign-off's own process reached 23.8 GB and sign-off alone 40.3 GB;
+with two tree trials of the next release beside it (3.0 GB), the machine
+had about 5.5 GB free for under a minute, under the 6 GB meant to stay
+spare (section 9.4). The audit's length comes
 from the lookup loop: at `lane_leader[14]`'s D pin the timer keeps all 318
 arrivals that lie within the latest arrival's clock reconvergence credit of
 62.7 ps, which follows from the tree's insertion delay of about 500 ps at
@@ -179,11 +186,11 @@ database (`VIEWS PASS`) and the routed picture by `make pictures`.
 | Run | Result |
 |---|---|
 | Record run (`signoff run -j 13 --record`, 11:30 to 13:13) | `SIGNOFF PASS wcb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` |
-| Release run (`make signoff SIGNOFF_FLAGS=--release`) | not run yet |
-| Clock report, every mode at SS, TT and FF | pass |
-| Production test on the final netlist | 22 of 22 |
+| Release run (`make signoff SIGNOFF_FLAGS=--release`, sign-off 14:03 to 17:40) | `SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| Clock report, every mode at SS, TT and FF | pass, after the record run and again after the release run |
+| Production test on the final netlist | 22 of 22, after the record run and again after the release run |
 
-Release 1.1 is signed off only once the release run gives `SIGNOFF PASS`.
+Release 1.1 is signed off: the release run gave `SIGNOFF PASS`.
 
 ## Release 1.0
 
