@@ -763,7 +763,9 @@ timed endpoints. The run's last line::
 
   SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.1 is signed off at the release bars.
+Release 1.1 is signed off at the release bars. The group lines, the
+verdict and the own checks' result lines are copied from the run's log in
+``runs/018_release_run.txt``.
 
 The memory poller (5 s, ``VmHWM`` of each large process) read sign-off's
 own process at 23.8 GB at most (19.6 GB in the record run), and 40.3 GB in
