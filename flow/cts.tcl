@@ -4,8 +4,8 @@
 
 # Three sessions, run in this order by make cts:
 #
-#   tree   the branches, the clock tree, its slew, balance and macro clock
-#          lead, with both corners loaded
+#   tree   the branches, their trees, the trunk, slew, balance and macro
+#          clock lead, with both corners loaded
 #   slow   design-rule repair at the slow corner alone
 #   fast   hold repair at the fast corner alone
 #
@@ -34,66 +34,6 @@ proc report_corner {label} {
   report_tns
   report_design_area
 }
-
-# ==============================================================================
-# Repair at one corner
-# ==============================================================================
-
-if {$step in {slow fast}} {
-  set files [expr {$step eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
-  foreach file $files { read_liberty $file }
-  setup_design [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_1_cts_tree.odb" : "$::env(RESULTS_DIR)/4_2_cts_slow.odb"}]
-
-  # Port budgets count from the mean register arrival once the tree is built.
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  report_corner "$step corner, before repair"
-
-  if {$step eq "slow"} {
-    repair_design
-    # No setup repair here. With the measured 110 ps margin the resizer made
-    # no progress on its first endpoint in 25 minutes, whether it might
-    # buffer or only size cells, and once aborted in its journal (odb
-    # commitEco) as it had at global route. Placement repaired against the
-    # same margin, and the ECO repairs setup on extracted parasitics.
-  } else {
-    source flow/port_nets.tcl
-    puts "Port nets kept from the hold repair: [keep_port_nets 1]"
-    # A hold repair that reaches its buffer limit leaves the rest to the ECO
-    # on the routed database, so the flow goes on to routing.
-    if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10} message]} {
-      puts "WARNING: hold repair after the tree stopped: $message"
-    }
-    keep_port_nets 0
-  }
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-  report_corner "$step corner, repaired"
-  write_db [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_2_cts_slow.odb" : "$::env(RESULTS_DIR)/4_cts.odb"}]
-  exit
-}
-
-# ==============================================================================
-# Design and corners
-# ==============================================================================
-
-define_corners slow fast
-foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
-foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
-
-setup_design $::env(PLACED_ODB)
-read_sdc $::env(FLOW_SDC)
-
-set block       [ord::get_db_block]
-set root_net    [[$block findBTerm clk] getNet]
-set tree_buffer  BUFx12_ASAP7_75t_L
-set skew_buffer  BUFx4_ASAP7_75t_L
-# A macro clock pin loads 25 fF, so a BUFx12 on the two pins of one macro
-# reached 72 ps of slew at SS: each pin gets a buffer of its own.
-set macro_buffer BUFx12_ASAP7_75t_L
 
 # ==============================================================================
 # Helpers
@@ -223,6 +163,103 @@ proc delay_pins {pins cell} {
 }
 
 # ==============================================================================
+# Repair at one corner
+# ==============================================================================
+
+# The ECO's lead step brings every macro clock pin to 40 ps ahead of its
+# column port registers on the routed layout's extraction. A macro input
+# whose hold that lead brings to the margin is left out of the hold repair
+# here, so that the write path is not loaded with buffers that the lead
+# makes needless (run 018: 1,367). The exception lives in this session,
+# and this session's report after the repair leaves those pins out.
+proc leave_macro_inputs {lead_goal margin} {
+  set count 0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] getName] ne "fakeregfile_64x64"} continue
+    set name [plain_name $macro]
+    set registers [column_port_registers $macro]
+    if {![llength $registers]} continue
+    set register_arrival [mean_arrival $registers min]
+    set pins {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [is_clock_pin $iterm]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      set clock_pin [expr {[string index $pin_name 0] eq "r" ? "rclk" : "wclk"}]
+      set gain [expr {$lead_goal - ($register_arrival - [clock_arrival $name/$clock_pin min])}]
+      set pin [get_pins -quiet $name/$pin_name]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $margin || $slack + $gain < $margin} continue
+      lappend pins $pin
+    }
+    if {[llength $pins]} {
+      set_false_path -hold -to $pins
+      incr count [llength $pins]
+    }
+  }
+  return $count
+}
+
+if {$step in {slow fast}} {
+  set files [expr {$step eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  foreach file $files { read_liberty $file }
+  setup_design [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_1_cts_tree.odb" : "$::env(RESULTS_DIR)/4_2_cts_slow.odb"}]
+
+  # Port budgets count from the mean register arrival once the tree is built.
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_corner "$step corner, before repair"
+
+  if {$step eq "slow"} {
+    repair_design
+    # No setup repair here. With the measured 110 ps margin the resizer made
+    # no progress on its first endpoint in 25 minutes, whether it might
+    # buffer or only size cells, and once aborted in its journal (odb
+    # commitEco) as it had at global route. Placement repaired against the
+    # same margin, and the ECO repairs setup on extracted parasitics.
+  } else {
+    source flow/port_nets.tcl
+    puts "Port nets kept from the hold repair: [keep_port_nets 1]"
+    puts "Macro inputs left to the ECO's lead step: [leave_macro_inputs 40.0 $::env(CTS_HOLD_MARGIN)]"
+    # A hold repair that reaches its buffer limit leaves the rest to the ECO
+    # on the routed database, so the flow goes on to routing.
+    if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10} message]} {
+      puts "WARNING: hold repair after the tree stopped: $message"
+    }
+    keep_port_nets 0
+  }
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_corner "$step corner, repaired"
+  write_db [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_2_cts_slow.odb" : "$::env(RESULTS_DIR)/4_cts.odb"}]
+  exit
+}
+
+# ==============================================================================
+# Design and corners
+# ==============================================================================
+
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+
+setup_design $::env(PLACED_ODB)
+read_sdc $::env(FLOW_SDC)
+
+set block       [ord::get_db_block]
+set root_net    [[$block findBTerm clk] getNet]
+# At SS a BUFx12f takes 30 ps into 23 fF, where a BUFx12 takes 37 ps, for
+# twice the input capacitance (2.26 fF).
+set tree_buffer  BUFx12f_ASAP7_75t_L
+set skew_buffer  BUFx12f_ASAP7_75t_L
+# A macro clock pin loads 25 fF, so a BUFx12 on the two pins of one macro
+# reached 72 ps of slew at SS: each pin gets a buffer of its own.
+set macro_buffer BUFx12_ASAP7_75t_L
+
+# ==============================================================================
 # First-level branches
 # ==============================================================================
 
@@ -257,7 +294,8 @@ foreach inst [$block getInsts] {
 # latches stand exactly where chains cross branches. Untagged sinks (clock
 # gates, non-scan cells) follow the same rules by name, and the rest hang on
 # the entry array branch, the core trunk. The AXI clock gate stays on the
-# root as the head of its own branch.
+# root as the head of its own branch, and every other clock gate stands
+# beside the head of its branch (below).
 set branch_rules {
   bist  {^u_mbist[./]}
   lane  {^[^./]*lane[^./]*[./]}
@@ -275,11 +313,13 @@ proc scan_branch {inst} {
 
 set axi_gate  ""
 set branch_of [dict create]
+set gates_of  [dict create]
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal] || $iterm in $macro_pins} continue
   set inst [$iterm getInst]
   set name [plain_name $inst]
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_reset* $name]} {
+  set is_gate [string match ICG* [[$inst getMaster] getName]]
+  if {$is_gate && [string match u_clock_reset* $name]} {
     set axi_gate $inst
     continue
   }
@@ -293,27 +333,59 @@ foreach iterm [$root_net getITerms] {
       }
     }
   }
-  dict lappend branch_of $branch $iterm
+  if {$is_gate} {
+    dict lappend gates_of $branch $inst
+  } else {
+    dict lappend branch_of $branch $iterm
+  }
 }
 if {[llength $macro_pins]} { dict set branch_of macros $macro_pins }
 
-# One buffer heads each branch, at the centroid of its sinks.
+# A gate that hangs on its branch's tree adds that tree's depth to its own
+# subtree, and its registers then set the branch's latest arrival: in run
+# 018's netlist the east branch's eight gates hold 2,705 of its 3,688
+# registers (drain slots, drain output, fill data, columns 4 to 7). Every
+# gate therefore stands beside its branch head and takes the clock from the
+# same feeder, so that the tree below the gate runs beside the head's tree
+# instead of after it. The head and its gates stand at the centroid of all
+# the branch's registers, gated ones included.
+proc gated_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 set branch_heads [dict create]
-dict for {branch iterms} $branch_of {
-  set head [odb::dbInst_create $block $buffer_master clk_branch_$branch]
-  set net  [odb::dbNet_create $block clk_branch_${branch}_net]
-  $net setSigType CLOCK
-  $head setLocation {*}[sink_centroid $iterms]
-  $head setPlacementStatus PLACED
-  [$head findITerm A] connect $root_net
-  [$head findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
+set gate_heads [dict create]
+foreach branch [lsort -unique [concat [dict keys $branch_of] [dict keys $gates_of]]] {
+  set iterms [expr {[dict exists $branch_of $branch] ? [dict get $branch_of $branch] : {}}]
+  set gates  [expr {[dict exists $gates_of $branch] ? [dict get $gates_of $branch] : {}}]
+  set placed $iterms
+  foreach gate $gates { lappend placed {*}[gated_sinks $gate] }
+  set location [sink_centroid $placed]
+
+  if {[llength $iterms]} {
+    set head [odb::dbInst_create $block $buffer_master clk_branch_$branch]
+    set net  [odb::dbNet_create $block clk_branch_${branch}_net]
+    $net setSigType CLOCK
+    $head setLocation {*}$location
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $root_net
+    [$head findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set branch_heads $branch clk_branch_$branch/A
   }
-  dict set branch_heads $branch clk_branch_$branch/A
-  puts "Branch $branch: [llength $iterms] sinks"
+  foreach gate $gates {
+    $gate setLocation {*}$location
+    dict set gate_heads [plain_name $gate] [list $branch [plain_name $gate]/CLK]
+  }
+  puts "Branch $branch: [llength $iterms] sinks on the head, [llength $gates] clock gates beside it"
 }
 if {$axi_gate ne ""} {
   dict set branch_heads axi [plain_name $axi_gate]/CLK
@@ -339,74 +411,90 @@ puts "Clock gates upsized: $gates_upsized"
 detailed_placement
 
 # ==============================================================================
-# Clock tree
+# Branch trees
 # ==============================================================================
 
-# The branch heads are sinks of the root tree, which counts the insertion
-# delay of the tree below each of them.
+# The builder makes one tree below each branch head and, above them, a root
+# tree from clk to the heads. The root tree is replaced by the trunk below.
 repair_clock_inverters
-# Leaf clusters of 12 sinks within 24 um keep a leaf net near 20 fF, which a
-# BUFx12 drives within about 45 ps at SS.
+# A leaf cluster of 20 sinks within 30 um loads its buffer with about
+# 20 fF, which a BUFx12f drives in 30 ps at SS with 30 ps of slew, so the
+# clusters are larger than run 018's 12 and the tree one level shallower.
 clock_tree_synthesis \
   -root_buf $tree_buffer \
   -buf_list $tree_buffer \
+  -sink_clustering_buffer $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 24 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
   -balance_levels \
   -repair_clock_nets
 
 # ==============================================================================
-# Trunk and net length
+# Root tree removed
 # ==============================================================================
 
-# The port's driving cell (a BUFx2 in the constraints) reached 136 ps of slew
-# at SS on the wire from clk to the root buffer and 66 ps from jtag_tck, so
-# one tree buffer stands at each clock pin and drives the trunk.
-set dbu [$block getDbUnitsPerMicron]
-foreach port {clk jtag_tck} {
-  set bterm [$block findBTerm $port]
-  set pin_box [$bterm getBBox]
-  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-    [expr {[$pin_box yMin] / double($dbu) - 2.0}]]
-  set loads {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [pin_name $iterm] }
-  }
-  insert_buffer -buffer_cell $tree_buffer -net [get_nets $port] -load_pins [get_pins $loads] \
-    -location $location -buffer_name ${port}_trunk -net_name ${port}_trunk_net
+# Run 018's root tree held 26 buffers between the clk pin and the heads,
+# with the builder's delay chains ahead of early heads, and the branches
+# parted at the root. Every buffer above a head goes, with the dummy loads
+# that the builder hung on those nets.
+set head_insts {}
+dict for {branch head} $branch_heads {
+  lappend head_insts [find_inst [file dirname $head]]
+}
+dict for {gate entry} $gate_heads {
+  lappend head_insts [find_inst $gate]
 }
 
-# Runs 006 and 007 left clock nets of 100 to 200 um on M3 to M5, each driven
-# by one BUFx12, whose far ends reached 104 ps of slew at SS. A BUFx12 drives
-# 45 um of M5 (0.9 kohm, 8 fF) and its loads within about 40 ps at SS, so
-# every clock net is buffered down to that length.
-set clock_net_length 45
-repair_clock_nets -max_wire_length $clock_net_length
-detailed_placement
-
-# The tree builder pads some branches with chains of delay buffers: the AXI
-# gate's input, timed as a clock of its own, came out 180 ps later than the
-# registers of clk, and the macro branch as late as the registers. Both
-# chains go, so that the branch balance sets the AXI branch and the macros
-# stay ahead of their column port registers.
-proc delay_buffers_ahead {pin} {
-  set chain {}
-  while {1} {
-    set net [$pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    if {$loads != 1 || ![string match delaybuf* [$inst getName]]} break
-    lappend chain [$inst getName]
-    set pin [$inst findITerm A]
+proc cells_above_heads {net heads} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst in $heads} continue
+    set master [[$inst getMaster] getName]
+    if {[string match clkload* [$inst getName]]} {
+      lappend found $inst
+    } elseif {[string match BUF* $master]} {
+      lappend found $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[cells_above_heads $output $heads] }
+    }
   }
-  return $chain
+  return $found
 }
 
-# Every buffer of the tree below a net, delay buffers or not.
+# remove_buffers strips every buffer of the design when its argument is
+# empty or matches nothing, so the count is checked.
+proc remove_counted {names label} {
+  if {![llength $names]} return
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$names
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "$label: removed $removed buffers, expected [llength $names]"
+  }
+}
+
+set root_buffers {}
+set root_loads 0
+foreach inst [cells_above_heads $root_net $head_insts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr root_loads
+  } else {
+    lappend root_buffers [$inst getName]
+  }
+}
+remove_counted $root_buffers "Root tree"
+puts "Root tree removed: [llength $root_buffers] buffers, $root_loads dummy loads"
+
+# The tree that the builder made below the macro head spans the whole macro
+# field: in the first run it put 100 to 175 ps at the fast corner between
+# the head and the macro pins, so that the macros were clocked up to 62 ps
+# after their column port registers. It goes, and each macro clock pin gets
+# one buffer of its own instead.
 proc tree_buffers_below {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -419,41 +507,20 @@ proc tree_buffers_below {net} {
   return $found
 }
 
-set padding {}
-if {$axi_gate ne ""} {
-  lappend padding {*}[delay_buffers_ahead [$axi_gate findITerm CLK]]
-}
-# The tree that the builder made below the macro head spans the whole macro
-# field: in the first run it put 100 to 175 ps at the fast corner between
-# the head and the macro pins, so that the macros were clocked up to 62 ps
-# after their column port registers. It goes with the delay padding, and
-# each macro gets one buffer of its own at its clock pins instead.
-if {[dict exists $branch_heads macros]} {
-  set macro_head [$block findInst clk_branch_macros]
-  lappend padding {*}[delay_buffers_ahead [$macro_head findITerm A]]
-  lappend padding {*}[tree_buffers_below [[$macro_head findITerm Y] getNet]]
-}
-
-# remove_buffers strips every buffer of the design when its argument is
-# empty or matches nothing, so the count is checked.
-if {[llength $padding]} {
-  set before [llength [$block getInsts]]
-  remove_buffers {*}$padding
-  set removed [expr {$before - [llength [$block getInsts]]}]
-  if {$removed != [llength $padding]} {
-    error "Delay padding: removed $removed buffers, expected [llength $padding]"
-  }
-}
-puts "Delay padding and macro subtree removed: [llength $padding] buffers"
-
-# One buffer for each macro, just outside its clock pins on the left edge.
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
 if {[dict exists $branch_heads macros]} {
-  set dbu [$block getDbUnitsPerMicron]
+  set macro_head [$block findInst clk_branch_macros]
+  set macro_tree [tree_buffers_below [[$macro_head findITerm Y] getNet]]
+  remove_counted $macro_tree "Macro subtree"
+  puts "Macro subtree removed: [llength $macro_tree] buffers"
+
+  # One buffer for each macro clock pin, just outside the pin on the left edge
   set macro_net [get_full_name [get_nets -of_objects [get_pins clk_branch_macros/Y]]]
   foreach macro $macros {
     set name [plain_name $macro]
@@ -462,18 +529,145 @@ if {[dict exists $branch_heads macros]} {
       if {[$iterm getNet] eq "NULL"} continue
       lassign [iterm_center $iterm] px py
       set location [list [expr {double($px) / $dbu - 3.0}] [expr {double($py) / $dbu}]]
-      set number [incr ::macro_buffers]
+      incr macro_buffers
       insert_buffer -buffer_cell $macro_buffer -net [get_nets $macro_net] -load_pins [get_pins [list $name/$pin]] \
-        -location $location -buffer_name clk_macro_$number -net_name clk_macro_net_$number
+        -location $location -buffer_name clk_macro_$macro_buffers -net_name clk_macro_net_$macro_buffers
     }
   }
-  puts "Macro clock buffers: $::macro_buffers"
+  puts "Macro clock buffers: $macro_buffers"
 }
-set macro_buffers [expr {[info exists ::macro_buffers] ? $::macro_buffers : 0}]
 
-# The macro branch spans the height of the field, so it is buffered to the
-# same net length as the tree.
+# ==============================================================================
+# Net length
+# ==============================================================================
+
+# Runs 006 and 007 left clock nets of 100 to 200 um on M3 to M5, each driven
+# by one BUFx12, whose far ends reached 104 ps of slew at SS. A BUFx12 drives
+# 45 um of M5 (0.9 kohm, 8 fF) and its loads within about 40 ps at SS, so
+# every clock net below the heads is buffered down to that length. The
+# repair runs before the trunk is built, and what it put on the root net
+# goes again.
+set clock_net_length 45
 repair_clock_nets -max_wire_length $clock_net_length
+set root_buffers [lmap inst [cells_above_heads $root_net $head_insts] {$inst getName}]
+remove_counted $root_buffers "Root net repair"
+puts "Root net repair buffers removed: [llength $root_buffers]"
+detailed_placement
+
+# ==============================================================================
+# Trunk
+# ==============================================================================
+
+# The trunk runs straight down from the clk pin to a tap at the sinks' mean
+# height, where its last buffer drives one feeder for each branch, and each
+# feeder carries the clock out to its branch's head and gates. Every branch
+# so starts the same number of stages below the pin, and nothing on the
+# trunk delays one branch against another. The last trunk buffer stands at
+# the tap, since its feeders load it with about 16 fF: 45 um of wire
+# between them put 16 ps of wire delay and 54 ps of slew there on a trial
+# placement, and the pin buffer drives the long wire to a single load
+# instead. A BUFx16f is the fastest buffer at SS into 10 to 30 fF (31 ps
+# into 23 fF, against 32 for a BUFx24 and 37 for a BUFx12).
+set trunk_buffer  BUFx16f_ASAP7_75t_L
+set feeder_buffer BUFx16f_ASAP7_75t_L
+set trunk_reach   90.0
+
+set bterm   [$block findBTerm clk]
+set pin_box [$bterm getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y   [expr {[$pin_box yMin] / double($dbu) - 2.0}]
+
+set weight 0
+set sum_y 0.0
+dict for {branch iterms} $branch_of {
+  lassign [sink_centroid $iterms] -  centroid_y
+  incr weight [llength $iterms]
+  set sum_y [expr {$sum_y + [llength $iterms] * $centroid_y / double($dbu)}]
+}
+set tap_y [expr {$sum_y / $weight}]
+set segments [expr {max(1, int(ceil(($pin_y - $tap_y) / $trunk_reach)))}]
+puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $pin_y $tap_y $segments]
+
+# The head and gate pins, each on the root net now
+set head_pins {}
+set feeder_loads [dict create]
+dict for {branch head} $branch_heads {
+  lappend head_pins $head
+  dict lappend feeder_loads $branch $head
+}
+dict for {gate entry} $gate_heads {
+  lassign $entry branch pin
+  lappend head_pins $pin
+  dict lappend feeder_loads $branch $pin
+}
+
+# insert_buffer appends a number to the names that it is given, so each new
+# trunk cell is found as the driver of one of its loads and named again.
+proc name_driver {load name} {
+  set net [[[find_inst [file dirname $load]] findITerm [file tail $load]] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  $driver rename $name
+  $net rename ${name}_net
+  return ${name}_net
+}
+
+# A port buffer that placement left on clk becomes the pin buffer.
+set trunk_cells {}
+set port_net [[$block findBTerm clk] getNet]
+if {$root_net ne $port_net} {
+  set pin_buffer [[$root_net getFirstOutput] getInst]
+  $pin_buffer swapMaster [[ord::get_db] findMaster $trunk_buffer]
+  $pin_buffer setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
+  set trunk_net [$root_net getName]
+  set trunk_nets [list [$port_net getName] $trunk_net]
+  lappend trunk_cells [$pin_buffer getName]
+} else {
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -load_pins [get_pins $head_pins] \
+    -location [list $pin_x $pin_y] -buffer_name clk_trunk -net_name clk_trunk_net
+  set trunk_net [name_driver [lindex $head_pins 0] clk_trunk]
+  set trunk_nets [list clk $trunk_net]
+  lappend trunk_cells clk_trunk
+}
+
+for {set index 1} {$index <= $segments} {incr index} {
+  set y [expr {$pin_y - $index * ($pin_y - $tap_y) / $segments}]
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $head_pins] \
+    -location [list $pin_x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
+  set trunk_net [name_driver [lindex $head_pins 0] clk_trunk_$index]
+  lappend trunk_nets $trunk_net
+  lappend trunk_cells clk_trunk_$index
+}
+
+dict for {branch pins} $feeder_loads {
+  insert_buffer -buffer_cell $feeder_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pins] \
+    -location [list $pin_x $tap_y] -buffer_name clk_feed_$branch -net_name clk_feed_${branch}_net
+  lappend trunk_nets [name_driver [lindex $pins 0] clk_feed_$branch]
+  lappend trunk_cells clk_feed_$branch
+}
+
+# The TAP's clock has its own small tree, with one buffer at its pin.
+set bterm [$block findBTerm jtag_tck]
+set pin_box [$bterm getBBox]
+set loads {}
+foreach iterm [[$bterm getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads [pin_name $iterm] }
+}
+insert_buffer -buffer_cell $tree_buffer -net [get_nets jtag_tck] -load_pins [get_pins $loads] \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu) - 2.0}]] \
+  -buffer_name jtag_tck_trunk -net_name jtag_tck_trunk_net
+
+# Trunk nets are routed at twice the width and spacing, which halves their
+# resistance and most of their coupling on the routed layout.
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach name {M4 M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -541,16 +735,27 @@ puts "Clock drivers upsized for slew: $upsized_drivers"
 # Branch balance
 # ==============================================================================
 
-# One skew buffer adds 25 to 45 ps at SS.
+# One skew buffer, a BUFx12f, adds 25 to 30 ps at SS. Run 018's BUFx4
+# added 25 to 45 ps, and on a head with its clock gates it reached 116 ps
+# of slew.
 set skew_buffers 0
 set balance_tolerance 15.0
 
 set branch_sinks [dict create]
+set unit_pins [dict create]
 dict for {branch head} $branch_heads {
   if {$branch eq "macros"} continue
   set output [expr {$branch eq "axi" ? "GCLK" : "Y"}]
   set net [[[find_inst [file dirname $head]] findITerm $output] getNet]
   dict set branch_sinks $branch [tree_sinks $net]
+  dict set unit_pins $branch $head
+}
+
+# Each gate beside a head is balanced as a branch of its own.
+dict for {gate entry} $gate_heads {
+  set net [[[find_inst $gate] findITerm GCLK] getNet]
+  dict set branch_sinks $gate [tree_sinks $net]
+  dict set unit_pins $gate [lindex $entry 1]
 }
 
 # A branch that comes out early gets buffers ahead of its head, until it is
@@ -567,7 +772,7 @@ for {set round 0} {$round < 24} {incr round} {
   if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $latency]] }
   dict for {branch value} $latency {
     puts [format "Round %d branch %-8s latency %6.1f ps, target %6.1f ps" $round $branch $value $target]
-    if {$target - $value > $balance_tolerance} { lappend early [dict get $branch_heads $branch] }
+    if {$target - $value > $balance_tolerance} { lappend early [dict get $unit_pins $branch] }
   }
   if {![llength $early]} break
   delay_pins $early $skew_buffer
