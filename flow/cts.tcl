@@ -344,48 +344,34 @@ if {[llength $macro_pins]} { dict set branch_of macros $macro_pins }
 # A gate that hangs on its branch's tree adds that tree's depth to its own
 # subtree, and its registers then set the branch's latest arrival: in run
 # 018's netlist the east branch's eight gates hold 2,705 of its 3,688
-# registers (drain slots, drain output, fill data, columns 4 to 7). Every
-# gate therefore stands beside its branch head and takes the clock from the
-# same feeder, so that the tree below the gate runs beside the head's tree
-# instead of after it. The head and its gates stand at the centroid of all
-# the branch's registers, gated ones included.
-proc gated_sinks {gate} {
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
-  }
-  return $sinks
-}
-
+# registers (drain slots, drain output, fill data, columns 4 to 7), and the
+# drain slot registers were the latest of the block. Every gate therefore
+# takes its clock from the trunk as the head does, so that the tree below
+# the gate runs beside the head's tree instead of after it. The tree
+# builder places each gate at the root of its own tree.
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 set branch_heads [dict create]
 set gate_heads [dict create]
-foreach branch [lsort -unique [concat [dict keys $branch_of] [dict keys $gates_of]]] {
-  set iterms [expr {[dict exists $branch_of $branch] ? [dict get $branch_of $branch] : {}}]
-  set gates  [expr {[dict exists $gates_of $branch] ? [dict get $gates_of $branch] : {}}]
-  set placed $iterms
-  foreach gate $gates { lappend placed {*}[gated_sinks $gate] }
-  set location [sink_centroid $placed]
-
-  if {[llength $iterms]} {
-    set head [odb::dbInst_create $block $buffer_master clk_branch_$branch]
-    set net  [odb::dbNet_create $block clk_branch_${branch}_net]
-    $net setSigType CLOCK
-    $head setLocation {*}$location
-    $head setPlacementStatus PLACED
-    [$head findITerm A] connect $root_net
-    [$head findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    dict set branch_heads $branch clk_branch_$branch/A
+dict for {branch iterms} $branch_of {
+  set head [odb::dbInst_create $block $buffer_master clk_branch_$branch]
+  set net  [odb::dbNet_create $block clk_branch_${branch}_net]
+  $net setSigType CLOCK
+  $head setLocation {*}[sink_centroid $iterms]
+  $head setPlacementStatus PLACED
+  [$head findITerm A] connect $root_net
+  [$head findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
   }
+  dict set branch_heads $branch clk_branch_$branch/A
+  puts "Branch $branch: [llength $iterms] sinks"
+}
+dict for {branch gates} $gates_of {
   foreach gate $gates {
-    $gate setLocation {*}$location
     dict set gate_heads [plain_name $gate] [list $branch [plain_name $gate]/CLK]
   }
-  puts "Branch $branch: [llength $iterms] sinks on the head, [llength $gates] clock gates beside it"
+  puts "Branch $branch: [llength $gates] clock gates on the trunk"
 }
 if {$axi_gate ne ""} {
   dict set branch_heads axi [plain_name $axi_gate]/CLK
@@ -417,15 +403,17 @@ detailed_placement
 # The builder makes one tree below each branch head and, above them, a root
 # tree from clk to the heads. The root tree is replaced by the trunk below.
 repair_clock_inverters
-# A leaf cluster of 20 sinks within 30 um loads its buffer with about
-# 20 fF, which a BUFx12f drives in 30 ps at SS with 30 ps of slew, so the
-# clusters are larger than run 018's 12 and the tree one level shallower.
+# A leaf cluster of 30 sinks within 30 um loads its buffer with about
+# 30 fF, which a BUFx12f drives in 34 ps at SS with about 40 ps of slew, so
+# the clusters are larger than run 018's 12 and the tree one level
+# shallower. Above the leaves the builder may take a BUFx16f or BUFx24 for
+# the longer wires.
 clock_tree_synthesis \
-  -root_buf $tree_buffer \
-  -buf_list $tree_buffer \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_buffer $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
+  -sink_clustering_size 30 \
   -sink_clustering_max_diameter 30 \
   -balance_levels \
   -repair_clock_nets
@@ -559,16 +547,16 @@ detailed_placement
 # ==============================================================================
 
 # The trunk runs straight down from the clk pin to a tap at the sinks' mean
-# height, where its last buffer drives one feeder for each branch, and each
-# feeder carries the clock out to its branch's head and gates. Every branch
-# so starts the same number of stages below the pin, and nothing on the
-# trunk delays one branch against another. The last trunk buffer stands at
-# the tap, since its feeders load it with about 16 fF: 45 um of wire
-# between them put 16 ps of wire delay and 54 ps of slew there on a trial
-# placement, and the pin buffer drives the long wire to a single load
-# instead. A BUFx16f is the fastest buffer at SS into 10 to 30 fF (31 ps
-# into 23 fF, against 32 for a BUFx24 and 37 for a BUFx12).
-set trunk_buffer  BUFx16f_ASAP7_75t_L
+# height, where its last buffer drives one feeder for each head and clock
+# gate, and each feeder carries the clock out to its head or gate on a wire
+# of its own. Every branch so starts the same number of stages below the
+# pin, and nothing on the trunk delays one branch against another. The last
+# trunk buffer stands at the tap among its feeders (about 48 fF), and the
+# pin buffer drives the long wire to that single load. At SS a BUFx24 takes
+# 39 ps into 46 fF, and a BUFx16f, the feeder, is the fastest buffer into
+# 10 to 30 fF (31 ps into 23 fF, against 32 for a BUFx24 and 37 for a
+# BUFx12).
+set trunk_buffer  BUFx24_ASAP7_75t_L
 set feeder_buffer BUFx16f_ASAP7_75t_L
 set trunk_reach   90.0
 
@@ -588,17 +576,18 @@ set tap_y [expr {$sum_y / $weight}]
 set segments [expr {max(1, int(ceil(($pin_y - $tap_y) / $trunk_reach)))}]
 puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $pin_y $tap_y $segments]
 
-# The head and gate pins, each on the root net now
+# The head and gate pins, each on the root net now. Each gets a feeder of
+# its own, named after its branch or gate.
 set head_pins {}
 set feeder_loads [dict create]
 dict for {branch head} $branch_heads {
   lappend head_pins $head
-  dict lappend feeder_loads $branch $head
+  dict set feeder_loads $branch $head
 }
 dict for {gate entry} $gate_heads {
-  lassign $entry branch pin
+  set pin [lindex $entry 1]
   lappend head_pins $pin
-  dict lappend feeder_loads $branch $pin
+  dict set feeder_loads [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} $gate ""] _] $pin
 }
 
 # insert_buffer appends a number to the names that it is given, so each new
@@ -638,11 +627,11 @@ for {set index 1} {$index <= $segments} {incr index} {
   lappend trunk_cells clk_trunk_$index
 }
 
-dict for {branch pins} $feeder_loads {
-  insert_buffer -buffer_cell $feeder_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pins] \
-    -location [list $pin_x $tap_y] -buffer_name clk_feed_$branch -net_name clk_feed_${branch}_net
-  lappend trunk_nets [name_driver [lindex $pins 0] clk_feed_$branch]
-  lappend trunk_cells clk_feed_$branch
+dict for {unit pin} $feeder_loads {
+  insert_buffer -buffer_cell $feeder_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pin] \
+    -location [list $pin_x $tap_y] -buffer_name clk_feed_$unit -net_name clk_feed_${unit}_net
+  lappend trunk_nets [name_driver $pin clk_feed_$unit]
+  lappend trunk_cells clk_feed_$unit
 }
 
 # The TAP's clock has its own small tree, with one buffer at its pin.

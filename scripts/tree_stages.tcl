@@ -114,6 +114,8 @@ proc tree_cells_below {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![is_tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+    # The builder's dummy loads are inverters with a floating output.
+    if {[cell_output $inst] eq ""} continue
     lappend cells $inst
     set output [cell_output $inst]
     if {$output ne ""} { lappend cells {*}[tree_cells_below [$output getNet]] }
