@@ -168,10 +168,11 @@ proc delay_pins {pins cell} {
 
 # The ECO's lead step brings every macro clock pin to 40 ps ahead of its
 # column port registers on the routed layout's extraction. A macro input
-# whose hold that lead brings to the margin is left out of the hold repair
-# here, so that the write path is not loaded with buffers that the lead
-# makes needless (run 018: 1,367). The exception lives in this session,
-# and this session's report after the repair leaves those pins out.
+# whose hold miss that lead closes is left out of the hold repair here, so
+# that the write path is not loaded with buffers that the lead makes
+# needless (run 018: 1,367), and the ECO repairs what is left of its margin
+# on extracted parasitics. The exception lives in this session, and this
+# session's report after the repair leaves those pins out.
 proc leave_macro_inputs {lead_goal margin} {
   set count 0
   foreach macro [[ord::get_db_block] getInsts] {
@@ -189,7 +190,7 @@ proc leave_macro_inputs {lead_goal margin} {
       set pin [get_pins -quiet $name/$pin_name]
       if {$pin eq ""} continue
       set slack [get_property $pin slack_min]
-      if {![string is double -strict $slack] || $slack >= $margin || $slack + $gain < $margin} continue
+      if {![string is double -strict $slack] || $slack >= $margin || $slack + $gain < 0.0} continue
       lappend pins $pin
     }
     if {[llength $pins]} {
@@ -294,8 +295,8 @@ foreach inst [$block getInsts] {
 # latches stand exactly where chains cross branches. Untagged sinks (clock
 # gates, non-scan cells) follow the same rules by name, and the rest hang on
 # the entry array branch, the core trunk. The AXI clock gate stays on the
-# root as the head of its own branch, and every other clock gate stands
-# beside the head of its branch (below).
+# root as the head of its own branch, and every other clock gate takes its
+# clock from the trunk too (below).
 set branch_rules {
   bist  {^u_mbist[./]}
   lane  {^[^./]*lane[^./]*[./]}
@@ -346,26 +347,58 @@ if {[llength $macro_pins]} { dict set branch_of macros $macro_pins }
 # 018's netlist the east branch's eight gates hold 2,705 of its 3,688
 # registers (drain slots, drain output, fill data, columns 4 to 7), and the
 # drain slot registers were the latest of the block. Every gate therefore
-# takes its clock from the trunk as the head does, so that the tree below
-# the gate runs beside the head's tree instead of after it. The tree
+# takes its clock from the trunk as the heads do, so that the tree below
+# the gate runs beside the heads' trees instead of after them. The tree
 # builder places each gate at the root of its own tree.
+#
+# A head's tree takes about one more level for each doubling of the region
+# that its sinks cover. A branch whose sinks spread over more than 90 um is
+# therefore cut in two at the median across its longer side, again until
+# each part fits or would hold under 300 sinks, and each part gets a head
+# of its own (clk_branch_entry_1 and so on).
+set part_span  90.0
+set part_least 300
+
+proc split_sinks {iterms span least} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach iterm $iterms { lappend points [list $iterm {*}[inst_center [$iterm getInst]]] }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span * $dbu || [llength $iterms] < 2 * $least} {
+    return [list $iterms]
+  }
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first  [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [split_sinks $first $span $least] [split_sinks $second $span $least]]
+}
+
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 set branch_heads [dict create]
 set gate_heads [dict create]
 dict for {branch iterms} $branch_of {
-  set head [odb::dbInst_create $block $buffer_master clk_branch_$branch]
-  set net  [odb::dbNet_create $block clk_branch_${branch}_net]
-  $net setSigType CLOCK
-  $head setLocation {*}[sink_centroid $iterms]
-  $head setPlacementStatus PLACED
-  [$head findITerm A] connect $root_net
-  [$head findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
+  set parts [split_sinks $iterms $part_span $part_least]
+  set index 0
+  foreach part $parts {
+    set name [expr {[llength $parts] > 1 ? "${branch}_[incr index]" : $branch}]
+    set head [odb::dbInst_create $block $buffer_master clk_branch_$name]
+    set net  [odb::dbNet_create $block clk_branch_${name}_net]
+    $net setSigType CLOCK
+    $head setLocation {*}[sink_centroid $part]
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $root_net
+    [$head findITerm Y] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set branch_heads $name clk_branch_$name/A
   }
-  dict set branch_heads $branch clk_branch_$branch/A
-  puts "Branch $branch: [llength $iterms] sinks"
+  puts "Branch $branch: [llength $iterms] sinks on [llength $parts] heads"
 }
 dict for {branch gates} $gates_of {
   foreach gate $gates {
@@ -453,12 +486,19 @@ proc cells_above_heads {net heads} {
 }
 
 # remove_buffers strips every buffer of the design when its argument is
-# empty or matches nothing, so the count is checked.
+# empty or matches nothing, so each name is found first and the count is
+# checked.
 proc remove_counted {names label} {
   if {![llength $names]} return
   set block [ord::get_db_block]
   set before [llength [$block getInsts]]
-  remove_buffers {*}$names
+  set cells {}
+  foreach name $names {
+    set cell [get_cells -quiet [string map {\\ ""} $name]]
+    if {$cell eq ""} { error "$label: no buffer named $name" }
+    lappend cells $cell
+  }
+  remove_buffers {*}$cells
   set removed [expr {$before - [llength [$block getInsts]]}]
   if {$removed != [llength $names]} {
     error "$label: removed $removed buffers, expected [llength $names]"
@@ -551,7 +591,7 @@ detailed_placement
 # gate, and each feeder carries the clock out to its head or gate on a wire
 # of its own. Every branch so starts the same number of stages below the
 # pin, and nothing on the trunk delays one branch against another. The last
-# trunk buffer stands at the tap among its feeders (about 48 fF), and the
+# trunk buffer stands at the tap among its feeders (about 55 fF), and the
 # pin buffer drives the long wire to that single load. At SS a BUFx24 takes
 # 39 ps into 46 fF, and a BUFx16f, the feeder, is the fastest buffer into
 # 10 to 30 fF (31 ps into 23 fF, against 32 for a BUFx24 and 37 for a
@@ -577,17 +617,23 @@ set segments [expr {max(1, int(ceil(($pin_y - $tap_y) / $trunk_reach)))}]
 puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $pin_y $tap_y $segments]
 
 # The head and gate pins, each on the root net now. Each gets a feeder of
-# its own, named after its branch or gate.
+# its own: clk_feed_NAME ahead of the head clk_branch_NAME, and ahead of a
+# gate a buffer that heads the gate's tree for its branch, numbered on from
+# the branch's own heads, so that every register lies below a clk_branch_*
+# buffer of its branch.
 set head_pins {}
-set feeder_loads [dict create]
+set feeders [dict create]
 dict for {branch head} $branch_heads {
   lappend head_pins $head
-  dict set feeder_loads $branch $head
+  dict set feeders clk_feed_$branch $head
 }
+set gate_count [dict create]
 dict for {gate entry} $gate_heads {
-  set pin [lindex $entry 1]
+  lassign $entry branch pin
   lappend head_pins $pin
-  dict set feeder_loads [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} $gate ""] _] $pin
+  set count [llength [lsearch -all -regexp [dict keys $branch_heads] "^${branch}(_\\d+)?\$"]]
+  dict incr gate_count $branch
+  dict set feeders clk_branch_${branch}_[expr {$count + [dict get $gate_count $branch]}] $pin
 }
 
 # insert_buffer appends a number to the names that it is given, so each new
@@ -627,11 +673,11 @@ for {set index 1} {$index <= $segments} {incr index} {
   lappend trunk_cells clk_trunk_$index
 }
 
-dict for {unit pin} $feeder_loads {
+dict for {feeder pin} $feeders {
   insert_buffer -buffer_cell $feeder_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pin] \
-    -location [list $pin_x $tap_y] -buffer_name clk_feed_$unit -net_name clk_feed_${unit}_net
-  lappend trunk_nets [name_driver $pin clk_feed_$unit]
-  lappend trunk_cells clk_feed_$unit
+    -location [list $pin_x $tap_y] -buffer_name $feeder -net_name ${feeder}_net
+  lappend trunk_nets [name_driver $pin $feeder]
+  lappend trunk_cells $feeder
 }
 
 # The TAP's clock has its own small tree, with one buffer at its pin.
@@ -740,7 +786,7 @@ dict for {branch head} $branch_heads {
   dict set unit_pins $branch $head
 }
 
-# Each gate beside a head is balanced as a branch of its own.
+# Each gate is balanced as a branch of its own.
 dict for {gate entry} $gate_heads {
   set net [[[find_inst $gate] findITerm GCLK] getNet]
   dict set branch_sinks $gate [tree_sinks $net]

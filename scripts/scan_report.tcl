@@ -86,7 +86,7 @@ proc clock_of {net} {
     if {$kind ne "cell"} break
     set inst [$object getInst]
     set name [plain_name $inst]
-    if {$branch eq "" && [regexp {^clk_branch_(.+)$} $name -> head]} { set branch $head }
+    if {$branch eq "" && [regexp {^clk_branch_([a-z]+)(_[0-9]+)?$} $name -> head]} { set branch $head }
     if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
       if {$gate eq "" && [from_port [[$inst findITerm ENA] getNet]]} {
         set gate $name

@@ -199,7 +199,7 @@ proc head_above {inst} {
 set units {}
 foreach inst $all_cells {
   set name [plain_name $inst]
-  if {[regexp {^clk_branch_(.+)$} $name -> branch]} {
+  if {[regexp {^clk_branch_([a-z]+)(_[0-9]+)?$} $name -> branch]} {
     lappend units [list $branch $inst]
   } elseif {[string match ICG* [[$inst getMaster] getName]] && [head_above $inst] eq ""} {
     set tags [dict create]
