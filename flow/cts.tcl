@@ -436,18 +436,18 @@ detailed_placement
 # The builder makes one tree below each branch head and, above them, a root
 # tree from clk to the heads. The root tree is replaced by the trunk below.
 repair_clock_inverters
-# A leaf cluster of 30 sinks within 30 um loads its buffer with about
-# 30 fF, which a BUFx12f drives in 34 ps at SS with about 40 ps of slew, so
-# the clusters are larger than run 018's 12 and the tree one level
-# shallower. Above the leaves the builder may take a BUFx16f or BUFx24 for
-# the longer wires.
+# A leaf is a BUFx12 over at most 16 sinks within 24 um, about 14 fF, so
+# that the registers see about 22 ps of clock slew at SS. With a BUFx12f
+# leaf, of twice the input capacitance, over 30 sinks, a level above that
+# drove 12 leaves over 52 um reached 69 ps. Above the leaves the builder
+# may take a BUFx16f or BUFx24 for the longer wires.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_buffer $tree_buffer \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 24 \
   -balance_levels \
   -repair_clock_nets
 
@@ -571,11 +571,13 @@ if {[dict exists $branch_heads macros]} {
 
 # Runs 006 and 007 left clock nets of 100 to 200 um on M3 to M5, each driven
 # by one BUFx12, whose far ends reached 104 ps of slew at SS. A BUFx12 drives
-# 45 um of M5 (0.9 kohm, 8 fF) and its loads within about 40 ps at SS, so
-# every clock net below the heads is buffered down to that length. The
-# repair runs before the trunk is built, and what it put on the root net
-# goes again.
-set clock_net_length 45
+# 45 um of M5 (0.9 kohm, 8 fF) and its loads within about 40 ps at SS, and
+# the BUFx16f and BUFx24 above the leaves drive 52 um, so every clock net
+# below the heads is buffered down to that length. At 45 um the repair put
+# two or three buffers on the latest paths of trial 019c, and at 60 um 19
+# pins went over 60 ps. The repair runs before the trunk is built, and
+# what it put on the root net goes again.
+set clock_net_length 52
 repair_clock_nets -max_wire_length $clock_net_length
 set root_buffers [lmap inst [cells_above_heads $root_net $head_insts] {$inst getName}]
 remove_counted $root_buffers "Root net repair"
@@ -621,11 +623,16 @@ puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $
 # gate a buffer that heads the gate's tree for its branch, numbered on from
 # the branch's own heads, so that every register lies below a clk_branch_*
 # buffer of its branch.
+#
+# The macro head takes the clock from the tap buffer itself, one stage
+# ahead of every other head, since the macros must lead their column port
+# registers (section Macro clock lead): with a feeder of its own, four
+# macros of trial 019c led by 10 to 18 ps at FF against the 28 ps aimed at.
 set head_pins {}
 set feeders [dict create]
 dict for {branch head} $branch_heads {
   lappend head_pins $head
-  dict set feeders clk_feed_$branch $head
+  if {$branch ne "macros"} { dict set feeders clk_feed_$branch $head }
 }
 set gate_count [dict create]
 dict for {gate entry} $gate_heads {

@@ -34,8 +34,12 @@ if {$parasitics eq "placement"} {
 } elseif {$parasitics eq "global_routing"} {
   estimate_parasitics -global_routing
 } elseif {$parasitics eq "extract"} {
+  # The extraction reaches the timer only through a SPEF read back.
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $odb]_stages.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   read_spef $parasitics
 }
@@ -123,9 +127,8 @@ proc tree_cells_below {net} {
   return $cells
 }
 
+# Half-perimeter of a net's pins, on a routed layout as on a placed one
 proc net_length {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { return [expr {[$wire getLength] / double($::dbu)}] }
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
