@@ -47,7 +47,7 @@ The findings R1 to R14 are given in the following table.
        delay cells.
      - Serious
      - The macro clock pins lead the column port registers by about 40 ps
-       (floorplan, section 5.2). Write setup keeps about 1 ns.
+       (floorplan, section 5.4). Write setup keeps about 1 ns.
      - Hold at the macro pins after the clock tree, fast corner (sign-off
        timing). Hold buffers on macro input nets (run record).
      - run 003: four macros trail their column port registers at FF; hold open

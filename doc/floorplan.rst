@@ -381,90 +381,178 @@ the east band and at the macros; the grid above was probed at 1.82% and
 5.1 Branches
 ------------
 
-The root of ``clk`` enters on the north edge. Each first-level branch is
-headed by one buffer at the centroid of its sinks, and the tree is built
-below and above these heads. The following table gives the branches, with
-the sinks planned for ``ENTRIES`` = 32 and the sinks and buffers of the final
-database (run 018). The buffers of a branch are counted from its head to its
-sinks, the head included. The AXI branch is headed by its clock gate.
-
-==========  =======  ========  ========  ==============================================
-Branch      Planned  Sinks,    Buffers,  Contents
-            sinks    run 018   run 018
-==========  =======  ========  ========  ==============================================
-entries     4,200    3,386     338       Entry array, and write steer behind its gate
-lanes       950      1,030     107       Lane input registers and skid buffer
-west        570      317       54        Column port registers of columns 0 to 3,
-                                         with their four write gates
-macros      16       16        63        ``wclk`` and ``rclk`` of the eight macros
-east        3,000    3,688     428       Column port registers of columns 4 to 7,
-                                         fill, drain, RFO, with eight clock gates
-axi         350      108       9         AXI clock gate, then the AXI slave registers
-                                         on ``axi_clk``
-bist        100      685       95        MBIST controller and comparators, with one
-                                         clock gate
-==========  =======  ========  ========  ==============================================
-
-Each register joins the branch that scan stitching gave it, so that lockup
+The root of ``clk`` enters on the north edge. Every register belongs to one
+first-level branch, the branch that scan stitching gave it, so that lockup
 latches stand exactly where chains cross branches. Clock gates and registers
 off the chains join a branch by the unit in their instance name, and the rest
-(reset synchronizers, counters on ``clk``) hang on the entries branch.
+(reset synchronizers, counters on ``clk``) hang on the entries branch. A
+branch is fed from the trunk through one or more heads: a head buffer for
+each part of its ungated registers, and a head of its own for each clock
+gate. The following table gives the branches, with the sinks planned for
+``ENTRIES`` = 32, the sinks of run 018 and the heads and gates of trial 019c.
+
+==========  =======  ========  ======  =====  ============================================
+Branch      Planned  Sinks,    Heads   Gates  Contents
+            sinks    run 018
+==========  =======  ========  ======  =====  ============================================
+entries     4,200    3,386     3       1      Entry array, and write steer behind its gate
+lanes       950      1,030     2       0      Lane input registers and skid buffer
+west        570      317       1       4      Column port registers of columns 0 to 3
+macros      16       16        1       0      ``wclk`` and ``rclk`` of the eight macros
+east        3,000    3,688     2       8      Column port registers of columns 4 to 7,
+                                              fill, drain, RFO
+axi         350      108       0       1      AXI clock gate, then the AXI slave registers
+                                              on ``axi_clk``
+bist        100      685       1       1      MBIST controller and comparators
+==========  =======  ========  ======  =====  ============================================
+
+The gates hold most of some branches: in the east branch the two drain slots,
+the drain output, the fill data and columns 4 to 7 take 2,705 of the 3,688
+registers, and in the west branch the four write gates take all but 4.
 ``scan_clk`` uses the same tree from the ``clk`` port. The TAP has its own
 small tree on ``jtag_tck``, which in run 018 holds its pin buffer, 9 BUFx12
 and 7 inverters of the netlist for the falling-edge registers, and clocks
 the 63 TAP flops. A scan chain that passes from one branch to another does
 so through a lockup latch.
 
-The tree is built for 60 ps of slew at the slow corner on every pin of the
-tree, so that the typical and fast corners follow. Its levels are given in
-the following table, with the cells of run 018.
+5.2 Insertion delay of run 018
+------------------------------
 
-==========================  ==================================================
-Level                       Structure
-==========================  ==================================================
-Pin buffer                  one BUFx12 at the ``clk`` pin (middle of the north
-                            edge) and one at the ``jtag_tck`` pin, so that the
-                            port's driver sees only a short stub
-Trunk and branch heads      one BUFx12 per first-level branch at the centroid
-                            of its sinks, fed by the tree builder's root. In
-                            run 018 the trunk above the heads holds 26
-                            buffers, 7 of them BUFx4 that delay early heads.
-Branch trees                BUFx12, levels balanced, every clock net cut to
-                            45 um of wire by buffering. Net-length and
-                            design-rule repair add buffers of other sizes.
-                            A driver whose loads see more than 40 ps at SS by
-                            the placement estimate is upsized, a BUFx12 to
-                            BUFx16f and then BUFx24.
-Leaves                      clusters of at most 12 sinks within 24 um, about
-                            20 fF per leaf net
-Macros                      one BUFx12 per macro clock pin (25 fF each),
-                            beside the macro's pin face outside the halo,
-                            then one to four BUFx12 between it and the pin
-                            that set the lead (42 in all in run 018). The
-                            timing ECO sizes the last of them, the pin's
-                            driver, on the routed layout's extraction. In
-                            run 018 it resized 15 of the 16 drivers, to
-                            sizes from BUFx4f to BUFx16f.
-==========================  ==================================================
+Run 018's tree hung each gate below its branch head's tree, so a gated
+register waited for two trees in series, and the tree builder balanced the
+heads above them with chains of delay buffers. The following table gives
+the latest sink of each branch at SS, by the placement estimate and
+extracted with the flow's rules (``scripts/tree_stages.tcl``), on the final
+layout that the current flow rebuilt from run 018's placed database. Its
+tree is run 018's; its timing ECO sized the macro clock drivers again.
 
-Of the 1,120 buffers on the ``clk`` tree of run 018, 1,011 are BUFx12. The
-others are 15 tree buffers upsized for slew (8 BUFx16f and 7 BUFx24), the 15
-macro pin drivers that the ECO resized, the 7 BUFx4 ahead of branch heads,
-and 72 buffers from BUFx3 to BUFx24 that repair placed on clock nets, 64 of
-them SLVT. The tree builder also hangs 235 dummy loads on ``clk`` leaf nets
-to even out their load.
+==========  ======  =========  ==========  ==========  ======  ====================
+Branch      Sinks   Mean,      Latest,     Latest,     Stages  Stages above head,
+                    extracted  estimate    extracted           arrival estimated
+                    (ps)       (ps)        (ps)
+==========  ======  =========  ==========  ==========  ======  ====================
+lanes       1,030   502.6      543.8       541.6       18      11, 320.2 ps
+east        3,688   488.5      552.9       538.1       17      4, 129.0 ps
+west        317     510.0      529.7       535.3       18      10, 276.4 ps
+bist        685     482.3      544.1       533.5       18      6, 177.7 ps
+entries     3,386   497.9      514.7       509.9       16      8, 234.1 ps
+axi         108     498.2      507.5       501.9       18      15, 411.1 ps
+macros      16      429.5      459.1       451.5       15      8, 241.2 ps
+==========  ======  =========  ==========  ==========  ======  ====================
 
-A BUFx12 drives 45 um of M5 (about 0.9 kohm and 8 fF) and its loads within
-about 40 ps at the slow corner. The tree of run 006 had nets of 100 to 200 um
-on the tall east and lane branches and reached 104 ps at SS; the tree above
-had no pin over 60 ps at SS by the placement estimate on run 006's netlist
-and on the netlist of the fill change (runs 010 and 012). The branches are
-balanced at the slow corner to within 15 ps of the latest one, at about
-520 to 570 ps of insertion delay. Registers that exchange data lie on
-branches whose mean latencies are within 25 ps of each other, the skew
-target that the clock report checks by branch pair.
+Extraction reads the latest sinks 2 to 15 ps earlier than the placement
+estimate, and the west branch 5.6 ps later, so the estimate at the tree
+stage is a fair, slightly pessimistic guide. On extraction the lanes
+branch is latest and the bist and west branches lie 27.7 ps apart. The
+path to the latest sink of the east branch, a register of drain slot 0,
+is given stage by stage in the following table.
 
-5.2 Macro clock lead
+====  ==============================  ==========  ======  ======  ========  =========
+Step  Cell                            Master      Fanout  Wire    Estimate  Extracted
+                                                          (um)    (ps)      (ps)
+====  ==============================  ==========  ======  ======  ========  =========
+1     pin buffer                      BUFx12      1       35.5    31.1      29.5
+2     net repair buffer               BUFx6f SL   1       33.0    23.6      22.0
+3     root of the builder's tree      BUFx12      2       44.8    33.9      32.9
+4     root tree, level 1              BUFx12      2       42.8    35.6      35.5
+5     ``clk_branch_east``             BUFx12      1       8.6     28.2      28.3
+6     net repair buffer               BUFx5 SL    2       44.7    32.7      31.3
+7     east tree, root                 BUFx12      2       56.3    38.6      37.2
+8     east tree, level 1              BUFx12      4       32.6    39.1      39.2
+9     drain slot 0 clock gate         ICGx4       1       31.8    34.6      31.8
+10    net repair buffer               BUFx3 SL    1       27.4    28.2      25.8
+11    gate's tree, root               BUFx12      2       59.1    38.0      35.5
+12    gate's tree, level 1            BUFx12      2       36.8    35.3      35.7
+13    gate's tree, level 2            BUFx12      3       19.9    31.7      31.9
+14    net repair buffer               BUFx12f SL  2       5.3     18.2      18.3
+15    net repair buffer               BUFx12 SL   6       55.2    33.2      31.8
+16    net repair buffer               BUFx6f SL   4       37.5    30.1      30.1
+17    leaf                            BUFx12      12      20.4    35.9      37.0
+====  ==============================  ==========  ======  ======  ========  =========
+
+The stage delay counts the cell and the wire to the next stage, and the
+wire is the half-perimeter of the stage's net. The port's own wire adds
+4.7 ps estimated and 4.2 ps extracted, for 552.9 and 538.1 ps in all.
+Most stages cost 28 to 39 ps at SS, and half of them come from the tree's
+structure rather than from distance: the gate below a head's tree (steps
+5 to 8), the root tree above the heads (steps 3 and 4) and net repair on
+the builder's long segments (steps 2, 6, 10 and 14 to 16). The delay
+chains of the lanes and axi branches, 11 and 15 stages above their heads,
+then bring every branch to the east branch's mean.
+
+5.3 Tree of release 1.2
+-----------------------
+
+The tree of release 1.2 is built in the order of the following table, which
+gives each level with its cells and its delay at SS by the placement
+estimate on the latest path of trial 019d (run 019), to a register of drain
+slot 1.
+
+======================  ==========================================  ==========
+Level                   Structure                                   Stage (ps)
+======================  ==========================================  ==========
+Pin buffer              one BUFx24 at the ``clk`` pin, driving the  53.1 from
+                        87 um trunk down to the tap alone           the port
+Tap                     one BUFx24 at the sinks' mean height below  57.5
+                        the pin, driving the feeders beside it (25
+                        loads, about 57 fF) and the macro head
+Feeders                 a BUFx16f for each head (``clk_feed_*``)    34.3
+                        and for each clock gate (``clk_branch_*``,
+                        numbered on from the branch's heads), each
+                        with a wire of its own from the tap
+Heads and gates         a BUFx12f at the centroid of each part of   23.9 (the
+                        a branch's ungated registers, parts cut at  gate)
+                        the median until each fits 90 um or would
+                        hold under 300 sinks; each clock gate
+                        moved by the tree builder to the root of
+                        its tree
+Branch trees            the tree builder, BUFx12f to BUFx24, every  88.9
+                        net cut to 52 um by net repair, drivers     (3 levels)
+                        whose loads see over 40 ps upsized          59.8 (net
+                                                                    repair)
+Leaves                  BUFx12, at most 16 sinks within 24 um,      38.9
+                        about 14 fF
+Balance                 BUFx12f skew buffers ahead of a head or     none on
+                        gate whose mean lies over 15 ps below the   this path
+                        latest head's mean (76 in trial 019d)
+Total                                                               356.2
+======================  ==========================================  ==========
+
+The trunk and the feeder wires are routed at twice the width and spacing,
+which the placement estimate does not model. Nothing on the trunk delays one
+branch against another: a head's own tree alone sets its arrival, and only
+an early head or gate gets skew buffers. The macro head takes the clock from
+the tap buffer, one stage ahead of the other heads, since the macros must
+lead their column port registers. Below it the macro branch is as before:
+one BUFx12 per macro clock pin beside the pin face, then the delay that sets
+the lead (section 5.4).
+
+The following table gives the figures of run 018's tree and of the trials of
+run 019 at SS by the placement estimate. The run record gives the rest.
+
+=========================================  =========  =========  =========  =========  =========
+Figure                                     Run 018    019a       019b       019c       019d
+=========================================  =========  =========  =========  =========  =========
+Latest branch at SS (ps)                   552.9      364.0      372.2      354.0      356.2
+Worst clock pin slew at SS (ps)            49.4       60.1       77.7       57.3       61.8
+Worst branch pair (ps)                     17.7       11.2       10.2       8.0        11.6
+Mean loss, placement to tree (ps)          66.5       84.9       91.0       69.1       58.3
+Setup WNS at SS, global route (ps)         +2.4       -13.7      -6.4       -12.2      -19.3
+Clock buffers                              1,126      756        626        615        898
+=========================================  =========  =========  =========  =========  =========
+
+The latest branch of trials 019c and 019d is 354 to 356 ps by the placement
+estimate, which with run 018's gap between estimate and extraction (section
+5.2) puts it at about 340 to 360 ps extracted, over the 330 ps wanted. What
+sets it is the trees below the drain slot, drain output, fill data and MBIST
+compare gates: each gate clocks 520 to 630 registers spread over the whole
+height of the east band or of the macro field, so its tree needs three levels
+of about 50 um wires and a leaf below the gate, and net repair adds one or two
+buffers on its longest segments. Every other branch is balanced up to these
+gates' means. A clone of each such gate for each half of its registers, a
+change to the netlist, is the next thing to try.
+
+5.4 Macro clock lead
 --------------------
 
 The macro clock pins are clocked about 40 ps ahead of the column port
