@@ -436,18 +436,18 @@ detailed_placement
 # The builder makes one tree below each branch head and, above them, a root
 # tree from clk to the heads. The root tree is replaced by the trunk below.
 repair_clock_inverters
-# A leaf is a BUFx12 over at most 16 sinks within 24 um, about 14 fF, so
-# that the registers see about 22 ps of clock slew at SS. With a BUFx12f
-# leaf, of twice the input capacitance, over 30 sinks, a level above that
-# drove 12 leaves over 52 um reached 69 ps. Above the leaves the builder
-# may take a BUFx16f or BUFx24 for the longer wires.
+# A leaf cluster of 30 sinks within 30 um loads its BUFx12f with about
+# 30 fF, which it drives in 34 ps at SS, so the tree is a level shallower
+# than with run 018's 12. Leaves of 16 within 24 um on BUFx12 (trial 019d)
+# made the tree no faster. Above the leaves the builder may take a BUFx16f
+# or BUFx24 for the longer wires.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+  -sink_clustering_buffer $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 24 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 30 \
   -balance_levels \
   -repair_clock_nets
 
@@ -571,13 +571,12 @@ if {[dict exists $branch_heads macros]} {
 
 # Runs 006 and 007 left clock nets of 100 to 200 um on M3 to M5, each driven
 # by one BUFx12, whose far ends reached 104 ps of slew at SS. A BUFx12 drives
-# 45 um of M5 (0.9 kohm, 8 fF) and its loads within about 40 ps at SS, and
-# the BUFx16f and BUFx24 above the leaves drive 52 um, so every clock net
-# below the heads is buffered down to that length. At 45 um the repair put
-# two or three buffers on the latest paths of trial 019c, and at 60 um 19
-# pins went over 60 ps. The repair runs before the trunk is built, and
-# what it put on the root net goes again.
-set clock_net_length 52
+# 45 um of M5 (0.9 kohm, 8 fF) and its loads within about 40 ps at SS, so
+# every clock net below the heads is buffered down to that length. At 52
+# um over leaves of 30 sinks, a level that drove 12 leaves reached 69 ps,
+# and at 60 um 19 pins went over 60 ps. The repair runs before the trunk
+# is built, and what it put on the root net goes again.
+set clock_net_length 45
 repair_clock_nets -max_wire_length $clock_net_length
 set root_buffers [lmap inst [cells_above_heads $root_net $head_insts] {$inst getName}]
 remove_counted $root_buffers "Root net repair"
@@ -654,7 +653,6 @@ proc name_driver {load name} {
 }
 
 # A port buffer that placement left on clk becomes the pin buffer.
-set trunk_cells {}
 set port_net [[$block findBTerm clk] getNet]
 if {$root_net ne $port_net} {
   set pin_buffer [[$root_net getFirstOutput] getInst]
@@ -662,13 +660,11 @@ if {$root_net ne $port_net} {
   $pin_buffer setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
   set trunk_net [$root_net getName]
   set trunk_nets [list [$port_net getName] $trunk_net]
-  lappend trunk_cells [$pin_buffer getName]
 } else {
   insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -load_pins [get_pins $head_pins] \
     -location [list $pin_x $pin_y] -buffer_name clk_trunk -net_name clk_trunk_net
   set trunk_net [name_driver [lindex $head_pins 0] clk_trunk]
   set trunk_nets [list clk $trunk_net]
-  lappend trunk_cells clk_trunk
 }
 
 for {set index 1} {$index <= $segments} {incr index} {
@@ -677,14 +673,12 @@ for {set index 1} {$index <= $segments} {incr index} {
     -location [list $pin_x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
   set trunk_net [name_driver [lindex $head_pins 0] clk_trunk_$index]
   lappend trunk_nets $trunk_net
-  lappend trunk_cells clk_trunk_$index
 }
 
 dict for {feeder pin} $feeders {
   insert_buffer -buffer_cell $feeder_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pin] \
     -location [list $pin_x $tap_y] -buffer_name $feeder -net_name ${feeder}_net
   lappend trunk_nets [name_driver $pin $feeder]
-  lappend trunk_cells $feeder
 }
 
 # The TAP's clock has its own small tree, with one buffer at its pin.
