@@ -485,37 +485,37 @@ then bring every branch to the east branch's mean.
 
 The tree of release 1.2 is built in the order of the following table, which
 gives each level with its cells and its delay at SS by the placement
-estimate on the latest path of trial 019d (run 019), to a register of drain
-slot 1.
+estimate on the latest path of trial 019e (run 019), to a register of the
+MBIST controller.
 
 ======================  ==========================================  ==========
 Level                   Structure                                   Stage (ps)
 ======================  ==========================================  ==========
 Pin buffer              one BUFx24 at the ``clk`` pin, driving the  53.1 from
                         87 um trunk down to the tap alone           the port
-Tap                     one BUFx24 at the sinks' mean height below  57.5
+Tap                     one BUFx24 at the sinks' mean height below  57.1
                         the pin, driving the feeders beside it (25
                         loads, about 57 fF) and the macro head
-Feeders                 a BUFx16f for each head (``clk_feed_*``)    34.3
+Feeders                 a BUFx16f for each head (``clk_feed_*``)    43.1
                         and for each clock gate (``clk_branch_*``,
                         numbered on from the branch's heads), each
                         with a wire of its own from the tap
-Heads and gates         a BUFx12f at the centroid of each part of   23.9 (the
-                        a branch's ungated registers, parts cut at  gate)
+Heads and gates         a BUFx12f at the centroid of each part of   31.3
+                        a branch's ungated registers, parts cut at
                         the median until each fits 90 um or would
                         hold under 300 sinks; each clock gate
                         moved by the tree builder to the root of
                         its tree
-Branch trees            the tree builder, BUFx12f to BUFx24, every  88.9
-                        net cut to 52 um by net repair, drivers     (3 levels)
-                        whose loads see over 40 ps upsized          59.8 (net
+Branch trees            the tree builder, BUFx12f to BUFx24, every  107.3
+                        net cut to 45 um by net repair, drivers     (3 levels)
+                        whose loads see over 40 ps upsized          65.1 (net
                                                                     repair)
-Leaves                  BUFx12, at most 16 sinks within 24 um,      38.9
-                        about 14 fF
+Leaves                  BUFx12f, at most 30 sinks within 30 um,     on other
+                        about 30 fF                                 paths
 Balance                 BUFx12f skew buffers ahead of a head or     none on
                         gate whose mean lies over 15 ps below the   this path
-                        latest head's mean (76 in trial 019d)
-Total                                                               356.2
+                        latest head's mean (66 in trial 019e)
+Total                                                               357.1
 ======================  ==========================================  ==========
 
 The trunk and the feeder wires are routed at twice the width and spacing,
@@ -525,23 +525,26 @@ an early head or gate gets skew buffers. The macro head takes the clock from
 the tap buffer, one stage ahead of the other heads, since the macros must
 lead their column port registers. Below it the macro branch is as before:
 one BUFx12 per macro clock pin beside the pin face, then the delay that sets
-the lead (section 5.4).
+the lead (section 5.4). The macro head stands at the centroid of the macro
+pins, moved out of the field's keep-out, so its input hangs on the heavily
+loaded tap net at the end of a 44 um wire and reads 61.8 ps at SS, the one pin of trial 019e over 60 ps;
+the head belongs at the tap, with the long wire on its own net.
 
 The following table gives the figures of run 018's tree and of the trials of
 run 019 at SS by the placement estimate. The run record gives the rest.
 
-=========================================  =========  =========  =========  =========  =========
-Figure                                     Run 018    019a       019b       019c       019d
-=========================================  =========  =========  =========  =========  =========
-Latest branch at SS (ps)                   552.9      364.0      372.2      354.0      356.2
-Worst clock pin slew at SS (ps)            49.4       60.1       77.7       57.3       61.8
-Worst branch pair (ps)                     17.7       11.2       10.2       8.0        11.6
-Mean loss, placement to tree (ps)          66.5       84.9       91.0       69.1       58.3
-Setup WNS at SS, global route (ps)         +2.4       -13.7      -6.4       -12.2      -19.3
-Clock buffers                              1,126      756        626        615        898
-=========================================  =========  =========  =========  =========  =========
+=========================================  =======  =======  =======  =======  =======  =======
+Figure                                     Run 018  019a     019b     019c     019d     019e
+=========================================  =======  =======  =======  =======  =======  =======
+Latest branch at SS (ps)                   552.9    364.0    372.2    354.0    356.2    357.1
+Worst clock pin slew at SS (ps)            49.4     60.1     77.7     57.3     61.8     61.8
+Worst branch pair (ps)                     17.7     11.2     10.2     8.0      11.6     8.1
+Mean loss, placement to tree (ps)          66.5     84.9     91.0     69.1     58.3     69.5
+Setup WNS at SS, global route (ps)         +2.4     -13.7    -6.4     -12.2    -19.3    -16.1
+Clock buffers                              1,126    756      626      615      898      622
+=========================================  =======  =======  =======  =======  =======  =======
 
-The latest branch of trials 019c and 019d is 354 to 356 ps by the placement
+The latest branch of trials 019c to 019e is 354 to 357 ps by the placement
 estimate, which with run 018's gap between estimate and extraction (section
 5.2) puts it at about 340 to 360 ps extracted, over the 330 ps wanted. What
 sets it is the trees below the drain slot, drain output, fill data and MBIST

@@ -44,6 +44,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019b    363c236  global route   -6.4       -0.01      -27.2 o  0         -       11,442      019_clock_tree.rst
 019c    12448b6  global route   -12.2      -0.20      -39.4 o  0         -       11,438      019_clock_tree.rst
 019d    66970c2  global route   -19.3      -0.03      -45.1 o  0         -       11,499      019_clock_tree.rst
+019e    b963a9e  global route   -16.1      -0.28      -39.4 o  0         -       11,439      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -86,6 +87,6 @@ not kept and was never committed, and 018c is the flow of commit daef0de,
 which run 018 repeats byte for byte to global route. Run 018's row is the
 ECO's own check (x) over the four modes; its sign-off is in its record.
 
-Runs 019a to 019d are trials of the clock tree of release 1.2 at 4 threads
+Runs 019a to 019e are trials of the clock tree of release 1.2 at 4 threads
 from run 018's placed database, timed as run 017 (o), with setup at SS
 alone from ``scripts/tree_loss_report.tcl``; none was routed in detail.
