@@ -355,9 +355,11 @@ if {[llength $macro_pins]} { dict set branch_of macros $macro_pins }
 # that its sinks cover. A branch whose sinks spread over more than 90 um is
 # therefore cut in two at the median across its longer side, again until
 # each part fits or would hold under 300 sinks, and each part gets a head
-# of its own (clk_branch_entry_1 and so on).
+# of its own (clk_branch_entry_1 and so on). Parts of 80 sinks are still
+# worth a head: the MBIST branch's 166 ungated registers over the full
+# height came out latest in trial 019e on one head.
 set part_span  90.0
-set part_least 300
+set part_least 80
 
 proc split_sinks {iterms span least} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -400,6 +402,51 @@ dict for {branch iterms} $branch_of {
   }
   puts "Branch $branch: [llength $iterms] sinks on [llength $parts] heads"
 }
+# ==============================================================================
+# Clock gate copies
+# ==============================================================================
+
+# A gate whose registers spread over more than 90 um gets the same cut, and
+# each further part a copy of the gate (NAME_part_1 and so on) at the part's
+# centroid. A copy is the same cell on the same enable, test enable and
+# clock nets as its original, so both gate exactly the same edges; the
+# check after the trunk stops the run if any copy differs. In trial 019e
+# the drain slot, drain output, fill data and MBIST compare gates each
+# clocked 520 to 630 registers over the full height below one gate.
+set gate_copies {}
+dict for {branch gates} $gates_of {
+  foreach gate $gates {
+    set clock_pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[is_clock_pin $iterm]} { lappend clock_pins $iterm }
+    }
+    if {![llength $clock_pins]} continue
+    set parts [split_sinks $clock_pins $part_span $part_least]
+    if {[llength $parts] < 2} continue
+    $gate setLocation {*}[sink_centroid [lindex $parts 0]]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      set name [$gate getName]_part_[incr index]
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      set copy_net [odb::dbNet_create $block ${name}_gclk]
+      $copy_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      $copy setLocation {*}[sink_centroid $part]
+      $copy setPlacementStatus PLACED
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      dict lappend gates_of $branch $copy
+      lappend gate_copies [list $copy $gate]
+    }
+    puts "Clock gate [plain_name $gate]: [llength $clock_pins] registers on [llength $parts] gates"
+  }
+}
+
 dict for {branch gates} $gates_of {
   foreach gate $gates {
     dict set gate_heads [plain_name $gate] [list $branch [plain_name $gate]/CLK]
@@ -540,10 +587,41 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ==============================================================================
+# Tap
+# ==============================================================================
+
+# The trunk runs from the clk pin straight down to a tap at the sinks' mean
+# height.
 set dbu [$block getDbUnitsPerMicron]
+set trunk_reach 90.0
+set bterm   [$block findBTerm clk]
+set pin_box [$bterm getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y   [expr {[$pin_box yMin] / double($dbu) - 2.0}]
+
+set weight 0
+set sum_y 0.0
+dict for {branch iterms} $branch_of {
+  lassign [sink_centroid $iterms] -  centroid_y
+  incr weight [llength $iterms]
+  set sum_y [expr {$sum_y + [llength $iterms] * $centroid_y / double($dbu)}]
+}
+set tap_y [expr {$sum_y / $weight}]
+set segments [expr {max(1, int(ceil(($pin_y - $tap_y) / $trunk_reach)))}]
+puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $pin_y $tap_y $segments]
+
+# ==============================================================================
+# Macro branch
+# ==============================================================================
+
+# The macro head stands at the tap, and its long wire into the macro field
+# is its own net, repaired below, instead of a 44 um branch of the heavily
+# loaded tap net (61.8 ps at its input in trial 019e).
 set macro_buffers 0
 if {[dict exists $branch_heads macros]} {
   set macro_head [$block findInst clk_branch_macros]
+  $macro_head setLocation [expr {int($pin_x * $dbu)}] [expr {int($tap_y * $dbu)}]
   set macro_tree [tree_buffers_below [[$macro_head findITerm Y] getNet]]
   remove_counted $macro_tree "Macro subtree"
   puts "Macro subtree removed: [llength $macro_tree] buffers"
@@ -587,35 +665,16 @@ detailed_placement
 # Trunk
 # ==============================================================================
 
-# The trunk runs straight down from the clk pin to a tap at the sinks' mean
-# height, where its last buffer drives one feeder for each head and clock
-# gate, and each feeder carries the clock out to its head or gate on a wire
-# of its own. Every branch so starts the same number of stages below the
-# pin, and nothing on the trunk delays one branch against another. The last
-# trunk buffer stands at the tap among its feeders (about 55 fF), and the
-# pin buffer drives the long wire to that single load. At SS a BUFx24 takes
-# 39 ps into 46 fF, and a BUFx16f, the feeder, is the fastest buffer into
-# 10 to 30 fF (31 ps into 23 fF, against 32 for a BUFx24 and 37 for a
-# BUFx12).
+# At the tap two buffers share the feeders, the southern half and the
+# northern half by height, and each feeder carries the clock out to its
+# head or gate on a wire of its own. Every branch so starts the same number
+# of stages below the pin, and nothing on the trunk delays one branch
+# against another. One tap buffer drove all 25 feeders of trial 019e
+# (about 57 fF, 51.6 ps at SS). At SS a BUFx24 takes 39 ps into 46 fF, and
+# a BUFx16f, the feeder, is the fastest buffer into 10 to 30 fF (31 ps into
+# 23 fF, against 32 for a BUFx24 and 37 for a BUFx12).
 set trunk_buffer  BUFx24_ASAP7_75t_L
 set feeder_buffer BUFx16f_ASAP7_75t_L
-set trunk_reach   90.0
-
-set bterm   [$block findBTerm clk]
-set pin_box [$bterm getBBox]
-set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y   [expr {[$pin_box yMin] / double($dbu) - 2.0}]
-
-set weight 0
-set sum_y 0.0
-dict for {branch iterms} $branch_of {
-  lassign [sink_centroid $iterms] -  centroid_y
-  incr weight [llength $iterms]
-  set sum_y [expr {$sum_y + [llength $iterms] * $centroid_y / double($dbu)}]
-}
-set tap_y [expr {$sum_y / $weight}]
-set segments [expr {max(1, int(ceil(($pin_y - $tap_y) / $trunk_reach)))}]
-puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $pin_y $tap_y $segments]
 
 # The head and gate pins, each on the root net now. Each gets a feeder of
 # its own: clk_feed_NAME ahead of the head clk_branch_NAME, and ahead of a
@@ -623,10 +682,12 @@ puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $
 # the branch's own heads, so that every register lies below a clk_branch_*
 # buffer of its branch.
 #
-# The macro head takes the clock from the tap buffer itself, one stage
-# ahead of every other head, since the macros must lead their column port
-# registers (section Macro clock lead): with a feeder of its own, four
-# macros of trial 019c led by 10 to 18 ps at FF against the 28 ps aimed at.
+# The macro head takes the clock from the trunk at the tap, beside the tap
+# buffers and a stage ahead of every other head, since the macros must lead
+# their column port registers (section Macro clock lead): on a feeder of
+# its own, four macros of trial 019c led by 10 to 18 ps at FF against the
+# 28 ps aimed at, and on the tap buffer one of trial 019e led by 18.3 ps.
+# The lead loop below delays the macros that lead by too much.
 set head_pins {}
 set feeders [dict create]
 dict for {branch head} $branch_heads {
@@ -667,7 +728,7 @@ if {$root_net ne $port_net} {
   set trunk_nets [list clk $trunk_net]
 }
 
-for {set index 1} {$index <= $segments} {incr index} {
+for {set index 1} {$index < $segments} {incr index} {
   set y [expr {$pin_y - $index * ($pin_y - $tap_y) / $segments}]
   insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $head_pins] \
     -location [list $pin_x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
@@ -675,11 +736,48 @@ for {set index 1} {$index <= $segments} {incr index} {
   lappend trunk_nets $trunk_net
 }
 
+# Tap buffers, south and north
+set tap_loads {}
+foreach pin [dict values $feeders] {
+  lappend tap_loads [list $pin [lindex [inst_center [find_inst [file dirname $pin]]] 1]]
+}
+set tap_loads [lmap load [lsort -integer -index 1 $tap_loads] {lindex $load 0}]
+set half [expr {[llength $tap_loads] / 2}]
+set tap_index 0
+foreach group [list [lrange $tap_loads 0 [expr {$half - 1}]] [lrange $tap_loads $half end]] {
+  incr tap_index
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $group] \
+    -location [list $pin_x $tap_y] -buffer_name clk_tap_$tap_index -net_name clk_tap_net_$tap_index
+  lappend trunk_nets [name_driver [lindex $group 0] clk_tap_$tap_index]
+}
+
 dict for {feeder pin} $feeders {
-  insert_buffer -buffer_cell $feeder_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pin] \
+  insert_buffer -buffer_cell $feeder_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
     -location [list $pin_x $tap_y] -buffer_name $feeder -net_name ${feeder}_net
   lappend trunk_nets [name_driver $pin $feeder]
 }
+
+# Clock gate copies against their originals
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  return [lmap bterm [$net getBTerms] {$bterm getName}]
+}
+foreach pair $gate_copies {
+  lassign $pair copy gate
+  foreach pin {ENA SE} {
+    if {[[$copy findITerm $pin] getNet] ne [[$gate findITerm $pin] getNet]} {
+      error "Clock gate copy [plain_name $copy]: $pin differs from [plain_name $gate]"
+    }
+  }
+  if {[$copy getMaster] ne [$gate getMaster] || \
+      [clock_source [$copy findITerm CLK]] ne [clock_source [$gate findITerm CLK]]} {
+    error "Clock gate copy [plain_name $copy]: cell or clock differs from [plain_name $gate]"
+  }
+}
+puts "Clock gate copies checked against their originals: [llength $gate_copies]"
 
 # The TAP's clock has its own small tree, with one buffer at its pin.
 set bterm [$block findBTerm jtag_tck]
