@@ -483,6 +483,13 @@ detailed_placement
 # The builder makes one tree below each branch head and, above them, a root
 # tree from clk to the heads. The root tree is replaced by the trunk below.
 repair_clock_inverters
+# Net repair on the clock takes no buffer smaller than a BUFx12 until the
+# trunk is built: in trial 019f a BUFx3 that it put 34 um ahead of a fill
+# data leaf cost 28.7 ps on the latest path, and BUFx6f cells 21 to 25 ps
+# each on the drain slot paths of trial 019e.
+set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_* \
+  */BUFx4f_ASAP7_75t_* */BUFx5_ASAP7_75t_* */BUFx6f_ASAP7_75t_* */BUFx8_ASAP7_75t_* */BUFx10_ASAP7_75t_*}]
+set_dont_use $small_buffers
 # A leaf cluster of 30 sinks within 30 um loads its BUFx12f with about
 # 30 fF, which it drives in 34 ps at SS, so the tree is a level shallower
 # than with run 018's 12. Leaves of 16 within 24 um on BUFx12 (trial 019d)
@@ -659,6 +666,7 @@ repair_clock_nets -max_wire_length $clock_net_length
 set root_buffers [lmap inst [cells_above_heads $root_net $head_insts] {$inst getName}]
 remove_counted $root_buffers "Root net repair"
 puts "Root net repair buffers removed: [llength $root_buffers]"
+unset_dont_use $small_buffers
 detailed_placement
 
 # ==============================================================================
@@ -666,38 +674,36 @@ detailed_placement
 # ==============================================================================
 
 # At the tap two buffers share the feeders, the southern half and the
-# northern half by height, and each feeder carries the clock out to its
-# head or gate on a wire of its own. Every branch so starts the same number
-# of stages below the pin, and nothing on the trunk delays one branch
-# against another. One tap buffer drove all 25 feeders of trial 019e
-# (about 57 fF, 51.6 ps at SS). At SS a BUFx24 takes 39 ps into 46 fF, and
-# a BUFx16f, the feeder, is the fastest buffer into 10 to 30 fF (31 ps into
-# 23 fF, against 32 for a BUFx24 and 37 for a BUFx12).
+# northern half by height, each at the end of its own trunk wire, and each
+# feeder carries the clock out to its head or gate on a wire of its own.
+# Every branch so starts the same number of stages below the pin, and
+# nothing on the trunk delays one branch against another. One tap buffer
+# drove all 25 feeders of trial 019e (about 57 fF, 51.6 ps at SS). At SS a
+# BUFx24 takes 39 ps into 46 fF, and a BUFx16f, the feeder, is the fastest
+# buffer into 10 to 30 fF (31 ps into 23 fF, against 32 for a BUFx24 and 37
+# for a BUFx12).
 set trunk_buffer  BUFx24_ASAP7_75t_L
 set feeder_buffer BUFx16f_ASAP7_75t_L
 
-# The head and gate pins, each on the root net now. Each gets a feeder of
+# The head and gate pins are each on the root net now. Each gets a feeder of
 # its own: clk_feed_NAME ahead of the head clk_branch_NAME, and ahead of a
 # gate a buffer that heads the gate's tree for its branch, numbered on from
 # the branch's own heads, so that every register lies below a clk_branch_*
 # buffer of its branch.
 #
-# The macro head takes the clock from the trunk at the tap, beside the tap
-# buffers and a stage ahead of every other head, since the macros must lead
-# their column port registers (section Macro clock lead): on a feeder of
-# its own, four macros of trial 019c led by 10 to 18 ps at FF against the
-# 28 ps aimed at, and on the tap buffer one of trial 019e led by 18.3 ps.
-# The lead loop below delays the macros that lead by too much.
-set head_pins {}
+# The macro head takes the clock from a trunk wire of its own at the tap,
+# beside the tap buffers and a stage ahead of every other head, since the
+# macros must lead their column port registers (section Macro clock lead):
+# on a feeder of its own, four macros of trial 019c led by 10 to 18 ps at FF
+# against the 28 ps aimed at, and on the tap buffer one of trial 019e led by
+# 18.3 ps. The lead loop below delays the macros that lead by too much.
 set feeders [dict create]
 dict for {branch head} $branch_heads {
-  lappend head_pins $head
   if {$branch ne "macros"} { dict set feeders clk_feed_$branch $head }
 }
 set gate_count [dict create]
 dict for {gate entry} $gate_heads {
   lassign $entry branch pin
-  lappend head_pins $pin
   set count [llength [lsearch -all -regexp [dict keys $branch_heads] "^${branch}(_\\d+)?\$"]]
   dict incr gate_count $branch
   dict set feeders clk_branch_${branch}_[expr {$count + [dict get $gate_count $branch]}] $pin
@@ -713,42 +719,48 @@ proc name_driver {load name} {
   return ${name}_net
 }
 
-# A port buffer that placement left on clk becomes the pin buffer.
+# A port buffer that placement left on clk stays at the pin, ahead of the
+# pin buffers.
 set port_net [[$block findBTerm clk] getNet]
+set trunk_nets [list [$port_net getName]]
 if {$root_net ne $port_net} {
-  set pin_buffer [[$root_net getFirstOutput] getInst]
-  $pin_buffer swapMaster [[ord::get_db] findMaster $trunk_buffer]
-  $pin_buffer setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
-  set trunk_net [$root_net getName]
-  set trunk_nets [list [$port_net getName] $trunk_net]
-} else {
-  insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -load_pins [get_pins $head_pins] \
-    -location [list $pin_x $pin_y] -buffer_name clk_trunk -net_name clk_trunk_net
-  set trunk_net [name_driver [lindex $head_pins 0] clk_trunk]
-  set trunk_nets [list clk $trunk_net]
+  set port_buffer [[$root_net getFirstOutput] getInst]
+  $port_buffer setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
+  lappend trunk_nets [$root_net getName]
 }
 
-for {set index 1} {$index < $segments} {incr index} {
-  set y [expr {$pin_y - $index * ($pin_y - $tap_y) / $segments}]
-  insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $head_pins] \
-    -location [list $pin_x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
-  set trunk_net [name_driver [lindex $head_pins 0] clk_trunk_$index]
-  lappend trunk_nets $trunk_net
-}
-
-# Tap buffers, south and north
+# Feeders by height, south half and north half
 set tap_loads {}
 foreach pin [dict values $feeders] {
   lappend tap_loads [list $pin [lindex [inst_center [find_inst [file dirname $pin]]] 1]]
 }
 set tap_loads [lmap load [lsort -integer -index 1 $tap_loads] {lindex $load 0}]
 set half [expr {[llength $tap_loads] / 2}]
-set tap_index 0
-foreach group [list [lrange $tap_loads 0 [expr {$half - 1}]] [lrange $tap_loads $half end]] {
-  incr tap_index
-  insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $group] \
-    -location [list $pin_x $tap_y] -buffer_name clk_tap_$tap_index -net_name clk_tap_net_$tap_index
-  lappend trunk_nets [name_driver [lindex $group 0] clk_tap_$tap_index]
+set trunk_groups [dict create south [lrange $tap_loads 0 [expr {$half - 1}]] north [lrange $tap_loads $half end]]
+if {[dict exists $branch_heads macros]} {
+  dict set trunk_groups macros [list [dict get $branch_heads macros]]
+}
+
+# Each group has a pin buffer and a trunk wire of its own: with both tap
+# buffers and the macro head at the end of one 87 um wire (trial 019f),
+# their inputs read 68 ps at SS.
+dict for {group pins} $trunk_groups {
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets -of_objects [get_pins [lindex $pins 0]]] \
+    -load_pins [get_pins $pins] -location [list $pin_x $pin_y] \
+    -buffer_name clk_trunk_$group -net_name clk_trunk_${group}_net
+  set trunk_net [name_driver [lindex $pins 0] clk_trunk_$group]
+  lappend trunk_nets $trunk_net
+  for {set index 1} {$index < $segments} {incr index} {
+    set y [expr {$pin_y - $index * ($pin_y - $tap_y) / $segments}]
+    insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pins] \
+      -location [list $pin_x $y] -buffer_name clk_trunk_${group}_$index -net_name clk_trunk_${group}_${index}_net
+    set trunk_net [name_driver [lindex $pins 0] clk_trunk_${group}_$index]
+    lappend trunk_nets $trunk_net
+  }
+  if {$group eq "macros"} continue
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pins] \
+    -location [list $pin_x $tap_y] -buffer_name clk_tap_$group -net_name clk_tap_${group}_net
+  lappend trunk_nets [name_driver [lindex $pins 0] clk_tap_$group]
 }
 
 dict for {feeder pin} $feeders {
@@ -954,6 +966,61 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {![llength $early_macros]} break
   delay_pins $early_macros $macro_skew_buffer
+  estimate_parasitics -placement
+}
+
+# ==============================================================================
+# Useful skew at the fill valid input
+# ==============================================================================
+
+# fill_valid reaches the fill_onehot registers through five gates, and
+# those registers sat 27 ps ahead of the mean arrival that the port budget
+# counts from, so the input missed setup at global route in every trial of
+# run 019 from 019a to 019e. A register that the port reaches with less
+# than 60 ps of setup slack here, and that launches with over 150 ps, gets
+# a skew buffer ahead of its clock pin.
+set capture_below 60.0
+set launch_above  150.0
+
+# Register data pins behind a net, through at most the given number of
+# gates
+proc register_inputs_after {net depth} {
+  if {$depth == 0 || [info exists ::walked($net)]} { return {} }
+  set ::walked($net) 1
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $iterm }
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[register_inputs_after [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+array unset ::walked
+set late_pins {}
+foreach iterm [register_inputs_after [[$block findBTerm fill_valid] getNet] 8] {
+  set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+  if {![string is double -strict $slack] || $slack >= $capture_below} continue
+  set launch 1e9
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set value [get_property [get_pins [pin_name $output]] slack_max]
+    if {[string is double -strict $value]} { set launch [expr {min($launch, $value)}] }
+  }
+  if {$launch > $launch_above} { lappend late_pins [plain_name [$iterm getInst]]/CLK }
+}
+puts "Registers after fill_valid given a skew buffer: [llength $late_pins]"
+if {[llength $late_pins]} {
+  delay_pins $late_pins $skew_buffer
   estimate_parasitics -placement
 }
 puts "Skew buffers added: $skew_buffers"
