@@ -201,6 +201,56 @@ proc leave_macro_inputs {lead_goal margin} {
   return $count
 }
 
+# fill_valid reaches the fill_onehot registers through five gates, and
+# those registers sat 27 ps ahead of the mean arrival that the port budget
+# counts from, so the input missed setup at global route in every trial of
+# run 019 from 019a to 019e. A register that the port reaches with less
+# than 60 ps of setup slack at SS, and that launches with over 150 ps, gets
+# a skew buffer ahead of its clock pin. This runs in the slow session,
+# which reads the port budgets against the built tree.
+proc register_inputs_after {net depth} {
+  if {$depth == 0 || [info exists ::walked($net)]} { return {} }
+  set ::walked($net) 1
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $iterm }
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[register_inputs_after [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc skew_port_captures {port capture_below launch_above cell} {
+  array unset ::walked
+  set late_pins {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [register_inputs_after $net 8] {
+    set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+    if {![string is double -strict $slack] || $slack >= $capture_below} continue
+    set launch 1e9
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set value [get_property [get_pins [pin_name $output]] slack_max]
+      if {[string is double -strict $value]} { set launch [expr {min($launch, $value)}] }
+    }
+    if {$launch > $launch_above} { lappend late_pins [plain_name [$iterm getInst]]/CLK }
+  }
+  if {[llength $late_pins]} {
+    delay_pins $late_pins $cell
+    estimate_parasitics -placement
+  }
+  return [llength $late_pins]
+}
+
 if {$step in {slow fast}} {
   set files [expr {$step eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
   foreach file $files { read_liberty $file }
@@ -214,6 +264,8 @@ if {$step in {slow fast}} {
   report_corner "$step corner, before repair"
 
   if {$step eq "slow"} {
+    set ::skew_buffers [llength [get_cells -quiet clk_skew_*]]
+    puts "Registers after fill_valid given a skew buffer: [skew_port_captures fill_valid 60.0 150.0 BUFx12f_ASAP7_75t_L]"
     repair_design
     # No setup repair here. With the measured 110 ps margin the resizer made
     # no progress on its first endpoint in 25 minutes, whether it might
@@ -622,13 +674,15 @@ puts [format "Trunk: pin at %.1f, %.1f um, tap at %.1f um, %d segments" $pin_x $
 # Macro branch
 # ==============================================================================
 
-# The macro head stands at the tap, and its long wire into the macro field
-# is its own net, repaired below, instead of a 44 um branch of the heavily
-# loaded tap net (61.8 ps at its input in trial 019e).
+# The macro head stands beside the pin buffer, at the near end of the
+# trunk wire, and its long wire into the macro field is its own net,
+# repaired below. At the far end of the trunk wire with both tap buffers
+# (trial 019f) the three inputs read 68 ps at SS, and on the tap net of
+# trial 019e the head's input read 61.8 ps.
 set macro_buffers 0
 if {[dict exists $branch_heads macros]} {
   set macro_head [$block findInst clk_branch_macros]
-  $macro_head setLocation [expr {int($pin_x * $dbu)}] [expr {int($tap_y * $dbu)}]
+  $macro_head setLocation [expr {int($pin_x * $dbu)}] [expr {int(($pin_y - 3.0) * $dbu)}]
   set macro_tree [tree_buffers_below [[$macro_head findITerm Y] getNet]]
   remove_counted $macro_tree "Macro subtree"
   puts "Macro subtree removed: [llength $macro_tree] buffers"
@@ -674,8 +728,8 @@ detailed_placement
 # ==============================================================================
 
 # At the tap two buffers share the feeders, the southern half and the
-# northern half by height, each at the end of its own trunk wire, and each
-# feeder carries the clock out to its head or gate on a wire of its own.
+# northern half by height, and each feeder carries the clock out to its
+# head or gate on a wire of its own.
 # Every branch so starts the same number of stages below the pin, and
 # nothing on the trunk delays one branch against another. One tap buffer
 # drove all 25 feeders of trial 019e (about 57 fF, 51.6 ps at SS). At SS a
@@ -691,12 +745,12 @@ set feeder_buffer BUFx16f_ASAP7_75t_L
 # the branch's own heads, so that every register lies below a clk_branch_*
 # buffer of its branch.
 #
-# The macro head takes the clock from a trunk wire of its own at the tap,
-# beside the tap buffers and a stage ahead of every other head, since the
-# macros must lead their column port registers (section Macro clock lead):
-# on a feeder of its own, four macros of trial 019c led by 10 to 18 ps at FF
-# against the 28 ps aimed at, and on the tap buffer one of trial 019e led by
-# 18.3 ps. The lead loop below delays the macros that lead by too much.
+# The macro head takes the clock from the trunk beside the pin buffer, a
+# stage ahead of every other head, since the macros must lead their column
+# port registers (section Macro clock lead): on a feeder of its own, four
+# macros of trial 019c led by 10 to 18 ps at FF against the 28 ps aimed at,
+# and on the tap buffer one of trial 019e led by 18.3 ps. The lead loop
+# below delays the macros that lead by too much.
 set feeders [dict create]
 dict for {branch head} $branch_heads {
   if {$branch ne "macros"} { dict set feeders clk_feed_$branch $head }
@@ -719,45 +773,40 @@ proc name_driver {load name} {
   return ${name}_net
 }
 
-# A port buffer that placement left on clk stays at the pin, ahead of the
-# pin buffers.
+# A port buffer that placement left on clk becomes the pin buffer.
 set port_net [[$block findBTerm clk] getNet]
-set trunk_nets [list [$port_net getName]]
+set trunk_pins [dict values $feeders]
+if {[dict exists $branch_heads macros]} { lappend trunk_pins [dict get $branch_heads macros] }
 if {$root_net ne $port_net} {
-  set port_buffer [[$root_net getFirstOutput] getInst]
-  $port_buffer setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
-  lappend trunk_nets [$root_net getName]
+  set pin_buffer [[$root_net getFirstOutput] getInst]
+  $pin_buffer swapMaster [[ord::get_db] findMaster $trunk_buffer]
+  $pin_buffer setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
+  set trunk_net [$root_net getName]
+  set trunk_nets [list [$port_net getName] $trunk_net]
+} else {
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -load_pins [get_pins $trunk_pins] \
+    -location [list $pin_x $pin_y] -buffer_name clk_trunk -net_name clk_trunk_net
+  set trunk_net [name_driver [lindex $trunk_pins 0] clk_trunk]
+  set trunk_nets [list clk $trunk_net]
 }
 
-# Feeders by height, south half and north half
+set trunk_pins [dict values $feeders]
+for {set index 1} {$index < $segments} {incr index} {
+  set y [expr {$pin_y - $index * ($pin_y - $tap_y) / $segments}]
+  insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $trunk_pins] \
+    -location [list $pin_x $y] -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
+  set trunk_net [name_driver [lindex $trunk_pins 0] clk_trunk_$index]
+  lappend trunk_nets $trunk_net
+}
+
+# Tap buffers, for the southern and the northern half of the feeders
 set tap_loads {}
-foreach pin [dict values $feeders] {
+foreach pin $trunk_pins {
   lappend tap_loads [list $pin [lindex [inst_center [find_inst [file dirname $pin]]] 1]]
 }
 set tap_loads [lmap load [lsort -integer -index 1 $tap_loads] {lindex $load 0}]
 set half [expr {[llength $tap_loads] / 2}]
-set trunk_groups [dict create south [lrange $tap_loads 0 [expr {$half - 1}]] north [lrange $tap_loads $half end]]
-if {[dict exists $branch_heads macros]} {
-  dict set trunk_groups macros [list [dict get $branch_heads macros]]
-}
-
-# Each group has a pin buffer and a trunk wire of its own: with both tap
-# buffers and the macro head at the end of one 87 um wire (trial 019f),
-# their inputs read 68 ps at SS.
-dict for {group pins} $trunk_groups {
-  insert_buffer -buffer_cell $trunk_buffer -net [get_nets -of_objects [get_pins [lindex $pins 0]]] \
-    -load_pins [get_pins $pins] -location [list $pin_x $pin_y] \
-    -buffer_name clk_trunk_$group -net_name clk_trunk_${group}_net
-  set trunk_net [name_driver [lindex $pins 0] clk_trunk_$group]
-  lappend trunk_nets $trunk_net
-  for {set index 1} {$index < $segments} {incr index} {
-    set y [expr {$pin_y - $index * ($pin_y - $tap_y) / $segments}]
-    insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pins] \
-      -location [list $pin_x $y] -buffer_name clk_trunk_${group}_$index -net_name clk_trunk_${group}_${index}_net
-    set trunk_net [name_driver [lindex $pins 0] clk_trunk_${group}_$index]
-    lappend trunk_nets $trunk_net
-  }
-  if {$group eq "macros"} continue
+foreach group {south north} pins [list [lrange $tap_loads 0 [expr {$half - 1}]] [lrange $tap_loads $half end]] {
   insert_buffer -buffer_cell $trunk_buffer -net [get_nets $trunk_net] -load_pins [get_pins $pins] \
     -location [list $pin_x $tap_y] -buffer_name clk_tap_$group -net_name clk_tap_${group}_net
   lappend trunk_nets [name_driver [lindex $pins 0] clk_tap_$group]
@@ -969,60 +1018,6 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# ==============================================================================
-# Useful skew at the fill valid input
-# ==============================================================================
-
-# fill_valid reaches the fill_onehot registers through five gates, and
-# those registers sat 27 ps ahead of the mean arrival that the port budget
-# counts from, so the input missed setup at global route in every trial of
-# run 019 from 019a to 019e. A register that the port reaches with less
-# than 60 ps of setup slack here, and that launches with over 150 ps, gets
-# a skew buffer ahead of its clock pin.
-set capture_below 60.0
-set launch_above  150.0
-
-# Register data pins behind a net, through at most the given number of
-# gates
-proc register_inputs_after {net depth} {
-  if {$depth == 0 || [info exists ::walked($net)]} { return {} }
-  set ::walked($net) 1
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} continue
-    if {[$master isSequential]} {
-      if {[[$iterm getMTerm] getName] eq "D"} { lappend found $iterm }
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[register_inputs_after [$output getNet] [expr {$depth - 1}]]
-      }
-    }
-  }
-  return $found
-}
-
-array unset ::walked
-set late_pins {}
-foreach iterm [register_inputs_after [[$block findBTerm fill_valid] getNet] 8] {
-  set slack [get_property [get_pins [pin_name $iterm]] slack_max]
-  if {![string is double -strict $slack] || $slack >= $capture_below} continue
-  set launch 1e9
-  foreach output [[$iterm getInst] getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set value [get_property [get_pins [pin_name $output]] slack_max]
-    if {[string is double -strict $value]} { set launch [expr {min($launch, $value)}] }
-  }
-  if {$launch > $launch_above} { lappend late_pins [plain_name [$iterm getInst]]/CLK }
-}
-puts "Registers after fill_valid given a skew buffer: [llength $late_pins]"
-if {[llength $late_pins]} {
-  delay_pins $late_pins $skew_buffer
-  estimate_parasitics -placement
-}
 puts "Skew buffers added: $skew_buffers"
 
 # Scan order by leaf cluster, ahead of any hold repair
