@@ -485,75 +485,83 @@ then bring every branch to the east branch's mean.
 
 The tree of release 1.2 is built in the order of the following table, which
 gives each level with its cells and its delay at SS by the placement
-estimate on the latest path of trial 019e (run 019), to a register of the
-MBIST controller.
+estimate on the latest path of trial 019h (run 019), to a register of drain
+slot 1.
 
 ======================  ==========================================  ==========
 Level                   Structure                                   Stage (ps)
 ======================  ==========================================  ==========
-Pin buffer              one BUFx24 at the ``clk`` pin, driving the  53.1 from
-                        87 um trunk down to the tap alone           the port
-Tap                     one BUFx24 at the sinks' mean height below  57.1
-                        the pin, driving the feeders beside it (25
-                        loads, about 57 fF) and the macro head
-Feeders                 a BUFx16f for each head (``clk_feed_*``)    43.1
+Pin buffer              one BUFx24 at the ``clk`` pin, driving the  57.1 from
+                        87 um trunk down to the tap, with the       the port
+                        macro head beside it at the near end
+Tap                     two BUFx24 at the sinks' mean height below  50.9
+                        the pin, one for the southern and one for
+                        the northern half of the feeders (16 and
+                        17 loads)
+Feeders                 a BUFx16f for each head (``clk_feed_*``)    40.5
                         and for each clock gate (``clk_branch_*``,
                         numbered on from the branch's heads), each
-                        with a wire of its own from the tap
-Heads and gates         a BUFx12f at the centroid of each part of   31.3
-                        a branch's ungated registers, parts cut at
-                        the median until each fits 90 um or would
-                        hold under 300 sinks; each clock gate
-                        moved by the tree builder to the root of
-                        its tree
-Branch trees            the tree builder, BUFx12f to BUFx24, every  107.3
-                        net cut to 45 um by net repair, drivers     (3 levels)
-                        whose loads see over 40 ps upsized          65.1 (net
-                                                                    repair)
-Leaves                  BUFx12f, at most 30 sinks within 30 um,     on other
-                        about 30 fF                                 paths
+                        with a wire of its own from the tap, up to
+                        89 um
+Heads and gates         a BUFx12f at the centroid of each part of   28.2
+                        a branch's ungated registers, and a copy
+                        of each clock gate for each part of its
+                        registers, parts cut at the median until
+                        each fits 90 um or would hold under 80
+                        sinks; each gate moved by the tree builder
+                        to the root of its tree
+Branch trees            the tree builder, BUFx12f to BUFx24, every  111.1
+                        net cut to 45 um by net repair with no      (2 levels
+                        buffer below BUFx12, drivers whose loads    and 2
+                        see over 40 ps upsized                      repair
+                                                                    buffers)
+Leaves                  BUFx12f, at most 30 sinks within 30 um,     35.4
+                        about 30 fF
 Balance                 BUFx12f skew buffers ahead of a head or     none on
                         gate whose mean lies over 15 ps below the   this path
-                        latest head's mean (66 in trial 019e)
-Total                                                               357.1
+                        latest head's mean (83 in trial 019h)
+Total                                                               323.2
 ======================  ==========================================  ==========
 
 The trunk and the feeder wires are routed at twice the width and spacing,
 which the placement estimate does not model. Nothing on the trunk delays one
 branch against another: a head's own tree alone sets its arrival, and only
-an early head or gate gets skew buffers. The macro head takes the clock from
-the tap buffer, one stage ahead of the other heads, since the macros must
-lead their column port registers. Below it the macro branch is as before:
-one BUFx12 per macro clock pin beside the pin face, then the delay that sets
-the lead (section 5.4). The macro head stands at the centroid of the macro
-pins, moved out of the field's keep-out, so its input hangs on the heavily
-loaded tap net at the end of a 44 um wire and reads 61.8 ps at SS, the one pin of trial 019e over 60 ps;
-the head belongs at the tap, with the long wire on its own net.
+an early head or gate gets skew buffers. A gate copy is the same cell on the
+same enable, test enable and clock nets as its original, so both gate the
+same edges; the tree step checks this for each copy and stops on any
+difference. Six gates are copied once each: the write steer group, MBIST
+compare, fill data, drain output and both drain slot gates, each of 340 to
+628 registers. The macro head takes the clock from the trunk beside the pin
+buffer, a stage ahead of the other heads, since the macros must lead their
+column port registers. At the far end of the trunk wire, beside the tap
+buffers, it put all three inputs at 68 ps (trial 019f). Below it the macro
+branch is as before: one BUFx12 per macro clock pin beside the pin face,
+then the delay that sets the lead (section 5.4).
 
 The following table gives the figures of run 018's tree and of the trials of
 run 019 at SS by the placement estimate. The run record gives the rest.
 
 =========================================  =======  =======  =======  =======  =======  =======
-Figure                                     Run 018  019a     019b     019c     019d     019e
+Figure                                     Run 018  019c     019e     019f     019g     019h
 =========================================  =======  =======  =======  =======  =======  =======
-Latest branch at SS (ps)                   552.9    364.0    372.2    354.0    356.2    357.1
-Worst clock pin slew at SS (ps)            49.4     60.1     77.7     57.3     61.8     61.8
-Worst branch pair (ps)                     17.7     11.2     10.2     8.0      11.6     8.1
-Mean loss, placement to tree (ps)          66.5     84.9     91.0     69.1     58.3     69.5
-Setup WNS at SS, global route (ps)         +2.4     -13.7    -6.4     -12.2    -19.3    -16.1
-Clock buffers                              1,126    756      626      615      898      622
+Latest branch at SS (ps)                   552.9    354.0    357.1    331.0    337.2    323.2
+Worst clock pin slew at SS (ps)            49.4     57.3     61.8     67.8     59.7     59.7
+Worst branch pair (ps)                     17.7     8.0      8.1      10.0     9.4      9.2
+Mean loss, placement to tree (ps)          66.5     69.1     69.5     72.6     84.6     74.8
+Setup WNS at SS, global route (ps)         +2.4     -12.2    -16.1    -1.0     -14.1    -9.6
+Clock buffers                              1,126    615      622      715      719      722
 =========================================  =======  =======  =======  =======  =======  =======
 
-The latest branch of trials 019c to 019e is 354 to 357 ps by the placement
-estimate, which with run 018's gap between estimate and extraction (section
-5.2) puts it at about 340 to 360 ps extracted, over the 330 ps wanted. What
-sets it is the trees below the drain slot, drain output, fill data and MBIST
-compare gates: each gate clocks 520 to 630 registers spread over the whole
-height of the east band or of the macro field, so its tree needs three levels
-of about 50 um wires and a leaf below the gate, and net repair adds one or two
-buffers on its longest segments. Every other branch is balanced up to these
-gates' means. A clone of each such gate for each half of its registers, a
-change to the netlist, is the next thing to try.
+The latest branch of trial 019h is 323.2 ps by the placement estimate,
+which with run 018's gap between estimate and extraction (section 5.2) puts
+it at about 308 to 321 ps extracted, under the 330 ps wanted. The gate
+copies gave most of the gain over trial 019e (26 ps in trial 019f). What
+sets the latest branch now is the depth below the halves of the drain slot
+gates (two levels and two repair buffers of about 45 um) and below the
+lanes heads, whose means (298 to 300 ps) are the balance target, and the
+trunk, which takes 108 ps to the feeders' inputs.
+The two tap buffers make branches part at the pin buffer, so the derate on
+clock paths grew by about 8 ps over trial 019e.
 
 5.4 Macro clock lead
 --------------------

@@ -45,6 +45,9 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019c    12448b6  global route   -12.2      -0.20      -39.4 o  0         -       11,438      019_clock_tree.rst
 019d    66970c2  global route   -19.3      -0.03      -45.1 o  0         -       11,499      019_clock_tree.rst
 019e    b963a9e  global route   -16.1      -0.28      -39.4 o  0         -       11,439      019_clock_tree.rst
+019f    81d90aa  global route   -1.0       -0.00      -34.5 o  0         -       11,487      019_clock_tree.rst
+019g    7a8fc73  global route   -14.1      -0.30      -31.7 o  0         -       11,490      019_clock_tree.rst
+019h    d6f9568  global route   -9.6       -0.08      -34.7 o  0         -       11,491      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -87,6 +90,6 @@ not kept and was never committed, and 018c is the flow of commit daef0de,
 which run 018 repeats byte for byte to global route. Run 018's row is the
 ECO's own check (x) over the four modes; its sign-off is in its record.
 
-Runs 019a to 019e are trials of the clock tree of release 1.2 at 4 threads
+Runs 019a to 019h are trials of the clock tree of release 1.2 at 4 threads
 from run 018's placed database, timed as run 017 (o), with setup at SS
 alone from ``scripts/tree_loss_report.tcl``; none was routed in detail.
