@@ -226,7 +226,18 @@ if {$corner eq "SS"} {
   set missing 0
   foreach endpoint $endpoints {
     set end_pin [get_pins -quiet $endpoint]
+    # A clock gate's copy (NAME_part_N) is made by the tree on its
+    # original's enable net, so before the tree its enable check is the
+    # original's.
+    if {![llength $end_pin] && [regexp {^(.*)_part_\d+(/[A-Z]+)$} $endpoint -> gate pin]} {
+      set end_pin [get_pins -quiet $gate$pin]
+    }
     set target [expr {[llength $end_pin] ? $end_pin : [get_ports -quiet $endpoint]}]
+    if {![llength $target]} {
+      puts "No pin or port $endpoint"
+      incr missing
+      continue
+    }
     set path [lindex [find_timing_paths -path_delay max -to $target -sort_by_slack] 0]
     if {$path eq ""} {
       puts "No setup path to $endpoint"
