@@ -404,13 +404,18 @@ if {[llength $macro_pins]} { dict set branch_of macros $macro_pins }
 # builder places each gate at the root of its own tree.
 #
 # A head's tree takes about one more level for each doubling of the region
-# that its sinks cover. A branch whose sinks spread over more than 90 um is
+# that its sinks cover. A branch whose sinks spread over more than 60 um is
 # therefore cut in two at the median across its longer side, again until
-# each part fits or would hold under 300 sinks, and each part gets a head
+# each part fits or would hold under 160 sinks, and each part gets a head
 # of its own (clk_branch_entry_1 and so on). Parts of 80 sinks are still
 # worth a head: the MBIST branch's 166 ungated registers over the full
-# height came out latest in trial 019e on one head.
-set part_span  90.0
+# height came out latest in trial 019e on one head. At 90 um (trial 019h)
+# the builder's upper levels below a head spanned about 45 um and net repair
+# buffered them, so the leaves behind those repair buffers came 25 to 30 ps
+# after the others of the same head (lanes head 1: 302 to 306 ps against 274
+# to 286 ps), and registers of one unit spread over -33 to +26 ps about the
+# mean.
+set part_span  60.0
 set part_least 80
 
 proc split_sinks {iterms span least} {
