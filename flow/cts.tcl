@@ -276,6 +276,10 @@ if {$step in {slow fast}} {
     source flow/port_nets.tcl
     puts "Port nets kept from the hold repair: [keep_port_nets 1]"
     puts "Macro inputs left to the ECO's lead step: [leave_macro_inputs 40.0 $::env(CTS_HOLD_MARGIN)]"
+    # The platform's *xp* pattern bars the kit's hold delay cells. At FF an
+    # HB4xp67 delays about 35 ps for 0.102 um2, where a BUFx2 delays about
+    # 18 ps for 0.073 um2, so the hold repair may take them.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     # A hold repair that reaches its buffer limit leaves the rest to the ECO
     # on the routed database, so the flow goes on to routing.
     if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10} message]} {
