@@ -252,8 +252,16 @@ proc skew_port_captures {port capture_below launch_above cell} {
 }
 
 if {$step in {slow fast}} {
-  set files [expr {$step eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
-  foreach file $files { read_liberty $file }
+  if {$step eq "slow"} {
+    foreach file $::env(SLOW_LIB_FILES) { read_liberty $file }
+  } else {
+    # The hold repair sees setup at SS as well, since the kit's hold delay
+    # cells take about 1.8 times their FF delay there: repaired at FF alone
+    # (trial 019k), they cost 41.7 ps of setup on the 200 worst paths.
+    define_corners slow fast
+    foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+    foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+  }
   setup_design [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_1_cts_tree.odb" : "$::env(RESULTS_DIR)/4_2_cts_slow.odb"}]
 
   # Port budgets count from the mean register arrival once the tree is built.
@@ -821,28 +829,11 @@ foreach group {south north} pins [list [lrange $tap_loads 0 [expr {$half - 1}]] 
   lappend trunk_nets [name_driver [lindex $pins 0] clk_tap_$group]
 }
 
-# A feeder carries its clock at most 90 um. With heads on parts of 60 um,
-# the farthest heads lie up to 125 um from the tap, and a BUFx24 feeder
-# reached 81.5 ps at such a head's input at SS (trial 019i), so a longer
-# feeder wire gets a repeater at its middle.
-set feeder_reach 90.0
-set feeder_repeaters 0
 dict for {feeder pin} $feeders {
   insert_buffer -buffer_cell $feeder_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
     -location [list $pin_x $tap_y] -buffer_name $feeder -net_name ${feeder}_net
   lappend trunk_nets [name_driver $pin $feeder]
-  lassign [inst_center [find_inst [file dirname $pin]]] load_x load_y
-  set load_x [expr {double($load_x) / $dbu}]
-  set load_y [expr {double($load_y) / $dbu}]
-  if {abs($load_x - $pin_x) + abs($load_y - $tap_y) > $feeder_reach} {
-    insert_buffer -buffer_cell $feeder_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
-      -location [list [expr {($pin_x + $load_x) / 2.0}] [expr {($tap_y + $load_y) / 2.0}]] \
-      -buffer_name clk_repeat_$feeder -net_name clk_repeat_${feeder}_net
-    lappend trunk_nets [name_driver $pin clk_repeat_$feeder]
-    incr feeder_repeaters
-  }
 }
-puts "Feeder repeaters: $feeder_repeaters"
 
 # Clock gate copies against their originals
 proc clock_source {iterm} {
@@ -951,49 +942,6 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 puts "Clock drivers upsized for slew: $upsized_drivers"
-
-# A BUFx24 that still sees more than the slew limit at a load drives too
-# much wire for any size: in trial 019i the root of one entries head drove
-# 16 buffers over 58 um at 71 ps. Its loads are cut in two at the median
-# across their longer side, each half behind a BUFx16f at its centroid.
-set split_limit 55.0
-set split_drivers 0
-foreach inst [clock_drivers] {
-  if {[[$inst getMaster] getName] ni {BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}} continue
-  if {[worst_load_slew $inst] <= $split_limit} continue
-  set net [[$inst findITerm Y] getNet]
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend points [list [pin_name $iterm] {*}[inst_center [$iterm getInst]]]
-  }
-  if {[llength $points] < 2} continue
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set x 0.0
-    set y 0.0
-    foreach point $group {
-      set x [expr {$x + [lindex $point 1]}]
-      set y [expr {$y + [lindex $point 2]}]
-    }
-    set count [llength $group]
-    incr split_drivers
-    insert_buffer -buffer_cell $feeder_buffer -net [get_nets -of_objects [get_pins [plain_name $inst]/Y]] \
-      -load_pins [get_pins [lmap point $group {lindex $point 0}]] \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-      -buffer_name clk_split_$split_drivers -net_name clk_split_net_$split_drivers
-  }
-}
-puts "Clock split buffers: $split_drivers"
-if {$split_drivers} {
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # ==============================================================================
 # Branch balance
