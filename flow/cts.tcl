@@ -252,16 +252,8 @@ proc skew_port_captures {port capture_below launch_above cell} {
 }
 
 if {$step in {slow fast}} {
-  if {$step eq "slow"} {
-    foreach file $::env(SLOW_LIB_FILES) { read_liberty $file }
-  } else {
-    # The hold repair sees setup at SS as well, since the kit's hold delay
-    # cells take about 1.8 times their FF delay there: repaired at FF alone
-    # (trial 019k), they cost 41.7 ps of setup on the 200 worst paths.
-    define_corners slow fast
-    foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
-    foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
-  }
+  set files [expr {$step eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  foreach file $files { read_liberty $file }
   setup_design [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_1_cts_tree.odb" : "$::env(RESULTS_DIR)/4_2_cts_slow.odb"}]
 
   # Port budgets count from the mean register arrival once the tree is built.
@@ -284,10 +276,6 @@ if {$step in {slow fast}} {
     source flow/port_nets.tcl
     puts "Port nets kept from the hold repair: [keep_port_nets 1]"
     puts "Macro inputs left to the ECO's lead step: [leave_macro_inputs 40.0 $::env(CTS_HOLD_MARGIN)]"
-    # The platform's *xp* pattern bars the kit's hold delay cells. At FF an
-    # HB4xp67 delays about 35 ps for 0.102 um2, where a BUFx2 delays about
-    # 18 ps for 0.073 um2, so the hold repair may take them.
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     # A hold repair that reaches its buffer limit leaves the rest to the ECO
     # on the routed database, so the flow goes on to routing.
     if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10} message]} {
@@ -829,11 +817,28 @@ foreach group {south north} pins [list [lrange $tap_loads 0 [expr {$half - 1}]] 
   lappend trunk_nets [name_driver [lindex $pins 0] clk_tap_$group]
 }
 
+# A feeder carries its clock at most 90 um. With heads on parts of 60 um,
+# the farthest heads lie up to 125 um from the tap, and a BUFx24 feeder
+# reached 81.5 ps at such a head's input at SS (trial 019i), so a longer
+# feeder wire gets a repeater at its middle.
+set feeder_reach 90.0
+set feeder_repeaters 0
 dict for {feeder pin} $feeders {
   insert_buffer -buffer_cell $feeder_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
     -location [list $pin_x $tap_y] -buffer_name $feeder -net_name ${feeder}_net
   lappend trunk_nets [name_driver $pin $feeder]
+  lassign [inst_center [find_inst [file dirname $pin]]] load_x load_y
+  set load_x [expr {double($load_x) / $dbu}]
+  set load_y [expr {double($load_y) / $dbu}]
+  if {abs($load_x - $pin_x) + abs($load_y - $tap_y) > $feeder_reach} {
+    insert_buffer -buffer_cell $feeder_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+      -location [list [expr {($pin_x + $load_x) / 2.0}] [expr {($tap_y + $load_y) / 2.0}]] \
+      -buffer_name clk_repeat_$feeder -net_name clk_repeat_${feeder}_net
+    lappend trunk_nets [name_driver $pin clk_repeat_$feeder]
+    incr feeder_repeaters
+  }
 }
+puts "Feeder repeaters: $feeder_repeaters"
 
 # Clock gate copies against their originals
 proc clock_source {iterm} {
