@@ -948,6 +948,75 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Clock drivers upsized for slew: $upsized_drivers"
 
+# A BUFx24 that still sees more than the slew limit at a load drives too
+# much wire for any size: in trial 019i the root of one entries head drove
+# 16 buffers over 58 um at 71 ps. A copy of the driver on the same input
+# net takes the half of its loads across the median of their longer side,
+# and stands at their centroid, so that no stage is added.
+set clone_limit 55.0
+set clone_drivers 0
+foreach inst [clock_drivers] {
+  if {![string match BUFx24_* [[$inst getMaster] getName]]} continue
+  if {[worst_load_slew $inst] <= $clone_limit} continue
+  set net [[$inst findITerm Y] getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend points [list $iterm {*}[inst_center [$iterm getInst]]]
+  }
+  if {[llength $points] < 2} continue
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set moved [lrange $sorted $half end]
+  set x 0
+  set y 0
+  foreach point $moved {
+    incr x [lindex $point 1]
+    incr y [lindex $point 2]
+  }
+  incr clone_drivers
+  set name [plain_name $inst]_clone
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set clone_net [odb::dbNet_create $block ${name}_net]
+  $clone_net setSigType CLOCK
+  $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach point $moved {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+}
+puts "Clock drivers copied for slew: $clone_drivers"
+if {$clone_drivers} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  for {set round 0} {$round < 3} {incr round} {
+    set swapped 0
+    foreach inst [clock_drivers] {
+      if {[worst_load_slew $inst] <= $slew_target} continue
+      lassign [split [[$inst getMaster] getName] _] size
+      if {![dict exists $next_size $size]} continue
+      set vt [lindex [split [[$inst getMaster] getName] _] end]
+      set master [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
+      if {$master eq "NULL"} { set master [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_L] }
+      $inst swapMaster $master
+      incr swapped
+    }
+    puts "Round $round clock slew after the copies: $swapped drivers upsized"
+    if {!$swapped} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # ==============================================================================
 # Branch balance
 # ==============================================================================
