@@ -948,8 +948,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "Clock drivers upsized for slew: $upsized_drivers"
 
-# A BUFx24 that still sees more than the slew limit at a load drives too
-# much wire for any size: in trial 019i the root of one entries head drove
+# A BUFx24 of the builder's tree that still sees more than the slew limit at
+# a load drives too much wire for any size: in trial 019i the root of one
+# entries head drove
 # 16 buffers over 58 um at 71 ps. A copy of the driver on the same input
 # net takes the half of its loads across the median of their longer side,
 # and stands at their centroid, so that no stage is added.
@@ -957,6 +958,9 @@ set clone_limit 55.0
 set clone_drivers 0
 foreach inst [clock_drivers] {
   if {![string match BUFx24_* [[$inst getMaster] getName]]} continue
+  # Only the builder's own levels: a copy of a trunk or tap buffer would
+  # load the trunk wire.
+  if {![string match clkbuf_* [$inst getName]]} continue
   if {[worst_load_slew $inst] <= $clone_limit} continue
   set net [[$inst findITerm Y] getNet]
   set points {}
