@@ -252,8 +252,16 @@ proc skew_port_captures {port capture_below launch_above cell} {
 }
 
 if {$step in {slow fast}} {
-  set files [expr {$step eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
-  foreach file $files { read_liberty $file }
+  if {$step eq "slow"} {
+    foreach file $::env(SLOW_LIB_FILES) { read_liberty $file }
+  } else {
+    # The hold repair sees setup at SS as well, since the kit's hold delay
+    # cells take about 1.8 times their FF delay there: repaired at FF alone
+    # (trial 019k), they cost 41.7 ps of setup on the 200 worst paths.
+    define_corners slow fast
+    foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+    foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+  }
   setup_design [expr {$step eq "slow" ? "$::env(RESULTS_DIR)/4_1_cts_tree.odb" : "$::env(RESULTS_DIR)/4_2_cts_slow.odb"}]
 
   # Port budgets count from the mean register arrival once the tree is built.
@@ -276,9 +284,15 @@ if {$step in {slow fast}} {
     source flow/port_nets.tcl
     puts "Port nets kept from the hold repair: [keep_port_nets 1]"
     puts "Macro inputs left to the ECO's lead step: [leave_macro_inputs 40.0 $::env(CTS_HOLD_MARGIN)]"
+    # The platform's *xp* pattern bars the kit's hold delay cells. At FF an
+    # HB4xp67 delays about 35 ps for 0.102 um2, where a BUFx2 delays about
+    # 18 ps for 0.073 um2, so the hold repair may take them.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     # A hold repair that reaches its buffer limit leaves the rest to the ECO
     # on the routed database, so the flow goes on to routing.
-    if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 10} message]} {
+    # Setup at SS lost 25 to 57 ps from this estimate to global route in
+    # trials 019i and 019n, so the hold repair keeps 40 ps of setup slack.
+    if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 40 -max_buffer_percent 10} message]} {
       puts "WARNING: hold repair after the tree stopped: $message"
     }
     keep_port_nets 0
