@@ -389,21 +389,22 @@ off the chains join a branch by the unit in their instance name, and the rest
 branch is fed from the trunk through one or more heads: a head buffer for
 each part of its ungated registers, and a head of its own for each clock
 gate. The following table gives the branches, with the sinks planned for
-``ENTRIES`` = 32, the sinks of run 018 and the heads and gates of trial 019c.
+``ENTRIES`` = 32, the sinks of run 018 and the heads and gates (copies
+included) of trial 019r.
 
 ==========  =======  ========  ======  =====  ============================================
 Branch      Planned  Sinks,    Heads   Gates  Contents
             sinks    run 018
 ==========  =======  ========  ======  =====  ============================================
-entries     4,200    3,386     3       1      Entry array, and write steer behind its gate
-lanes       950      1,030     2       0      Lane input registers and skid buffer
+entries     4,200    3,386     10      3      Entry array, and write steer behind its gate
+lanes       950      1,030     7       0      Lane input registers and skid buffer
 west        570      317       1       4      Column port registers of columns 0 to 3
 macros      16       16        1       0      ``wclk`` and ``rclk`` of the eight macros
-east        3,000    3,688     2       8      Column port registers of columns 4 to 7,
+east        3,000    3,688     4       20     Column port registers of columns 4 to 7,
                                               fill, drain, RFO
 axi         350      108       0       1      AXI clock gate, then the AXI slave registers
                                               on ``axi_clk``
-bist        100      685       1       1      MBIST controller and comparators
+bist        100      685       2       4      MBIST controller and comparators
 ==========  =======  ========  ======  =====  ============================================
 
 The gates hold most of some branches: in the east branch the two drain slots,
@@ -485,42 +486,45 @@ then bring every branch to the east branch's mean.
 
 The tree of release 1.2 is built in the order of the following table, which
 gives each level with its cells and its delay at SS by the placement
-estimate on the latest path of trial 019h (run 019), to a register of drain
-slot 1.
+estimate on the latest path of trial 019r (run 019) outside the useful skew
+of the ``fill_valid`` registers, to a lane input register.
 
 ======================  ==========================================  ==========
 Level                   Structure                                   Stage (ps)
 ======================  ==========================================  ==========
-Pin buffer              one BUFx24 at the ``clk`` pin, driving the  57.1 from
-                        87 um trunk down to the tap, with the       the port
+Pin buffer              one BUFx24 at the ``clk`` pin, driving the  57.3 from
+                        88 um trunk down to the tap, with the       the port
                         macro head beside it at the near end
-Tap                     two BUFx24 at the sinks' mean height below  50.9
+Tap                     two BUFx24 at the sinks' mean height below  60.5
                         the pin, one for the southern and one for
-                        the northern half of the feeders (16 and
-                        17 loads)
-Feeders                 a BUFx16f for each head (``clk_feed_*``)    40.5
+                        the northern half of the feeders (28 loads
+                        each)
+Feeders                 a BUFx16f for each head (``clk_feed_*``)    41.2
                         and for each clock gate (``clk_branch_*``,
                         numbered on from the branch's heads), each
-                        with a wire of its own from the tap, up to
-                        89 um
-Heads and gates         a BUFx12f at the centroid of each part of   28.2
+                        with a wire of its own from the tap, and a
+                        BUFx16f repeater at the middle of a wire
+                        over 90 um (16 feeders)
+Balance                 BUFx12f skew buffers ahead of a head or     39.3
+                        gate whose mean lies over 15 ps below the   (2 on
+                        latest unit's mean                          this path)
+Heads and gates         a BUFx12f at the centroid of each part of   20.2
                         a branch's ungated registers, and a copy
                         of each clock gate for each part of its
                         registers, parts cut at the median until
-                        each fits 90 um or would hold under 80
-                        sinks; each gate moved by the tree builder
-                        to the root of its tree
-Branch trees            the tree builder, BUFx12f to BUFx24, every  111.1
-                        net cut to 45 um by net repair with no      (2 levels
-                        buffer below BUFx12, drivers whose loads    and 2
-                        see over 40 ps upsized                      repair
-                                                                    buffers)
-Leaves                  BUFx12f, at most 30 sinks within 30 um,     35.4
-                        about 30 fF
-Balance                 BUFx12f skew buffers ahead of a head or     none on
-                        gate whose mean lies over 15 ps below the   this path
-                        latest head's mean (83 in trial 019h)
-Total                                                               323.2
+                        each fits 60 um or would hold under 80
+                        sinks (56 heads and gates); each gate
+                        moved by the tree builder to the root of
+                        its tree
+Branch trees            the tree builder, BUFx12f to BUFx24, every  71.2
+                        net cut to 45 um by net repair with no      (2 levels)
+                        buffer below BUFx12, drivers whose loads
+                        see over 40 ps upsized, and a BUFx24 that
+                        still sees over 55 ps copied on its own
+                        input net with half of its loads (6)
+Leaves                  BUFx12f to BUFx16f, at most 30 sinks        32.1
+                        within 30 um
+Total                                                               321.8
 ======================  ==========================================  ==========
 
 The trunk and the feeder wires are routed at twice the width and spacing,
@@ -529,39 +533,44 @@ branch against another: a head's own tree alone sets its arrival, and only
 an early head or gate gets skew buffers. A gate copy is the same cell on the
 same enable, test enable and clock nets as its original, so both gate the
 same edges; the tree step checks this for each copy and stops on any
-difference. Six gates are copied once each: the write steer group, MBIST
-compare, fill data, drain output and both drain slot gates, each of 340 to
-628 registers. The macro head takes the clock from the trunk beside the pin
-buffer, a stage ahead of the other heads, since the macros must lead their
-column port registers. At the far end of the trunk wire, beside the tap
-buffers, it put all three inputs at 68 ps (trial 019f). Below it the macro
-branch is as before: one BUFx12 per macro clock pin beside the pin face,
-then the delay that sets the lead (section 5.4).
+difference. With parts of 60 um, the write steer group, MBIST compare, fill
+data, drain output and both drain slot gates take 17 copies in all. The
+macro head takes the clock from the trunk beside the pin buffer, a stage
+ahead of the other heads, since the macros must lead their column port
+registers. Below it the macro branch is as before: one BUFx12 per macro
+clock pin beside the pin face, then the delay that sets the lead (section
+5.4 below). The hold repair after the tree may use the kit's hold delay
+cells and reads SS and FF in one session, keeping 40 ps of setup slack.
 
 The following table gives the figures of run 018's tree and of the trials of
 run 019 at SS by the placement estimate. The run record gives the rest.
 
 =========================================  =======  =======  =======  =======  =======  =======
-Figure                                     Run 018  019c     019e     019f     019g     019h
+Figure                                     Run 018  019e     019h     019i     019s     019r
 =========================================  =======  =======  =======  =======  =======  =======
-Latest branch at SS (ps)                   552.9    354.0    357.1    331.0    337.2    323.2
-Worst clock pin slew at SS (ps)            49.4     57.3     61.8     67.8     59.7     59.7
-Worst branch pair (ps)                     17.7     8.0      8.1      10.0     9.4      9.2
-Mean loss, placement to tree (ps)          66.5     69.1     69.5     72.6     84.6     74.8
-Setup WNS at SS, global route (ps)         +2.4     -12.2    -16.1    -1.0     -14.1    -9.6
-Clock buffers                              1,126    615      622      715      719      722
+Latest branch at SS (ps)                   552.9    357.1    323.2    335.3    335.2    335.2
+Worst clock pin slew at SS (ps)            49.4     61.8     59.7     81.5     59.2     59.2
+Worst branch pair (ps)                     17.7     8.1      9.2      6.4      6.1      6.1
+Mean loss, placement to tree (ps)          66.5     69.5     74.8     55.6     57.5     55.5
+Setup WNS at SS, global route (ps)         +2.4     -16.1    -9.6     +7.8     +4.9     -21.1
+Hold at FF after the tree's repair (ps)    -50.9    -39.4    -34.7    -36.8    -27.8    -12.6
+Clock buffers                              1,126    622      722      1,166    1,215    1,215
 =========================================  =======  =======  =======  =======  =======  =======
 
-The latest branch of trial 019h is 323.2 ps by the placement estimate,
-which with run 018's gap between estimate and extraction (section 5.2) puts
-it at about 308 to 321 ps extracted, under the 330 ps wanted. The gate
-copies gave most of the gain over trial 019e (26 ps in trial 019f). What
-sets the latest branch now is the depth below the halves of the drain slot
-gates (two levels and two repair buffers of about 45 um) and below the
-lanes heads, whose means (298 to 300 ps) are the balance target, and the
-trunk, which takes 108 ps to the feeders' inputs.
-The two tap buffers make branches part at the pin buffer, so the derate on
-clock paths grew by about 8 ps over trial 019e.
+The latest branch of trial 019r is 335.2 ps by the placement estimate at the
+24 ``u_fill.fill_onehot`` registers behind the ``fill_valid`` useful skew,
+and 321.8 ps elsewhere; run 018's gap between estimate and extraction
+(section 5.2) would put it at about 320 to 333 ps extracted, against the
+330 ps wanted. Parts of 60 um instead of 90 um keep every level below a
+head short enough that net repair adds no buffer on most paths, which took
+the spread of one unit's registers from -33.5 to +26.1 ps about the mean
+to about -13 to +18 ps, but each of the 56 heads and gates builds its own
+tree, so the tree holds 1,215 buffers and 527 dummy loads against trial
+019h's 722 and 244. The mean loss of 55.5 ps is mostly the derate on clock
+paths that part at the pin buffer (40.6 ps). Trial 019r's hold repair
+meets hold at FF on every endpoint of its buffers and leaves two setup
+endpoints at global route at -21.1 ps; trial 019s, with the repair at FF
+alone, meets setup at global route (+4.9 ps) and leaves hold to the ECO.
 
 5.4 Macro clock lead
 --------------------

@@ -7,8 +7,9 @@ Run 019: clock tree of release 1.2, trials
 ================================================
 
 Run 019 rebuilt the clock tree from run 018's placed database (the same
-database byte for byte) in eight trials, 019a to 019h, each taken through
-the tree, its repair and global route at 4 threads. Each trial was judged
+database byte for byte) in trials 019a to 019s, each taken through the
+tree, its repair and global route at 4 threads (019l was stopped after its
+tree, and 019m and 019q before their figures were read). Each trial was judged
 on placement estimates at the tree stage and at global route, with
 ``scripts/tree_stages.tcl`` for the tree and ``scripts/tree_loss_report.tcl``
 for the loss and the hold buffers. The aims were the latest branch at
@@ -214,11 +215,174 @@ three hold buffers (76 ps) within the lane input registers, and trial
 loop, whose capture register is clocked 47 ps before its launch register
 by the nominal arrivals.
 
-4. Best trial
+4. Trials 019i to 019s
+======================
+
+Trial 019h's latest sink and its worst path at global route pointed at the
+same cause. Below a head of up to 90 um, the builder's upper levels spanned
+about 45 um and net repair buffered them, so the leaves behind those
+repair buffers came 25 to 30 ps after the other leaves of the same head:
+on lanes head 1, 302 to 306 ps against 274 to 286 ps by the global route's
+estimate. Registers of one unit so spread over -33 to +26 ps about the
+mean, and trial 019h's worst path at global route, ``lane_line[4]`` into
+``lane_column[8]``, was launched behind such a repair buffer and captured
+on the other lanes head 47 ps earlier. Trial 019i cut branches and clock
+gates into parts of at most 60 um instead of 90 um (lanes 7 heads, entries
+10, east 4, 17 gate copies). Trial 019k freed the kit's hold delay cells
+(HB1xp67 to HB4xp67, barred by the platform's ``*xp*`` pattern) for the
+hold repair. Trial 019l put a repeater at the middle of each feeder wire
+over 90 um and split each BUFx24 that still saw more than 55 ps at a load.
+Trial 019m, trial 019l's tree without the hold delay cells, was stopped in
+its tree step once trial 019l's tree read 35 ps later, and is not
+reported. Trial 019n loaded SS and FF in the fast session, so that the hold
+repair with the hold delay cells sees setup at SS. Trial 019o is trial
+019i with the feeder repeaters alone. Trial 019p copied each overloaded
+BUFx24 on its own input net instead of splitting its loads behind a new
+stage. Trial 019q, trial 019p's tree with trial 019n's repair, was stopped
+in its fast session once trial 019p's tree was read. Trial 019r is trial
+019o with copies of the builder's own overloaded drivers only, and trial
+019n's repair keeping 40 ps of setup slack; trial 019s is the same tree
+with the repair of trial 019o.
+
+The following table gives their figures as section 2 gives them, against
+trial 019h. Trials 019l and 019p are left out: trial 019l's splits and
+repeaters made every branch 35 to 45 ps later before balance (latest unit
+343.9 ps against 307.1 ps in trial 019i), and trial 019p copied the pin
+buffer and both tap buffers too, so that the ``clk`` port drove two pin
+buffers (100.3 ps at SS at the copy's input) and every branch came out
+about 32 ps later (latest 367.7 ps).
+
+=========================================  =======  =======  =======  =======  =======  =======  =======
+Figure                                     019h     019i     019k     019n     019o     019s     019r
+=========================================  =======  =======  =======  =======  =======  =======  =======
+Latest branch at SS (ps)                   323.2    335.3    335.3    335.3    335.2    335.2    335.2
+Latest sink by branch (ps): east           323.2    335.3    335.3    335.3    335.2    335.2    335.2
+bist                                       306.5    319.9    319.9    319.9    319.5    319.5    319.5
+lanes                                      318.3    312.0    312.0    312.0    321.8    321.8    321.8
+entries                                    301.8    310.0    310.0    310.0    320.7    320.6    320.6
+west                                       300.4    309.4    309.4    309.4    312.8    312.8    312.8
+axi                                        292.0    305.6    305.6    305.6    315.4    315.4    315.4
+macros                                     259.7    259.8    259.8    259.8    268.8    268.8    268.8
+Clock buffers                              722      1,166    1,166    1,166    1,206    1,215    1,215
+Dummy loads                                244      527      527      527      527      527      527
+Worst clock pin slew at SS (ps)            59.7     81.5     81.5     81.5     71.1     59.2     59.2
+at TT (ps)                                 56.8     79.2     79.2     79.2     66.4     57.3     57.3
+at FF (ps)                                 57.5     79.3     79.3     79.3     67.6     58.0     58.0
+Pins over 60 ps at SS                      0        21       21       21       14       0        0
+Worst branch pair (ps)                     9.2      6.4      6.4      6.4      6.1      6.1      6.1
+Macro lead at FF after the tree (ps)       22.2 to  22.7 to  22.7 to  22.7 to  24.1 to  24.1 to  24.1 to
+                                           35.6     28.6     28.6     28.6     35.0     35.0     35.0
+Mean loss, placement to tree (ps)          74.8     55.6     87.7     65.9     57.7     57.5     55.5
+of which derate on the clock paths (ps)    41.1     39.5     39.9     39.6     40.9     40.8     40.6
+of which hold buffers (ps)                 5.8      4.9      41.7     16.2     4.9      5.5      4.6
+Setup WNS at SS, tree (ps)                 +39.6    +33.2    -2.0     +9.0     +42.8    +42.8    +40.2
+Setup WNS at SS, global route (ps)         -9.6     +7.8     -48.7    -47.9    +7.1     +4.9     -21.1
+Setup TNS at SS, global route (ps)         -83.0    0        -1114.1  -442.1   0        0        -40.5
+Hold after the tree's repair (ps)          -34.7    -36.8    +18.9    +18.9    -30.1    -27.8    -12.6
+Hold buffers after the tree                6,215    6,290    6,101    5,348    6,294    6,295    6,295
+Hold repair at its cap                     yes      yes      no       no       yes      yes      yes
+=========================================  =======  =======  =======  =======  =======  =======  =======
+
+Run 018's gap between estimate and extraction puts the latest branch of
+trial 019r at about 320 to 333 ps extracted. Its latest sinks are the 24
+``u_fill.fill_onehot`` registers that the slow session puts behind skew
+buffers for the ``fill_valid`` input, 335.2 ps by the estimate; the latest
+sink of any other branch is 321.8 ps. The 60 um parts took the spread of
+registers of one unit from -33.5 to +26.1 ps about the mean (trial 019h,
+port registers at SS) to -12.7 to +17.7 ps (trial 019i, the skewed
+``fill_valid`` registers apart), the nominal skew on the 200
+worst paths from 24.5 ps to between 3.4 and 8.0 ps, and the worst path at global route
+from -9.6 to +7.8 ps. They cost clock buffers: each of the 56 heads and
+gates builds its own tree with its own leaves, so trial 019i has 1,166
+clock buffers and 527 dummy loads against trial 019h's 722 and 244, and
+more than run 018's 1,126 and 242. Clock power was not measured on any
+trial.
+
+Trial 019i left 21 clock pins over 60 ps at SS: the inputs of four heads
+and gates 104 to 125 um from the tap (up to 81.5 ps behind a BUFx24
+feeder), and 16 buffers that the root of one entries head, a BUFx24, drove
+over 58 um (71 ps). Trial 019o's feeder repeaters mended the first and made
+the latest unit 9 ps later before balance (316.1 against 307.1 ps). Trial
+019p's copies of each overloaded BUFx24 on its own input net mended the
+second without a stage, but also copied the pin buffer and both tap
+buffers; trial 019s copies only the builder's own drivers (six) and meets
+the slew target at every corner, the worst pin being the southern tap
+buffer's input (59.2 ps at SS).
+
+Freeing the hold delay cells let the repair finish within its cap in
+trial 019k (6,101 buffers, 18.9 ps of hold left at FF), with 1,055 fewer
+buffers on the ``elem_*`` inputs, but the fast session could not see setup
+at SS, where those cells take about 1.8 times their FF delay (an HB4xp67
+80 to 111 ps on the worst paths): the hold buffers cost 41.7 ps of setup on
+the 200 worst paths, and setup fell to -48.7 ps at global route. With SS
+loaded as well (trial 019n), the repair kept setup at the estimate (+9.0 ps
+after the tree), needed only 5,348 buffers and met hold, but setup still
+lost 57 ps to global route. Trial 019r keeps 40 ps of setup slack in the
+repair: no endpoint of a hold buffer still misses at FF, but the repair
+reaches its cap again (6,295), since every endpoint that the margin bars
+takes buffers elsewhere on its cone, and global route misses setup on two
+lane input endpoints, ``spare_data[98]`` and ``[95]``, at -21.1 and -19.4
+ps behind one HB4xp67 of 79.8 ps at SS; the next endpoint has +11.6 ps. The
+fast session with both corners takes 62 minutes against 3.
+
+Trial 019s meets setup at global route (+4.9 ps) and the slew target, and
+leaves hold to the ECO (-27.8 ps, 578 endpoints of its classes still
+failing, 512 of them the ``fill_*`` inputs). Trial 019r leaves two
+endpoints of setup at global route to the ECO and no hold endpoint of its
+classes. The following table counts the hold buffers after the tree by
+cause as section 6 does.
+
+=============================================  =======  =======  =======  =======  =======  =======  =======
+Class                                          019h     019i     019k     019n     019o     019s     019r
+=============================================  =======  =======  =======  =======  =======  =======  =======
+functional D from input port (``axi_*``)       99       102      89       137      101      100      136
+functional D from input port (``elem_*``)      1,607    1,574    519      454      1,361    1,280    465
+functional D from input port (``fill_*``)      519      518      1,037    1,032    518      518      903
+functional D from input port (``jtag_*``)      5        5        3        3        5        5        3
+functional D from input port (``rfo_*``)       7        8        9        7        7        7        7
+functional D from input port (``rst_*``)       3        3        2        4        3        3        4
+functional D from input port (``scan_*``)      3        1        1        4        3        3        4
+functional register to register                1,156    998      819      1,026    1,442    1,448    1,124
+macro input                                    0        0        1        1        0        0        0
+scan SI from ``scan_in``                       12       12       15       15       12       12       13
+scan SI in shift, within a branch              2,804    3,069    3,606    3,598    2,842    2,919    3,636
+Endpoints of the classes still failing         561      567      0        0        584      578      0
+=============================================  =======  =======  =======  =======  =======  =======  =======
+
+The hold delay cells cut the ``elem_*`` inputs' buffers by 815 and the
+register-to-register paths' by 324 in trial 019r against trial 019s, and the ``fill_*`` inputs take 903 buffers to close instead of 518 at
+the cap with 512 endpoints still failing. The shift paths within a branch
+take one buffer each at about 3,600 endpoints once the repair reaches them
+all: at FF a shift path from QN to the next flop's SI is about as short as
+the 20 ps margin of the tree's repair, so nearly every hop takes a buffer
+whatever the skew.
+
+5. Best trial
 =============
 
-Trial 019h is the best tree and the branch's flow. Its latest branch is
-323.2 ps by the placement estimate, against 354.0 ps in trial 019c and
+Trial 019r is the branch's flow, and trial 019s, the same tree with the
+hold repair at FF alone, the trial that meets setup at global route. Both
+meet the slew target at SS, TT and FF (worst 59.2 ps at SS), the branch
+means lie within 6.1 ps, and the macro leads are 24.1 to 35.0 ps at FF by
+the tree's estimate. The latest branch is 335.2 ps by the estimate at the
+``fill_valid`` registers' useful skew, 5.2 ps over the 330 ps wanted unless
+extraction reads it lower as it did run 018's tree (2 to 15 ps), and 321.8
+ps elsewhere. The mean loss from placement to the tree is 55.5 ps against
+40, of which 40.6 ps is the derate on clock paths that part at the pin
+buffer: with about 320 ps of insertion delay and 5% early and late, paths
+between the two halves of the tap keep about 30 ps of derate whatever the
+balance. Trial 019r meets hold at FF on every endpoint of its hold buffers
+after the tree, but stops at the repair's cap (6,295 buffers) and misses
+setup at global route on two endpoints by 21.1 and 19.4 ps; trial 019s
+meets setup at global route (+4.9 ps) and leaves 578 hold endpoints to the
+ECO. Trial 019r is kept as the flow because its hold is met before routing,
+so the ECO has two setup endpoints to mend instead of about 580 hold
+endpoints, as the hold buffer count of the final database is to fall below
+run 018's 8,789. Neither is routed: the gate to route is not met.
+
+Until trial 019i, trial 019h was the best tree and the branch's flow. Its
+latest branch is 323.2 ps by the placement estimate, against 354.0 ps in
+trial 019c and
 357.1 ps in trial 019e, and run 018's gap between estimate and extraction
 (2 to 15 ps, section 5.2 of the floorplan document) would put it at about
 308 to 321 ps extracted, under the 330 ps wanted. Every clock pin is under
@@ -252,7 +416,7 @@ that target. The derate on clock paths grew from 34.2 ps in trial 019e to
 42.6 and 41.1 ps in trials 019f and 019h, because paths between the two tap
 buffers now part at the pin buffer instead of at the tap.
 
-5. Hold buffers by cause
+6. Hold buffers by cause
 ========================
 
 The following table counts the hold buffers after the tree by the endpoint
@@ -308,7 +472,7 @@ brought to the 20 ps margin. The repair still stops at its cap of 10% of
 the instances, so the buffers that the macros no longer take go to the
 port and shift paths, and hold after the tree is not met in any trial.
 
-6. Not run
+7. Not run
 ==========
 
 No trial was routed in detail, extracted or signed off, and the ECO's lead
@@ -318,8 +482,15 @@ report, which now reads a head's branch from ``clk_branch_NAME_N`` as well,
 and the clock report were not run on any trial, since both need a final
 layout. Run 018's tree on extraction is given in the floorplan document
 (section 5.2). The gate copies of trials 019f to 019h were checked only by
-the tree step's comparison of cell and nets; no equivalence run covered
-the copied netlist.
+the tree step's comparison of cell and nets, and from trial 019i on 17
+gate copies were checked so; no equivalence run covered the copied
+netlist. The copies of the builder's clock drivers in trials 019p to 019r
+(a second BUFx24 on the same input net) were not checked by any step.
+Clock power was not measured on any trial, though trials 019i to 019r
+hold 1,166 to 1,215 clock buffers and 527 dummy loads against trial 019h's
+722 and 244. The hold repair of trials 019n and 019r reads SS and FF in
+one session, where the AXI clock's latency mixes the corners; its AXI hold
+figure was not read at FF alone.
 
 The flow's constraints were left as they are. The input budgets launch
 from the late arrival of the register nearest the mean, as sign-off reads

@@ -48,6 +48,14 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019f    81d90aa  global route   -1.0       -0.00      -34.5 o  0         -       11,487      019_clock_tree.rst
 019g    7a8fc73  global route   -14.1      -0.30      -31.7 o  0         -       11,490      019_clock_tree.rst
 019h    d6f9568  global route   -9.6       -0.08      -34.7 o  0         -       11,491      019_clock_tree.rst
+019i    6376384  global route   +7.8       0.0        -36.8 o  0         -       11,734      019_clock_tree.rst
+019k    d1aaca6  global route   -48.7      -1.11      +18.9 o  0         -       11,899      019_clock_tree.rst
+019l    b35616f  clock tree     not timed  -          -        -         -       -           019_clock_tree.rst
+019n    403565f  global route   -47.9      -0.44      +18.9 o  0         -       11,917      019_clock_tree.rst
+019o    0e20365  global route   +7.1       0.0        -30.1 o  0         -       11,745      019_clock_tree.rst
+019p    a90a609  global route   +1.5       0.0        -32.0 o  0         -       11,741      019_clock_tree.rst
+019s    99be0d2  global route   +4.9       0.0        -27.8 o  0         -       11,748      019_clock_tree.rst
+019r    da2aee5  global route   -21.1      -0.04      -12.6 o  0         -       11,931      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -90,6 +98,9 @@ not kept and was never committed, and 018c is the flow of commit daef0de,
 which run 018 repeats byte for byte to global route. Run 018's row is the
 ECO's own check (x) over the four modes; its sign-off is in its record.
 
-Runs 019a to 019h are trials of the clock tree of release 1.2 at 4 threads
+Runs 019a to 019s are trials of the clock tree of release 1.2 at 4 threads
 from run 018's placed database, timed as run 017 (o), with setup at SS
 alone from ``scripts/tree_loss_report.tcl``; none was routed in detail.
+Run 019l was stopped before global route, and 019m and 019q before their
+figures were read (run 019's record, section 4). Run 019r's hold is the
+two-corner session's, whose one miss is at the AXI reset synchronizer.
