@@ -31,6 +31,11 @@ hold at SS, TT and FF in sign-off's timing, the worst setup being +4.7 ps
 at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
 report passes in every mode at every corner.
 
+The flow on this branch now builds the clock tree of release 1.2's trial
+019r (section "Release 1.2, in progress"), which has no layout or sign-off
+yet; release 1.1 is commit c33a46c, and its layout is built from that
+commit.
+
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
 fault, its sign-off did not finish, and it missed setup at SS, hold in
@@ -169,6 +174,37 @@ The following limits and weaknesses are known besides the open items:
   FF is 34.8 ps against the band's 32 ps.
 - The ECO's lead step judges the slew of a delay buffer that it puts ahead
   of a macro clock driver at FF only; none is in release 1.1's layout.
+
+## Release 1.2, in progress
+
+Release 1.2 rebuilds the clock tree from release 1.1's placement, for an
+insertion delay of at most 330 ps at SS (run 018: 520 to 570 ps), with the
+hold buffers that the old tree made recovered. The trials of run 019
+(`runs/019_clock_tree.rst`) took the tree from run 018's placed database
+through the tree and global route; none was routed in detail, and release
+1.2 has no layout, sign-off or verdict yet. From the commit that merged
+them, `make` on this branch builds the tree of trial 019r, not release
+1.1's: release 1.1 is commit c33a46c.
+
+| Figure, SS by the placement estimate | Run 018 | Trial 019s | Trial 019r (the flow) |
+|---|---|---|---|
+| Latest branch | 552.9 ps | 335.2 ps (321.8 ps outside the `fill_valid` useful skew) | 335.2 ps (321.8 ps) |
+| Worst clock pin slew at SS, TT, FF | 49.4 ps at SS | 59.2, 57.3, 58.0 ps | 59.2, 57.3, 58.0 ps |
+| Clock buffers, dummy loads | 1,126, 242 | 1,215, 527 | 1,215, 527 |
+| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 57.5 ps | 55.5 ps |
+| Setup WNS at global route | +2.4 ps | +4.9 ps | -21.1 ps (2 endpoints) |
+| Hold at FF after the tree's repair | -50.9 ps, at the cap | -27.8 ps, at the cap | met on every endpoint of its buffers, at the cap |
+| Hold buffers after the tree | 6,253 | 6,295 | 6,295 |
+
+Open for release 1.2: the latest branch is 5.2 ps over 330 ps by the
+estimate at the `fill_valid` registers' useful skew (extraction is to
+tell); the mean loss is 55.5 ps against 40, 40.6 ps of it the 5% derate
+on clock paths that part at the pin buffer; trial 019r misses setup at
+global route on two lane input endpoints behind one hold delay cell of
+79.8 ps at SS, and its hold repair reaches the 10% cap; the tree has more
+clock buffers than run 018's, and clock power was not measured. Next: the
+repair's setup margin on those endpoints, routing the tree, its extraction
+and the ECO's lead step, then the release run from a clean clone.
 
 ## Release 1.1
 
