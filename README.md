@@ -271,11 +271,12 @@ and the chain check then run together on `3_2_place_stitched.odb`, and
 detailed placement and setup repair are left to `make place`. Each target is
 timed and counted, a target that an earlier failure kept from running counts
 as failed, and the last line gives the counts. On a clean clone of commit
-c33a46c with an empty home folder, `.ci/run` took 18.7 minutes and printed
-`ci: 7 passed, 0 failed`: synthesis 608 s, floorplan 8 s, global placement
-379 s, early sign-off 123 s, the floorplan and chain checks 2 s and 1 s, and
-the function checks 364 s beside them, with clock tree trials at 4 threads on
-the machine. The commits after it change only documents.
+3529408 (the merge of the release 1.2 tree trials) with an empty home
+folder, `.ci/run` took 17.0 minutes and printed `ci: 7 passed, 0 failed`:
+synthesis 576 s, floorplan 8 s, global placement 315 s, early sign-off 121
+s, the floorplan and chain checks 3 s and 1 s, and the function checks 345 s
+beside them, with a clock tree trial at 4 threads on the machine. The
+commits after it change only documents.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
