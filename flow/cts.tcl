@@ -291,8 +291,9 @@ if {$step in {slow fast}} {
     # A hold repair that reaches its buffer limit leaves the rest to the ECO
     # on the routed database, so the flow goes on to routing.
     # Setup at SS lost 25 to 57 ps from this estimate to global route in
-    # trials 019i and 019n, so the hold repair keeps 40 ps of setup slack.
-    if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 40 -max_buffer_percent 10} message]} {
+    # trials 019i and 019n, and 60 ps on trial 019r's two worst endpoints, so the
+    # hold repair keeps 60 ps of setup slack.
+    if {[catch {repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 60 -max_buffer_percent 10} message]} {
       puts "WARNING: hold repair after the tree stopped: $message"
     }
     keep_port_nets 0
