@@ -587,7 +587,8 @@ ahead of the other heads, since the macros must lead their column port
 registers. Below it the macro branch is as before: one BUFx12 per macro
 clock pin beside the pin face, then the delay that sets the lead (section
 5.4 below). The hold repair after the tree may use the kit's hold delay
-cells and reads SS and FF in one session, keeping 40 ps of setup slack.
+cells and reads SS and FF in one session, keeping 60 ps of setup slack
+(trial 019t).
 
 The following table gives the figures of run 018's tree and of the trials of
 run 019 at SS by the placement estimate. The run record gives the rest.
@@ -618,6 +619,9 @@ paths that part at the pin buffer (40.6 ps). Trial 019r's hold repair
 meets hold at FF on every endpoint of its buffers and leaves two setup
 endpoints at global route at -21.1 ps; trial 019s, with the repair at FF
 alone, meets setup at global route (+4.9 ps) and leaves hold to the ECO.
+Trial 019t, the flow, is trial 019r keeping 60 ps of setup slack in the
+repair instead of 40: setup +27.2 ps at global route, hold met at FF on
+every endpoint of its buffers, mean loss 51.8 ps.
 
 5.4 Macro clock lead
 --------------------

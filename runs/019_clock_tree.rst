@@ -9,7 +9,8 @@ Run 019: clock tree of release 1.2, trials
 Run 019 rebuilt the clock tree from run 018's placed database (the same
 database byte for byte) in trials 019a to 019s, each taken through the
 tree, its repair and global route at 4 threads (019l was stopped after its
-tree, and 019m and 019q before their figures were read). Each trial was judged
+tree, and 019m and 019q before their figures were read). Trial 019t is
+the flow. Each trial was judged
 on placement estimates at the tree stage and at global route, with
 ``scripts/tree_stages.tcl`` for the tree and ``scripts/tree_loss_report.tcl``
 for the loss and the hold buffers. The aims were the latest branch at
@@ -215,7 +216,7 @@ three hold buffers (76 ps) within the lane input registers, and trial
 loop, whose capture register is clocked 47 ps before its launch register
 by the nominal arrivals.
 
-4. Trials 019i to 019s
+4. Trials 019i to 019t
 ======================
 
 Trial 019h's latest sink and its worst path at global route pointed at the
@@ -242,7 +243,7 @@ stage. Trial 019q, trial 019p's tree with trial 019n's repair, was stopped
 in its fast session once trial 019p's tree was read. Trial 019r is trial
 019o with copies of the builder's own overloaded drivers only, and trial
 019n's repair keeping 40 ps of setup slack; trial 019s is the same tree
-with the repair of trial 019o.
+with the repair of trial 019o; trial 019t is trial 019r keeping 60 ps.
 
 The following table gives their figures as section 2 gives them, against
 trial 019h. Trials 019l and 019p are left out: trial 019l's splits and
@@ -329,8 +330,15 @@ Trial 019s meets setup at global route (+4.9 ps) and the slew target, and
 leaves hold to the ECO (-27.8 ps, 578 endpoints of its classes still
 failing, 512 of them the ``fill_*`` inputs). Trial 019r leaves two
 endpoints of setup at global route to the ECO and no hold endpoint of its
-classes. The following table counts the hold buffers after the tree by
-cause as section 6 does.
+classes. Trial 019t keeps 60 ps of setup slack in the same repair: no hold buffer
+lies on the 200 worst setup paths, setup is +43.0 ps after the tree and
++27.2 ps at global route, the mean loss 51.8 ps (derate 40.5 ps), and at FF
+alone no endpoint of a hold buffer misses, again with 6,295 buffers at the
+cap (``elem_*`` 454, ``fill_*`` 913, register to register 1,124, shift
+within a branch 3,636). Its two-corner session reads the same worst hold,
+-12.6 ps at the AXI own reset synchronizer, and its tree is trial 019r's.
+The following table counts the hold buffers after the tree by cause as
+section 6 does.
 
 =============================================  =======  =======  =======  =======  =======  =======  =======
 Class                                          019h     019i     019k     019n     019o     019s     019r
@@ -360,7 +368,16 @@ whatever the skew.
 5. Best trial
 =============
 
-Trial 019r is the branch's flow, and trial 019s, the same tree with the
+Trial 019t is the flow: trial 019r's tree and repair with 60 ps of setup
+slack kept, which meets the slew target at SS, TT and FF, setup at global
+route (+27.2 ps) and hold at FF on every endpoint of its hold buffers
+after the tree, and misses the latest branch by 5.2 ps by the estimate at
+the ``fill_valid`` useful skew (321.8 ps elsewhere), the mean loss (51.8
+ps against 40) and the repair's cap (6,295 buffers). It was the last trial
+of the session and is not routed yet. The rest of this section compares
+trials 019r and 019s, as read before it.
+
+Trial 019r was the branch's flow, and trial 019s, the same tree with the
 hold repair at FF alone, the trial that meets setup at global route. Both
 meet the slew target at SS, TT and FF (worst 59.2 ps at SS), the branch
 means lie within 6.1 ps, and the macro leads are 24.1 to 35.0 ps at FF by
@@ -375,10 +392,10 @@ balance. Trial 019r meets hold at FF on every endpoint of its hold buffers
 after the tree, but stops at the repair's cap (6,295 buffers) and misses
 setup at global route on two endpoints by 21.1 and 19.4 ps; trial 019s
 meets setup at global route (+4.9 ps) and leaves 578 hold endpoints to the
-ECO. Trial 019r is kept as the flow because its hold is met before routing,
-so the ECO has two setup endpoints to mend instead of about 580 hold
+ECO. Trial 019r was kept as the flow because its hold is met before routing,
+so the ECO would have two setup endpoints to mend instead of about 580 hold
 endpoints, as the hold buffer count of the final database is to fall below
-run 018's 8,789. Neither is routed: the gate to route is not met.
+run 018's 8,789; trial 019t then met setup at global route as well.
 
 Until trial 019i, trial 019h was the best tree and the branch's flow. Its
 latest branch is 323.2 ps by the placement estimate, against 354.0 ps in

@@ -57,6 +57,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019p    a90a609  global route   +1.5       0.0        -32.0 o  0         -       11,741      019_clock_tree.rst
 019s    99be0d2  global route   +4.9       0.0        -27.8 o  0         -       11,748      019_clock_tree.rst
 019r    da2aee5  global route   -21.1      -0.04      -12.6 o  0         -       11,931      019_clock_tree.rst
+019t    981b9a0  global route   +27.2      0.0        -12.6 o  0         -       11,931      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -105,9 +106,10 @@ hold is the worst over the four modes at SS, TT and FF (+). The release
 run (``--release``) in the same build ended SIGNOFF PASS with the same
 figures.
 
-Runs 019a to 019s are trials of the clock tree of release 1.2 at 4 threads
+Runs 019a to 019t are trials of the clock tree of release 1.2 at 4 threads
 from run 018's placed database, timed as run 017 (o), with setup at SS
 alone from ``scripts/tree_loss_report.tcl``; none was routed in detail.
 Run 019l was stopped before global route, and 019m and 019q before their
-figures were read (run 019's record, section 4). Run 019r's hold is the
-two-corner session's, whose one miss is at the AXI reset synchronizer.
+figures were read (run 019's record, section 4). The hold of runs 019r and
+019t is the two-corner session's, whose one miss is at the AXI reset
+synchronizer.

@@ -32,7 +32,7 @@ at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
 report passes in every mode at every corner.
 
 The flow on this branch now builds the clock tree of release 1.2's trial
-019r (section "Release 1.2, in progress"), which has no layout or sign-off
+019t (section "Release 1.2, in progress"), which has no layout or sign-off
 yet; release 1.1 is commit c33a46c, and its layout is built from that
 commit.
 
@@ -183,28 +183,28 @@ hold buffers that the old tree made recovered. The trials of run 019
 (`runs/019_clock_tree.rst`) took the tree from run 018's placed database
 through the tree and global route; none was routed in detail, and release
 1.2 has no layout, sign-off or verdict yet. From the commit that merged
-them, `make` on this branch builds the tree of trial 019r, not release
+them, `make` on this branch builds the tree of trial 019t, not release
 1.1's: release 1.1 is commit c33a46c.
 
-| Figure, SS by the placement estimate | Run 018 | Trial 019s | Trial 019r (the flow) |
+| Figure, SS by the placement estimate | Run 018 | Trial 019s | Trial 019t (the flow) |
 |---|---|---|---|
 | Latest branch | 552.9 ps | 335.2 ps (321.8 ps outside the `fill_valid` useful skew) | 335.2 ps (321.8 ps) |
 | Worst clock pin slew at SS, TT, FF | 49.4 ps at SS | 59.2, 57.3, 58.0 ps | 59.2, 57.3, 58.0 ps |
 | Clock buffers, dummy loads | 1,126, 242 | 1,215, 527 | 1,215, 527 |
-| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 57.5 ps | 55.5 ps |
-| Setup WNS at global route | +2.4 ps | +4.9 ps | -21.1 ps (2 endpoints) |
+| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 57.5 ps | 51.8 ps |
+| Setup WNS at global route | +2.4 ps | +4.9 ps | +27.2 ps |
 | Hold at FF after the tree's repair | -50.9 ps, at the cap | -27.8 ps, at the cap | met on every endpoint of its buffers, at the cap |
 | Hold buffers after the tree | 6,253 | 6,295 | 6,295 |
 
 Open for release 1.2: the latest branch is 5.2 ps over 330 ps by the
 estimate at the `fill_valid` registers' useful skew (extraction is to
-tell); the mean loss is 55.5 ps against 40, 40.6 ps of it the 5% derate
-on clock paths that part at the pin buffer; trial 019r misses setup at
-global route on two lane input endpoints behind one hold delay cell of
-79.8 ps at SS, and its hold repair reaches the 10% cap; the tree has more
-clock buffers than run 018's, and clock power was not measured. Next: the
-repair's setup margin on those endpoints, routing the tree, its extraction
-and the ECO's lead step, then the release run from a clean clone.
+tell); the mean loss is 51.8 ps against 40, 40.5 ps of it the 5% derate
+on clock paths that part at the pin buffer; the hold repair reaches the
+10% cap (6,295 buffers) although no endpoint of its buffers still misses
+at FF; the tree has more clock buffers than run 018's, and clock power was
+not measured. Trial 019t was the session's last trial and is not routed.
+Next: routing the tree, its extraction and the ECO's lead step, the hold
+buffers by cause after the ECO, then the release run from a clean clone.
 
 ## Release 1.1
 
