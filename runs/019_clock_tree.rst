@@ -320,8 +320,8 @@ loaded as well (trial 019n), the repair kept setup at the estimate (+9.0 ps
 after the tree), needed only 5,348 buffers and met hold, but setup still
 lost 57 ps to global route. Trial 019r keeps 40 ps of setup slack in the
 repair: no endpoint of a hold buffer still misses at FF, but the repair
-reaches its cap again (6,295), since every endpoint that the margin bars
-takes buffers elsewhere on its cone, and global route misses setup on two
+reaches its cap again (6,295; why it takes more buffers than trial 019n,
+on another tree, was not analysed), and global route misses setup on two
 lane input endpoints, ``spare_data[98]`` and ``[95]``, at -21.1 and -19.4
 ps behind one HB4xp67 of 79.8 ps at SS; the next endpoint has +11.6 ps. The
 fast session with both corners takes 62 minutes against 3.
