@@ -276,7 +276,8 @@ folder, `.ci/run` took 17.0 minutes and printed `ci: 7 passed, 0 failed`:
 synthesis 576 s, floorplan 8 s, global placement 315 s, early sign-off 121
 s, the floorplan and chain checks 3 s and 1 s, and the function checks 345 s
 beside them, with a clock tree trial at 4 threads on the machine. The
-commits after it change only documents.
+commits after it change documents and the clock tree stage's hold repair
+(trial 019t), which CI does not run.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
