@@ -243,6 +243,21 @@ production_test: $(BACKEND_RESULTS)/6_final.gds
 	bash scripts/production_test.sh $(BACKEND_RESULTS)/6_final.odb
 
 # ------------------------------------------------------------------------------
+# Clock gating against placement
+# ------------------------------------------------------------------------------
+
+# Every clock pin of the final layout keeps the clock, inversions and clock
+# gates (by original, with their enable logic) that it had at placement,
+# before the tree copied gates and drivers (scripts/check_clock_gating.tcl).
+CLOCK_GATING_OUT ?= build/clock_gating
+CLOCK_GATING_RUN  = env CLOCK_GATING_REF=$(BACKEND_PLACED) CLOCK_GATING_ODB=$(BACKEND_RESULTS)/6_final.odb \
+                      CLOCK_GATING_OUT=$(CLOCK_GATING_OUT) openroad -no_init -exit scripts/check_clock_gating.tcl
+
+.PHONY: clock_gating
+clock_gating: $(BACKEND_RESULTS)/6_final.gds
+	$(CLOCK_GATING_RUN)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -258,6 +273,7 @@ signoff: $(BACKEND_RESULTS)/6_final.gds
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/check_chains.tcl || status=1; \
 	bash scripts/reset_x_sim.sh $(BACKEND_RESULTS)/1_2_yosys.v || status=1; \
 	bash scripts/production_test.sh $(BACKEND_RESULTS)/6_final.odb || status=1; \
+	$(CLOCK_GATING_RUN) || status=1; \
 	env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(BACKEND_RESULTS)/6_final.odb \
 	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_OUT=$(SIGNOFF_OUT)-own/clock \
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) scripts/clock_report.tcl || status=1; \
