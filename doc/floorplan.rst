@@ -574,13 +574,18 @@ Leaves                  BUFx12f to BUFx16f, at most 30 sinks        32.1
 Total                                                               321.8
 ======================  ==========================================  ==========
 
-The trunk and the feeder wires are routed at twice the width and spacing,
-which the placement estimate does not model. Nothing on the trunk delays one
+The trunk and the feeder wires are routed at twice the spacing and the
+layers' own width. The kit allows on M4 to M7 only the widths of its width
+table (24 nm, then 120 nm and up) and rectangles only, so wires at twice
+the width (48 nm), as trial 019t first had them, left the detailed route
+with 270 rect-only violations on those nets (run 019, section 8). The
+placement estimate takes the layers' own width either way. Nothing on the trunk delays one
 branch against another: a head's own tree alone sets its arrival, and only
 an early head or gate gets skew buffers. A gate copy is the same cell on the
 same enable, test enable and clock nets as its original, so both gate the
 same edges; the tree step checks this for each copy and stops on any
-difference. With parts of 60 um, the write steer group, MBIST compare, fill
+difference, and ``scripts/check_clock_gating.tcl`` compares every clock
+pin's clock and gates on the final layout with placement's. With parts of 60 um, the write steer group, MBIST compare, fill
 data, drain output and both drain slot gates take 17 copies in all. The
 macro head takes the clock from the trunk beside the pin buffer, a stage
 ahead of the other heads, since the macros must lead their column port

@@ -888,14 +888,19 @@ insert_buffer -buffer_cell $tree_buffer -net [get_nets jtag_tck] -load_pins [get
   -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu) - 2.0}]] \
   -buffer_name jtag_tck_trunk -net_name jtag_tck_trunk_net
 
-# Trunk nets are routed at twice the width and spacing, which halves their
-# resistance and most of their coupling on the routed layout.
+# Trunk nets are routed at twice the spacing, which takes most of their
+# coupling off, at the layers' own width. The kit allows on M4 to M7 only
+# the widths of its width table (24 nm, then 120 nm and up) and rectangles
+# only: at twice the width (48 nm) the detailed route of trial 019t's tree
+# stalled at 289 violations, 270 of them rect-only, all on trunk, feeder
+# and repeater nets. The placement estimate, which sets the tree, takes
+# the layers' own width (set_wire_rc -clock -layer M5) either way.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
