@@ -395,7 +395,7 @@ meets setup at global route (+4.9 ps) and leaves 578 hold endpoints to the
 ECO. Trial 019r was kept as the flow because its hold is met before routing,
 so the ECO would have two setup endpoints to mend instead of about 580 hold
 endpoints, as the hold buffer count of the final database is to fall below
-run 018's 8,789; trial 019t then met setup at global route as well.
+run 018's 8,787; trial 019t then met setup at global route as well.
 
 Until trial 019i, trial 019h was the best tree and the branch's flow. Its
 latest branch is 323.2 ps by the placement estimate, against 354.0 ps in
@@ -489,6 +489,43 @@ brought to the 20 ps margin. The repair still stops at its cap of 10% of
 the instances, so the buffers that the macros no longer take go to the
 port and shift paths, and hold after the tree is not met in any trial.
 
+The hold buffers of a final database are counted by cause with
+``scripts/hold_report.tcl``, which classes each cell named ``hold<N>`` as
+the loss report does after the tree, but at FF on the layout's own
+extraction (the ECO's ``eco.spef``) with the flow's constraints. On run
+018's final layout (second ECO) it read hold +6.5 ps at FF with no endpoint
+failing, and 8,787 hold buffers, 6,253 of them from the tree and the rest
+from the ECO; every driver with a load had its parasitics (286 drivers
+without a load, such as the tree's dummy loads and unread input ports,
+have none). Run with the routed database's extraction instead, which
+lacks the ECO's new nets, the report stops with 4,090 drivers without
+parasitics. The following table gives run 018 after the tree and in its
+final database.
+
+=============================================  ==========  =============  ===========
+Class                                          After the   Final          Endpoints
+                                               tree        database       (final)
+=============================================  ==========  =============  ===========
+functional D from input port (``axi_*``)       102         163            46
+functional D from input port (``elem_*``)      1,803       1,828          620
+functional D from input port (``fill_*``)      518         2,553          518
+functional D from input port (``jtag_*``)      4           4              3
+functional D from input port (``rfo_*``)       6           20             6
+functional D from input port (``rst_*``)       3           6              1
+functional D from input port (``scan_*``)      1           5              2
+functional register to register                1,367       1,449          670
+macro input                                    1,367       1,310          570
+scan SI from ``scan_in``                       12          52             12
+scan SI in shift, within a branch              1,070       1,397          1,057
+All                                            6,253       8,787
+=============================================  ==========  =============  ===========
+
+A buffer is classed by the worst hold path through it on the layout being
+read, so a tree buffer can change class in the final database (the macro
+inputs read 57 fewer there although the ECO removed none by name). The
+``fill_*`` inputs took 2,035 of the ECO's 2,534 buffers: at the tree their
+518 endpoints were still failing when the repair reached its cap.
+
 7. Not run
 ==========
 
@@ -519,3 +556,62 @@ One tree-only session stopped when ``remove_buffers``, given names with
 brackets that matched nothing, removed every buffer of the design; the
 count check stopped it before anything was written, and from trial 019c
 on each name is found as a cell before the call.
+
+8. Release 1.2 build
+====================
+
+8.1 Stages taken from release 1.1's build
+-----------------------------------------
+
+The release candidate is built in a clean clone of the branch with
+``build/`` linked to an empty folder under /var/cache, at the pinned counts
+(8 threads for the back end and the ECO). No input of synthesis, floorplan
+or placement has changed since commit ec0a090: among the flow's files,
+``git diff ec0a090`` lists only the tree stage (``flow/cts.tcl``), the
+sign-off thread count in ``flow/backend.mk`` and the views
+(``flow/views.tcl``). Those three stages were therefore taken from release
+1.1's clean-clone build (run 018, section 8.1): their results, logs and
+reports were copied and dated in the order of the stages, so that make
+builds from the tree on. The placed database is the one of every trial
+(MD5 5925da1e).
+
+8.2 First build: the trunk rule at twice the width
+--------------------------------------------------
+
+The first build ran ``make finish`` at commit d004b06 from 20:07. The tree
+stage's three logs and the global route's log repeat trial 019t's line for
+line, apart from thread counts and times, at 8 threads against the trial's
+4: setup +27.2 ps at global route, area 11,930 um2. The tree took 38
+minutes (tree 5, slow corner 1, fast corner 32) and global route 5.
+
+The detailed route did not converge. The following table gives its
+iterations against run 018's.
+
+=========  ===================  ===============  ===================
+Iteration  Violations (019t)    Time (019t)      Violations (run 018)
+=========  ===================  ===============  ===================
+0          28,973               23.4 min         24,732
+1          5,652                36.1 min         4,767
+2          4,700                28.4 min         3,936
+3          560                  19.5 min         113
+4          340                  7.9 min          10
+5          289                  -                1
+=========  ===================  ===============  ===================
+
+The router's report after iteration 5 lists 270 rect-only and 19 metal
+spacing violations, every one on a net of the trunk: feeders
+(``clk_feed_*``), branch heads' nets (``clk_branch_*``), feeder repeaters
+(``clk_repeat_*``) and the trunk itself. The tree stage gave those nets a
+rule of twice the width and spacing on M4 to M7 (48 nm wide), but the kit
+allows on those layers only the widths of its width table (24 nm, then
+120 nm and up) and rectangles only, and the router could not mend the
+shapes that the wide wires made at their vias. The run was stopped at
+23:07, during iteration 6, 2 hours 17 minutes after the detailed route
+started (peak 26.9 GB). No trial had been routed in detail, so the rule had not been
+seen by the router before.
+
+The tree stage now gives those nets twice the spacing at the layers' own
+width (commit 3c9cff7). The placement estimate that sets the tree and its
+repair takes the layers' own width either way (``set_wire_rc -clock -layer
+M5``), so the tree is the same; on extraction the trunk's resistance is no
+longer halved.

@@ -58,6 +58,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019s    99be0d2  global route   +4.9       0.0        -27.8 o  0         -       11,748      019_clock_tree.rst
 019r    da2aee5  global route   -21.1      -0.04      -12.6 o  0         -       11,931      019_clock_tree.rst
 019t    981b9a0  global route   +27.2      0.0        -12.6 o  0         -       11,931      019_clock_tree.rst
+019u    d004b06  route stopped  -          -          -        0         289 *   11,930      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -113,3 +114,8 @@ Run 019l was stopped before global route, and 019m and 019q before their
 figures were read (run 019's record, section 4). The hold of runs 019r and
 019t is the two-corner session's, whose one miss is at the AXI reset
 synchronizer.
+
+Run 019u is the first release build (run 019, section 8), trial 019t's tree
+from a clean clone at 8 threads, which repeated the trial to global route;
+its detailed route was stopped in its sixth iteration with 289 violations
+(\*) on the trunk's nets, whose rule was twice the kit's width.

@@ -181,10 +181,9 @@ Release 1.2 rebuilds the clock tree from release 1.1's placement, for an
 insertion delay of at most 330 ps at SS (run 018: 520 to 570 ps), with the
 hold buffers that the old tree made recovered. The trials of run 019
 (`runs/019_clock_tree.rst`) took the tree from run 018's placed database
-through the tree and global route; none was routed in detail, and release
-1.2 has no layout, sign-off or verdict yet. From the commit that merged
-them, `make` on this branch builds the tree of trial 019t, not release
-1.1's: release 1.1 is commit c33a46c.
+through the tree and global route, and trial 019t's tree is the flow.
+Release 1.2 has no final layout, sign-off or verdict yet: release 1.1 is
+commit c33a46c, and `make` on this branch builds the new tree.
 
 | Figure, SS by the placement estimate | Run 018 | Trial 019s | Trial 019t (the flow) |
 |---|---|---|---|
@@ -196,15 +195,33 @@ them, `make` on this branch builds the tree of trial 019t, not release
 | Hold at FF after the tree's repair | -50.9 ps, at the cap | -27.8 ps, at the cap | met on every endpoint of its buffers, at the cap |
 | Hold buffers after the tree | 6,253 | 6,295 | 6,295 |
 
-Open for release 1.2: the latest branch is 5.2 ps over 330 ps by the
-estimate at the `fill_valid` registers' useful skew (extraction is to
-tell); the mean loss is 51.8 ps against 40, 40.5 ps of it the 5% derate
-on clock paths that part at the pin buffer; the hold repair reaches the
-10% cap (6,295 buffers) although no endpoint of its buffers still misses
-at FF; the tree has more clock buffers than run 018's, and clock power was
-not measured. Trial 019t was the session's last trial and is not routed.
-Next: routing the tree, its extraction and the ECO's lead step, the hold
-buffers by cause after the ECO, then the release run from a clean clone.
+The release build (run 019, section 8) reuses release 1.1's synthesis,
+floorplan and placement, whose inputs have not changed, and builds the
+rest in a clean clone. Its first detailed route did not converge: the
+tree stage routed the trunk, feeder and repeater nets at twice the width,
+which the kit's width table and rect-only rule on M4 to M7 do not allow,
+and 289 violations on those nets were left after six iterations. The tree
+stage now keeps twice the spacing at the layers' own width (commit
+3c9cff7), and the build runs again from the tree.
+
+Two project checks were added for the release: `scripts/hold_report.tcl`
+counts the hold buffers of a routed layout by cause on its extraction (run
+018's final layout: 8,787, hold +6.5 ps at FF), and
+`scripts/check_clock_gating.tcl` (`make clock_gating`, and in `make
+signoff`) compares every clock pin's clock, inversions and clock gates on
+the final layout with placement's, which covers the tree's gate copies and
+driver copies (run 018's final layout and trial 019t's tree pass on 9,293
+clock pins; a copy moved to another enable fails).
+
+Open for release 1.2: the route of the new tree, its extraction, the ECO
+with its macro lead step and the hold buffers by cause after it; the
+latest branch is 5.2 ps over 330 ps by the estimate at the `fill_valid`
+registers' useful skew (extraction is to tell); the mean loss is 51.8 ps
+against 40, 40.5 ps of it the 5% derate on clock paths that part at the
+pin buffer; the hold repair reaches the 10% cap (6,295 buffers) although
+no endpoint of its buffers still misses at FF; the tree has more clock
+buffers than run 018's, and clock power was not measured. Then the record
+and release runs from a clean clone.
 
 ## Release 1.1
 
