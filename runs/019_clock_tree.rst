@@ -537,9 +537,18 @@ and the clock report were not run on any trial, since both need a final
 layout. Run 018's tree on extraction is given in the floorplan document
 (section 5.2). The gate copies of trials 019f to 019h were checked only by
 the tree step's comparison of cell and nets, and from trial 019i on 17
-gate copies were checked so; no equivalence run covered the copied
-netlist. The copies of the builder's clock drivers in trials 019p to 019r
-(a second BUFx24 on the same input net) were not checked by any step.
+gate copies were checked so. The copies of the builder's clock drivers in
+trials 019p to 019r (a second BUFx24 on the same input net) were checked by
+no step until ``scripts/check_clock_gating.tcl`` was written after the
+trials: it traces every pin that ``clk`` and ``jtag_tck`` reach through
+buffers, inverters and clock gates, in the placed database and in a later
+one, and compares each pin's clock, number of inversions and gates (by the
+original's name, with the logic on ENA and SE traced back through
+buffers). Trial 019t's tree and run 018's final layout pass it on all
+9,293 clock pins (527 and 242 dummy loads left out), and trial 019t's tree
+with one copy's ENA moved to its SE net fails it on 130 pins. It checks
+the clock network only; no equivalence run covers the rest of the copied
+netlist before sign-off's own equivalence check.
 Clock power was not measured on any trial, though trials 019i to 019r
 hold 1,166 to 1,215 clock buffers and 527 dummy loads against trial 019h's
 722 and 244. The hold repair of trials 019n and 019r reads SS and FF in
@@ -615,3 +624,46 @@ width (commit 3c9cff7). The placement estimate that sets the tree and its
 repair takes the layers' own width either way (``set_wire_rc -clock -layer
 M5``), so the tree is the same; on extraction the trunk's resistance is no
 longer halved.
+
+8.3 Second build: the trunk rule at twice the spacing
+-----------------------------------------------------
+
+The second build runs ``make route`` and then ``make finish`` in the same
+clone at commit 3c9cff7, from 23:08, with the stages to placement kept.
+The tree stage's three logs again repeat trial 019t's line for line (the
+rule's width is not in them), and global route gives setup +23.4 ps at SS
+with TNS 0, overflow 0 on every layer and 817,436 um of wire (the first
+build: +27.2 ps); its two-corner session reads hold -10.8 ps, at the AXI
+reset synchronizer as before. The tree took 40 minutes and global route 5.
+
+@@ROUTE@@
+
+9. Release 1.1 against release 1.2
+==================================
+
+The comparison that release 1.2 is to be judged by, with release 1.1's
+column from run 018's record (final layout of the second ECO, its record
+and release runs) and this record. Setup after the tree is the loss
+report's, at SS alone on the placement estimate. Release 1.2's column is filled as its
+build and sign-off give the figures; a dash is a figure not yet read.
+
+=============================================  =====================================  ================================
+Figure                                         Release 1.1 (run 018)                  Release 1.2
+=============================================  =====================================  ================================
+Latest branch at SS, placement estimate        552.9 ps (east)                        335.2 ps (321.8 ps outside the
+                                                                                      ``fill_valid`` useful skew)
+Latest branch at SS, extracted                 541.6 ps (lanes), 538.1 ps (east)      -
+Branch means at SS, extracted                  482.3 to 510.0 ps                      -
+Clock buffers, dummy loads                     1,126, 242                             1,215, 527
+Mean loss, placement to tree, 200 worst        66.5 ps (derate 41.8 ps)               51.8 ps (derate 40.5 ps)
+Setup WNS / TNS at SS: placement               +110.0 ps / 0                          +110.0 ps / 0 (same placement)
+Setup WNS at SS: tree, global route            +22.9 ps, +2.4 ps                      +43.0 ps, +23.4 ps
+Setup WNS / TNS at SS: routed, after the ECO   -26.6 ps / -0.77 ns, +4.8 ps / 0       -
+Hold buffers after the tree, final database    6,253, 8,787                           6,295, -
+Placed instances, utilization                  71,355, 51.9%                          -
+Total power, clock power (sign-off, TT)        80.6 mW, 7.21 mW                       -
+IR drop (sign-off)                             1.89% (13.2 mV)                        -
+Arrivals at ``lane_leader[14]``/D, func SS     318, within 62.6 ps of the latest      -
+Sign-off audits (exceptions, clocks,           13,011 s at 4 workers, two audits      -
+constrained, sdc)                              side by side, about 97 min a pair
+=============================================  =====================================  ================================

@@ -58,6 +58,7 @@ foreach name $names {
     incr unannotated
   }
 }
+if {$unannotated} { error "hold_report: $unannotated drivers with loads have no parasitics" }
 
 source [file join [file dirname [info script]] hold_classes.tcl]
 set count [write_hold_classes $block $out_dir]
@@ -81,4 +82,3 @@ close $stream
 set stream [open $out_dir/summary.txt]
 puts [read $stream]
 close $stream
-if {$unannotated} { error "hold_report: $unannotated drivers with loads have no parasitics" }
