@@ -636,7 +636,21 @@ with TNS 0, overflow 0 on every layer and 817,436 um of wire (the first
 build: +27.2 ps); its two-corner session reads hold -10.8 ps, at the AXI
 reset synchronizer as before. The tree took 40 minutes and global route 5.
 
-@@ROUTE@@
+The detailed route started at 23:53. Its iteration 0 ended with 26,404
+violations in 24.7 minutes (the first build: 28,973 in 23.4 minutes; run
+018: 24,732 in 15.8 minutes), and the log, which the router writes in
+blocks, showed nothing later by 01:16, when this record was written. The
+route, and the ECO and finish that follow it in the same build, were still
+running when this record was committed, so the violations at the end of the
+route, the routed and repaired timing, the lead step's choice, the tree on
+extraction and the hold buffers by cause after the ECO are not in this
+record. The route runs at 8 threads, as pinned; it was lowered in priority
+(nice 10) and its out-of-memory score raised, which changes neither its
+thread count nor its result.
+
+The excerpts of the first build's route, of the hold report on run 018's
+final layout and of the clock gating check are in
+``runs/019_release_build.txt``.
 
 9. Release 1.1 against release 1.2
 ==================================

@@ -59,6 +59,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019r    da2aee5  global route   -21.1      -0.04      -12.6 o  0         -       11,931      019_clock_tree.rst
 019t    981b9a0  global route   +27.2      0.0        -12.6 o  0         -       11,931      019_clock_tree.rst
 019u    d004b06  route stopped  -          -          -        0         289 *   11,930      019_clock_tree.rst
+019v    3c9cff7  global route   +23.4      0.0        -10.8 o  0         -       11,930      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -119,3 +120,6 @@ Run 019u is the first release build (run 019, section 8), trial 019t's tree
 from a clean clone at 8 threads, which repeated the trial to global route;
 its detailed route was stopped in its sixth iteration with 289 violations
 (\*) on the trunk's nets, whose rule was twice the kit's width.
+Run 019v is the second release build, with the trunk rule at twice the
+spacing only; its row is global route, and its detailed route, ECO and
+finish were running when the row was written.

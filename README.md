@@ -202,7 +202,10 @@ tree stage routed the trunk, feeder and repeater nets at twice the width,
 which the kit's width table and rect-only rule on M4 to M7 do not allow,
 and 289 violations on those nets were left after six iterations. The tree
 stage now keeps twice the spacing at the layers' own width (commit
-3c9cff7), and the build runs again from the tree.
+3c9cff7). In the second build the tree again repeats trial 019t, and
+global route gives setup +23.4 ps at SS with no overflow; its detailed
+route (26,404 violations after the first of its iterations, run 018:
+24,732), ECO and finish were still running when this was committed.
 
 Two project checks were added for the release: `scripts/hold_report.tcl`
 counts the hold buffers of a routed layout by cause on its extraction (run
@@ -213,8 +216,10 @@ the final layout with placement's, which covers the tree's gate copies and
 driver copies (run 018's final layout and trial 019t's tree pass on 9,293
 clock pins; a copy moved to another enable fails).
 
-Open for release 1.2: the route of the new tree, its extraction, the ECO
-with its macro lead step and the hold buffers by cause after it; the
+Open for release 1.2: the end of the new tree's route, its extraction, the
+ECO with its macro lead step (the tree's estimate put the macro leads at
+24.1 to 35.0 ps at FF; the step stops if a lead stays under 32 ps with the
+driver's largest allowed size) and the hold buffers by cause after it; the
 latest branch is 5.2 ps over 330 ps by the estimate at the `fill_valid`
 registers' useful skew (extraction is to tell); the mean loss is 51.8 ps
 against 40, 40.5 ps of it the 5% derate on clock paths that part at the
