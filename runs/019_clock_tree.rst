@@ -638,14 +638,16 @@ reset synchronizer as before. The tree took 40 minutes and global route 5.
 
 The detailed route started at 23:53. Its iteration 0 ended with 26,404
 violations in 24.7 minutes (the first build: 28,973 in 23.4 minutes; run
-018: 24,732 in 15.8 minutes), and the log, which the router writes in
-blocks, showed nothing later by 01:16, when this record was written. The
-route, and the ECO and finish that follow it in the same build, were still
-running when this record was committed, so the violations at the end of the
-route, the routed and repaired timing, the lead step's choice, the tree on
-extraction and the hold buffers by cause after the ECO are not in this
-record. The route runs at 8 threads, as pinned; it was lowered in priority
-(nice 10) and its out-of-memory score raised, which changes neither its
+018: 24,732 in 15.8 minutes) and iteration 1 with 5,034 in 39.1 minutes
+(5,652 and 4,767). At 01:25, in iteration 2 (4,350 violations at 70% of
+it), the kernel's out-of-memory killer ended the route (27.5 GB at its
+peak): a CI run on a clean clone had been started beside it at 01:22, and
+its synthesis reached 16.0 GB, which with the route filled the machine.
+The route had been given the higher out-of-memory score, so the CI run
+went on. The route, the ECO and finish are therefore still to be run for
+release 1.2; nothing of more than about 25 GB may run beside CI, whose
+synthesis alone takes 16 GB. The route ran at 8 threads, as pinned; from
+01:03 it was lowered in priority (nice 10), which changes neither its
 thread count nor its result.
 
 The excerpts of the first build's route, of the hold report on run 018's

@@ -121,5 +121,6 @@ from a clean clone at 8 threads, which repeated the trial to global route;
 its detailed route was stopped in its sixth iteration with 289 violations
 (\*) on the trunk's nets, whose rule was twice the kit's width.
 Run 019v is the second release build, with the trunk rule at twice the
-spacing only; its row is global route, and its detailed route, ECO and
-finish were running when the row was written.
+spacing only; its row is global route, since its detailed route was ended
+in its third iteration by the out-of-memory killer when a CI run's
+synthesis took 16 GB beside it.

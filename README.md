@@ -203,9 +203,11 @@ which the kit's width table and rect-only rule on M4 to M7 do not allow,
 and 289 violations on those nets were left after six iterations. The tree
 stage now keeps twice the spacing at the layers' own width (commit
 3c9cff7). In the second build the tree again repeats trial 019t, and
-global route gives setup +23.4 ps at SS with no overflow; its detailed
-route (26,404 violations after the first of its iterations, run 018:
-24,732), ECO and finish were still running when this was committed.
+global route gives setup +23.4 ps at SS with no overflow. Its detailed
+route went from 26,404 to 5,034 violations in its first two iterations
+(run 018: 24,732 and 4,767) and was then ended by the out-of-memory killer
+in its third, when a CI run started beside it took 16 GB in synthesis; the
+route, the ECO and finish are still to be run.
 
 Two project checks were added for the release: `scripts/hold_report.tcl`
 counts the hold buffers of a routed layout by cause on its extraction (run
@@ -284,6 +286,8 @@ models.
 | `make pictures` | the routed picture of the final GDS (KLayout module of `$PYTHON_EXE`, no display needed) and the placement picture with the units' colours |
 | `make equiv_prior` | the equivalence proof of the RFO control and the drain against their previous RTL in `tests/cases/prior`, with two planted faults that must fail; part of `make test` |
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, and renews runs/signoff.csv |
+| `make clock_gating` | every clock pin of the final layout keeps the clock, inversions and clock gates (by original, with their enable logic) that it had at placement (`scripts/check_clock_gating.tcl`; also run by `make signoff`) |
+| `HOLD_ODB=... HOLD_SPEF=... HOLD_OUT=... openroad -no_init -exit scripts/hold_report.tcl` | hold buffers of a routed layout by cause at FF on its extraction; stops if a driver with a load has no parasitics |
 
 `.ci/run` installs the Debian packages that CI uses (make, python3 and time)
 and calls `make ci`. The function checks (`make test`) run on four cores beside
@@ -297,9 +301,14 @@ as failed, and the last line gives the counts. On a clean clone of commit
 folder, `.ci/run` took 17.0 minutes and printed `ci: 7 passed, 0 failed`:
 synthesis 576 s, floorplan 8 s, global placement 315 s, early sign-off 121
 s, the floorplan and chain checks 3 s and 1 s, and the function checks 345 s
-beside them, with a clock tree trial at 4 threads on the machine. The
-commits after it change documents and the clock tree stage's hold repair
-(trial 019t), which CI does not run.
+beside them, with a clock tree trial at 4 threads on the machine. On a
+clean clone of commit 088afe6 with an empty home folder it took 23.0
+minutes and printed `ci: 7 passed, 0 failed` (synthesis 753 s, global
+placement 480 s, function checks 432 s), with a detailed route at 8
+threads beside it for its first 3 minutes. CI's synthesis reached 16.0 GB
+there, and with the route's 27.5 GB the machine ran out of memory and the
+route was ended: nothing of more than about 25 GB may run beside CI. The
+commits after it change documents only.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
