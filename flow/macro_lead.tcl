@@ -26,9 +26,10 @@
 #
 # A slew is the largest at the driver's input, its output and the macro pin.
 # Where no allowed size brings the lead within the band and the macro pin
-# is too early, a delay buffer goes ahead of the driver, which keeps an
-# allowed size; where the pin is too late even with the largest allowed
-# size, the step fails, since no delay ahead makes a pin earlier.
+# is too early, a chain of up to three delay buffers goes ahead of the
+# driver, which keeps an allowed size; where the pin is too late even with
+# the largest allowed size, the step fails, since no delay ahead makes a pin
+# earlier.
 
 if {![info exists lead_target]} { set lead_target 40.0 }
 set lead_band       8.0
@@ -37,6 +38,9 @@ set lead_band       8.0
 set lead_slew_limit 57.0
 set lead_sizes      {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set lead_delays     {BUFx2 BUFx3 BUFx4}
+# Release 1.2's tree left two macro pins over 60 ps ahead on extraction,
+# beyond one delay buffer's reach (about 15 ps at FF).
+set lead_chain_max  3
 
 proc lead_plain_name {object} {
   return [string map {\\ ""} [$object getName]]
@@ -126,6 +130,24 @@ proc lead_remove_delay {driver delay} {
   $input connect $feed
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
+}
+
+# A chain of count delay buffers ahead of the driver, the first next to it;
+# each is named after the cell that it feeds (..._lead_delay_lead_delay).
+proc lead_insert_chain {driver master count} {
+  set chain {}
+  set tail $driver
+  for {set i 0} {$i < $count} {incr i} {
+    set tail [lead_insert_delay $tail $master]
+    lappend chain $tail
+  }
+  return $chain
+}
+
+proc lead_remove_chain {driver chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    lead_remove_delay [expr {$i == 0 ? $driver : [lindex $chain [expr {$i - 1}]]}] [lindex $chain $i]
+  }
 }
 
 proc lead_macros {} {
@@ -239,37 +261,43 @@ foreach macro [lead_macros] {
     $driver swapMaster [lead_master $best_size $vt]
     set delay_text ""
 
-    # A pin too early takes a delay buffer ahead, with the allowed size
-    # whose lead is nearest the target; the delay buffer leaves the load of
-    # the driver's output as the tables measured it.
+    # A pin too early takes a chain of delay buffers of one size ahead of
+    # its driver: the fewest buffers (one to lead_chain_max) that bring the
+    # lead within the band, with the allowed size whose lead is then nearest
+    # the target. The chain leaves the load of the driver's output as the
+    # tables measured it.
     if {$best_lead > $lead_target + $lead_band} {
       set best_delay ""
-      foreach delay_size $lead_delays {
-        set delay [lead_insert_delay $driver [lead_master $delay_size $vt]]
-        foreach choice $choices {
-          set candidate [lindex $choice 0]
-          $driver swapMaster [lead_master $candidate $vt]
-          set fast_slew [expr {max([lead_slew $driver], [lead_slew $delay])}]
-          set lead [lead_of $registers $pin]
-          puts [format "  %s/%s with %s ahead of %-7s lead %5.1f ps, FF slew %.1f" \
-                  $name $clock_pin $delay_size $candidate $lead $fast_slew]
-          if {$fast_slew <= $lead_slew_limit && \
-              ($best_delay eq "" || abs($lead - $lead_target) < abs([lindex $best_delay 2] - $lead_target) - 0.5)} {
-            set best_delay [list $delay_size $candidate $lead]
+      for {set count 1} {$count <= $lead_chain_max && \
+             ($best_delay eq "" || abs([lindex $best_delay 3] - $lead_target) > $lead_band)} {incr count} {
+        foreach delay_size $lead_delays {
+          set chain [lead_insert_chain $driver [lead_master $delay_size $vt] $count]
+          foreach choice $choices {
+            set candidate [lindex $choice 0]
+            $driver swapMaster [lead_master $candidate $vt]
+            set fast_slew [lead_slew $driver]
+            foreach delay $chain { set fast_slew [expr {max($fast_slew, [lead_slew $delay])}] }
+            set lead [lead_of $registers $pin]
+            puts [format "  %s/%s with %d x %s ahead of %-7s lead %5.1f ps, FF slew %.1f" \
+                    $name $clock_pin $count $delay_size $candidate $lead $fast_slew]
+            if {$fast_slew <= $lead_slew_limit && \
+                ($best_delay eq "" || abs($lead - $lead_target) < abs([lindex $best_delay 3] - $lead_target) - 0.5)} {
+              set best_delay [list $count $delay_size $candidate $lead]
+            }
           }
+          lead_remove_chain $driver $chain
+          $driver swapMaster [lead_master $best_size $vt]
         }
-        lead_remove_delay $driver $delay
-        $driver swapMaster [lead_master $best_size $vt]
       }
-      if {$best_delay eq "" || abs([lindex $best_delay 2] - $lead_target) > $lead_band} {
-        error [format "macro_lead.tcl: no delay ahead of %s/%s brings its lead within %.0f +/- %.0f ps" \
-                 $name $clock_pin $lead_target $lead_band]
+      if {$best_delay eq "" || abs([lindex $best_delay 3] - $lead_target) > $lead_band} {
+        error [format "macro_lead.tcl: no chain of up to %d delay buffers ahead of %s/%s brings its lead within %.0f +/- %.0f ps" \
+                 $lead_chain_max $name $clock_pin $lead_target $lead_band]
       }
-      lassign $best_delay delay_size best_size best_lead
-      lead_insert_delay $driver [lead_master $delay_size $vt]
+      lassign $best_delay count delay_size best_size best_lead
+      lead_insert_chain $driver [lead_master $delay_size $vt] $count
       $driver swapMaster [lead_master $best_size $vt]
-      set delay_text ", $delay_size ahead"
-      incr lead_delays_added
+      set delay_text ", $count x $delay_size ahead"
+      incr lead_delays_added $count
     } elseif {$best_lead < $lead_target - $lead_band} {
       error [format "macro_lead.tcl: %s/%s leads by %.1f ps with its largest allowed size; no delay ahead makes it earlier" \
                $name $clock_pin $best_lead]
