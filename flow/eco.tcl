@@ -47,13 +47,17 @@ proc setup_design {odb spef estimate {before_estimate ""}} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_routing_adjustments
+  # The incremental route starts before the step, so that the nets that the
+  # step makes (the macro lead's delay buffers) are routed with the repair's.
+  # Started after it, the route left three of eleven such nets without
+  # guides, and the next step's estimate stopped (EST-0005).
+  global_route -start_incremental
   if {$before_estimate ne ""} {
     read_spef $spef
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     uplevel #0 $before_estimate
   }
-  global_route -start_incremental
   estimate_parasitics $estimate
   read_spef $spef
   if {$before_estimate eq ""} {
