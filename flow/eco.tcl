@@ -31,6 +31,37 @@ proc set_routing_adjustments {} {
   }
 }
 
+# The database escapes the brackets of every flattened name
+# (g_slot\[0\]); a cell or net named with plain brackets is not found by
+# the timer when it reads the SPEF back, so its net goes unannotated. The
+# tree stage names its copies of clock drivers from the original's name
+# without its escapes (two copies in the drain slots' trees), so every
+# routed database is read through this renaming: the extraction and every
+# later step see the same escaped names. Port nets keep their bus names.
+proc escape_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {(^|[^\\])[][]} $name]} {
+      if {![$inst rename [escape_brackets $name]]} { error "eco.tcl: cannot rename cell $name" }
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[llength [$net getBTerms]] == 0 && [regexp {(^|[^\\])[][]} $name]} {
+      if {![$net rename [escape_brackets $name]]} { error "eco.tcl: cannot rename net $name" }
+      incr renamed
+    }
+  }
+  puts "Names given escaped brackets: $renamed"
+}
+
+proc escape_brackets {name} {
+  return [regsub -all {(^|[^\\])([][])} [regsub -all {(^|[^\\])([][])} $name {\1\\\2}] {\1\\\2}]
+}
+
 # Routed nets are timed with their extracted parasitics, and the nets that a
 # repair changes with the given estimate. The global router takes the routed
 # nets' guides from the database and routes again only the nets that the
@@ -42,6 +73,7 @@ proc set_routing_adjustments {} {
 # (EST-0104) for the repair.
 proc setup_design {odb spef estimate {before_estimate ""}} {
   read_db $odb
+  escape_names
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
@@ -201,6 +233,7 @@ proc drc_count {report} {
 
 if {$step eq "extract"} {
   read_db $::env(ECO_ODB)
+  escape_names
   set_cut_resistance
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -218,6 +251,7 @@ if {$step eq "extract"} {
 if {$step eq "lead"} {
   read_corner $::env(LEAD_LIB_FILES)
   read_db $routed
+  escape_names
   source $::env(PLATFORM_DIR)/setRC.tcl
   read_spef $eco/route.spef
   set ::clock_tree_built 1
@@ -534,6 +568,7 @@ if {$step eq "check"} {
     foreach file $::env(CHECK_LIB_FILES) { read_liberty_mended $file $eco/liberty_${mode}_$::env(CHECK_CORNER) }
   }
   read_db $::env(CHECK_ODB)
+  escape_names
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
   read_sdc [expr {$mode eq "flow" ? $::env(FLOW_SDC) : "constraints/wcb_$mode.sdc"}]

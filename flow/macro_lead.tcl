@@ -107,7 +107,8 @@ proc lead_insert_delay {driver master} {
   set block [ord::get_db_block]
   set input [$driver findITerm A]
   set feed [$input getNet]
-  set name [lead_plain_name $driver]_lead_delay
+  # The database's own name, escapes kept (see escape_names in eco.tcl)
+  set name [$driver getName]_lead_delay
   set delay [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK

@@ -3,7 +3,9 @@
 
     spef_drop_nets.py IN.spef NETS.txt OUT.spef
 
-NETS.txt lists one net name a line, as the database names it. Each listed net
+NETS.txt lists one net name a line, as the database names it; both sides are
+compared without their escapes, since the database escapes the brackets of a
+flattened name and the SPEF's name map may not. Each listed net
 that the SPEF holds loses its *D_NET section, so that the next repair step
 estimates it instead of reading parasitics that no longer match its pins.
 Coupling capacitors of the other nets to its nodes stay. Listed names that
@@ -26,7 +28,7 @@ def main(argv):
     found = set()
     with open(listing) as lines:
         for line in lines:
-            name = line.strip()
+            name = plain(line.strip())
             if name:
                 wanted.add(name)
     names = {}
