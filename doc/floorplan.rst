@@ -452,9 +452,10 @@ Macros                      one BUFx12 per macro clock pin (25 fF each),
                             driver, on the routed layout's extraction,
                             among the sizes whose slew stays within 57 ps
                             at SS, TT and FF. Where no such size brings the
-                            lead within 40 +/- 8 ps, a delay buffer goes
-                            ahead of the driver. In run 018, second ECO, it
-                            resized all 16 drivers, 9 to BUFx8, 5 to
+                            lead within 40 +/- 8 ps, a chain of one to three
+                            delay buffers goes ahead of the driver (one
+                            buffer until run 019). In run 018, second ECO,
+                            it resized all 16 drivers, 9 to BUFx8, 5 to
                             BUFx12f and 2 to BUFx16f, and needed no delay
                             buffer.
 ==========================  ==================================================
@@ -594,6 +595,19 @@ clock pin beside the pin face, then the delay that sets the lead (section
 5.4 below). The hold repair after the tree may use the kit's hold delay
 cells and reads SS and FF in one session, keeping 60 ps of setup slack
 (trial 019t).
+
+On the routed layout of release 1.2 (run 019, section 8.4), the ECO's
+extraction read the macro leads at FF, with the tree's BUFx12 drivers, at
+40.1 to 69.4 ps, against 24.1 to 35.0 ps by the tree's placement estimate
+and 33.1 to 50.9 ps on the global route's estimate; the pins of columns 2,
+3, 6 and 7 read 12 to 24 ps above the global route's figure, and those of
+columns 0, 1, 4 and 5 within 7 ps of it (the cause was not looked into). One delay buffer takes about
+15 ps off a lead, so the lead step now chains up to three: it resized 14
+drivers and put 11 delay buffers ahead of 9 pins (two BUFx4 ahead of each
+pin of column 3), for leads of 39.5 to 46.6 ps at FF. The tree's own aim of
+28 ps, set from run 006's gap of 11.7 ps, left columns 2, 3, 6 and 7 about
+20 ps further ahead than wanted on extraction; it was left as it is in this
+release, since the lead step absorbs the gap.
 
 The following table gives the figures of run 018's tree and of the trials of
 run 019 at SS by the placement estimate. The run record gives the rest.

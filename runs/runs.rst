@@ -60,6 +60,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019t    981b9a0  global route   +27.2      0.0        -12.6 o  0         -       11,931      019_clock_tree.rst
 019u    d004b06  route stopped  -          -          -        0         289 *   11,930      019_clock_tree.rst
 019v    3c9cff7  global route   +23.4      0.0        -10.8 o  0         -       11,930      019_clock_tree.rst
+019w    816da9a  ECO check      +11.4      0.0        -17.0 x  -         0       12,008      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -124,3 +125,9 @@ Run 019v is the second release build, with the trunk rule at twice the
 spacing only; its row is global route, since its detailed route was ended
 in its third iteration by the out-of-memory killer when a CI run's
 synthesis took 16 GB beside it.
+
+Run 019w is the third release build (run 019, section 8.4): the second
+build's tree and global route (commit 3c9cff7), its detailed route with no
+violation, and the timing ECO at commit 816da9a after three fixes to the
+ECO; its row is the ECO's own check over the four modes (x), whose worst
+hold is shift mode's at FF, and which misses hold at FF in every mode.

@@ -32,9 +32,10 @@ at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
 report passes in every mode at every corner.
 
 The flow on this branch now builds the clock tree of release 1.2's trial
-019t (section "Release 1.2, in progress"), which has no layout or sign-off
-yet; release 1.1 is commit c33a46c, and its layout is built from that
-commit.
+019t (section "Release 1.2, in progress"). Its layout is routed and
+through the timing ECO, but misses hold at FF by up to 17.0 ps (shift
+mode) and has no sign-off yet; release 1.1 is commit c33a46c, and its
+layout is built from that commit.
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -203,11 +204,35 @@ which the kit's width table and rect-only rule on M4 to M7 do not allow,
 and 289 violations on those nets were left after six iterations. The tree
 stage now keeps twice the spacing at the layers' own width (commit
 3c9cff7). In the second build the tree again repeats trial 019t, and
-global route gives setup +23.4 ps at SS with no overflow. Its detailed
-route went from 26,404 to 5,034 violations in its first two iterations
-(run 018: 24,732 and 4,767) and was then ended by the out-of-memory killer
-in its third, when a CI run started beside it took 16 GB in synthesis; the
-route, the ECO and finish are still to be run.
+global route gives setup +23.4 ps at SS with no overflow; its detailed
+route was ended by the out-of-memory killer when a CI run was started
+beside it. The third build (section 8.4) routed it in 2 hours 10 minutes
+with no violation (681,771 um). Its timing ECO stopped three times on
+faults of the flow, each mended: the macro leads on extraction (40.1 to
+69.4 ps at FF with the tree's drivers) needed more delay than one buffer
+ahead gives, so the lead step now chains up to three (commit 5194a9a);
+the incremental route now starts before the lead step, so that the delay
+buffers' nets get guides (commit 370263b); and the ECO reads every routed
+database with escaped brackets in its names, since the tree stage had
+named two driver copies with plain ones and the timer could not place
+their extraction, and it compares the nets that a step changed with the
+SPEF's without escapes (commit 816da9a). The fourth ECO put 11 delay
+buffers ahead of 9 macro clock drivers for leads of 39.5 to 46.6 ps at FF,
+and routed its changes with no violation.
+
+The ECO's checks of that layout (run 019w) meet setup in every mode at
+every corner, worst +11.4 ps at SS (release 1.1: +4.7 ps), but miss hold:
+-3.9 ps at FF in func, bist and jtag on one scan input, and in shift mode
+-17.0 ps at FF (five endpoints, TNS -25.8 ps) and -4.1 ps at TT, on
+`u_mbist.locate_valid`, that scan input and three AXI configuration
+registers. The ECO's hold repair times the flow's merged constraints on
+the route's extraction and met hold there (+10.0 ps at FF); the misses
+come from the route of its changes and from shift mode's own constraints.
+A partial sign-off run on the layout-dependent groups (`--only
+size,placement,routing,power,slack,goals`) confirms them: `FAIL slack 79
+of 84 items passed`, setup +11.369 ps, hold -17.01 ps, 82.857 mW (release
+1.1: 80.603 mW); its figures were not recorded in `runs/signoff.csv`, and
+no release run was made. The routed layout is `runs/019_layout.png`.
 
 Two project checks were added for the release: `scripts/hold_report.tcl`
 counts the hold buffers of a routed layout by cause on its extraction (run
@@ -218,17 +243,22 @@ the final layout with placement's, which covers the tree's gate copies and
 driver copies (run 018's final layout and trial 019t's tree pass on 9,293
 clock pins; a copy moved to another enable fails).
 
-Open for release 1.2: the end of the new tree's route, its extraction, the
-ECO with its macro lead step (the tree's estimate put the macro leads at
-24.1 to 35.0 ps at FF; the step stops if a lead stays under 32 ps with the
-driver's largest allowed size) and the hold buffers by cause after it; the
-latest branch is 5.2 ps over 330 ps by the estimate at the `fill_valid`
-registers' useful skew (extraction is to tell); the mean loss is 51.8 ps
+Open for release 1.2: a hold pass on the routed layout in each mode after
+the ECO's route, as a scripted stage, for the hold misses above; then the
+measurements on the final layout (the latest branch on extraction, which
+is 5.2 ps over 330 ps by the estimate at the `fill_valid` registers'
+useful skew, the hold buffers by cause after the ECO, clock power), and
+the record and release runs from a clean clone. The mean loss is 51.8 ps
 against 40, 40.5 ps of it the 5% derate on clock paths that part at the
-pin buffer; the hold repair reaches the 10% cap (6,295 buffers) although
-no endpoint of its buffers still misses at FF; the tree has more clock
-buffers than run 018's, and clock power was not measured. Then the record
-and release runs from a clean clone.
+pin buffer; the hold repair after the tree reaches its 10% cap (6,295
+buffers) although no endpoint of its buffers still misses at FF; the tree
+has more clock buffers than run 018's (1,215 and 527 dummy loads against
+1,126 and 242). The tree stage names its copies of clock drivers from the
+original's name without its escapes (`flow/cts.tcl`, the driver copies);
+the ECO renames them, and the tree stage is to be mended with the next
+change to the tree. The macro leads on extraction lie up to 35 ps above
+the tree's estimate on columns 2, 3, 6 and 7, so the lead step needs up
+to two delay buffers there.
 
 ## Release 1.1
 
