@@ -233,6 +233,10 @@ size,placement,routing,power,slack,goals`) confirms them: `FAIL slack 79
 of 84 items passed`, setup +11.369 ps, hold -17.01 ps, 82.857 mW (release
 1.1: 80.603 mW); its figures were not recorded in `runs/signoff.csv`, and
 no release run was made. The routed layout is `runs/019_layout.png`.
+The layout holds 7,267 hold buffers against release 1.1's 8,787 (input
+port classes 2,766 fewer, macro inputs 660 fewer, scan shift within a
+branch 2,150 more; run 019, section 8.4), and the clock gating check
+passes on it.
 
 Two project checks were added for the release: `scripts/hold_report.tcl`
 counts the hold buffers of a routed layout by cause on its extraction (run
@@ -247,7 +251,7 @@ Open for release 1.2: a hold pass on the routed layout in each mode after
 the ECO's route, as a scripted stage, for the hold misses above; then the
 measurements on the final layout (the latest branch on extraction, which
 is 5.2 ps over 330 ps by the estimate at the `fill_valid` registers'
-useful skew, the hold buffers by cause after the ECO, clock power), and
+useful skew, clock power), and
 the record and release runs from a clean clone. The mean loss is 51.8 ps
 against 40, 40.5 ps of it the 5% derate on clock paths that part at the
 pin buffer; the hold repair after the tree reaches its 10% cap (6,295
