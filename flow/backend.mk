@@ -79,7 +79,7 @@ BACKEND_ENV = env PLATFORM_DIR=$(BACKEND_PLATFORM) \
 BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
 STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl
 
-.PHONY: cts grt route eco finish views pictures production_test signoff
+.PHONY: cts grt route eco hold finish views pictures production_test signoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -181,14 +181,34 @@ eco_mode:
 	  $(call eco_run,mode_$(ECO_MODE)_$(ECO_CORNER))
 
 # ------------------------------------------------------------------------------
+# Hold fix in each sign-off mode
+# ------------------------------------------------------------------------------
+
+hold: $(BACKEND_RESULTS)/5_hold.odb
+
+# The ECO repairs the flow's merged constraints, which hold scan_mode low;
+# this stage times each of sign-off's modes on its own constraints at SS, TT
+# and FF and puts delay cells on the paths that miss hold (flow/hold_fix.sh).
+HOLD_DIR  = $(BACKEND_RESULTS)/hold
+HOLD_DEPS = flow/hold_fix.sh flow/hold_fix.tcl flow/eco.tcl flow/liberty.tcl \
+            $(foreach mode,$(ECO_MODES),constraints/wcb_$(mode).sdc) $(STAGE_TCL)
+
+$(BACKEND_RESULTS)/5_hold.odb: $(BACKEND_RESULTS)/5_eco.odb $(HOLD_DEPS)
+	$(ECO_ENV) HOLD_DIR=$(HOLD_DIR) BACKEND_LOGS=$(BACKEND_LOGS) HOLD_THREADS=$(ECO_THREADS) \
+	  HOLD_LIBS_SS="$(strip $(call backend_libs,SS))" HOLD_LIBS_TT="$(strip $(call backend_libs,TT))" \
+	  HOLD_LIBS_FF="$(strip $(call backend_libs,FF))" \
+	  bash flow/hold_fix.sh $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.spef $@
+
+# ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
 finish: $(BACKEND_RESULTS)/6_final.gds
 
-# The finished layout is the timing ECO's. FINISH_FROM=5_route.odb finishes
-# from the routed database without it.
-FINISH_FROM ?= 5_eco.odb
+# The finished layout is the hold fix's. FINISH_FROM=5_eco.odb finishes from
+# the timing ECO's database, and FINISH_FROM=5_route.odb from the routed
+# database without either.
+FINISH_FROM ?= 5_hold.odb
 
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) flow/finish.tcl
 	$(BACKEND_ENV) FINISH_ODB=$< FILL_CELLS="$(BACKEND_FILL)" \

@@ -424,8 +424,12 @@ proc wire_records {wire points_name} {
   return $records
 }
 
-if {$step eq "route"} {
-  read_db $eco/slow.odb
+# Routes the nets listed in nets_file on the database odb, keeping every
+# other wire, and writes the result to out; a route that ends with a
+# violation or an unrouted net writes failed and stops. The router's and the
+# antenna check's reports take the name given as tag.
+proc route_changed {odb nets_file out failed {tag eco}} {
+  read_db $odb
   set_routing_layers -signal M2-M7 -clock M4-M7
   set block [ord::get_db_block]
 
@@ -437,7 +441,7 @@ if {$step eq "route"} {
   # but a resized or moved cell keeps the wires to its old pins. Every net
   # to route must have the guides of the incremental global routes.
   set reroute [dict create]
-  set in [open $eco/slow_nets.txt]
+  set in [open $nets_file]
   while {[gets $in name] >= 0} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -508,9 +512,9 @@ if {$step eq "route"} {
   # route only the nets without one. Later iterations route a kept net again
   # where it takes part in a violation, which they also find on kept clock
   # wires on M1 and M2 that the route stage had passed.
-  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  set report $::env(REPORTS_DIR)/5_${tag}_drc.rpt
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
 
   $grid resetGrid
   $grid addGridPatternX {*}[lindex $route_grid 0]
@@ -545,10 +549,17 @@ if {$step eq "route"} {
   set violations [drc_count $report]
   puts "ECO detailed route violations: $violations"
   if {$violations > 0 || [llength $unrouted]} {
-    write_db $eco/eco-failed.odb
+    write_db $failed
     error "The ECO route ended with $violations violations and [llength $unrouted] unrouted nets"
   }
-  write_db $::env(ECO_OUT)
+  write_db $out
+}
+
+# Another script sources this file for its helpers alone.
+if {$step eq "helpers"} { return }
+
+if {$step eq "route"} {
+  route_changed $eco/slow.odb $eco/slow_nets.txt $::env(ECO_OUT) $eco/eco-failed.odb
   exit
 }
 

@@ -313,7 +313,8 @@ models.
 | `make model` | the two Murphi models and their disabled variants (outside CI) |
 | `make synth floorplan place` | synthesis and the placement stages |
 | `make cts grt route finish` | the back-end stages one at a time (build/flow/results) |
-| `make eco`, then `make finish FINISH_FROM=5_eco.odb` | the timing ECO on the routed database (flow/eco.tcl), then fill and GDS from it |
+| `make eco` | the timing ECO on the routed database against the flow's merged constraints (flow/eco.tcl) |
+| `make hold` | after the ECO, each sign-off mode timed on its own constraints at SS, TT and FF on the routed extraction, and delay cells routed in where hold is missed (flow/hold_fix.sh, flow/hold_fix.tcl); `make finish` fills and writes the GDS from its database (`FINISH_FROM=5_eco.odb` or `5_route.odb` skips it, or both stages) |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml` at four workers (`SIGNOFF_THREADS`; about 3 hours on release 1.1, most of it in the timing audits), the production tests and the project's own checks |
 | `make production_test` | memory BIST, BIST around a reset, TAP tests and the scan chains on the final netlist; `bash scripts/production_test.sh DATABASE` runs them on another database |
 | `make views` | the hand-off views in build/flow/views, each loaded by its tool (below) |
