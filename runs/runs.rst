@@ -61,6 +61,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019u    d004b06  route stopped  -          -          -        0         289 *   11,930      019_clock_tree.rst
 019v    3c9cff7  global route   +23.4      0.0        -10.8 o  0         -       11,930      019_clock_tree.rst
 019w    816da9a  ECO check      +11.4      0.0        -17.0 x  -         0       12,008      019_clock_tree.rst
+019x    e73dcc2  hold fix       +12.1      0.0        +6.6 +   -         0       12,009      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -131,3 +132,9 @@ build's tree and global route (commit 3c9cff7), its detailed route with no
 violation, and the timing ECO at commit 816da9a after three fixes to the
 ECO; its row is the ECO's own check over the four modes (x), whose worst
 hold is shift mode's at FF, and which misses hold at FF in every mode.
+
+Run 019x is the same build after the hold fix stage of commit e73dcc2 (run
+019, section 8.5): 5 delay cells routed in after the ECO. Its row is
+sign-off's timing (+) from the partial run with ``--record`` on the
+layout-dependent groups, which equals the stage's own timing of the four
+modes; hold is shift mode's at FF.
