@@ -31,11 +31,12 @@ hold at SS, TT and FF in sign-off's timing, the worst setup being +4.7 ps
 at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
 report passes in every mode at every corner.
 
-The flow on this branch now builds the clock tree of release 1.2's trial
-019t (section "Release 1.2, in progress"). Its layout is routed and
-through the timing ECO, but misses hold at FF by up to 17.0 ps (shift
-mode) and has no sign-off yet; release 1.1 is commit c33a46c, and its
-layout is built from that commit.
+The flow on this branch builds release 1.2 (section "Release 1.2"): the
+clock tree of trial 019t, the timing ECO and a hold fix stage in each
+sign-off mode. Its final layout meets setup and hold in every mode at
+every corner in a partial sign-off run, and its release run has no verdict
+yet; release 1.1 is commit c33a46c, and its layout is built from that
+commit.
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -176,67 +177,89 @@ The following limits and weaknesses are known besides the open items:
 - The ECO's lead step judges the slew of a delay buffer that it puts ahead
   of a macro clock driver at FF only; none is in release 1.1's layout.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 rebuilds the clock tree from release 1.1's placement, for an
 insertion delay of at most 330 ps at SS (run 018: 520 to 570 ps), with the
 hold buffers that the old tree made recovered. The trials of run 019
 (`runs/019_clock_tree.rst`) took the tree from run 018's placed database
-through the tree and global route, and trial 019t's tree is the flow.
-Release 1.2 has no final layout, sign-off or verdict yet: release 1.1 is
-commit c33a46c, and `make` on this branch builds the new tree.
-
-| Figure, SS by the placement estimate | Run 018 | Trial 019s | Trial 019t (the flow) |
-|---|---|---|---|
-| Latest branch | 552.9 ps | 335.2 ps (321.8 ps outside the `fill_valid` useful skew) | 335.2 ps (321.8 ps) |
-| Worst clock pin slew at SS, TT, FF | 49.4 ps at SS | 59.2, 57.3, 58.0 ps | 59.2, 57.3, 58.0 ps |
-| Clock buffers, dummy loads | 1,126, 242 | 1,215, 527 | 1,215, 527 |
-| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 57.5 ps | 51.8 ps |
-| Setup WNS at global route | +2.4 ps | +4.9 ps | +27.2 ps |
-| Hold at FF after the tree's repair | -50.9 ps, at the cap | -27.8 ps, at the cap | met on every endpoint of its buffers, at the cap |
-| Hold buffers after the tree | 6,253 | 6,295 | 6,295 |
-
-The release build (run 019, section 8) reuses release 1.1's synthesis,
+through the tree and global route, and trial 019t's tree is the flow. The
+release build (run 019, section 8) reuses release 1.1's synthesis,
 floorplan and placement, whose inputs have not changed, and builds the
-rest in a clean clone. Its first detailed route did not converge: the
-tree stage routed the trunk, feeder and repeater nets at twice the width,
-which the kit's width table and rect-only rule on M4 to M7 do not allow,
-and 289 violations on those nets were left after six iterations. The tree
-stage now keeps twice the spacing at the layers' own width (commit
-3c9cff7). In the second build the tree again repeats trial 019t, and
-global route gives setup +23.4 ps at SS with no overflow; its detailed
-route was ended by the out-of-memory killer when a CI run was started
-beside it. The third build (section 8.4) routed it in 2 hours 10 minutes
-with no violation (681,771 um). Its timing ECO stopped three times on
-faults of the flow, each mended: the macro leads on extraction (40.1 to
-69.4 ps at FF with the tree's drivers) needed more delay than one buffer
-ahead gives, so the lead step now chains up to three (commit 5194a9a);
-the incremental route now starts before the lead step, so that the delay
-buffers' nets get guides (commit 370263b); and the ECO reads every routed
-database with escaped brackets in its names, since the tree stage had
-named two driver copies with plain ones and the timer could not place
-their extraction, and it compares the nets that a step changed with the
-SPEF's without escapes (commit 816da9a). The fourth ECO put 11 delay
-buffers ahead of 9 macro clock drivers for leads of 39.5 to 46.6 ps at FF,
-and routed its changes with no violation.
+rest in a clean clone; its final layout is run 019x.
 
-The ECO's checks of that layout (run 019w) meet setup in every mode at
-every corner, worst +11.4 ps at SS (release 1.1: +4.7 ps), but miss hold:
--3.9 ps at FF in func, bist and jtag on one scan input, and in shift mode
--17.0 ps at FF (five endpoints, TNS -25.8 ps) and -4.1 ps at TT, on
-`u_mbist.locate_valid`, that scan input and three AXI configuration
-registers. The ECO's hold repair times the flow's merged constraints on
-the route's extraction and met hold there (+10.0 ps at FF); the misses
-come from the route of its changes and from shift mode's own constraints.
-A partial sign-off run on the layout-dependent groups (`--only
-size,placement,routing,power,slack,goals`) confirms them: `FAIL slack 79
-of 84 items passed`, setup +11.369 ps, hold -17.01 ps, 82.857 mW (release
-1.1: 80.603 mW); its figures were not recorded in `runs/signoff.csv`, and
-no release run was made. The routed layout is `runs/019_layout.png`.
-The layout holds 7,267 hold buffers against release 1.1's 8,787 (input
-port classes 2,766 fewer, macro inputs 660 fewer, scan shift within a
-branch 2,150 more; run 019, section 8.4), and the clock gating check
-passes on it.
+| Figure | Release 1.1 (run 018) | Release 1.2 (run 019x) |
+|---|---|---|
+| Latest branch at SS, placement estimate | 552.9 ps | 335.2 ps (321.8 ps outside the `fill_valid` useful skew) |
+| Clock buffers, dummy loads | 1,126, 242 | 1,215, 527 |
+| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 51.8 ps |
+| Setup WNS at SS: tree, global route, routed | +22.9, +2.4, -26.6 ps | +43.0, +23.4, -25.4 ps |
+| Setup WNS at SS, final (sign-off) | +4.7 ps | +12.1 ps |
+| Worst hold, final (sign-off, every mode) | +0.1 ps (shift, FF) | +6.6 ps (shift, FF) |
+| Hold buffers after the tree, final database | 6,253, 8,787 | 6,295, 7,267 and 5 cells of the hold fix |
+| Placed instances, utilization | 71,355, 51.9% | 70,265, 53.2% |
+| Total power, clock power (sign-off, TT) | 80.6 mW, 7.21 mW | 82.9 mW, 9.89 mW |
+
+The figures of release 1.2 come from the partial sign-off run with
+`--record` of run 019x (section 9 of its record), and the placed instances
+from `scripts/design_report.tcl`. Clock power rose by 2.68 mW: the new tree
+drives with 444 BUFx16f and 460 BUFx24 where release 1.1's had 14 and 9,
+and has 527 dummy loads against 242 (`scripts/clock_cells.tcl`).
+
+The build's first detailed route did not converge: the tree stage routed
+the trunk, feeder and repeater nets at twice the width, which the kit's
+width table and rect-only rule on M4 to M7 do not allow. The tree stage
+now keeps twice the spacing at the layers' own width (commit 3c9cff7), and
+the third build routed with no violation in 2 hours 10 minutes. Its timing
+ECO stopped three times on faults of the flow, each mended: the lead step
+now chains up to three delay buffers ahead of a macro clock driver (commit
+5194a9a); the incremental route starts before the lead step (commit
+370263b); and the ECO reads every routed database with escaped brackets in
+its names and compares changed nets with the SPEF's without escapes
+(commit 816da9a). The ECO met setup (+11.4 ps at SS) but missed hold at FF
+by up to 17.0 ps in shift mode: the ECO repairs the flow's merged
+constraints, which hold `scan_mode` low, and the misses lie on the reset
+synchronizers' bypass from `rst_n` and `axi_rst_n`, which exists only in
+test mode. A hold fix stage after the ECO (`make hold`, commit e73dcc2,
+run 019 section 8.5) times each sign-off mode on its own constraints at
+SS, TT and FF on the routed extraction and routes delay cells in where
+hold is missed: 5 BUFx2 on 3 pins, routed with no violation, after which
+every mode meets hold at every corner (worst +6.6 ps, shift at FF) and
+setup at SS is +12.1 ps.
+
+| Run | Result |
+|---|---|
+| Partial run with `--record` on size, placement, routing, power, slack and goals (10:15 to 10:28, commit e73dcc2) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed (commit 4632ad8) |
+| Release run (`make signoff SIGNOFF_FLAGS=--release`, commit 4632ad8, from 10:30) | not finished when this was written |
+
+Release 1.2 is not signed off: its release run had given no verdict when
+this section was written, so release 1.1 (commit c33a46c) stays the
+signed-off release.
+
+Open for release 1.2:
+
+- The release run's verdict, and the measurements that need sign-off's
+  parasitics: the latest branch and the branch means on extraction, IR
+  drop, the arrivals at `u_lane_input.lane_leader[14]`'s D pin and the
+  audits' times.
+- The mean loss from placement to the tree is 51.8 ps against 40, 40.5 ps
+  of it the 5% derate on clock paths that part at the pin buffer. The
+  hold repair after the tree reaches its 10% cap (6,295 buffers). The tree
+  has more clock buffers and dummy loads than run 018's, and its larger
+  drivers cost 2.68 mW of clock power.
+- The scan SI class of hold buffers within a branch rose from 1,397 to
+  3,547 while the input port classes fell by 2,766 and the macro inputs by
+  660 (run 019, section 8.4); the readings of these changes were not
+  checked path by path.
+- The flow's constraints hold `scan_mode` low, so the reset bypass paths
+  that shift mode times are left to the hold fix stage after the ECO; the
+  tree's and the ECO's repairs do not see them.
+- The tree stage names its copies of clock drivers from the original's
+  name without its escapes (`flow/cts.tcl`, the driver copies); the ECO
+  renames them, and the tree stage is to be mended with the next change
+  to the tree. The macro leads on extraction lie up to 35 ps above the
+  tree's estimate on columns 2, 3, 6 and 7, so the lead step needs up to
+  two delay buffers there; the cause was not looked into.
 
 Two project checks were added for the release: `scripts/hold_report.tcl`
 counts the hold buffers of a routed layout by cause on its extraction (run
@@ -244,25 +267,8 @@ counts the hold buffers of a routed layout by cause on its extraction (run
 `scripts/check_clock_gating.tcl` (`make clock_gating`, and in `make
 signoff`) compares every clock pin's clock, inversions and clock gates on
 the final layout with placement's, which covers the tree's gate copies and
-driver copies (run 018's final layout and trial 019t's tree pass on 9,293
-clock pins; a copy moved to another enable fails).
-
-Open for release 1.2: a hold pass on the routed layout in each mode after
-the ECO's route, as a scripted stage, for the hold misses above; then the
-measurements on the final layout (the latest branch on extraction, which
-is 5.2 ps over 330 ps by the estimate at the `fill_valid` registers'
-useful skew, clock power), and
-the record and release runs from a clean clone. The mean loss is 51.8 ps
-against 40, 40.5 ps of it the 5% derate on clock paths that part at the
-pin buffer; the hold repair after the tree reaches its 10% cap (6,295
-buffers) although no endpoint of its buffers still misses at FF; the tree
-has more clock buffers than run 018's (1,215 and 527 dummy loads against
-1,126 and 242). The tree stage names its copies of clock drivers from the
-original's name without its escapes (`flow/cts.tcl`, the driver copies);
-the ECO renames them, and the tree stage is to be mended with the next
-change to the tree. The macro leads on extraction lie up to 35 ps above
-the tree's estimate on columns 2, 3, 6 and 7, so the lead step needs up
-to two delay buffers there.
+driver copies (run 018's final layout, trial 019t's tree and run 019x
+pass on 9,293 clock pins; a copy moved to another enable fails).
 
 ## Release 1.1
 
