@@ -62,6 +62,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019v    3c9cff7  global route   +23.4      0.0        -10.8 o  0         -       11,930      019_clock_tree.rst
 019w    816da9a  ECO check      +11.4      0.0        -17.0 x  -         0       12,008      019_clock_tree.rst
 019x    e73dcc2  hold fix       +12.1      0.0        +6.6 +   -         0       12,009      019_clock_tree.rst
+019y    4632ad8  sign-off       +12.1      0.0        +6.6 +   0         0       12,009      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -138,3 +139,7 @@ Run 019x is the same build after the hold fix stage of commit e73dcc2 (run
 sign-off's timing (+) from the partial run with ``--record`` on the
 layout-dependent groups, which equals the stage's own timing of the four
 modes; hold is shift mode's at FF.
+
+Run 019y is the release run on run 019x's layout (run 019, section 11):
+``SIGNOFF PASS``, with the project's clock report failing on the slew of
+60 trunk pins.

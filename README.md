@@ -33,10 +33,10 @@ report passes in every mode at every corner.
 
 The flow on this branch builds release 1.2 (section "Release 1.2"): the
 clock tree of trial 019t, the timing ECO and a hold fix stage in each
-sign-off mode. Its final layout meets setup and hold in every mode at
-every corner in a partial sign-off run, and its release run has no verdict
-yet; release 1.1 is commit c33a46c, and its layout is built from that
-commit.
+sign-off mode. Its release run ended `SIGNOFF PASS wcb: 29 passed`, but
+the project's clock report fails on the slew of 60 trunk pins (95.1 ps at
+SS against 60), which release 1.1 met, so release 1.1 (commit c33a46c)
+stays the block to hand off; its layout is built from that commit.
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -199,10 +199,23 @@ rest in a clean clone; its final layout is run 019x.
 | Hold buffers after the tree, final database | 6,253, 8,787 | 6,295, 7,267 and 5 cells of the hold fix |
 | Placed instances, utilization | 71,355, 51.9% | 70,265, 53.2% |
 | Total power, clock power (sign-off, TT) | 80.6 mW, 7.21 mW | 82.9 mW, 9.89 mW |
+| Branch means at SS, extracted | 482.3 to 510.0 ps | 311.5 to 323.9 ps |
+| Latest sink at SS, extracted (target 330 ps) | 541.6 ps | 349.8 ps (east branch) |
+| Worst clock tree pin slew at SS, TT, FF (target 60 ps) | 54.2, 50.2, 50.7 ps | 95.1, 91.8, 96.1 ps: the clock report fails |
+| Macro clock lead at FF, extracted (40 +/- 8 ps) | 34.8 to 46.2 ps | 37.2 to 46.6 ps |
+| IR drop (sign-off) | 1.89% (13.2 mV) | 1.88% (13.1 mV) |
 
 The figures of release 1.2 come from the partial sign-off run with
-`--record` of run 019x (section 9 of its record), and the placed instances
-from `scripts/design_report.tcl`. Clock power rose by 2.68 mW: the new tree
+`--record` of run 019x and its release run (sections 9 and 10 of its
+record), the placed instances from `scripts/design_report.tcl`, and the
+tree's figures on extraction from `scripts/tree_stages.tcl` and
+`scripts/clock_report.tcl` on the release run's parasitics. The tree meets
+its insertion delay only in the mean: its branch means are 62 to 64% of
+release 1.1's and within 12.4 ps of each other, but its latest sink is
+19.8 ps over 330 ps, and 60 of its pins are over the 60 ps slew target at
+SS (48 of them the loads of the trunk's two taps, 28 each, whose nets'
+resistance on extraction the placement estimate did not price; section
+10). The registers' clock pins stay under 25 ps of slew. Clock power rose by 2.68 mW: the new tree
 drives with 444 BUFx16f and 460 BUFx24 where release 1.1's had 14 and 9,
 and has 527 dummy loads against 242 (`scripts/clock_cells.tcl`).
 
@@ -230,18 +243,28 @@ setup at SS is +12.1 ps.
 | Run | Result |
 |---|---|
 | Partial run with `--record` on size, placement, routing, power, slack and goals (10:15 to 10:28, commit e73dcc2) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed (commit 4632ad8) |
-| Release run (`make signoff SIGNOFF_FLAGS=--release`, commit 4632ad8, from 10:30) | not finished when this was written |
+| Release run (`make signoff SIGNOFF_FLAGS=--release` in the clean clone's build at commit 4632ad8, sign-off 10:30 to 13:21 at four workers) | `SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`; the lock and the record (21 of 21 figures) included. The four timing audits took about 70 minutes a pair (release 1.1: 97); the exceptions group ended after 10,147 s (release 1.1: 13,011 s) |
+| The project's own checks of `make signoff` on the same layout (run beside the release run, 11:45 to 12:19, and again by `make signoff` after it) | scan shift (0 mismatches in 4,119 bits), chain check, four-state reset (845 checks, 0 unknown), production test (22 of 22), clock gating and design report pass; the clock report FAILS in every mode at every corner on tree pin slew (95.1 ps at SS), so `make signoff` fails |
 
-Release 1.2 is not signed off: its release run had given no verdict when
-this section was written, so release 1.1 (commit c33a46c) stays the
-signed-off release.
+Release 1.2 passed sign-off: its release run ended `SIGNOFF PASS`. It
+also fails the project's clock report, a target that release 1.1 met (54.2
+ps worst), on 60 trunk pins at SS; the registers' clock pins, which
+sign-off's clocks group judges, pass. Since a project target is worse than
+in release 1.1, release 1.2 is not put forward for hand-off: release 1.1
+(commit c33a46c) stays the released block until the trunk's slew is
+mended. The tree's open targets are rows of `signoff/pending` (keys
+`clock_tree:*`, the project's own).
 
 Open for release 1.2:
 
-- The release run's verdict, and the measurements that need sign-off's
-  parasitics: the latest branch and the branch means on extraction, IR
-  drop, the arrivals at `u_lane_input.lane_leader[14]`'s D pin and the
-  audits' times.
+- The trunk's two taps drive 28 loads each on nets whose resistance on
+  extraction gives 84 to 95 ps of slew at SS, and the latest sink is 349.8
+  ps against 330 (run 019, section 10). More taps with fewer loads each,
+  or the loads' wires kept on upper layers, need a new tree, route and
+  ECO; neither was tried. The tree stage judges slew on the placement
+  estimate only.
+- The arrivals at `u_lane_input.lane_leader[14]`'s D pin on the release
+  run's parasitics were not read.
 - The mean loss from placement to the tree is 51.8 ps against 40, 40.5 ps
   of it the 5% derate on clock paths that part at the pin buffer. The
   hold repair after the tree reaches its 10% cap (6,295 buffers). The tree
