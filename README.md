@@ -186,7 +186,8 @@ hold buffers that the old tree made recovered. The trials of run 019
 through the tree and global route, and trial 019t's tree is the flow. The
 release build (run 019, section 8) reuses release 1.1's synthesis,
 floorplan and placement, whose inputs have not changed, and builds the
-rest in a clean clone; its final layout is run 019x.
+rest in a clean clone; its final layout is run 019x, whose routed picture
+is `runs/019_layout.png` (`make pictures` on it).
 
 | Figure | Release 1.1 (run 018) | Release 1.2 (run 019x) |
 |---|---|---|
