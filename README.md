@@ -216,7 +216,8 @@ release 1.1's and within 12.4 ps of each other, but its latest sink is
 19.8 ps over 330 ps, and 60 of its pins are over the 60 ps slew target at
 SS (48 of them the loads of the trunk's two taps, 28 each, whose nets'
 resistance on extraction the placement estimate did not price; section
-10). The registers' clock pins stay under 25 ps of slew. Clock power rose by 2.68 mW: the new tree
+10). No register clock pin is among the pins over 60 ps. Clock power
+rose by 2.68 mW: the new tree
 drives with 444 BUFx16f and 460 BUFx24 where release 1.1's had 14 and 9,
 and has 527 dummy loads against 242 (`scripts/clock_cells.tcl`).
 
@@ -245,6 +246,7 @@ setup at SS is +12.1 ps.
 |---|---|
 | Partial run with `--record` on size, placement, routing, power, slack and goals (10:15 to 10:28, commit e73dcc2) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed (commit 4632ad8) |
 | Release run (`make signoff SIGNOFF_FLAGS=--release` in the clean clone's build at commit 4632ad8, sign-off 10:30 to 13:21 at four workers) | `SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`; the lock and the record (21 of 21 figures) included. The four timing audits took about 70 minutes a pair (release 1.1: 97); the exceptions group ended after 10,147 s (release 1.1: 13,011 s) |
+| Hand-off views (`make views` in the same build, 13:24 to 13:35) | `VIEWS PASS`: LEF, Liberty at SS, TT and FF, SPEF, the four modes' SDC, netlists and GDS, each loaded by its tool |
 | The project's own checks of `make signoff` on the same layout (run beside the release run, 11:45 to 12:19, and again by `make signoff` after it) | scan shift (0 mismatches in 4,119 bits), chain check, four-state reset (845 checks, 0 unknown), production test (22 of 22), clock gating and design report pass; the clock report FAILS in every mode at every corner on tree pin slew (95.1 ps at SS), so `make signoff` fails |
 
 Release 1.2 passed sign-off: its release run ended `SIGNOFF PASS`. It
@@ -266,6 +268,9 @@ Open for release 1.2:
   estimate only.
 - The arrivals at `u_lane_input.lane_leader[14]`'s D pin on the release
   run's parasitics were not read.
+- The release run of commit 4632ad8 had an empty `signoff/pending`; the
+  project's own `clock_tree:*` rows were added after it, and whether a
+  release run accepts such rows was not tried.
 - The mean loss from placement to the tree is 51.8 ps against 40, 40.5 ps
   of it the 5% derate on clock paths that part at the pin buffer. The
   hold repair after the tree reaches its 10% cap (6,295 buffers). The tree
