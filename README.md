@@ -205,6 +205,8 @@ is `runs/019_layout.png` (`make pictures` on it).
 | Worst clock tree pin slew at SS, TT, FF (target 60 ps) | 54.2, 50.2, 50.7 ps | 95.1, 91.8, 96.1 ps: the clock report fails |
 | Macro clock lead at FF, extracted (40 +/- 8 ps) | 34.8 to 46.2 ps | 37.2 to 46.6 ps |
 | IR drop (sign-off) | 1.89% (13.2 mV) | 1.88% (13.1 mV) |
+| Arrivals kept at `u_lane_input.lane_leader[14]`'s D pin, func SS (`scripts/audit_arrivals.tcl`) | 318, within 62.6 ps of the latest | 188, within 48.5 ps of the latest |
+| Sign-off's timing audits, four workers | about 97 minutes a pair | about 70 minutes a pair |
 
 The figures of release 1.2 come from the partial sign-off run with
 `--record` of run 019x and its release run (sections 9 and 10 of its
@@ -266,8 +268,6 @@ Open for release 1.2:
   or the loads' wires kept on upper layers, need a new tree, route and
   ECO; neither was tried. The tree stage judges slew on the placement
   estimate only.
-- The arrivals at `u_lane_input.lane_leader[14]`'s D pin on the release
-  run's parasitics were not read.
 - The release run of commit 4632ad8 had an empty `signoff/pending`; the
   project's own `clock_tree:*` rows were added after it, and whether a
   release run accepts such rows was not tried.
