@@ -249,7 +249,7 @@ setup at SS is +12.1 ps.
 | Partial run with `--record` on size, placement, routing, power, slack and goals (10:15 to 10:28, commit e73dcc2) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed (commit 4632ad8) |
 | Release run (`make signoff SIGNOFF_FLAGS=--release` in the clean clone's build at commit 4632ad8, sign-off 10:30 to 13:21 at four workers) | `SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`; the lock and the record (21 of 21 figures) included. The four timing audits took about 70 minutes a pair (release 1.1: 97); the exceptions group ended after 10,147 s (release 1.1: 13,011 s) |
 | Hand-off views (`make views` in the same build, 13:24 to 13:35) | `VIEWS PASS`: LEF, Liberty at SS, TT and FF, SPEF, the four modes' SDC, netlists and GDS, each loaded by its tool |
-| The project's own checks of `make signoff` on the same layout (run beside the release run, 11:45 to 12:19, and again by `make signoff` after it) | scan shift (0 mismatches in 4,119 bits), chain check, four-state reset (845 checks, 0 unknown), production test (22 of 22), clock gating and design report pass; the clock report FAILS in every mode at every corner on tree pin slew (95.1 ps at SS), so `make signoff` fails |
+| The project's own checks of `make signoff` on the same layout (run beside the release run, 11:45 to 12:19, and again by `make signoff` after sign-off, 13:21 to 13:55) | scan shift (0 mismatches in 4,119 bits), chain check, four-state reset (845 checks, 0 unknown), production test (22 of 22), clock gating and design report pass; the clock report FAILS in every mode at every corner on tree pin slew (95.1 ps at SS), so `make signoff` ended with exit status 2 after 3 h 24 min |
 
 Release 1.2 passed sign-off: its release run ended `SIGNOFF PASS`. It
 also fails the project's clock report, a target that release 1.1 met (54.2
