@@ -377,10 +377,11 @@ minutes and printed `ci: 7 passed, 0 failed` (synthesis 753 s, global
 placement 480 s, function checks 432 s), with a detailed route at 8
 threads beside it for its first 3 minutes. CI's synthesis reached 16.0 GB
 there, and with the route's 27.5 GB the machine ran out of memory and the
-route was ended: nothing of more than about 25 GB may run beside CI. The
-commits after it change documents and the timing ECO's scripts
-(`flow/eco.tcl`, `flow/macro_lead.tcl`, `flow/spef_drop_nets.py`), which CI
-does not run; CI was not run again on them.
+route was ended: nothing of more than about 25 GB may run beside CI. In a
+clean clone of commit c6cc7ed, with the hold fix stage, the same way, it
+took 26.8 minutes and printed `ci: 7 passed, 0 failed`, with the release
+build's clock report and view sessions beside it. The commits after it
+change documents only.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
