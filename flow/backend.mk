@@ -79,7 +79,7 @@ BACKEND_ENV = env PLATFORM_DIR=$(BACKEND_PLATFORM) \
 BACKEND_OPENROAD = openroad -no_init -exit -threads $(BACKEND_THREADS)
 STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl
 
-.PHONY: cts grt route eco hold finish views pictures production_test signoff
+.PHONY: cts grt route eco hold clock_fix finish views pictures production_test signoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -200,15 +200,49 @@ $(BACKEND_RESULTS)/5_hold.odb: $(BACKEND_RESULTS)/5_eco.odb $(HOLD_DEPS)
 	  bash flow/hold_fix.sh $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.spef $@
 
 # ------------------------------------------------------------------------------
+# Trunk tap split and macro lead
+# ------------------------------------------------------------------------------
+
+clock_fix: $(BACKEND_RESULTS)/5_clock.odb
+
+# The steps are described in flow/clock_fix.tcl: the hold fix's database is
+# extracted, its trunk taps split and the macro leads set again, and the
+# changed nets routed and extracted. flow/hold_fix.sh then times every mode
+# at SS, TT and FF on that extraction, and puts delay cells where hold is
+# missed; it fails where setup at SS is missed in any mode.
+CLOCK_FIX_DIR  = $(BACKEND_RESULTS)/clock
+CLOCK_FIX_TAPS ?= 4
+CLOCK_FIX_DEPS = flow/clock_fix.tcl flow/eco.tcl flow/macro_lead.tcl flow/spef_drop_nets.py $(HOLD_DEPS)
+CLOCK_FIX_ENV  = $(ECO_ENV) CLOCK_FIX_DIR=$(CLOCK_FIX_DIR) CLOCK_FIX_TAPS=$(CLOCK_FIX_TAPS)
+clock_fix_run  = openroad -no_init -exit -threads $(ECO_THREADS) -log $(BACKEND_LOGS)/5_5_clock_$(1).log $(2)
+
+$(BACKEND_RESULTS)/5_clock.odb: $(BACKEND_RESULTS)/5_hold.odb $(CLOCK_FIX_DEPS)
+	@mkdir -p $(CLOCK_FIX_DIR) $(BACKEND_LOGS)/clock
+	$(CLOCK_FIX_ENV) ECO_STEP=extract ECO_ODB=$< ECO_SPEF=$(CLOCK_FIX_DIR)/hold.spef \
+	  $(call clock_fix_run,extract_hold,flow/eco.tcl)
+	$(CLOCK_FIX_ENV) CLOCK_FIX_STEP=split CLOCK_FIX_ODB=$< $(call clock_fix_run,split,flow/clock_fix.tcl)
+	python3 flow/spef_drop_nets.py $(CLOCK_FIX_DIR)/hold.spef $(CLOCK_FIX_DIR)/split_nets.txt \
+	  $(CLOCK_FIX_DIR)/split.spef
+	$(CLOCK_FIX_ENV) CLOCK_FIX_STEP=lead $(call clock_fix_run,lead,flow/clock_fix.tcl)
+	$(CLOCK_FIX_ENV) CLOCK_FIX_STEP=route CLOCK_FIX_OUT=$(CLOCK_FIX_DIR)/routed.odb \
+	  $(call clock_fix_run,route,flow/clock_fix.tcl)
+	$(CLOCK_FIX_ENV) ECO_STEP=extract ECO_ODB=$(CLOCK_FIX_DIR)/routed.odb ECO_SPEF=$(CLOCK_FIX_DIR)/routed.spef \
+	  $(call clock_fix_run,extract_routed,flow/eco.tcl)
+	$(ECO_ENV) HOLD_DIR=$(CLOCK_FIX_DIR)/hold BACKEND_LOGS=$(BACKEND_LOGS)/clock HOLD_THREADS=$(ECO_THREADS) \
+	  HOLD_LIBS_SS="$(strip $(call backend_libs,SS))" HOLD_LIBS_TT="$(strip $(call backend_libs,TT))" \
+	  HOLD_LIBS_FF="$(strip $(call backend_libs,FF))" \
+	  bash flow/hold_fix.sh $(CLOCK_FIX_DIR)/routed.odb $(CLOCK_FIX_DIR)/routed.spef $@
+
+# ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
 finish: $(BACKEND_RESULTS)/6_final.gds
 
-# The finished layout is the hold fix's. FINISH_FROM=5_eco.odb finishes from
-# the timing ECO's database, and FINISH_FROM=5_route.odb from the routed
-# database without either.
-FINISH_FROM ?= 5_hold.odb
+# The finished layout is the tap split's. FINISH_FROM=5_hold.odb finishes
+# from the hold fix's database, FINISH_FROM=5_eco.odb from the timing ECO's
+# and FINISH_FROM=5_route.odb from the routed database without either.
+FINISH_FROM ?= 5_clock.odb
 
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) flow/finish.tcl
 	$(BACKEND_ENV) FINISH_ODB=$< FILL_CELLS="$(BACKEND_FILL)" \
