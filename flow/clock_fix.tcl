@@ -24,11 +24,12 @@
 #          keep their arrival, so each macro's lead over its column port
 #          registers at FF falls. Each macro clock pin's own chain of delay
 #          buffers (the tree's clk_skew_* cells and the ECO's *_lead_delay
-#          cells) is shortened, nearest the driver first, by the number of
-#          cells that brings the lead nearest 40 ps, measured as the
-#          project's clock report measures it (flow/macro_lead.tcl). The
-#          changed nets are timed on their global routes and every other net
-#          on its extraction.
+#          cells) is shortened, nearest the driver first, by the fewest
+#          cells that bring the lead to 36 ps or more; a pin that then leads
+#          by more than 44 ps gets one delay buffer ahead of its driver. The
+#          lead is measured as the project's clock report measures it
+#          (flow/macro_lead.tcl), with the changed nets timed on their global
+#          routes and every other net on its extraction.
 #   route  the changed nets of both steps (flow/eco.tcl's route), every
 #          other wire kept.
 
@@ -198,7 +199,7 @@ if {$clock_step eq "lead"} {
 
   set lead_target 40.0
   set lead_band 8.0
-  set plan {}
+  set removed 0
   set delays_added 0
   foreach macro [lead_macros] {
     set name [lead_plain_name $macro]
@@ -218,27 +219,30 @@ if {$clock_step eq "lead"} {
                                          [get_property $input arrival_max_rise]}]]
         set load $input
       }
+      # The fewest cells whose removal brings the lead to at least the band's
+      # lower half (36 ps): a smaller lead leaves the macro inputs less hold,
+      # since the lead is what answers their hold.
+      set floor [expr {$lead_target - $lead_band / 2}]
       set best 0
       set best_lead $lead
-      set total $lead
-      set taken 0
       foreach entry $gains {
-        incr taken
-        set total [expr {$total + [lindex $entry 1]}]
-        if {abs($total - $lead_target) < abs($best_lead - $lead_target)} {
-          set best $taken
-          set best_lead $total
-        }
+        if {$best_lead >= $floor} break
+        incr best
+        set best_lead [expr {$best_lead + [lindex $entry 1]}]
       }
       puts [format "Macro lead %s/%s: %.1f ps at FF after the split, %d delay cells in its chain (%s), %d taken out for %.1f ps" \
               $name $clock_pin $lead [llength $gains] \
               [join [lmap entry $gains {format "%s %.1f ps" [lead_plain_name [lindex $entry 0]] [lindex $entry 1]}] ", "] \
               $best $best_lead]
-      # A pin that leads by more than half the band, and has no delay cell
-      # to take out, gets one delay buffer ahead of its driver, of the size
-      # (macro_lead.tcl's lead_delays) that brings it nearest the target.
+      foreach entry [lrange $gains 0 [expr {$best - 1}]] { remove_padding [lindex $entry 0] }
+      incr removed $best
+      if {$best > 0} { set best_lead [lead_of $registers $pin] }
+
+      # A pin that then leads by more than the band's upper half (44 ps)
+      # gets one delay buffer ahead of its driver, of the size (macro_lead.tcl's
+      # lead_delays) that brings it nearest the target.
       set delay_text ""
-      if {$best == 0 && $best_lead > $lead_target + $lead_band / 2} {
+      if {$best_lead > $lead_target + $lead_band / 2} {
         set choice ""
         foreach delay_size $lead_delays {
           set chain [lead_insert_chain $driver [lead_master $delay_size $vt] 1]
@@ -253,20 +257,18 @@ if {$clock_step eq "lead"} {
         if {$choice ne ""} {
           lassign $choice delay_size best_lead
           lead_insert_chain $driver [lead_master $delay_size $vt] 1
-          set delay_text ", 1 x $delay_size put ahead for [format %.1f $best_lead] ps"
+          set delay_text [format " 1 x %s put ahead" $delay_size]
           incr delays_added
         }
       }
-      if {$delay_text ne ""} { puts "Macro lead $name/$clock_pin:$delay_text" }
+      puts [format "Macro lead %s/%s: %.1f ps at FF with %d cells taken out%s" $name $clock_pin $best_lead $best $delay_text]
       if {abs($best_lead - $lead_target) > $lead_band} {
         error [format "clock_fix.tcl: %s/%s leads by %.1f ps at best, outside %.0f +/- %.0f ps" \
                  $name $clock_pin $best_lead $lead_target $lead_band]
       }
-      foreach entry [lrange $gains 0 [expr {$best - 1}]] { lappend plan [lindex $entry 0] }
     }
   }
-  foreach inst $plan { remove_padding $inst }
-  puts "Macro lead: [llength $plan] delay cells taken out, $delays_added put in"
+  puts "Macro lead: $removed delay cells taken out, $delays_added put in"
 
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_lead.rpt
