@@ -270,6 +270,9 @@ if {$clock_step eq "lead"} {
   }
   puts "Macro lead: $removed delay cells taken out, $delays_added put in"
 
+  # A delay buffer stands at its driver's place until it is legalized.
+  legalize $clock_dir/snapshot_lead.txt $::env(REPORTS_DIR)/clock_lead_legalize.rpt
+
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_lead.rpt
   lassign [changes [read_snapshot $clock_dir/snapshot_lead.txt]] changed nets
