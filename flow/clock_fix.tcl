@@ -55,6 +55,87 @@ set old_taps    {clk_tap_north clk_tap_south}
 # split
 # ==============================================================================
 
+# The loads of a net, each {iterm x y} at its cell's centre
+proc load_points {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $loads
+}
+
+# The loads in groups of equal size: two rows by height, each cut into
+# columns by x; one group is the whole set.
+proc load_groups {name loads groups} {
+  set count [llength $loads]
+  if {$groups == 1} { return [list $loads] }
+  if {$count % $groups != 0 || $groups % 2 != 0} {
+    error "clock_fix.tcl: $count loads of $name do not divide into $groups groups in two rows"
+  }
+  set per_row [expr {$count / 2}]
+  set size [expr {$count / $groups}]
+  set by_y [lsort -integer -index 2 $loads]
+  set clusters {}
+  foreach row [list [lrange $by_y 0 [expr {$per_row - 1}]] [lrange $by_y $per_row end]] {
+    set by_x [lsort -integer -index 1 $row]
+    for {set first 0} {$first < $per_row} {incr first $size} {
+      lappend clusters [lrange $by_x $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $clusters
+}
+
+# Places a cell of the given master at a group's centre
+proc place_at_centre {inst group} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A new buffer of the given master, named name, on input_net, driving the
+# group's loads on a net of its own with the given routing rule
+proc buffer_group {name master input_net group rule} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+  place_at_centre $buffer $group
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach load $group {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+proc group_names {group} {
+  return [join [lmap load $group {[[lindex $load 0] getInst] getName}] ", "]
+}
+
+proc cell_place {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [format "%.2f, %.2f um" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# A clock driver that is copied: on release 1.2's extraction the fill data
+# gate's copy u_cell_part_2 drove, through one BUFx24, 16 BUFx24 over 15 by
+# 23 um, whose inputs read 60 to 69 ps at SS. The driver and a copy beside
+# it each drive one half, the southern and the northern.
+set copied_drivers {clkbuf_0_u_fill.u_data_gate.u_cell_part_2_gclk 2}
+
 if {$clock_step eq "split"} {
   read_db $::env(CLOCK_FIX_ODB)
   escape_names
@@ -64,80 +145,54 @@ if {$clock_step eq "split"} {
   write_snapshot $clock_dir/snapshot_split.txt
 
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set groups $::env(CLOCK_FIX_TAPS)
   set master [[ord::get_db] findMaster $tap_master]
+  set new_cells {}
 
+  # Each tap keeps its place, and each group's buffer stands at the group's
+  # centre on the tap's net.
   foreach name $old_taps {
     set tap [$block findInst $name]
     if {$tap eq "NULL"} { error "clock_fix.tcl: no tap buffer $name" }
     set tap_net [[$tap findITerm Y] getNet]
-    set rule [$tap_net getNonDefaultRule]
-    set loads {}
-    foreach iterm [$tap_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [[$iterm getInst] getBBox]
-      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set count [llength $loads]
-    if {$count % $groups != 0 || $groups % 2 != 0} {
-      error "clock_fix.tcl: $count loads of $name do not divide into $groups groups in two rows"
-    }
-    puts "Tap split: $count loads of $name into $groups groups"
-
-    # Two rows by height, each cut into columns by x
-    set per_row [expr {$count / 2}]
-    set size [expr {$count / $groups}]
-    set by_y [lsort -integer -index 2 $loads]
-    set clusters {}
-    foreach row [list [lrange $by_y 0 [expr {$per_row - 1}]] [lrange $by_y $per_row end]] {
-      set by_x [lsort -integer -index 1 $row]
-      for {set first 0} {$first < $per_row} {incr first $size} {
-        lappend clusters [lrange $by_x $first [expr {$first + $size - 1}]]
-      }
-    }
-
-    # Each group's buffer stands at the group's centre on the tap's net.
+    set loads [load_points $tap_net]
+    puts "Tap split: [llength $loads] loads of $name into $groups groups"
     set index 0
-    foreach cluster $clusters {
+    foreach group [load_groups $name $loads $groups] {
       incr index
-      set sum_x 0
-      set sum_y 0
-      foreach load $cluster {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
+      set buffer [buffer_group ${name}_$index $master $tap_net $group [$tap_net getNonDefaultRule]]
+      lappend new_cells $buffer
+      puts "Tap group ${name}_$index at [cell_place $buffer]: [group_names $group]"
+    }
+  }
+
+  # Each copy of a driver stands beside the driver, on the driver's input
+  # net, which stays short; the driver keeps the first group.
+  foreach {name copies} $copied_drivers {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} { error "clock_fix.tcl: no clock driver $name" }
+    set input_net [[$driver findITerm A] getNet]
+    set output_net [[$driver findITerm Y] getNet]
+    set loads [load_points $output_net]
+    puts "Driver copies: [llength $loads] loads of $name into $copies groups"
+    set index 0
+    foreach group [load_groups $name $loads $copies] {
+      incr index
+      if {$index == 1} {
+        set cell $driver
+      } else {
+        set cell [buffer_group ${name}_copy_$index [$driver getMaster] $input_net $group \
+                    [$output_net getNonDefaultRule]]
+        $cell setLocation {*}[$driver getLocation]
       }
-      set x [expr {$sum_x / [llength $cluster] - [$master getWidth] / 2}]
-      set y [expr {$sum_y / [llength $cluster] - [$master getHeight] / 2}]
-      set buffer [odb::dbInst_create $block $master ${name}_$index]
-      set net [odb::dbNet_create $block ${name}_${index}_net]
-      $net setSigType CLOCK
-      if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $tap_net
-      [$buffer findITerm Y] connect $net
-      set names {}
-      foreach load $cluster {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
-        lappend names [[$iterm getInst] getName]
-      }
-      puts [format "Tap group %s_%d at %.2f, %.2f um: %s" $name $index [expr {double($x) / $dbu}] \
-              [expr {double($y) / $dbu}] [join $names {, }]]
+      lappend new_cells $cell
+      puts "Driver group [$cell getName] at [cell_place $cell]: [group_names $group]"
     }
   }
   global_connect
 
   legalize $clock_dir/snapshot_split.txt $::env(REPORTS_DIR)/clock_split_legalize.rpt
-  foreach name $old_taps {
-    for {set index 1} {$index <= $groups} {incr index} {
-      set box [[$block findInst ${name}_$index] getBBox]
-      puts [format "Tap group %s_%d legalized at %.2f, %.2f um" $name $index \
-              [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    }
-  }
+  foreach cell $new_cells { puts "Legalized: [$cell getName] at [cell_place $cell]" }
 
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_split.rpt
