@@ -596,6 +596,20 @@ clock pin beside the pin face, then the delay that sets the lead (section
 cells and reads SS and FF in one session, keeping 60 ps of setup slack
 (trial 019t).
 
+On the routed layout the two taps, with their 56 feeders and heads packed
+in about 6 um square, read 61 to 95 ps at their loads' inputs at SS on
+extraction (run 019, section 10), where the placement estimate, which
+prices clock wire at M5's resistance with no via, had read under 60 ps.
+The clock fix stage after the hold fix (``flow/clock_fix.tcl``, run 019
+section 12) therefore adds a level below each tap on the routed database:
+each tap drives four BUFx16f within 7 um, and each of those seven of its
+former loads, cut by place (two rows by height, two columns by x). It also
+copies the fill data gate's ``clkbuf_0`` driver beside it, so that each
+drives eight of its 16 BUFx24, and sets the macro leads again by taking
+delay cells out of the macro pins' own chains. On run 019z the tap loads'
+inputs read 22.2 to 28.2 ps at SS, and the worst clock pin is a tap's
+input at the end of the trunk wire, 58.5 ps at SS.
+
 On the routed layout of release 1.2 (run 019, section 8.4), the ECO's
 extraction read the macro leads at FF, with the tree's BUFx12 drivers, at
 40.1 to 69.4 ps, against 24.1 to 35.0 ps by the tree's placement estimate

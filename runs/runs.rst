@@ -63,6 +63,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019w    816da9a  ECO check      +11.4      0.0        -17.0 x  -         0       12,008      019_clock_tree.rst
 019x    e73dcc2  hold fix       +12.1      0.0        +6.6 +   -         0       12,009      019_clock_tree.rst
 019y    4632ad8  sign-off       +12.1      0.0        +6.6 +   0         0       12,009      019_clock_tree.rst
+019z    8f49f8d  clock fix      +7.9       0.0        +6.3 +   -         0       12,011      019_clock_tree.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -143,3 +144,10 @@ modes; hold is shift mode's at FF.
 Run 019y is the release run on run 019x's layout (run 019, section 11):
 ``SIGNOFF PASS``, with the project's clock report failing on the slew of
 60 trunk pins.
+
+Run 019z is the same build after the clock fix stage of commit 8f49f8d
+(run 019, section 12): the trunk taps' loads split into groups of seven
+with a BUFx16f each, one driver of the fill data gate copied and the macro
+leads set again, routed with no violation. Its row is sign-off's timing
+(+) from the partial run with ``--record`` on the layout-dependent groups;
+the project's clock report passes on it, and its release run was not run.

@@ -32,11 +32,16 @@ at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
 report passes in every mode at every corner.
 
 The flow on this branch builds release 1.2 (section "Release 1.2"): the
-clock tree of trial 019t, the timing ECO and a hold fix stage in each
-sign-off mode. Its release run ended `SIGNOFF PASS wcb: 29 passed`, but
-the project's clock report fails on the slew of 60 trunk pins (95.1 ps at
-SS against 60), which release 1.1 met, so release 1.1 (commit c33a46c)
-stays the block to hand off; its layout is built from that commit.
+clock tree of trial 019t, the timing ECO, a hold fix stage in each
+sign-off mode and a clock fix stage that splits the trunk taps' loads on
+the routed database. Its layout before the clock fix (run 019x) passed its
+release run, `SIGNOFF PASS wcb: 29 passed`, but failed the project's clock
+report on the slew of 60 trunk pins (95.1 ps at SS against 60), which
+release 1.1 met. The layout after it (run 019z) passes the clock report
+(58.5 ps worst) and sign-off's layout-dependent groups with the record
+renewed, but its release run has not been run, so release 1.1 (commit
+c33a46c) stays the block to hand off; its layout is built from that
+commit.
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -186,42 +191,49 @@ hold buffers that the old tree made recovered. The trials of run 019
 through the tree and global route, and trial 019t's tree is the flow. The
 release build (run 019, section 8) reuses release 1.1's synthesis,
 floorplan and placement, whose inputs have not changed, and builds the
-rest in a clean clone; its final layout is run 019x, whose routed picture
-is `runs/019_layout.png` (`make pictures` on it).
+rest in a clean clone. Its first final layout, run 019x, passed its release
+run (`SIGNOFF PASS`) but failed the project's clock report on the slew of
+60 trunk pins. The clock fix stage (`make clock_fix`, run 019, section 12)
+then splits the trunk taps' loads and copies one driver of the fill data
+gate on the routed database; its final layout, run 019z, passes the clock
+report in every mode at every corner. Its routed picture is
+`runs/019_layout.png` (`make pictures` on it).
 
-| Figure | Release 1.1 (run 018) | Release 1.2 (run 019x) |
-|---|---|---|
-| Latest branch at SS, placement estimate | 552.9 ps | 335.2 ps (321.8 ps outside the `fill_valid` useful skew) |
-| Clock buffers, dummy loads | 1,126, 242 | 1,215, 527 |
-| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 51.8 ps |
-| Setup WNS at SS: tree, global route, routed | +22.9, +2.4, -26.6 ps | +43.0, +23.4, -25.4 ps |
-| Setup WNS at SS, final (sign-off) | +4.7 ps | +12.1 ps |
-| Worst hold, final (sign-off, every mode) | +0.1 ps (shift, FF) | +6.6 ps (shift, FF) |
-| Hold buffers after the tree, final database | 6,253, 8,787 | 6,295, 7,267 and 5 cells of the hold fix |
-| Placed instances, utilization | 71,355, 51.9% | 70,265, 53.2% |
-| Total power, clock power (sign-off, TT) | 80.6 mW, 7.21 mW | 82.9 mW, 9.89 mW |
-| Branch means at SS, extracted | 482.3 to 510.0 ps | 311.5 to 323.9 ps |
-| Latest sink at SS, extracted (target 330 ps) | 541.6 ps | 349.8 ps (east branch) |
-| Worst clock tree pin slew at SS, TT, FF (target 60 ps) | 54.2, 50.2, 50.7 ps | 95.1, 91.8, 96.1 ps: the clock report fails |
-| Macro clock lead at FF, extracted (40 +/- 8 ps) | 34.8 to 46.2 ps | 37.2 to 46.6 ps |
-| IR drop (sign-off) | 1.89% (13.2 mV) | 1.88% (13.1 mV) |
-| Arrivals kept at `u_lane_input.lane_leader[14]`'s D pin, func SS (`scripts/audit_arrivals.tcl`) | 318, within 62.6 ps of the latest | 188, within 48.5 ps of the latest |
-| Sign-off's timing audits, four workers | about 97 minutes a pair | about 70 minutes a pair |
+| Figure | Release 1.1 (run 018) | Release 1.2 before the clock fix (run 019x) | Release 1.2 (run 019z) |
+|---|---|---|---|
+| Latest branch at SS, placement estimate | 552.9 ps | 335.2 ps (321.8 ps outside the `fill_valid` useful skew) | as run 019x (same tree stage) |
+| Clock buffers, clock gates, dummy loads | 1,126, -, 242 | 1,226, 32, 527 | 1,230, 32, 527 |
+| Mean loss, placement to tree (200 worst endpoints) | 66.5 ps | 51.8 ps | as run 019x |
+| Setup WNS at SS: tree, global route, routed | +22.9, +2.4, -26.6 ps | +43.0, +23.4, -25.4 ps | as run 019x |
+| Setup WNS at SS, final (sign-off) | +4.7 ps | +12.1 ps | +7.9 ps |
+| Worst hold, final (sign-off, every mode) | +0.1 ps (shift, FF) | +6.6 ps (shift, FF) | +6.3 ps (FF) |
+| Hold buffers after the tree, final database | 6,253, 8,787 | 6,295, 7,267 and 5 cells of the hold fix | as run 019x |
+| Placed instances, utilization | 71,355, 51.9% | 70,265, 53.2% | 70,269, 53.2% |
+| Total power, clock power (sign-off, TT) | 80.6 mW, 7.21 mW | 82.9 mW, 9.89 mW | 82.9 mW, 9.88 mW |
+| Branch means at SS, extracted | 482.3 to 510.0 ps | 311.5 to 323.9 ps | 306.3 to 313.9 ps |
+| Latest sink at SS, extracted (target 330 ps) | 541.6 ps | 349.8 ps (east branch) | 337.1 ps (east branch, `fill_onehot`); 100 registers over 330 ps |
+| Worst clock tree pin slew at SS, TT, FF (target 60 ps) | 54.2, 50.2, 50.7 ps | 95.1, 91.8, 96.1 ps: the clock report fails | 58.5, 57.0, 58.0 ps: the clock report passes |
+| Macro clock lead at FF, extracted (40 +/- 8 ps) | 34.8 to 46.2 ps | 37.2 to 46.6 ps | 33.7 to 44.9 ps |
+| IR drop (sign-off) | 1.89% (13.2 mV) | 1.88% (13.1 mV) | not run |
+| Arrivals kept at `u_lane_input.lane_leader[14]`'s D pin, func SS (`scripts/audit_arrivals.tcl`) | 318, within 62.6 ps of the latest | 188, within 48.5 ps of the latest | not run |
+| Sign-off's timing audits, four workers | about 97 minutes a pair | about 70 minutes a pair | not run |
+| Release run | `SIGNOFF PASS` | `SIGNOFF PASS` | not run |
 
-The figures of release 1.2 come from the partial sign-off run with
-`--record` of run 019x and its release run (sections 9 and 10 of its
-record), the placed instances from `scripts/design_report.tcl`, and the
-tree's figures on extraction from `scripts/tree_stages.tcl` and
-`scripts/clock_report.tcl` on the release run's parasitics. The tree meets
-its insertion delay only in the mean: its branch means are 62 to 64% of
-release 1.1's and within 12.4 ps of each other, but its latest sink is
-19.8 ps over 330 ps, and 60 of its pins are over the 60 ps slew target at
-SS (48 of them the loads of the trunk's two taps, 28 each, whose nets'
-resistance on extraction the placement estimate did not price; section
-10). No register clock pin is among the pins over 60 ps. Clock power
-rose by 2.68 mW: the new tree
-drives with 444 BUFx16f and 460 BUFx24 where release 1.1's had 14 and 9,
-and has 527 dummy loads against 242 (`scripts/clock_cells.tcl`).
+The figures of run 019x come from the partial sign-off run with `--record`
+of run 019x and its release run (sections 9 and 10 of its record), and
+those of run 019z from the partial run with `--record` on run 019z
+(17:36 to 17:47, commit 8f49f8d), the project's clock report and
+`scripts/tree_stages.tcl` on that run's parasitics, `scripts/hold_report.tcl`
+and `scripts/design_report.tcl` (section 12); the placed instances come
+from `scripts/design_report.tcl`. On run 019z the tree meets its slew
+target at every corner, its 25 ps between branches (7.5 ps at SS) and its
+macro lead band, but not its insertion delay: the latest sink,
+`u_fill.fill_onehot[16]`, is 7.1 ps over 330 ps behind the skew buffers
+that the tree stage puts on the `fill_onehot` registers for the
+`fill_valid` port's setup, and 76 other registers lie between 330 and
+334.9 ps. Clock power is 2.67 mW above release 1.1's: the new tree drives
+with 452 BUFx16f and 461 BUFx24 where release 1.1's had 14 and 9, and has
+527 dummy loads against 242 (`scripts/clock_cells.tcl`).
 
 The build's first detailed route did not converge: the tree stage routed
 the trunk, feeder and repeater nets at twice the width, which the kit's
@@ -244,30 +256,56 @@ hold is missed: 5 BUFx2 on 3 pins, routed with no violation, after which
 every mode meets hold at every corner (worst +6.6 ps, shift at FF) and
 setup at SS is +12.1 ps.
 
+On run 019x's extraction the trunk's two taps, BUFx24 with 28 loads each
+packed in about 6 um square, reached 61 to 95 ps at their loads' inputs at
+SS, a slew that the tree stage's placement estimate, which prices clock
+wire at M5's resistance with no via, had put under 60 ps. The clock fix
+stage after the hold fix (commits 984e0b1 to 8f49f8d) keeps each tap and
+gives each group of seven of its loads a BUFx16f of its own, copies the
+fill data gate's `clkbuf_0` driver so that each drives eight of its 16
+loads, shortens each macro pin's delay chain (8 of the ECO's lead delay
+buffers out, 3 BUFx3 in) to bring the leads back into their band, routes
+the 31 nets with every other wire kept (no violation, 1 h 08 min), and
+times every mode again: no endpoint under the hold fix's 4 ps target, so
+no hold fix round. Three earlier runs of the stage were stopped or failed
+(a lead at the band's low end with 2.4 ps of macro input hold, three
+delay buffers left unlegalized, and the data gate copy added after the
+second run's clock report; run 019, section 12).
+
 | Run | Result |
 |---|---|
 | Partial run with `--record` on size, placement, routing, power, slack and goals (10:15 to 10:28, commit e73dcc2) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed (commit 4632ad8) |
 | Release run (`make signoff SIGNOFF_FLAGS=--release` in the clean clone's build at commit 4632ad8, sign-off 10:30 to 13:21 at four workers) | `SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`; the lock and the record (21 of 21 figures) included. The four timing audits took about 70 minutes a pair (release 1.1: 97); the exceptions group ended after 10,147 s (release 1.1: 13,011 s) |
 | Hand-off views (`make views` in the same build, 13:24 to 13:35) | `VIEWS PASS`: LEF, Liberty at SS, TT and FF, SPEF, the four modes' SDC, netlists and GDS, each loaded by its tool |
 | The project's own checks of `make signoff` on the same layout (run beside the release run, 11:45 to 12:19, and again by `make signoff` after sign-off, 13:21 to 13:55) | scan shift (0 mismatches in 4,119 bits), chain check, four-state reset (845 checks, 0 unknown), production test (22 of 22), clock gating and design report pass; the clock report FAILS in every mode at every corner on tree pin slew (95.1 ps at SS), so `make signoff` ended with exit status 2 after 3 h 24 min |
+| Clock fix stage (`make clock_fix` in the same build, 16:17 to 17:34, commit 8f49f8d), finish (17:34 to 17:36) | tap split, driver copy and macro lead routed with no violation; every mode meets hold at SS, TT and FF (worst +6.3 ps at FF) and setup at SS (+7.9 ps) on the stage's extraction: run 019z |
+| Partial run with `--record` on run 019z (17:36 to 17:47, commit 8f49f8d) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures; `runs/signoff.csv` renewed: setup +7.850 ps, hold +6.321 ps, 82.851 mW |
+| The project's own checks on run 019z (17:52 to 18:17) | clock report PASS in every mode at every corner (worst 58.5 ps at SS), scan shift (0 mismatches in 4,119 bits), chain check, production test (22 of 22), clock gating (9,293 clock pins) and design report pass; the chain description is unchanged |
+| Hand-off views and pictures on run 019z (`make views`, `make pictures`, 18:17 to 18:25) | `VIEWS PASS` (Liberty at SS, TT and FF with 1,843 pins as in the LEF; in the view check's small top the `fill_valid` setup slack is 1,101.3 ps at SS); `runs/019_layout.png` drawn from run 019z's GDS |
 
-Release 1.2 passed sign-off: its release run ended `SIGNOFF PASS`. It
-also fails the project's clock report, a target that release 1.1 met (54.2
-ps worst), on 60 trunk pins at SS; the registers' clock pins, which
-sign-off's clocks group judges, pass. Since a project target is worse than
-in release 1.1, release 1.2 is not put forward for hand-off: release 1.1
-(commit c33a46c) stays the released block until the trunk's slew is
-mended. The tree's open targets are rows of `signoff/pending` (keys
-`clock_tree:*`, the project's own).
+Run 019x passed sign-off: its release run ended `SIGNOFF PASS`. It
+failed the project's clock report, a target that release 1.1 met (54.2
+ps worst), on 60 trunk pins at SS, so it was not put forward for hand-off.
+Run 019z mends that slew and passes the clock report, but its own release
+run, `make signoff SIGNOFF_FLAGS=--release` in the clean clone's build of
+the commit that records it, has not been run: sign-off takes about 3
+hours on this design, longer than was left. Release 1.1 (commit c33a46c)
+therefore stays the released block until run 019z's release run ends
+`SIGNOFF PASS`. The tree's open targets are rows of `signoff/pending`
+(keys `clock_tree:*`, the project's own).
 
 Open for release 1.2:
 
-- The trunk's two taps drive 28 loads each on nets whose resistance on
-  extraction gives 84 to 95 ps of slew at SS, and the latest sink is 349.8
-  ps against 330 (run 019, section 10). More taps with fewer loads each,
-  or the loads' wires kept on upper layers, need a new tree, route and
-  ECO; neither was tried. The tree stage judges slew on the placement
-  estimate only.
+- The release run of run 019z, and with it the IR drop, the arrivals at
+  `lane_leader[14]` and the audits' time on its layout, is not run.
+- The latest sink at SS is 337.1 ps against 330: the 24 `fill_onehot`
+  registers behind the `fill_valid` skew buffers (up to 337.1 ps) and 76
+  other registers (up to 334.9 ps) lie over 330 ps (run 019, section 12).
+  Their paths were not read stage by stage.
+- The tree stage still builds the two 28-load taps and judges slew on the
+  placement estimate only; the clock fix stage mends the taps on the routed
+  database, and its list of copied drivers names the one driver of run
+  019x's tree that needed it. A tree built anew may need other entries.
 - The release run of commit 4632ad8 had an empty `signoff/pending`; the
   project's own `clock_tree:*` rows were added after it, and whether a
   release run accepts such rows was not tried.
@@ -275,7 +313,7 @@ Open for release 1.2:
   of it the 5% derate on clock paths that part at the pin buffer. The
   hold repair after the tree reaches its 10% cap (6,295 buffers). The tree
   has more clock buffers and dummy loads than run 018's, and its larger
-  drivers cost 2.68 mW of clock power.
+  drivers cost 2.67 mW of clock power.
 - The scan SI class of hold buffers within a branch rose from 1,397 to
   3,547 while the input port classes fell by 2,766 and the macro inputs by
   660 (run 019, section 8.4); the readings of these changes were not
@@ -286,9 +324,9 @@ Open for release 1.2:
 - The tree stage names its copies of clock drivers from the original's
   name without its escapes (`flow/cts.tcl`, the driver copies); the ECO
   renames them, and the tree stage is to be mended with the next change
-  to the tree. The macro leads on extraction lie up to 35 ps above the
-  tree's estimate on columns 2, 3, 6 and 7, so the lead step needs up to
-  two delay buffers there; the cause was not looked into.
+  to the tree. The macro leads on extraction lay up to 35 ps above the
+  tree's estimate on columns 2, 3, 6 and 7, so the ECO's lead step put up
+  to two delay buffers there; the cause was not looked into.
 
 Two project checks were added for the release: `scripts/hold_report.tcl`
 counts the hold buffers of a routed layout by cause on its extraction (run
@@ -349,7 +387,8 @@ models.
 | `make synth floorplan place` | synthesis and the placement stages |
 | `make cts grt route finish` | the back-end stages one at a time (build/flow/results) |
 | `make eco` | the timing ECO on the routed database against the flow's merged constraints (flow/eco.tcl) |
-| `make hold` | after the ECO, each sign-off mode timed on its own constraints at SS, TT and FF on the routed extraction, and delay cells routed in where hold is missed (flow/hold_fix.sh, flow/hold_fix.tcl); `make finish` fills and writes the GDS from its database (`FINISH_FROM=5_eco.odb` or `5_route.odb` skips it, or both stages) |
+| `make hold` | after the ECO, each sign-off mode timed on its own constraints at SS, TT and FF on the routed extraction, and delay cells routed in where hold is missed (flow/hold_fix.sh, flow/hold_fix.tcl) |
+| `make clock_fix` | after the hold fix, the trunk taps' loads split into groups of seven with a buffer each, the fill data gate's driver copied, the macro leads set again, the changed nets routed, and the hold fix's timing of every mode run again on the result (flow/clock_fix.tcl); `make finish` fills and writes the GDS from its database (`FINISH_FROM=5_hold.odb`, `5_eco.odb` or `5_route.odb` skips the later stages) |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml` at four workers (`SIGNOFF_THREADS`; about 3 hours on release 1.1, most of it in the timing audits), the production tests and the project's own checks |
 | `make production_test` | memory BIST, BIST around a reset, TAP tests and the scan chains on the final netlist; `bash scripts/production_test.sh DATABASE` runs them on another database |
 | `make views` | the hand-off views in build/flow/views, each loaded by its tool (below) |
