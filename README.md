@@ -214,8 +214,8 @@ report in every mode at every corner. Its routed picture is
 | Latest sink at SS, extracted (target 330 ps) | 541.6 ps | 349.8 ps (east branch) | 337.1 ps (east branch, `fill_onehot`); 100 registers over 330 ps |
 | Worst clock tree pin slew at SS, TT, FF (target 60 ps) | 54.2, 50.2, 50.7 ps | 95.1, 91.8, 96.1 ps: the clock report fails | 58.5, 57.0, 58.0 ps: the clock report passes |
 | Macro clock lead at FF, extracted (40 +/- 8 ps) | 34.8 to 46.2 ps | 37.2 to 46.6 ps | 33.7 to 44.9 ps |
-| IR drop (sign-off) | 1.89% (13.2 mV) | 1.88% (13.1 mV) | not run |
-| Arrivals kept at `u_lane_input.lane_leader[14]`'s D pin, func SS (`scripts/audit_arrivals.tcl`) | 318, within 62.6 ps of the latest | 188, within 48.5 ps of the latest | not run |
+| IR drop (sign-off) | 1.89% (13.2 mV) | 1.88% (13.1 mV) | 1.87% (13.1 mV), partial run on power and ir |
+| Arrivals kept at `u_lane_input.lane_leader[14]`'s D pin, func SS (`scripts/audit_arrivals.tcl`) | 318, within 62.6 ps of the latest | 188, within 48.5 ps of the latest | 174, within 46.9 ps of the latest |
 | Sign-off's timing audits, four workers | about 97 minutes a pair | about 70 minutes a pair | not run |
 | Release run | `SIGNOFF PASS` | `SIGNOFF PASS` | not run |
 
@@ -281,6 +281,7 @@ second run's clock report; run 019, section 12).
 | Clock fix stage (`make clock_fix` in the same build, 16:17 to 17:34, commit 8f49f8d), finish (17:34 to 17:36) | tap split, driver copy and macro lead routed with no violation; every mode meets hold at SS, TT and FF (worst +6.3 ps at FF) and setup at SS (+7.9 ps) on the stage's extraction: run 019z |
 | Partial run with `--record` on run 019z (17:36 to 17:47, commit 8f49f8d) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures; `runs/signoff.csv` renewed: setup +7.850 ps, hold +6.321 ps, 82.851 mW |
 | The project's own checks on run 019z (17:52 to 18:17) | clock report PASS in every mode at every corner (worst 58.5 ps at SS), scan shift (0 mismatches in 4,119 bits), chain check, production test (22 of 22), clock gating (9,293 clock pins) and design report pass; the chain description is unchanged |
+| Partial run on power and ir on run 019z (18:46 to 18:51) and `scripts/audit_arrivals.tcl` on the record run's SS parasitics | power and ir pass, drop 1.87% (13.1 mV) on VDD and 1.32% on VSS; 174 rising late arrivals kept at `lane_leader[14]`'s D pin, within 46.9 ps of the latest |
 | Hand-off views and pictures on run 019z (`make views`, `make pictures`, 18:17 to 18:25) | `VIEWS PASS` (Liberty at SS, TT and FF with 1,843 pins as in the LEF; in the view check's small top the `fill_valid` setup slack is 1,101.3 ps at SS); `runs/019_layout.png` drawn from run 019z's GDS |
 
 Run 019x passed sign-off: its release run ended `SIGNOFF PASS`. It
@@ -296,8 +297,8 @@ therefore stays the released block until run 019z's release run ends
 
 Open for release 1.2:
 
-- The release run of run 019z, and with it the IR drop, the arrivals at
-  `lane_leader[14]` and the audits' time on its layout, is not run.
+- The release run of run 019z, and with it the audits' time on its
+  layout, is not run.
 - The latest sink at SS is 337.1 ps against 330: the 24 `fill_onehot`
   registers behind the `fill_valid` skew buffers (up to 337.1 ps) and 76
   other registers (up to 334.9 ps) lie over 330 ps (run 019, section 12).
