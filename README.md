@@ -289,8 +289,8 @@ failed the project's clock report, a target that release 1.1 met (54.2
 ps worst), on 60 trunk pins at SS, so it was not put forward for hand-off.
 Run 019z mends that slew and passes the clock report, but its own release
 run, `make signoff SIGNOFF_FLAGS=--release` in the clean clone's build of
-the commit that records it, has not been run: sign-off takes about 3
-hours on this design, longer than was left. Release 1.1 (commit c33a46c)
+the commit that records it, has not been run yet (about 3 hours and a
+half at four workers, with the project's checks). Release 1.1 (commit c33a46c)
 therefore stays the released block until run 019z's release run ends
 `SIGNOFF PASS`. The tree's open targets are rows of `signoff/pending`
 (keys `clock_tree:*`, the project's own).
