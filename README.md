@@ -302,7 +302,9 @@ Open for release 1.2:
 - The latest sink at SS is 337.1 ps against 330: the 24 `fill_onehot`
   registers behind the `fill_valid` skew buffers (up to 337.1 ps) and 76
   other registers (up to 334.9 ps) lie over 330 ps (run 019, section 12).
-  Their paths were not read stage by stage.
+  The two of those 76 whose clock paths were read lie below the east head
+  `clk_branch_east_4`, behind two balance buffers and a net repair buffer
+  of the tree stage; the others were not read, and no change was tried.
 - The tree stage still builds the two 28-load taps and judges slew on the
   placement estimate only; the clock fix stage mends the taps on the routed
   database, and its list of copied drivers names the one driver of run
