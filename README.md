@@ -282,6 +282,7 @@ second run's clock report; run 019, section 12).
 | Partial run with `--record` on run 019z (17:36 to 17:47, commit 8f49f8d) | placement, size, power, slack (84 of 84) and routing pass; goals ERROR only on the four bench figures; `runs/signoff.csv` renewed: setup +7.850 ps, hold +6.321 ps, 82.851 mW |
 | The project's own checks on run 019z (17:52 to 18:17) | clock report PASS in every mode at every corner (worst 58.5 ps at SS), scan shift (0 mismatches in 4,119 bits), chain check, production test (22 of 22), clock gating (9,293 clock pins) and design report pass; the chain description is unchanged |
 | Partial run on power and ir on run 019z (18:46 to 18:51) and `scripts/audit_arrivals.tcl` on the record run's SS parasitics | power and ir pass, drop 1.87% (13.1 mV) on VDD and 1.32% on VSS; 174 rising late arrivals kept at `lane_leader[14]`'s D pin, within 46.9 ps of the latest |
+| Partial run on structure, grid, lvs, equiv, macros, parasitics, electrical, corners, gatesim and drc on run 019z (18:56 to 19:11, four workers) | all 10 groups pass: LVS, equivalence (6 of 6), slew, capacitance and fanout (25 of 25), the gate-level bench on the final netlist (24 of 24) and DRC |
 | Hand-off views and pictures on run 019z (`make views`, `make pictures`, 18:17 to 18:25) | `VIEWS PASS` (Liberty at SS, TT and FF with 1,843 pins as in the LEF; in the view check's small top the `fill_valid` setup slack is 1,101.3 ps at SS); `runs/019_layout.png` drawn from run 019z's GDS |
 
 Run 019x passed sign-off: its release run ended `SIGNOFF PASS`. It
@@ -297,8 +298,10 @@ therefore stays the released block until run 019z's release run ends
 
 Open for release 1.2:
 
-- The release run of run 019z, and with it the audits' time on its
-  layout, is not run.
+- The release run of run 019z, and with it the timing audits (the
+  exceptions, clocks, constrained and sdc groups) and the audits' time on
+  its layout, is not run. Every other group that the layout decides has
+  passed on it in the three partial runs above.
 - The latest sink at SS is 337.1 ps against 330: the 24 `fill_onehot`
   registers behind the `fill_valid` skew buffers (up to 337.1 ps) and 76
   other registers (up to 334.9 ps) lie over 330 ps (run 019, section 12).
