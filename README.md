@@ -425,8 +425,12 @@ there, and with the route's 27.5 GB the machine ran out of memory and the
 route was ended: nothing of more than about 25 GB may run beside CI. In a
 clean clone of commit c6cc7ed, with the hold fix stage, the same way, it
 took 26.8 minutes and printed `ci: 7 passed, 0 failed`, with the release
-build's clock report and view sessions beside it. The commits after it
-change documents only.
+build's clock report and view sessions beside it. In clean clones of
+commit 8f49f8d, with the clock fix stage, and of commit 804149b, the same
+way with nothing beside it, it took 964 s and 994 s and printed `ci: 7
+passed, 0 failed` both times (synthesis 552 s, global placement 316 s,
+function checks 334 s in the second). The commits after 804149b change
+documents only.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
