@@ -52,9 +52,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ==============================================================================
 
 if {$mode eq "shift"} {
-  # Scan shift: test mode and shift enable held high
+  # Scan test: test mode held high. scan_en is left free, so that its budget
+  # of half the scan period is timed to every scan flop and clock gate, and
+  # capture cycles are timed against scan_clk as well as shift.
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "flow"} {
   # Placement, clock tree and routing: scan_en is left free, so that design
   # repair buffers its net to every scan flop and hold repair sees the shift

@@ -92,6 +92,7 @@ module wcb_drain #(
   logic candidate_full;
   logic candidate_recalled;
   logic drain_rule;
+  logic close_room;
 
   // An entry whose fill is applied at this edge counts as owned, so a fully
   // written line is owned and closed at the same edge.
@@ -100,7 +101,7 @@ module wcb_drain #(
   assign candidate_recalled = |(close_onehot & recall_onehot);
   assign drain_rule         = candidate_full | high_water_reached | (idle_count >= cfg_idle_limit) |
                               cfg_flush | bist_request;
-  assign close_now          = candidate_owned & drain_rule & ~candidate_recalled &
+  assign close_now          = candidate_owned & drain_rule & ~candidate_recalled & close_room &
                               (~closed_pending | release_now);
 
   // --------------------------------------------------------------------------
@@ -114,10 +115,18 @@ module wcb_drain #(
   logic       grant_seen;
   logic [2:0] in_flight;
   logic       room;
+  logic [2:0] lines_after;
 
   assign in_flight = 3'(read_issue) + 3'(copy_valid) + 3'(data_valid) +
                      3'(line_valid[0]) + 3'(line_valid[1]);
   assign room      = (in_flight <= 3'd1) | ((in_flight == 3'd2) & grant_seen);
+
+  // The head closes only if the drain side can take it at the next edge:
+  // at most one line left there after this edge, or two with a grant taken
+  // at this edge. A head that waits for room thus stays open to merges and
+  // recalls.
+  assign lines_after = in_flight + 3'(release_now) - 3'(grant_seen);
+  assign close_room  = (lines_after <= 3'd1) | ((lines_after == 3'd2) & drain_grant & drain_req);
 
   // The row is freed only once no write to it is held in the group register,
   // so the drain read two edges later follows its last merge, and a new

@@ -60,6 +60,9 @@ module wcb_mbist #(
   logic       testing;
   logic [4:0] step;
   logic [6:0] index;
+  logic       write_phase;
+  logic       read_write;
+  logic       step_end;
   logic       pipeline_busy;
 
   // The synchronizer and the edge detector reset to one, so a RUN left set
@@ -92,6 +95,7 @@ module wcb_mbist #(
       testing      <= 1'b0;
       step         <= STEP_UP_W0;
       index        <= 7'd0;
+      write_phase  <= 1'b0;
       status_done  <= 1'b0;
     end else if (!bist_request) begin
       if (run_rise) begin
@@ -104,17 +108,22 @@ module wcb_mbist #(
         testing     <= 1'b1;
         step        <= STEP_UP_W0;
         index       <= 7'd0;
+        write_phase <= 1'b0;
       end
     end else if (testing) begin
-      if (index == INDEX_LAST) begin
-        index <= 7'd0;
+      if (step_end) begin
+        index       <= 7'd0;
+        write_phase <= 1'b0;
         if (step == STEP_LAST) begin
           testing <= 1'b0;
         end else begin
           step <= step + 5'd1;
         end
+      end else if (read_write && !write_phase) begin
+        write_phase <= 1'b1;
       end else begin
-        index <= index + 7'd1;
+        index       <= index + 7'd1;
+        write_phase <= 1'b0;
       end
     end else if (!pipeline_busy) begin
       bist_request <= 1'b0;
@@ -183,13 +192,20 @@ module wcb_mbist #(
     endcase
   end
 
+  // A read-then-write element takes two cycles a row: the read, and then the
+  // write of the same row. The next row's read thus reaches the macro after
+  // this write, and finds a disturbance of that row by it.
+  assign read_write = has_trail && !lead_is_write;
+  assign step_end   = read_write ? (index == INDEX_LAST - 7'd1) && write_phase
+                                 : (index == INDEX_LAST);
+
   // ==========================================================================
   // Commands
   // ==========================================================================
 
-  // The lead operation goes to row `index`, the trailing one to the row of
-  // the cycle before. Read and write rows therefore always differ, and a
-  // step ends with one cycle that carries the trailing operation alone.
+  // In the write-only, read-only and mask steps the lead operation goes to
+  // row `index` and the trailing read to the row of the cycle before, and
+  // the step ends with one cycle that carries the trailing read alone.
   logic       lead_valid;
   logic       trail_valid;
   logic [5:0] previous_index;
@@ -203,10 +219,10 @@ module wcb_mbist #(
   logic [7:0] write_mask;
 
   assign previous_index = index[5:0] - 6'd1;
-  assign lead_valid     = testing && (index != INDEX_LAST);
-  assign trail_valid    = testing && has_trail && (index != 7'd0);
+  assign lead_valid     = testing && (index != INDEX_LAST) && !write_phase;
+  assign trail_valid    = testing && has_trail && (read_write ? write_phase : (index != 7'd0));
   assign lead_row       = descending ? ~index[5:0] : index[5:0];
-  assign trail_row      = descending ? ~previous_index : previous_index;
+  assign trail_row      = read_write ? lead_row : (descending ? ~previous_index : previous_index);
   assign write_valid    = lead_is_write ? lead_valid : trail_valid;
   assign write_row      = lead_is_write ? lead_row : trail_row;
   assign read_valid     = lead_is_write ? trail_valid : lead_valid;

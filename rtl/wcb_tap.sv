@@ -55,6 +55,9 @@ module wcb_tap #(
   logic [31:0] dr_shift;
   logic        done_sync;
   logic        running_sync;
+  logic [2:0]  done_history;
+  logic        result_valid;
+  logic [15:0] result_hold;
   logic [17:0] bist_status;
 
   // ==========================================================================
@@ -119,8 +122,10 @@ module wcb_tap #(
   // BIST status capture
   // ==========================================================================
 
-  // Only done and running are synchronized. The other fields are stable
-  // while done is high, so they are sampled only behind the synchronized done.
+  // Only done and running are synchronized. The result fields are loaded
+  // into result_hold at the rise of the synchronized done, and shown only
+  // after the core's done has been sampled high at the next edge too, so a
+  // load that met the clear of rst_n or of a new run is never shown.
   wcb_tap_sync #(
     .WIDTH (1)
   ) u_done_sync (
@@ -139,15 +144,30 @@ module wcb_tap #(
     .sync_out (running_sync)
   );
 
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      done_history <= 3'b000;
+      result_hold  <= 16'h0000;
+    end else begin
+      done_history <= {done_history[1:0], done_sync};
+      if (!done_sync)
+        result_hold <= 16'h0000;
+      else if (!done_history[0])
+        result_hold <= {status_bit, status_row, status_macro, status_fail};
+    end
+  end
+
+  assign result_valid = done_sync & (&done_history);
+
   always_comb begin
     bist_status = 18'h0_0000;
-    bist_status[0] = done_sync;
+    bist_status[0] = result_valid;
     bist_status[2] = running_sync;
-    if (done_sync) begin
-      bist_status[1]     = status_fail;
-      bist_status[5:3]   = status_macro;
-      bist_status[11:6]  = status_row;
-      bist_status[17:12] = status_bit;
+    if (result_valid) begin
+      bist_status[1]     = result_hold[0];
+      bist_status[5:3]   = result_hold[3:1];
+      bist_status[11:6]  = result_hold[9:4];
+      bist_status[17:12] = result_hold[15:10];
     end
   end
 

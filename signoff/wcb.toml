@@ -105,8 +105,8 @@ reason = "BIST start from the TAP into clk, and the BIST running and done flags 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.status_bit", "u_mbist.status_fail", "u_mbist.status_macro", "u_mbist.status_row"]
-to     = ["u_tap.dr_shift"]
-reason = "BIST result fields stop changing when the run ends; the TAP captures them only while its synchronized done flag is set, and reads zero otherwise"
+to     = ["u_tap.result_hold"]
+reason = "BIST result fields do not change while the core's done flag is high. The TAP loads them into result_hold at the rise of its synchronized done, clears them when that falls, and shows them only once the synchronized done has been high for four tck edges in a row, so only a load made while done stayed high around it is shown"
 
 [[crossing]]
 scheme = "other"
