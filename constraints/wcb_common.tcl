@@ -168,8 +168,8 @@ set_false_path -hold -from [get_ports jtag_trst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clock]
 
-# BIST done enters a synchronizer on tck, and the status fields are captured
-# only once the synchronized done is high. Both are bounded to one core period
-# so the fields settle well before done is seen.
+# BIST done enters a synchronizer on tck, and the status fields are loaded
+# into a tck register only at the rise of the synchronized done. Both are
+# bounded to one core period so the fields settle well before done is seen.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks tck]
