@@ -169,8 +169,9 @@ no TAP register.
 An AXI transfer in progress when ``rst_n`` or ``axi_rst_n`` is asserted is
 abandoned without a response. The fabric must therefore have no transfer to
 the block outstanding when either reset is asserted, or must end that transfer
-itself. ``rst_n`` also clears the BIST result, so the result of a run must be
-read from the TAP before ``rst_n`` is asserted.
+itself. A configuration write abandoned by ``rst_n`` may or may not have
+changed its register. ``rst_n`` also clears the BIST result, so the result of
+a run must be read from the TAP before ``rst_n`` is asserted.
 
 4. L2 and L1 link
 =================
@@ -210,9 +211,13 @@ link is given in the interface document, section 5.2.
   buffers that allocate two lines in crossed order deadlock without it. It
   names the entry of the latest RFO that it has taken with that identifier,
   at most one recall per cycle, from the cycle after that entry's fill was
-  accepted. The block answers two cycles after sampling the recall with one
-  pulse of ``rfo_recall_ack``. With ``rfo_recall_drain`` = 0 the entry holds
-  no ownership, keeps its written bytes and will send a new RFO for its line,
+  accepted. L2 recalls a line only through the identifier of its latest RFO
+  of that line from this block, and an acknowledge with
+  ``rfo_recall_drain`` = 0 releases the line only if L2 has taken no later
+  RFO of that line from this block. The block answers two cycles after
+  sampling the recall with one pulse of ``rfo_recall_ack``. With
+  ``rfo_recall_drain`` = 0 the entry holds no ownership, keeps its written
+  bytes and will send a new RFO for its line,
   and L2 must first write every drain beat of that line that it has already
   received. With ``rfo_recall_drain`` = 1 the line is on its way in a drain
   beat, and L2 takes it back through that beat. Where an acknowledge and an

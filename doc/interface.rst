@@ -112,10 +112,10 @@ earliest.
 
 The slave has a 12-bit byte address and 32-bit data. Accesses are word
 accesses and address bits 1:0 are ignored. ``wstrb`` is ignored, except that a
-write with ``wstrb`` = 0 changes nothing and answers OKAY. A write to a
-read-only register or field answers OKAY and changes nothing. An access to an
-address outside the map answers SLVERR, writes nothing and reads 0. Fields not
-listed read 0.
+write with ``wstrb`` = 0 changes nothing. Every access inside the map answers
+OKAY, and a write to a read-only register or field changes nothing. An address
+outside the map answers SLVERR, also with ``wstrb`` = 0. An access to it
+writes nothing and reads 0. Fields not listed read 0.
 
 3.2 Register map
 ----------------
@@ -139,16 +139,18 @@ reset by ``rst_n`` and kept through ``axi_rst_n``.
 |         |                   |      |                |       |        | owned head at once, and a value above 24 |
 |         |                   |      |                |       |        | never closes one.                        |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
-| 0x00C   | ``IDLE_LIMIT``    | 15:0 | ``IDLE_LIMIT`` | 64    | RW     | An owned head closes once it has been    |
-|         |                   |      |                |       |        | the head for this many cycles with no    |
-|         |                   |      |                |       |        | merge into it. 0 closes it at once.      |
+| 0x00C   | ``IDLE_LIMIT``    | 15:0 | ``IDLE_LIMIT`` | 64    | RW     | With a value N > 0 an owned head closes  |
+|         |                   |      |                |       |        | at the (N+1)-th edge after the later of  |
+|         |                   |      |                |       |        | its last merge and the close of the head |
+|         |                   |      |                |       |        | before it. 0 closes it at once.          |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
 | 0x010   | ``STATUS``        | 5:0  | entries in use | 0     | RO     | Entries allocated and not yet freed.     |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
 |         |                   | 13:8 | credits        | 0     | RO     | Credit counter, 0 to 63.                 |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
-|         |                   | 16   | ``FILL_ERROR`` | 0     | RO     | Set by a dropped fill (section 5.2).     |
-|         |                   |      |                |       |        | Cleared only by ``rst_n``.               |
+|         |                   | 16   | ``FILL_ERROR`` | 0     | RO     | Set at F+1 by a fill dropped at F        |
+|         |                   |      |                |       |        | (section 5.2). Cleared only by           |
+|         |                   |      |                |       |        | ``rst_n``.                               |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
 |         |                   | 17   | BIST running   | 0     | RO     | High from the BIST request to the end of |
 |         |                   |      |                |       |        | the run (section 5.4).                   |
@@ -168,8 +170,8 @@ reset by ``rst_n`` and kept through ``axi_rst_n``.
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
 | 0x034   | ``RECALLS``       | 31:0 | count          | 0     | RO     | Recalls that released an owned entry.    |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
-| 0x038   | ``STALLS``        | 31:0 | count          | 0     | RO     | Cycles in which a valid group waited at  |
-|         |                   |      |                |       |        | lookup, for free entries or for a fill.  |
+| 0x038   | ``STALLS``        | 31:0 | count          | 0     | RO     | Lookup edges at which a beat waited, for |
+|         |                   |      |                |       |        | free entries or for a fill.              |
 +---------+-------------------+------+----------------+-------+--------+------------------------------------------+
 | 0x040   | ``COUNTER_CLEAR`` | 0    | clear          | -     | WO     | Writing 1 clears the seven counters.     |
 |         |                   |      |                |       |        | Reads return 0.                          |
@@ -220,11 +222,15 @@ The event edge X of each counter is given in the following table.
 Counter                            Event edge X
 =================================  ==========================================
 ``MERGED``, ``ALLOCATED``          Lookup of the group (E0+1 for a beat that is
-                                   neither split nor stalled)
+                                   neither split nor stalled). An element with
+                                   no byte enable counts in ``MERGED`` at the
+                                   lookup of its beat's first group.
 ``FILLS``                          F
 ``DRAINS_L2``, ``DRAINS_L1``       G0+1, the beat in the east output register
 ``RECALLS``                        Q+1, the recall acted on
-``STALLS``                         Each lookup edge at which the group waits
+``STALLS``                         Each lookup edge at which a beat waits, a
+                                   beat whose lanes have no byte enable
+                                   included
 =================================  ==========================================
 
 3.4 TAP registers
@@ -243,14 +249,18 @@ BIST_CTRL    0x8     1       [0] ``RUN``. Update-DR writes it on the falling
                              rise of ``RUN`` requests BIST (section 5.4).
                              Test-Logic-Reset clears it.
 BIST_STATUS  0x9     18      [0] done, [1] fail, [2] running, [5:3] macro,
-                             [11:6] row, [17:12] bit of the first failure
+                             [11:6] row, [17:12] bit of the first failure.
+                             After a run that passed, macro, row and bit
+                             read 0.
 BYPASS       0xF     1       captures 0
 ===========  ======  ======  ==================================================
 
 Done and running pass a two-stage synchronizer on ``tck``. Running is high
-from the BIST request to the end of the run, like ``STATUS`` bit 17. Fields
-[1] and [17:3] read 0 while the synchronized done is 0, and are stable while
-it is 1. Done stays 1 until the next BIST request or ``rst_n``.
+from the BIST request to the end of the run, like ``STATUS`` bit 17. The TAP
+holds fields [1] and [17:3] in its own register, and done reads 1 only with
+the fields of the run that set it (Koto-WCB TAP description, section 3.4).
+Fields [1] and [17:3] read 0 while done reads 0. Done stays 1 until the next
+BIST request or ``rst_n``.
 
 4. Resets
 =========
@@ -262,8 +272,9 @@ is in reset: ``elem_ready`` and ``fill_ready`` are low, and ``drain_req``,
 ``drain_valid``, ``rfo_valid`` and ``rfo_recall_ack`` are low. Credits count
 from zero after the reset. An AXI transfer in progress when ``rst_n`` or
 ``axi_rst_n`` is asserted is abandoned: the slave drops ``bvalid`` and
-``rvalid`` and accepts nothing until both resets have ended. A TAP reset ends
-any TAP scan and leaves the core and AXI untouched.
+``rvalid`` and accepts nothing until both resets have ended. A configuration
+write abandoned by ``rst_n`` may or may not have changed its register. A TAP
+reset ends any TAP scan and leaves the core and AXI untouched.
 
 The edges at which the ports enter and leave reset are given in the following
 table. R is the first rising edge of the clock named at which the reset input
@@ -406,8 +417,9 @@ following table. An entry's state is the one before the edge named.
 +----------------------------------------+--------------------------------------+
 | Recall of a closed or free entry, of   | No action. ``rfo_recall_drain`` = 1, |
 | an entry in Request or Wait with a     | since the line leaves in that beat.  |
-| drain beat of its identifier open, or  |                                      |
-| of an identifier of 24 or more         |                                      |
+| drain beat of its identifier open, or  | A beat whose ``drain_done`` is       |
+| of an identifier of 24 or more         | sampled at Q still counts, since     |
+|                                        | ``drain_done`` takes effect at Q+1.  |
 +----------------------------------------+--------------------------------------+
 | Recalls in consecutive cycles          | Each is answered at its own Q+2, in  |
 |                                        | order.                               |
@@ -423,15 +435,17 @@ following table. An entry's state is the one before the edge named.
 +----------------------------------------+--------------------------------------+
 | ``drain_done`` with no beat open       | Ignored.                             |
 +----------------------------------------+--------------------------------------+
-| ``drain_done`` and a grant at one edge | Both take effect. ``drain_req`` is   |
-|                                        | low only while eight beats await     |
-|                                        | ``drain_done``.                      |
+| ``drain_done`` and a grant at one edge | The grant counts at K and            |
+| K                                      | ``drain_done`` at K+1. When the      |
+|                                        | grant makes eight beats outstanding, |
+|                                        | ``drain_req`` falls at K and can     |
+|                                        | rise again at K+1.                   |
 +----------------------------------------+--------------------------------------+
-| ``drain_done`` of a line's older beat  | An entry allocated at the edge after |
-| and a new entry of that line           | ``drain_done`` is sampled, or later, |
-|                                        | is not held. An earlier one is       |
-|                                        | released at that edge and sends its  |
-|                                        | RFO in age order.                    |
+| ``drain_done`` of a line's older beat  | An entry allocated at K+1 or later   |
+| sampled at K, and a new entry of that  | is not held. An earlier one is       |
+| line                                   | released at K+1, and its RFO         |
+|                                        | register is loaded in age order, at  |
+|                                        | K+2 at the earliest.                 |
 +----------------------------------------+--------------------------------------+
 
 5.3 Registers
@@ -457,13 +471,17 @@ lands at W and a read returns the value held just before Y (section 3.3).
 | Counter read in the cycle it counts    | An update at the edge of Y is not in |
 |                                        | the read and shows in the next one.  |
 +----------------------------------------+--------------------------------------+
-| Counter event at the clearing edge     | Not counted.                         |
+| Counter event at the clearing edge     | Counted two edges later. Only the    |
+|                                        | count of an event at W-1, which      |
+|                                        | falls on the clearing edge, is lost  |
+|                                        | (section 3.3).                       |
 +----------------------------------------+--------------------------------------+
 | Configuration write and a close        | The close uses the old value up to   |
 | decision                               | the ``clk`` edge at W and the new    |
 |                                        | value after it. A lower              |
 |                                        | ``HIGH_WATER`` or ``IDLE_LIMIT``     |
-|                                        | closes an owned head at once.        |
+|                                        | that the owned head already meets    |
+|                                        | closes it at once.                   |
 |                                        | Neither a higher value nor ``FLUSH`` |
 |                                        | = 0 reopens a closed entry.          |
 +----------------------------------------+--------------------------------------+

@@ -315,10 +315,11 @@ L2 is given.
   allocates X then Y, L2 grants X to A and Y to B) deadlocks without recall.
   L2 must recall a line that another buffer waits for, and the recall rules
   of section 3.3 then clear every such case in the model.
-- The acknowledge of a recall is launched at Q+2, and the recalled entry can
-  load its new RFO at Q+2 as well. L2 must take an acknowledge before an RFO
-  that it samples at the same edge. The block must never send the new RFO of
-  a recalled entry before the acknowledge.
+- The acknowledge of a recall is loaded at Q+1, so L2 samples it at Q+2, and
+  the recalled entry's new RFO is sampled at Q+3 at the earliest. L2 must
+  take an acknowledge before an RFO that it samples at the same edge. The
+  block must never send the new RFO of a recalled entry before the
+  acknowledge.
 - A recall names the line of the latest RFO that L2 has taken with that entry
   identifier. A recall for an older line of that entry can hit the newer line,
   which the block gives up while L2 still counts it as owned.

@@ -89,9 +89,10 @@ tag of every entry that is open to merges and with the other lanes of its
 group. A lane that matches an open entry merges into it. Lanes of one group
 that miss on the same line share one new entry. Up to four entries are
 allocated per cycle, at the tail of the entry queue, in lane order of the first
-lane of each new line. A line has at most one open entry at any time. If the
-entry queue has fewer free entries than the group needs, the group waits at
-lookup until enough entries are free.
+lane of each new line. Entries take the identifiers 0 to ``ENTRIES``-1 in turn,
+starting from 0 after ``rst_n``. A line has at most one open entry at any time.
+If the entry queue has fewer free entries than the group needs, the group waits
+at lookup until enough entries are free.
 
 The byte-valid mask of an entry records the bytes written by elements since
 allocation. It is updated at E1 together with the allocation.
@@ -155,13 +156,17 @@ line can drain.
 2.4 Drain
 ---------
 
-The head entry of the queue is closed to merges when it is owned and one of
-the following holds:
+The head entry of the queue is closed to merges when it is owned, the drain
+side can take it (as given below), and one of the following holds:
 
 - every byte is written,
 - the number of entries in use is at least ``HIGH_WATER``,
-- it has been the head for ``IDLE_LIMIT`` cycles with no merge into it,
+- the idle limit is reached,
 - a flush is requested over AXI, or BIST is requested.
+
+With ``IDLE_LIMIT`` = N > 0 the head closes at the (N+1)-th edge after the
+later of its last merge and the close of the head before it, and 0 closes it
+at once.
 
 A closed entry no longer hits; an element for its line allocates a new entry.
 The head entry can be closed at the edge at which it becomes owned (F+1),
@@ -175,8 +180,10 @@ in the cycle it is written and every merge looked up at C and the fill are in
 the line. The entry is freed at C+1, once its tag and mask have been copied to
 the drain side, or later if a write for it is still held in the write
 pipeline. The line enters the two-line drain buffer at the edge after the
-read. An entry is closed only when the drain buffer will have a free line for
-it.
+read. An entry is closed at edge C only if, after C, at most one line freed
+to the drain side (a line freed at C included) has not yet moved to the east
+output register, or two if a grant is sampled at C. A head that waits for
+this stays open to merges and recalls.
 
 ``drain_req`` is high while a line that has not been granted is in the drain
 buffer or is being read from the macros, so that it can be granted at the edge
@@ -193,8 +200,11 @@ cycle, against the specification's limit of six.
 The destination acknowledges each drain beat with a one-cycle pulse on
 ``drain_done``, in beat order, once it has written the beat and later RFOs for
 that line will return its data. At most eight beats, granted and not yet
-acknowledged, may await ``drain_done``: ``drain_req`` stays low while eight
-are outstanding.
+acknowledged, may await ``drain_done``, and ``drain_req`` stays low while eight
+are outstanding. A ``drain_done`` sampled at edge K takes effect at K+1. Until
+then the beat counts against the eight and for recalls of its identifier, and
+an entry held for it is released at K+1, so its RFO register is loaded at K+2
+at the earliest.
 
 2.5 RFO and credits
 -------------------
@@ -205,13 +215,15 @@ entries that are ready to request, when the credit counter is not zero. An
 entry is ready to request once it is allocated, except that an entry whose line
 has an older drain beat still open (a closed entry, a line in the drain buffer
 or output register, or a beat that has not been acknowledged by
-``drain_done``) waits until that beat has been acknowledged. The RFO register
-is loaded at the edge after allocation at the earliest, and ``rfo_valid`` is
-high for one cycle per request.
+``drain_done``) waits until that beat has been acknowledged (section 2.4). The
+RFO register is loaded at the edge after allocation at the earliest, and
+``rfo_valid`` is high for one cycle per request.
 
 The credit counter is zero after reset. Each cycle with ``rfo_credit`` high
-adds one credit, each RFO takes one. The counter saturates at 63. L2 returns
-its initial credits only after it has sampled ``rfo_active`` high.
+adds one credit, each RFO takes one. A credit sampled at edge X counts from
+X+1, so an RFO that waits for it is loaded at X+2 at the earliest. The counter
+saturates at 63. L2 returns its initial credits only after it has sampled
+``rfo_active`` high.
 ``rfo_active`` is a register output, low while the core is in reset and high
 from the first cycle in which the counter counts.
 
@@ -324,7 +336,10 @@ The new RFO of a recalled entry reaches L2 after the acknowledge, at Q+3 at
 the earliest. L2 must keep the following rules, which the message model
 (Koto-WCB protocol models, section 5.3) depends on. A recall names the entry of
 the latest RFO that L2 has taken with that identifier, and L2 sends no fill to
-an entry while its recall is open. L2 writes every drain beat of a line that
+an entry while its recall is open. L2 recalls a line only through the
+identifier of its latest RFO of that line from this block, and an acknowledge
+with ``rfo_recall_drain`` = 0 releases the line only if L2 has taken no later
+RFO of that line from this block. L2 writes every drain beat of a line that
 it has received before it acts on an acknowledge with ``rfo_recall_drain`` = 0
 for that line.
 
@@ -408,7 +423,8 @@ Mode      Conditions
 func      ``clk``, ``axi_clk`` and ``tck`` running; ``scan_mode`` and
           ``scan_en`` at 0
 bist      as func, with BIST selected at every column port
-shift     ``scan_clk`` and ``tck``; ``scan_mode`` and ``scan_en`` at 1
+shift     ``scan_clk`` and ``tck``; ``scan_mode`` at 1, ``scan_en`` at 1 in
+          shift and 0 in capture
 jtag      as func, with the TAP driving BIST control
 ========  ====================================================================
 
@@ -423,8 +439,9 @@ open while chains shift, and the AXI clock gate takes ``scan_mode``, so
 The AXI4-Lite slave has a 12-bit address and 32-bit data. Accesses are word
 accesses and address bits 1:0 are ignored. ``axi_wstrb`` is ignored except that
 a write with ``axi_wstrb`` = 0 changes nothing. An address outside the map
-answers SLVERR and writes nothing. A write to a read-only register answers
-OKAY and changes nothing, and a read of ``COUNTER_CLEAR`` returns 0.
+answers SLVERR, also with ``axi_wstrb`` = 0, and writes nothing. A write to a
+read-only register answers OKAY and changes nothing, and a read of
+``COUNTER_CLEAR`` returns 0.
 The registers are given in the following table.
 
 =======  ==================  ====  =========  ==================================
@@ -454,7 +471,9 @@ Offset   Name                Type  Reset      Content
 
 ``HIGH_WATER`` = 0 closes an owned head at once. The counters are 32 bits,
 count in the ``clk`` domain and wrap. They are cleared by ``rst_n`` and by
-``COUNTER_CLEAR``. Events at the edge of a clear are not counted.
+``COUNTER_CLEAR``. A write of ``COUNTER_CLEAR`` clears them at the first
+``clk`` edge after its response, and only the count that falls on that edge
+is lost (Koto-WCB interface, section 3.3).
 
 7. Memory BIST
 ==============

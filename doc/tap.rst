@@ -114,13 +114,20 @@ Bits     Field        Meaning
 
 The first failing read is the earliest one in the test. Where several macros
 or bits fail in that read, the lowest macro and, in it, the lowest bit are
-recorded.
+recorded. After a run that passed, macro, row and bit read 0.
 
-done and running pass two-stage synchronizers on ``jtag_tck``, so they follow
-the BIST controller one or two ``jtag_tck`` cycles late. The other fields
-are captured only while the synchronized done is 1, when they no longer
-change, and read 0 while it is 0. A TAP reset clears the synchronizers, and
-done reads 1 again two ``jtag_tck`` cycles after the reset ends.
+done and running pass two-stage synchronizers on ``jtag_tck``. running
+follows the BIST controller one or two ``jtag_tck`` cycles late. The other
+fields are loaded into a ``jtag_tck`` register at the first rising edge at
+which the synchronized done is 1, and done reads 1 only after the
+synchronized done has been 1 at four rising edges in a row, that is four or
+five cycles after the BIST controller's done rises. The core's done was then
+still 1 one edge after the load, so the fields shown are those of the run
+that set done, also when ``rst_n`` or a new request clears the result at
+about that time. When the core's done falls, done and the fields read 0 one
+or two cycles later, and they read 0 while done reads 0. A TAP reset clears
+the synchronizers and the register, and done reads 1 again five
+``jtag_tck`` cycles after the reset ends.
 
 4. Memory BIST through the TAP
 ==============================
@@ -184,8 +191,10 @@ with ``jtag_tms`` high, so that a release near an edge of ``jtag_tck`` leaves
 every TAP register in its reset state.
 
 ``RUN`` enters the ``clk`` domain, and done and running enter the
-``jtag_tck`` domain, each through a two-stage synchronizer. These crossings
-are bounded to one ``clk`` period in every mode.
+``jtag_tck`` domain, each through a two-stage synchronizer. The result
+fields enter the ``jtag_tck`` register of section 3.4, loaded under the
+synchronized done. These crossings are bounded to one ``clk`` period in
+every mode.
 
 6. Test results
 ===============

@@ -533,8 +533,8 @@ func      ``clk`` 1.25 ns, ``axi_clk``        ``scan_mode`` = 0,              fu
           2.5 ns, ``tck`` 40 ns               ``scan_en`` = 0
 bist      as func                             as func, and the BIST select    at-speed MBIST at 800 MHz through
                                               (``bist_active``) = 1           both ports of every macro
-shift     ``scan_clk`` 10 ns at port          ``scan_mode`` = 1,              chain load and unload at 100 MHz
-          ``clk``, ``tck`` 40 ns              ``scan_en`` = 1
+shift     ``scan_clk`` 10 ns at port          ``scan_mode`` = 1               chain load and unload, and
+          ``clk``, ``tck`` 40 ns                                              capture, at 100 MHz
 jtag      as func                             as func                         TAP access at 25 MHz, BIST started
                                                                               and read through the TAP
 ========  ==================================  ==============================  ====================================
@@ -543,8 +543,9 @@ Every mode has a setup uncertainty of 40 ps, a hold uncertainty of 8 ps and a
 derate of 5% on cells and wires. The macros carry 10%, since their model is a
 typical view only, so figures through a macro are estimates. In shift mode the
 AXI clock gate is open, so the AXI registers shift on ``scan_clk`` like the
-rest, and the lockup latches and every path from ``QN`` to ``SI`` are timed
-at 10 ns. The jtag mode sets the same constraints as func. ``tck`` is defined
+rest. ``scan_en`` is free in shift mode, so the lockup latches, every path
+from ``QN`` to ``SI``, the capture paths and ``scan_en`` itself, to every
+scan flop and clock gate, are timed at 10 ns. The jtag mode sets the same constraints as func. ``tck`` is defined
 in every mode, so the TAP is timed in all four. ``jtag_tms`` and ``jtag_tdi``
 have half a ``tck`` period, and ``jtag_tdo`` and ``jtag_tdo_en`` are launched
 at the falling edge of ``tck`` with a budget of half a period counted from
@@ -582,15 +583,10 @@ Port               Value         Reason
 The following items of production test are covered neither by a sign-off
 mode nor by the chains.
 
-- Scan capture (``scan_mode`` = 1, ``scan_en`` = 0) is not a sign-off mode.
-  Its functional paths are timed only in func, where ``scan_mode`` is 0 and
-  the reset synchronizers and the AXI clock gate work as in operation.
 - There is no at-speed scan timing. No mode times a launch and capture at
   800 MHz with ``scan_mode`` = 1, nor ``scan_en`` switching at speed, so
-  at-speed (transition) patterns have no sign-off behind them.
-- ``scan_en`` is a constant in every sign-off mode, so its change between
-  shift and capture is not signed off. Implementation bounded the ``scan_en``
-  net to half a ``scan_clk`` period (5 ns) from the port to every cell.
+  at-speed (transition) patterns have no sign-off behind them. Capture and
+  the change of ``scan_en`` are signed off at 100 MHz in shift mode.
 - Shift faster than 100 MHz is not timed.
 - The TAP is on no chain. Its flip-flops are covered only by the IEEE 1149.1
   protocol on ``tck``.
