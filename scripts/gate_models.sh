@@ -74,7 +74,10 @@ done
 
 # Faults are set by plusargs: +stuck_macro, +stuck_row, +stuck_bit and
 # +stuck_value for a storage bit, +mask_macro and +mask_bit for a write-mask
-# pin stuck at enabled.
+# pin stuck at enabled, +short_macro, +short_from and +short_to for a write
+# of one row that also writes another, and +coupling_macro,
+# +coupling_aggressor, +coupling_victim and +coupling_bit for a rise of a bit
+# that sets the same bit of another row.
 cat > macro_model.sv <<'EOF'
 package fakeregfile_activity;
   longint writes [8];
@@ -101,8 +104,16 @@ module fakeregfile_64x64 #(
   int        stuck_bit   = 0;
   int        stuck_value = 0;
   reg [63:0] mask_stuck  = '0;
+  reg        short_on    = 1'b0;
+  int        short_from  = 0;
+  int        short_to    = 0;
+  reg        coupling_on = 1'b0;
+  int        aggressor   = 0;
+  int        victim      = 0;
+  int        coupled_bit = 0;
   wire [63:0] mask       = wmask_in | mask_stuck;
   wire [63:0] stored     = memory[raddr_in];
+  wire [63:0] written    = (memory[waddr_in] & ~mask) | (wdata_in & mask);
 
   initial begin
     int column;
@@ -116,11 +127,27 @@ module fakeregfile_64x64 #(
     if ($value$plusargs("mask_macro=%d", column) && column == COLUMN &&
         $value$plusargs("mask_bit=%d", bit_index))
       mask_stuck[bit_index] = 1'b1;
+    if ($value$plusargs("short_macro=%d", column) && column == COLUMN) begin
+      short_on = 1'b1;
+      void'($value$plusargs("short_from=%d", short_from));
+      void'($value$plusargs("short_to=%d", short_to));
+    end
+    if ($value$plusargs("coupling_macro=%d", column) && column == COLUMN) begin
+      coupling_on = 1'b1;
+      void'($value$plusargs("coupling_aggressor=%d", aggressor));
+      void'($value$plusargs("coupling_victim=%d", victim));
+      void'($value$plusargs("coupling_bit=%d", coupled_bit));
+    end
   end
 
   always @(posedge wclk)
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~mask) | (wdata_in & mask);
+      memory[waddr_in] <= written;
+      if (short_on && waddr_in == 6'(short_from))
+        memory[short_to] <= (memory[short_to] & ~mask) | (wdata_in & mask);
+      if (coupling_on && waddr_in == 6'(aggressor) &&
+          !memory[waddr_in][coupled_bit] && written[coupled_bit])
+        memory[victim][coupled_bit] <= 1'b1;
       if (COLUMN >= 0) fakeregfile_activity::writes[COLUMN]++;
     end
 

@@ -30,9 +30,11 @@ bash "$root/scripts/gate_models.sh" "$odb" "$PWD"
 # ------------------------------------------------------------------------------
 
 # Planted faults: storage bits stuck at one and at zero, the last with every
-# field of the log at 0, and write-mask pins stuck at enabled outside byte 0,
-# inside it and in the top byte. BIST is started from the TAP only, since the
-# register map has no BIST control.
+# field of the log at 0, write-mask pins stuck at enabled outside byte 0,
+# inside it and in the top byte, and a word-line short and a coupling fault
+# between neighbouring rows, one found by the ascending elements and one by
+# the descending. BIST is started from the TAP only, since the register map
+# has no BIST control.
 cat > tests.txt <<'EOF'
 bist_tap              +test=bist_tap
 bist_tap_stuck_one    +test=bist_tap +stuck_macro=5 +stuck_row=37 +stuck_bit=22 +stuck_value=1
@@ -41,6 +43,8 @@ bist_tap_stuck_first  +test=bist_tap +stuck_macro=0 +stuck_row=0 +stuck_bit=0 +s
 bist_tap_mask_pin     +test=bist_tap +mask_macro=2 +mask_bit=13
 bist_tap_mask_low     +test=bist_tap +mask_macro=6 +mask_bit=3
 bist_tap_mask_top     +test=bist_tap +mask_macro=4 +mask_bit=63
+bist_tap_short_up     +test=bist_tap +short_macro=3 +short_from=10 +short_to=11
+bist_tap_couple_down  +test=bist_tap +coupling_macro=6 +coupling_aggressor=11 +coupling_victim=10 +coupling_bit=5
 reset_run_rises       +test=reset_run_rises
 reset_run_across      +test=reset_run_across
 reset_run_requested   +test=reset_run_requested

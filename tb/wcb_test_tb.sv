@@ -651,12 +651,26 @@ module wcb_test_tb;
   int stuck_value = 0;
   int mask_macro  = -1;
   int mask_bit    = 0;
+  int short_macro = -1;
+  int short_from  = 0;
+  int short_to    = 0;
+  int coupling_macro     = -1;
+  int coupling_aggressor = 0;
+  int coupling_victim    = 0;
+  int coupling_bit       = 0;
 
+  // A fault between neighbouring rows is first read at the victim row, in
+  // the first element after the aggressor's first rising write. A short
+  // sets every bit of that row, so the lowest bit is logged.
   function automatic logic [17:0] expected_status();
     if (stuck_macro >= 0)
       return {6'(stuck_bit), 6'(stuck_row), 3'(stuck_macro), 3'b011};
     else if (mask_macro >= 0)
       return {6'(mask_bit), 6'(MASK_FAULT_ROW), 3'(mask_macro), 3'b011};
+    else if (short_macro >= 0)
+      return {6'd0, 6'(short_to), 3'(short_macro), 3'b011};
+    else if (coupling_macro >= 0)
+      return {6'(coupling_bit), 6'(coupling_victim), 3'(coupling_macro), 3'b011};
     else
       return 18'h0_0001;
   endfunction
@@ -678,6 +692,11 @@ module wcb_test_tb;
       return $sformatf("stuck-at-%0d macro %0d row %0d bit %0d", stuck_value, stuck_macro, stuck_row, stuck_bit);
     else if (mask_macro >= 0)
       return $sformatf("macro %0d wmask_in[%0d] at 1", mask_macro, mask_bit);
+    else if (short_macro >= 0)
+      return $sformatf("macro %0d write of row %0d also writes row %0d", short_macro, short_from, short_to);
+    else if (coupling_macro >= 0)
+      return $sformatf("macro %0d bit %0d rising in row %0d sets row %0d", coupling_macro, coupling_bit,
+                       coupling_aggressor, coupling_victim);
     else
       return "no fault";
   endfunction
@@ -1248,7 +1267,16 @@ module wcb_test_tb;
     void'($value$plusargs("stuck_value=%d", stuck_value));
     void'($value$plusargs("mask_macro=%d", mask_macro));
     void'($value$plusargs("mask_bit=%d", mask_bit));
-    if (stuck_macro > 7 || stuck_row > ROWS - 1 || stuck_bit > 63 || mask_macro > 7 || mask_bit > 63)
+    void'($value$plusargs("short_macro=%d", short_macro));
+    void'($value$plusargs("short_from=%d", short_from));
+    void'($value$plusargs("short_to=%d", short_to));
+    void'($value$plusargs("coupling_macro=%d", coupling_macro));
+    void'($value$plusargs("coupling_aggressor=%d", coupling_aggressor));
+    void'($value$plusargs("coupling_victim=%d", coupling_victim));
+    void'($value$plusargs("coupling_bit=%d", coupling_bit));
+    if (stuck_macro > 7 || stuck_row > ROWS - 1 || stuck_bit > 63 || mask_macro > 7 || mask_bit > 63 ||
+        short_macro > 7 || short_from > ROWS - 1 || short_to > ROWS - 1 ||
+        coupling_macro > 7 || coupling_aggressor > ROWS - 1 || coupling_victim > ROWS - 1 || coupling_bit > 63)
       fail("a planted fault lies outside the eight 64 x 64 macros");
 
     power_on_reset();
