@@ -45,10 +45,21 @@ module fakeregfile_64x64 (
       write_mask[wcb_macro_probe::mask_fault_bit] = 1'b1;
   end
 
+  logic [63:0] written;
+
   // write port
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~write_mask) | (wdata_in & write_mask);
+      written = (memory[waddr_in] & ~write_mask) | (wdata_in & write_mask);
+      memory[waddr_in] <= written;
+      if (wcb_macro_probe::short_on && wcb_macro_probe::short_column == column &&
+          wcb_macro_probe::short_from_row == int'(waddr_in))
+        memory[wcb_macro_probe::short_to_row] <= (memory[wcb_macro_probe::short_to_row] & ~write_mask) |
+                                                 (wdata_in & write_mask);
+      if (wcb_macro_probe::coupling_on && wcb_macro_probe::coupling_column == column &&
+          wcb_macro_probe::coupling_aggressor_row == int'(waddr_in) &&
+          memory[waddr_in][wcb_macro_probe::coupling_bit] === 1'b0 && written[wcb_macro_probe::coupling_bit] === 1'b1)
+        memory[wcb_macro_probe::coupling_victim_row][wcb_macro_probe::coupling_bit] <= wcb_macro_probe::coupling_value;
       if (ren_in && raddr_in == waddr_in)
         wcb_macro_probe::collisions = wcb_macro_probe::collisions + 1;
       if (wcb_macro_probe::trace_on) begin

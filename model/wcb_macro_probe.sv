@@ -31,6 +31,21 @@ package wcb_macro_probe;
   int           mask_fault_column = 0;
   int           mask_fault_bit = 0;
 
+  // planted word-line short: a write of one row also writes the other
+  bit           short_on = 0;
+  int           short_column = 0;
+  int           short_from_row = 0;
+  int           short_to_row = 0;
+
+  // planted idempotent coupling fault: a rise of the bit in the aggressor
+  // row forces the same bit of the victim row
+  bit           coupling_on = 0;
+  int           coupling_column = 0;
+  int           coupling_aggressor_row = 0;
+  int           coupling_victim_row = 0;
+  int           coupling_bit = 0;
+  bit           coupling_value = 0;
+
   // read and write of one row at one edge
   int           collisions = 0;
 

@@ -386,6 +386,25 @@ module wcb_tb;
   longint       fills_late         = 0;
   longint       id_fill_edge[64];
 
+  // RFOs and drain beats at the ports, kept while port_log_on is set
+  typedef struct {
+    longint      at;
+    int          id;
+    logic [41:0] line;
+  } rfo_event_t;
+
+  typedef struct {
+    longint       at;
+    logic [41:0]  line;
+    logic [63:0]  mask;
+    logic         dest;
+    logic [511:0] data;
+  } beat_event_t;
+
+  bit           port_log_on    = 1'b0;
+  rfo_event_t   rfo_log[$];
+  beat_event_t  beat_log[$];
+
   // first drain beat of one line
   logic [41:0]  watch_line     = '0;
   logic [63:0]  watch_mask     = '0;
@@ -709,6 +728,8 @@ module wcb_tb;
       if (text != "")
         fail(text);
       rfo_edges.push_back(edge_index);
+      if (port_log_on)
+        rfo_log.push_back('{edge_index, int'(s.rfo_id), s.rfo_line});
       if (s.rfo_line == watch_line)
         watch_rfos++;
       request.id      = int'(s.rfo_id);
@@ -788,6 +809,8 @@ module wcb_tb;
       end
       if (verbose)
         $display("%0d: drain line %h mask %h dest %0d", edge_index, s.drain_line, s.drain_mask, s.drain_dest);
+      if (port_log_on)
+        beat_log.push_back('{edge_index - 1, s.drain_line, s.drain_mask, s.drain_dest, s.drain_data});
       if (s.drain_line == watch_line && !watch_seen) begin
         watch_mask = s.drain_mask;
         watch_seen = 1'b1;
@@ -2548,6 +2571,10 @@ module wcb_tb;
     l2_credit_on_fill = 1'b1;
     l2_credit_pending += 16;
     wait_quiet(1500);
+
+    // a whole head that waits for room in the drain buffer
+    for (int offset = 3; offset <= 5; offset++)
+      close_room_case(offset, 1'b0);
   endtask
 
   // recall in every entry state, and a deadlock between two cores
@@ -2812,8 +2839,189 @@ module wcb_tb;
     wait_quiet(1500);
     axi_write(REG_CONTROL, 32'h0);
     axi_write(REG_HIGH_WATER, 32'(entries - 4));
+
+    // owned head that waits for room in the drain buffer
+    close_room_case(4, 1'b1);
     check_counters("after recalls");
     axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Head close against a full drain buffer
+  // --------------------------------------------------------------------------
+
+  function automatic void written_edges(longint beat, output longint edges [$]);
+    edges.delete();
+    foreach (latency_records[k])
+      if (latency_records[k].beat == beat)
+        edges.push_back(latency_records[k].written);
+  endfunction
+
+  // Lines A0, A1 and B are owned and whole in columns 0 to 6. One beat
+  // writes column 7 of all three and splits into groups looked up at E, E+1
+  // and E+2, so A0 closes at E+1 and A1 at E+2. Both lines are then on the
+  // drain side until A0 moves to the output register, and B, whole from E+2,
+  // may close only at E+5, where A0's grant is sampled. A later element of B
+  // looked up at E+merge_offset must merge, and a recall sampled at E+3 meets
+  // an owned entry.
+  task automatic close_room_case(int merge_offset, bit recall);
+    beat_t       beat;
+    logic [41:0] ahead [2];
+    logic [41:0] line;
+    logic [41:0] owned [$];
+    lane_t       late;
+    longint      edges [$];
+    longint      split;
+    longint      seen [3];
+    int          first;
+    int          id;
+    int          beats;
+    int          rfos;
+    int          saved_trip [2];
+    int          saved_done [2];
+    string       name;
+
+    name = $sformatf("head close with the drain buffer full, element of B looked up at E+%0d", merge_offset);
+    if (recall)
+      name = {name, ", recall of B sampled at E+3"};
+    saved_trip = '{l2_round_trip_min, l2_round_trip_max};
+    saved_done = '{l2_done_min, l2_done_max};
+    axi_write(REG_HIGH_WATER, 32'h3F);
+    axi_write(REG_IDLE_LIMIT, 32'hFFFF);
+    l2_round_trip_min = 3;
+    l2_round_trip_max = 3;
+    l2_grant_percent  = 100;
+    l2_done_min       = 2;
+    l2_done_max       = 2;
+    wait_quiet(600);
+
+    // A0, A1 and B allocated in that order, columns 0 to 6 written
+    ahead[0] = fresh_line();
+    ahead[1] = fresh_line();
+    line     = fresh_line();
+    for (int j = 0; j < 7; j++) begin
+      beat = empty_beat();
+      beat.lane[0] = make_lane(ahead[0], j, 8'hFF);
+      beat.lane[1] = make_lane(ahead[1], (j + 1) % 7, 8'hFF);
+      beat.lane[2] = make_lane(line, (j + 2) % 7, 8'hFF);
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    owned.push_back(ahead[0]);
+    owned.push_back(ahead[1]);
+    owned.push_back(line);
+    wait_owned(owned, 200);
+    id = id_of_line(line);
+    wait_edges(8);
+
+    rfo_log.delete();
+    beat_log.delete();
+    port_log_on   = 1'b1;
+    request_edge  = -1;
+    request_armed = 1'b1;
+
+    // column 7 of the three lines in one beat, one group each
+    first = beat_records.size();
+    beat = empty_beat();
+    beat.lane[0] = make_lane(ahead[0], 7, 8'hFF);
+    beat.lane[1] = make_lane(ahead[1], 7, 8'hFF);
+    beat.lane[2] = make_lane(line, 7, 8'hFF);
+    push_beat(beat);
+    wait_beats_sent();
+    split = last_accept_edge + 1;
+    if (recall)
+      recall_plans.push_back('{split + 3, id, 0});
+
+    // B's column 1 again, accepted one edge ahead of its lookup
+    wait_edges(merge_offset - 2);
+    beat = empty_beat();
+    beat.lane[0] = make_lane(line, 1, 8'hFF);
+    late = beat.lane[0];
+    push_beat(beat);
+    wait_beats_sent();
+    wait_edges(24);
+    request_armed = 1'b0;
+
+    // lookup edges, from the macro writes two edges after them
+    written_edges(first, edges);
+    if (edges.size() != 3 || edges[0] != split + 2 || edges[1] != split + 3 || edges[2] != split + 4)
+      fail($sformatf("%s: column 7 of A0, A1 and B written at edges %p, expected %0d, %0d and %0d",
+                     name, edges, split + 2, split + 3, split + 4));
+    written_edges(first + 1, edges);
+    if (edges.size() != 1 || edges[0] != split + merge_offset + 2)
+      fail($sformatf("%s: element of B written at edges %p, expected %0d", name, edges, split + merge_offset + 2));
+
+    // A0 requested and granted at E+5, the beats of A0 and A1 at E+6 and E+7
+    if (request_edge != split + 5)
+      fail($sformatf("%s: drain_req first sampled high at edge %0d, expected %0d", name, request_edge, split + 5));
+    seen = '{-1, -1, -1};
+    foreach (beat_log[k]) begin
+      if (beat_log[k].line == ahead[0] && seen[0] < 0)
+        seen[0] = beat_log[k].at;
+      if (beat_log[k].line == ahead[1] && seen[1] < 0)
+        seen[1] = beat_log[k].at;
+      if (beat_log[k].line == line && seen[2] < 0)
+        seen[2] = beat_log[k].at;
+    end
+    if (seen[0] != split + 6 || seen[1] != split + 7)
+      fail($sformatf("%s: beats of A0 and A1 at edges %0d and %0d, expected %0d and %0d",
+                     name, seen[0], seen[1], split + 6, split + 7));
+
+    // B closes at E+5 and leaves at C+5
+    if (!recall && seen[2] != split + 10)
+      fail($sformatf("%s: beat of B at edge %0d, expected %0d after its close at the grant of edge %0d",
+                     name, seen[2], split + 10, split + 5));
+
+    axi_write(REG_CONTROL, 32'h1);
+    wait_quiet(600);
+    axi_write(REG_CONTROL, 32'h0);
+    port_log_on = 1'b0;
+
+    // one beat of B, whole, to L2, with the later column 1
+    beats = 0;
+    foreach (beat_log[k]) begin
+      if (beat_log[k].line != line) begin
+        if (beat_log[k].dest !== 1'b0)
+          fail($sformatf("%s: beat of line %h at edge %0d to L1 with mask %h, every line of the case is whole",
+                         name, beat_log[k].line, beat_log[k].at, beat_log[k].mask));
+        continue;
+      end
+      beats++;
+      if (beat_log[k].mask !== '1 || beat_log[k].dest !== 1'b0)
+        fail($sformatf("%s: beat of B at edge %0d with mask %h to %s, expected the whole line to L2",
+                       name, beat_log[k].at, beat_log[k].mask, beat_log[k].dest ? "L1" : "L2"));
+      else if (beat_log[k].data[64 +: 64] !== late.data)
+        fail($sformatf("%s: beat of B at edge %0d carries %h in column 1, not the element looked up at edge %0d (%h)",
+                       name, beat_log[k].at, beat_log[k].data[64 +: 64], split + merge_offset, late.data));
+    end
+    if (beats != 1)
+      fail($sformatf("%s: line B drained in %0d beats, expected one", name, beats));
+
+    // B requests again only after a recall that released it
+    rfos = 0;
+    foreach (rfo_log[k])
+      if (rfo_log[k].line == line) begin
+        rfos++;
+        if (rfo_log[k].id != id)
+          fail($sformatf("%s: RFO for line B at edge %0d with entry %0d, B holds entry %0d",
+                         name, rfo_log[k].at, rfo_log[k].id, id));
+      end
+    if (rfos != int'(recall))
+      fail($sformatf("%s: %0d RFOs for line B after its first, expected %0d", name, rfos, int'(recall)));
+
+    l2_round_trip_min = saved_trip[0];
+    l2_round_trip_max = saved_trip[1];
+    l2_done_min       = saved_done[0];
+    l2_done_max       = saved_done[1];
+    axi_write(REG_HIGH_WATER, 32'(entries - 4));
+    axi_write(REG_IDLE_LIMIT, 32'(IDLE_LIMIT_RESET));
+  endtask
+
+  task automatic test_close_room();
+    for (int offset = 3; offset <= 5; offset++)
+      close_room_case(offset, 1'b0);
+    close_room_case(4, 1'b1);
+    check_counters("after closes against a full drain buffer");
   endtask
 
   // each reset alone and all together, and resets across AXI transfers
@@ -2950,6 +3158,8 @@ module wcb_tb;
     // one after it
     for (int late = 0; late < 2; late++)
       bist_run_at_release(late);
+
+    bist_status_at_reset();
   endtask
 
   // The core sees RUN from edge L+2, so a rise sampled there is ignored and
@@ -3149,10 +3359,226 @@ module wcb_tb;
       fail($sformatf("BIST_STATUS 0x%05h for a write mask stuck enabled at macro 5 bit 37 (done %b fail %b macro %0d row %0d bit %0d)",
                      status, status[0], status[1], status[5:3], status[11:6], status[17:12]));
 
+    bist_neighbour_faults();
+    bist_status_at_request();
+
     // functional again after a failing run
+    traffic_after_bist();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST faults between neighbouring rows
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    bit coupling;
+    int column;
+    int aggressor;
+    int victim;
+    int fault_bit;
+  } row_pair_fault_t;
+
+  // A word-line short and an idempotent coupling fault, each from one row to
+  // the next one up and to the next one down. March C- reads a row only
+  // after the write of the row before it, so up (r0, w1) finds the ascending
+  // pair and down (r0, w1) the descending one, both at the victim row. A
+  // short disturbs every bit of the victim, so bit 0 is logged.
+  task automatic bist_neighbour_faults();
+    row_pair_fault_t faults [4];
+    logic [17:0]     status;
+    string           name;
+    faults[0] = '{1'b0, 2, 10, 11, 0};
+    faults[1] = '{1'b0, 2, 11, 10, 0};
+    faults[2] = '{1'b1, 6, 10, 11, 5};
+    faults[3] = '{1'b1, 6, 11, 10, 5};
+    wait_quiet(600);
+    foreach (faults[k]) begin
+      name = faults[k].coupling ? $sformatf("rise of bit %0d forcing 1", faults[k].fault_bit) : "word-line short";
+      name = $sformatf("%s from row %0d to row %0d of macro %0d", name, faults[k].aggressor, faults[k].victim,
+                       faults[k].column);
+      if (faults[k].coupling) begin
+        wcb_macro_probe::coupling_column        = faults[k].column;
+        wcb_macro_probe::coupling_aggressor_row = faults[k].aggressor;
+        wcb_macro_probe::coupling_victim_row    = faults[k].victim;
+        wcb_macro_probe::coupling_bit           = faults[k].fault_bit;
+        wcb_macro_probe::coupling_value         = 1'b1;
+        wcb_macro_probe::coupling_on            = 1'b1;
+      end else begin
+        wcb_macro_probe::short_column   = faults[k].column;
+        wcb_macro_probe::short_from_row = faults[k].aggressor;
+        wcb_macro_probe::short_to_row   = faults[k].victim;
+        wcb_macro_probe::short_on       = 1'b1;
+      end
+      run_bist(status);
+      wcb_macro_probe::coupling_on = 1'b0;
+      wcb_macro_probe::short_on    = 1'b0;
+      if (status[1:0] !== 2'b11 || status[5:3] !== 3'(faults[k].column) || status[11:6] !== 6'(faults[k].victim) ||
+          status[17:12] !== 6'(faults[k].fault_bit))
+        fail($sformatf("BIST_STATUS 0x%05h for a %s (done %b fail %b macro %0d row %0d bit %0d), expected macro %0d row %0d bit %0d",
+                       status, name, status[0], status[1], status[5:3], status[11:6], status[17:12],
+                       faults[k].column, faults[k].victim, faults[k].fault_bit));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST_STATUS around the clear of a result
+  // --------------------------------------------------------------------------
+
+  // Every run of these tests fails at macro 0, row 12, bit 5. Done may read
+  // 1 only with that result, and with done at 0 the result fields read 0.
+  function automatic void check_result_read(logic [17:0] status, string when);
+    logic [15:0] fields;
+    fields = {status[17:3], status[1]};
+    if ($isunknown(status))
+      fail($sformatf("BIST_STATUS %b %s", status, when));
+    else if (status[0] && fields !== {6'd5, 6'd12, 3'd0, 1'b1})
+      fail($sformatf("BIST_STATUS 0x%05h %s: done with fail %b macro %0d row %0d bit %0d, a result of no run",
+                     status, when, status[1], status[5:3], status[11:6], status[17:12]));
+    else if (!status[0] && fields !== '0)
+      fail($sformatf("BIST_STATUS 0x%05h %s: result fields set while done reads 0", status, when));
+  endfunction
+
+  task automatic plant_row_12_fault(bit on);
+    wcb_macro_probe::fault_column = 0;
+    wcb_macro_probe::fault_row    = 12;
+    wcb_macro_probe::fault_bit    = 5;
+    wcb_macro_probe::fault_value  = 1'b1;
+    wcb_macro_probe::fault_on     = on;
+  endtask
+
+  // RUN is written 1 and then 0 in one visit to BIST_CTRL, and the end of
+  // the run is read from STATUS, which keeps the TAP cycles of each run few.
+  task automatic bist_run_quick();
+    logic [63:0] value;
+    logic [31:0] data;
+    longint      start;
+    bit          running;
+    excluded_from.push_back(edge_index - 30);
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr(1, 64'h1, value);
+    tap_dr(1, 64'h0, value);
+    start   = edge_index;
+    running = 1'b0;
+    forever begin
+      axi_read(REG_STATUS, data);
+      if (data[17])
+        running = 1'b1;
+      else if (running)
+        break;
+      if (edge_index - start > 6000) begin
+        fail("BIST did not end");
+        break;
+      end
+    end
+    excluded_to.push_back(edge_index + 10);
+  endtask
+
+  // rst_n falls from just before the Capture-DR to about 85 ns ahead of it,
+  // a span that covers the two tck edges at which the synchronized done
+  // still shows a result that the core has cleared, with steps on both sides
+  // of each tck edge. Steps below 3 clk periods place the capture ahead of
+  // the clear at the third clk edge after the fall. The fall is placed 3/8
+  // or 5/8 of a clk period after an edge, where the bench's snapshot and the
+  // design agree on the edge that samples it.
+  task automatic bist_status_at_reset();
+    int          steps [8] = '{2, 3, 12, 34, 35, 50, 66, 67};
+    logic [63:0] value;
+    real         lead;
+    plant_row_12_fault(1'b1);
+    foreach (steps[k]) begin
+      bist_run_quick();
+      tap_instruction(IR_BIST_STATUS);
+      @(tick);
+      lead = steps[k] * period_ns - (k % 2 ? 3.0 : 1.0) * period_ns / 8.0;
+
+      // Capture-DR is the third tck rising edge of the scan
+      fork
+        begin
+          #(2.5 * TCK_PERIOD_NS - lead);
+          core_reset_begin();
+          wait_edges(RESET_CORE_CYCLES);
+          core_reset_end();
+        end
+        tap_dr(18, 64'h0, value);
+      join
+      check_result_read(value[17:0], $sformatf("captured %0.4f ns after rst_n fell", lead));
+      if (steps[k] < 3 && value[0] !== 1'b1)
+        fail($sformatf("BIST_STATUS 0x%05h captured %0.4f ns after rst_n fell, before the clear, without done",
+                       value[17:0], lead));
+
+      tap_dr(18, 64'h0, value);
+      check_result_read(value[17:0], $sformatf("on the read after the one captured %0.4f ns after rst_n fell", lead));
+      if (value[0] !== 1'b0)
+        fail($sformatf("BIST_STATUS 0x%05h with done on the second read after rst_n", value[17:0]));
+    end
+    plant_row_12_fault(1'b0);
+  endtask
+
+  // A new request clears the result too. The quickest read leaves Update-DR
+  // of BIST_CTRL straight for the instruction scan of BIST_STATUS, with no
+  // cycle or two cycles in Run-Test/Idle between, and every read until the
+  // new run is done must keep the rule. That read comes twelve tck edges
+  // after the write of RUN at the earliest, when the synchronized done has
+  // long fallen.
+  task automatic bist_status_at_request();
+    logic [63:0] value;
+    bit          tdo;
+    int          reads;
+    plant_row_12_fault(1'b1);
+    for (int k = 0; k < 2; k++) begin
+      bist_run_quick();
+      tap_instruction(IR_BIST_CTRL);
+      @(tick);
+      #(k * 3.0 * period_ns / 8.0);
+      excluded_from.push_back(edge_index - 30);
+
+      // RUN = 1, written at the falling edge of tck in Update-DR
+      tap_clock(1'b1, 1'b0, tdo, 1'b0);
+      tap_clock(1'b0, 1'b0, tdo, 1'b0);
+      tap_clock(1'b0, 1'b0, tdo, 1'b0);
+      tap_clock(1'b1, 1'b1, tdo, 1'b1);
+      tap_clock(1'b1, 1'b0, tdo, 1'b0);
+      for (int i = 0; i < 2 * k; i++)
+        tap_clock(1'b0, 1'b0, tdo, 1'b0);
+
+      // instruction scan of BIST_STATUS, then its data scans
+      tap_clock(1'b1, 1'b0, tdo, 1'b0);
+      tap_clock(1'b1, 1'b0, tdo, 1'b0);
+      tap_clock(1'b0, 1'b0, tdo, 1'b0);
+      tap_clock(1'b0, 1'b0, tdo, 1'b0);
+      for (int i = 0; i < 4; i++)
+        tap_clock(i == 3, IR_BIST_STATUS[i], tdo, 1'b1);
+      tap_clock(1'b1, 1'b0, tdo, 1'b0);
+      reads = 0;
+      do begin
+        tap_dr(18, 64'h0, value);
+        check_result_read(value[17:0], $sformatf("on read %0d after a new request, %0d cycles in Run-Test/Idle", reads, 2 * k));
+        reads++;
+      end while (value[0] !== 1'b1 && reads < 20);
+      if (value[0] !== 1'b1)
+        fail("BIST_STATUS without done after the new run");
+      tap_bist_run(1'b0);
+      excluded_to.push_back(edge_index + 10);
+    end
+    plant_row_12_fault(1'b0);
+  endtask
+
+  task automatic traffic_after_bist();
     background_on = 1'b1;
     wait_edges(200);
     background_on = 1'b0;
+  endtask
+
+  // the parts of bist_fault and resets above, on their own
+  task automatic test_bist_neighbours();
+    bist_neighbour_faults();
+    traffic_after_bist();
+  endtask
+
+  task automatic test_bist_status();
+    bist_status_at_reset();
+    bist_status_at_request();
+    traffic_after_bist();
   endtask
 
   // every register, and the drain rules that they set
@@ -4121,9 +4547,9 @@ module wcb_tb;
     offer     = empty_beat();
     l2_defaults();
     case (test_name)
-      "bist_pass", "bist_fault": watchdog_edges = 26000;
-      "resets":                  watchdog_edges = 20000;
-      default:                   watchdog_edges = 12000;
+      "bist_pass", "bist_neighbours":        watchdog_edges = 26000;
+      "bist_fault", "bist_status", "resets": watchdog_edges = 70000;
+      default:                               watchdog_edges = 12000;
     endcase
 
     start_run();
@@ -4140,6 +4566,9 @@ module wcb_tb;
       "random":          test_random();
       "long_round_trip": test_long_round_trip();
       "fill_hazard":     test_fill_hazard();
+      "close_room":      test_close_room();
+      "bist_neighbours": test_bist_neighbours();
+      "bist_status":     test_bist_status();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
