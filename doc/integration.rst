@@ -284,9 +284,9 @@ March test starts only when every entry has drained. The running bit of
 ``BIST_STATUS`` (and bit 17 of ``STATUS``) is high from the request on, so it
 does not mark the start of the March test, and L2 must keep serving the link
 throughout (section 4). While the March test runs, ``fill_ready`` and
-``drain_req`` are low. With the entry queue empty, a run takes about 1,440
-``clk`` cycles (1.8 us) from the request to done, for 22 test steps of 65
-cycles each. When it ends, the block resumes with an empty entry queue. The
+``drain_req`` are low. With the entry queue empty, a run takes about 1,690
+``clk`` cycles (2.1 us) from the request to done (Koto-WCB specification,
+section 7). When it ends, the block resumes with an empty entry queue. The
 status fields are stable while ``done`` is high.
 
 ``rst_n`` aborts a BIST request or run and clears the result. A ``RUN`` that

@@ -484,7 +484,14 @@ over all 64 rows, with reads on the read port and writes on the write port.
 A mask test follows: on an all-zero background, ones are written with one byte
 enabled at a time, and the whole word is read back after each write, then the
 same is repeated with inverted data on an all-one background. A row is never
-read at the edge at which it is written.
+read at the edge at which it is written. Each read-then-write element takes
+two cycles a row, so that a row is read only after the write of the row before
+it has reached the macros, and each other step takes 65 cycles (1,682 cycles in
+all).
+
+The controller takes the macros at the first ``clk`` edge A at which it finds
+the core empty. The first write of the test reaches the macros at A+3, and done
+is set at A+1,688, 1,685 edges later.
 
 BIST is started from the TAP by setting ``BIST_CTRL.RUN``. The start is taken
 after ``elem_ready`` has been low for every lane and the skid buffer, write

@@ -144,8 +144,10 @@ grants, ``drain_done`` and credits until done reads 1. While the test runs,
 ``fill_ready`` and ``drain_req`` are low. At the end the block returns to
 functional operation with its entry queue empty.
 
-The test takes 1,430 ``clk`` cycles (22 steps of 65 cycles), 1.79 us at
-800 MHz or about 45 cycles of ``jtag_tck`` at 25 MHz. The synchronizers, the
+The test takes 1,682 ``clk`` cycles (four steps of 128 cycles and 18 of 65).
+It starts at the first ``clk`` edge A at which the controller finds the core
+empty, with its first write at A+3, and done is set at A+1,688, 2.11 us at
+800 MHz or about 53 cycles of ``jtag_tck`` at 25 MHz. The synchronizers, the
 drain of the entries before the test and the last reads come on top of it.
 
 4.2 Sequence
