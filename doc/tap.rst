@@ -207,7 +207,10 @@ gives its results on the final netlist of release 1.0 (run 016, RTL
 8a633a0), in a zero-delay simulation with the project's macro model, where
 all 22 production tests passed. The same tests had passed on the placed
 netlist of run 012 and on the routed netlist of run 014 before its timing
-ECO.
+ECO. Two BIST runs with a fault between neighbouring rows (a word-line
+short from row 10 to row 11 and a coupling fault from row 11 to row 10)
+were added with the repaired March order. They have run only on the placed
+netlist of run 020, where each logged its victim row exactly.
 
 =====================  ======  ====================================================
 Test                   Result  Figure

@@ -1,0 +1,104 @@
+.. ============================================================================
+.. 020_rtl_repairs.rst    Head close, March order, BIST status and scan_en repairs
+.. ============================================================================
+
+==================================================================
+Run 020: RTL and constraint repairs, first build
+==================================================================
+
+Run 020 builds the block from the RTL and constraints of commit 7b040bc,
+which mend four faults of release 1.1: the head closed under drain back
+pressure, the March test read a row at the edge that wrote the row before
+it, ``BIST_STATUS`` could show a passing result just after ``rst_n``, and
+``scan_en`` was held by case analysis in every sign-off mode. The flow is
+the release 1.2 flow unchanged. The build ran in a clean clone with
+nothing reused, at the pinned thread counts.
+
+1. Head close under drain back pressure
+=======================================
+
+``wcb_drain`` closed the head as soon as a drain rule held, and took the
+drain buffer's room into account only when it freed the closed entry. Under
+back pressure the head therefore sat closed for several cycles. An element
+for its line looked up then missed and allocated a second entry, which
+waited for the first beat's ``drain_done``, sent its own RFO, took a fill
+and drained as a second, partly written beat to L1, and a recall of the
+closed head was answered ``rfo_recall_drain`` = 1.
+
+The close now also needs room. A first version closed only if at most one
+line would be on the drain side after the edge, the freed and leaving lines
+counted. It cost one cycle per back-pressured head, and the bench's workload
+run failed::
+
+    BENCH FAIL edge 1359: merge rate 3.200 elements per cycle, below 4.0,
+    after: FIGURE new_lines_per_cycle 0.400
+
+The rule that stands allows the close with two lines left if a grant is
+sampled at the same edge, since one of them then leaves at the next edge,
+where the closed head is freed. Every head is thus freed at the same edge as
+before, and the bench figures are unchanged (4 elements and 0.5 new lines
+per cycle, merge latency 3, drain latency 1, long round trip 0.273).
+Specification 2.4 states the rule. The protocol models already closed the
+head only with room in the drain buffer, so they did not change.
+
+2. March C- row order
+=====================
+
+``wcb_mbist`` issued each read-then-write element's read of row i+1 and
+write of row i in the same cycle, so the read reached the macro at the edge
+of that write and never saw a disturbance of row i+1 by it. A word-line
+short or a coupling fault between neighbouring rows passed; two rows apart
+it was found. Each such element now reads a row and writes it in the next
+cycle, so the next row's read follows the write. The test takes 1,682
+cycles against 1,430, and done is set 1,685 edges after the first write
+(1,433 before), as the bench measured on the repaired RTL and the old one.
+
+3. BIST status across rst_n
+===========================
+
+``wcb_mbist`` clears done and the result fields at the same ``clk`` edge,
+while the TAP passed the fields whenever its synchronized done was 1, which
+stays 1 for up to two ``jtag_tck`` edges after the clear. A Capture-DR in
+that window read done with a passing result that no run produced. The TAP
+now loads the fields into a ``jtag_tck`` register at the rise of the
+synchronized done and shows done only once the synchronized done has been 1
+at four edges in a row, so the core's done was still 1 one edge after the
+load. The crossings check passes on the placed netlist with the crossing's
+new reason (11 of 11 items, 2,327 s at two workers).
+
+4. scan_en in shift mode
+========================
+
+Shift mode held ``scan_en`` at 1, so its budget of half the scan period
+and the capture paths timed nothing at sign-off. Shift mode now holds only
+``scan_mode`` at 1. The flow's own constraints already leave ``scan_en``
+free; the hold and clock fix stages time the sign-off modes and so now see
+it too.
+
+5. Tests
+========
+
+The bench's new cases (commit c82769a) each fail on the RTL before the
+repair and pass after it: the close against a full drain buffer (15 errors
+before), the four neighbouring-row faults (BIST passed before) and the
+status read around the clear (6 errors before). The production test has two
+BIST runs with a short and a coupling fault between rows 10 and 11; on run
+020's placed netlist both log the victim row, and the existing BIST runs
+pass beside them.
+
+Before the new cases, the mutation test of the repaired RTL (``make test``,
+four workers) passed with two survivors: ``u_tap.done_history[1]`` stuck at
+1 and ``has_trail`` stuck at 1 in the read-then-write decode. Each makes a
+change that only an exact latency shows (done two ``jtag_tck`` edges early,
+the read-only element twice as long).
+
+6. Build
+========
+
+============================  ===========================================
+Stage                         Figure
+============================  ===========================================
+Synthesis                     56,835 cells, 9,729.0 um2
+Floorplan                     utilization 46.2% (release 1.1: 46.0%)
+Placement                     setup +94.0 ps, hold +11.0 ps (ideal clocks)
+============================  ===========================================

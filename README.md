@@ -16,32 +16,45 @@ protocol models and the review table are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.1 is the final layout of run 018 as built again from a clean clone
-of commit ec0a090, with the timing ECO's macro lead step held to driver
-sizes that meet the clock slew at SS, TT and FF (the second ECO,
-`runs/018_release_1_1.rst` section 8). The whole sign-off run with
-`--record` on it, at commit ec0a090 with the views change of commit
-c37a620, ended `SIGNOFF PASS wcb: 27 passed` and renewed
+Release 1.1 is the block to hand off. It is the final layout of run 018 as
+built again from a clean clone of commit ec0a090, with the timing ECO's
+macro lead step held to driver sizes that meet the clock slew at SS, TT and
+FF (the second ECO, `runs/018_release_1_1.rst` section 8). The whole
+sign-off run with `--record` on it, at commit ec0a090 with the views change
+of commit c37a620, ended `SIGNOFF PASS wcb: 27 passed` and renewed
 `runs/signoff.csv`. The release run, `make signoff SIGNOFF_FLAGS=--release`
 in the same build (runs/018, section 9.4), ended `SIGNOFF PASS wcb: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the
 locked files compared and every figure equal to `runs/signoff.csv`:
-release 1.1 is signed off. Every mode (func, bist, shift, jtag) meets setup and
-hold at SS, TT and FF in sign-off's timing, the worst setup being +4.7 ps
-at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
-report passes in every mode at every corner.
+release 1.1 is signed off. Every mode (func, bist, shift, jtag) meets setup
+and hold at SS, TT and FF in sign-off's timing, the worst setup being +4.7
+ps at SS and the worst hold +0.1 ps (shift at FF), and the project's clock
+report passes in every mode at every corner. Its layout is built from
+commit c33a46c.
 
-The flow on this branch builds release 1.2 (section "Release 1.2"): the
-clock tree of trial 019t, the timing ECO, a hold fix stage in each
-sign-off mode and a clock fix stage that splits the trunk taps' loads on
-the routed database. Its layout before the clock fix (run 019x) passed its
-release run, `SIGNOFF PASS wcb: 29 passed`, but failed the project's clock
-report on the slew of 60 trunk pins (95.1 ps at SS against 60), which
-release 1.1 met. The layout after it (run 019z) passes the clock report
-(58.5 ps worst) and sign-off's layout-dependent groups with the record
-renewed, but its release run has not been run, so release 1.1 (commit
-c33a46c) stays the block to hand off; its layout is built from that
-commit.
+The RTL and constraints on this branch carry four repairs made after
+release 1.1 (commits 6f51d81 to a5b1ee0, `runs/020_rtl_repairs.rst`). The
+head of the entry queue closes only when the drain side can take it at the
+next edge, so a head that waits for the drain buffer still takes merges and
+recalls. The March test reads each row only after the write of the row
+before it has reached the macros, so faults between neighbouring rows are
+found, and it takes 1,682 `clk` cycles against 1,430. The TAP shows a BIST
+result only once its synchronized done has stayed high around the result's
+load, so a read just after `rst_n` or a new request never shows a passing
+result that no run produced. Shift mode no longer holds `scan_en`, so its
+budget and the capture paths are timed at sign-off. These repairs are not
+laid out or signed off yet, and release 1.1's netlist, views and GDS do not
+have them. Run 020, their first build in a clean clone with the release 1.2
+flow, is in progress (section "Repairs after release 1.1"); its layout, its
+release run and the production tests on its final netlist are still to
+come.
+
+The flow on this branch is release 1.2's (section "Release 1.2"): the
+clock tree of trial 019t, the timing ECO, a hold fix stage in each sign-off
+mode and a clock fix stage that splits the trunk taps' loads on the routed
+database. Release 1.2's layout (run 019z) has release 1.1's RTL, and its
+release run was not run; it is superseded by the repairs and will not be
+handed off.
 
 Release 1.0 (commit aeeed46, run 016) is superseded by release 1.1: its
 final netlist failed equivalence on one register because of a scan reorder
@@ -181,6 +194,42 @@ The following limits and weaknesses are known besides the open items:
   FF is 34.8 ps against the band's 32 ps.
 - The ECO's lead step judges the slew of a delay buffer that it puts ahead
   of a macro clock driver at FF only; none is in release 1.1's layout.
+
+## Repairs after release 1.1
+
+The four repairs are in `rtl/wcb_drain.sv`, `rtl/wcb_mbist.sv`,
+`rtl/wcb_tap.sv` and `constraints/wcb_common.tcl`, and the documents state
+the rules they build (specification 2.4, 5.3 and 7, interface 3.4, TAP
+description 3.4, 4.1 and 5, the scan document's section 6). Each has a
+bench case that fails on the RTL before it and passes after it
+(`runs/020_rtl_repairs.rst`, section 5). The following checks were run on
+the repaired RTL and on run 020's netlists.
+
+| Check | Result | Commit, run |
+|---|---|---|
+| Bench (`make bench`, four workers) | 16 of 16 pass; 4 elements and 0.5 new lines per cycle, merge latency 3, drain latency 1, long round trip 0.273, as in release 1.1 | c82769a |
+| Mutants and coverage (`make test`) | pass, with two survivors in the new logic before the latency checks (see the open items) | 6f51d81 |
+| Crossings, on run 020's placed netlist | 11 of 11 pass, with the TAP's result register as a qualified crossing | 7b040bc, run 020 |
+| Gate-level bench on run 020's synthesized and placed netlists (`signoff run --only gatesim -D stage=3_place`) | 24 of 24 pass | c82769a, run 020 |
+| Production test BIST runs on run 020's placed netlist | 4 of 4 pass: no fault, a stuck bit, a word-line short from row 10 to 11 and a coupling fault from row 11 to 10, each logged exactly | c6de47b, run 020 |
+
+Open for the repairs:
+
+- The layout, the release run, the clock report, the production test on
+  the final netlist and the hand-off views of the repaired RTL are still to
+  come, and with them the timing of `scan_en` and of capture in shift mode
+  at SS, TT and FF. Release 1.1 stays the block to hand off until then.
+- The bench pins the close against a full drain buffer in one directed case
+  with exact edges; its scoreboard has no close bound for random traffic.
+- The bench's `jtag_tck` is locked to `clk` at one phase, so the status
+  read around the clear is swept over `clk` edges and two sub-cycle phases
+  of the `rst_n` fall, with no metastability. A new request while the last
+  run's done is still seen cannot be made through the ports (a Capture-DR
+  of `BIST_STATUS` comes at least 12 `jtag_tck` edges after `RUN` is
+  written), so that half of the sweep passes on the RTL before the repair
+  too.
+- The resets and bist_fault runs now take about three times as many edges
+  as before.
 
 ## Release 1.2
 
