@@ -440,6 +440,13 @@ module wcb_tb;
   longint  bist_start_seen     = -1;
   int      bist_row0_writes[longint];
 
+  // BIST length and write order
+  localparam int BIST_WRITE_TO_DONE    = 1685;
+  localparam int BIST_WRITES_PER_MACRO = 1344;
+  longint  bist_done_edge      = -1;
+  bit      march_log_on        = 1'b0;
+  wcb_macro_probe::write_event_t march_writes[$];
+
   // ==========================================================================
   // Clock, probe cycle and watchdog
   // ==========================================================================
@@ -652,6 +659,10 @@ module wcb_tb;
     end
     if (bist_watch && (s.fill_ready || s.drain_req || s.elem_ready[0]))
       bist_busy_edges.push_back(edge_index);
+
+    // fill_ready rises at the clk edge that sets done
+    if (bist_start_seen >= 0 && bist_done_edge < 0 && s.fill_ready === 1'b1)
+      bist_done_edge = edge_index - 1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -893,6 +904,7 @@ module wcb_tb;
         bist_row0_writes[w.cycle] = (bist_row0_writes.exists(w.cycle) ? bist_row0_writes[w.cycle] : 0) + 1;
         if (bist_row0_writes[w.cycle] == 8) begin
           bist_start_seen = w.cycle;
+          bist_done_edge  = -1;
           if (reference.pending_elements() != 0 || grant_edges.size() != 0)
             fail($sformatf("BIST started with %0d accepted elements not drained", reference.pending_elements()));
         end
@@ -919,6 +931,11 @@ module wcb_tb;
         end
       end
     end
+    if (march_log_on && bist_start_seen >= 0)
+      foreach (wcb_macro_probe::writes[k])
+        if (wcb_macro_probe::writes[k].cycle >= bist_start_seen &&
+            wcb_macro_probe::writes[k].cycle <= bist_start_seen + BIST_WRITE_TO_DONE)
+          march_writes.push_back(wcb_macro_probe::writes[k]);
     wcb_macro_probe::writes.delete();
     for (int c = 0; c < 8; c++)
       while (match_pending[c].size() > 0 && edge_index - latency_records[match_pending[c][0]].accepted > 200)
@@ -3211,6 +3228,83 @@ module wcb_tb;
     tap_bist_run(1'b0);
   endtask
 
+  // Expected BIST write n of one macro, in edges after the first write. A
+  // read-write element writes a row every second edge, and the read of the
+  // next row reaches the macro in the edge between. Down (r0) writes nothing
+  // and takes 65 edges.
+  function automatic void march_write_expected(int n, output int offset, output int row, output logic value,
+                                               output bit whole_word);
+    int element;
+    int index;
+    whole_word = 1'b1;
+    if (n < 64) begin
+      offset = n;
+      row    = n;
+      value  = 1'b0;
+    end else if (n < 320) begin
+      element = (n - 64) / 64 + 1;
+      index   = (n - 64) % 64;
+      offset  = 66 + 128 * (element - 1) + 2 * index;
+      row     = element < 3 ? index : 63 - index;
+      value   = 1'(element % 2);
+    end else begin
+      element    = (n - 320) / 64;
+      index      = (n - 320) % 64;
+      offset     = 642 + 65 * element + index;
+      row        = index;
+      value      = element < 8;
+      whole_word = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_march_writes();
+    int          count [8];
+    int          offset;
+    int          row;
+    logic        value;
+    bit          whole_word;
+    bit          one_byte;
+    longint      edge_after;
+    string       mask_rule;
+    wcb_macro_probe::write_event_t w;
+    for (int c = 0; c < 8; c++)
+      count[c] = 0;
+    foreach (march_writes[k]) begin
+      w = march_writes[k];
+      if (count[w.column] == BIST_WRITES_PER_MACRO) begin
+        fail($sformatf("BIST write of macro %0d row %0d at edge %0d after its %0d writes", w.column, w.row, w.cycle,
+                       BIST_WRITES_PER_MACRO));
+        return;
+      end
+      march_write_expected(count[w.column], offset, row, value, whole_word);
+      edge_after = w.cycle - bist_start_seen;
+      one_byte   = 1'b0;
+      for (int b = 0; b < 8; b++)
+        one_byte |= w.mask == 64'hFF << (8 * b);
+      if (edge_after != longint'(offset) || w.row != row || w.data !== {64{value}} ||
+          (whole_word ? w.mask !== '1 : !one_byte)) begin
+        mask_rule = whole_word ? "every bit" : "one byte";
+        fail($sformatf("BIST write %0d of macro %0d: row %0d, data %h, mask %h, %0d edges after the first write; expected row %0d, data %h, %s enabled, %0d edges after it",
+                       count[w.column], w.column, w.row, w.data, w.mask, edge_after, row, {64{value}}, mask_rule,
+                       offset));
+        return;
+      end
+      count[w.column]++;
+    end
+    for (int c = 0; c < 8; c++)
+      if (count[c] != BIST_WRITES_PER_MACRO)
+        fail($sformatf("%0d BIST writes of macro %0d, expected %0d", count[c], c, BIST_WRITES_PER_MACRO));
+  endfunction
+
+  function automatic void check_bist_length();
+    if (bist_done_edge < 0)
+      fail($sformatf("fill_ready not released %0d edges after the first March C- write at edge %0d",
+                     BIST_WRITE_TO_DONE, bist_start_seen));
+    else if (bist_done_edge - bist_start_seen != BIST_WRITE_TO_DONE)
+      fail($sformatf("BIST done at edge %0d, %0d edges after the first March C- write at edge %0d, expected %0d",
+                     bist_done_edge, bist_done_edge - bist_start_seen, bist_start_seen, BIST_WRITE_TO_DONE));
+  endfunction
+
   // BIST from the TAP during traffic
   task automatic run_bist(output logic [17:0] status);
     logic [31:0] data;
@@ -3222,6 +3316,8 @@ module wcb_tb;
     bist_last_running  = -1;
     bist_start_seen    = -1;
     bist_watch         = 1'b1;
+    march_writes.delete();
+    march_log_on       = 1'b1;
     excluded_from.push_back(edge_index - 30);
     tap_bist_run(1'b1);
     start = edge_index;
@@ -3249,10 +3345,15 @@ module wcb_tb;
       end
       wait_edges(6);
     end
-    bist_watch = 1'b0;
+    bist_watch   = 1'b0;
+    march_log_on = 1'b0;
     excluded_to.push_back(edge_index + 10);
     if (bist_start_seen < 0)
       fail("no March C- write of row 0 seen on the eight macros");
+    else begin
+      check_bist_length();
+      check_march_writes();
+    end
     if (!tap_running_seen)
       fail("BIST_STATUS not read while March C- ran");
     foreach (bist_busy_edges[k])
@@ -3361,6 +3462,8 @@ module wcb_tb;
 
     bist_neighbour_faults();
     bist_status_at_request();
+    bist_status_at_done(4, 1'b1);
+    bist_status_at_done(5, 1'b0);
 
     // functional again after a failing run
     traffic_after_bist();
@@ -3561,6 +3664,97 @@ module wcb_tb;
       excluded_to.push_back(edge_index + 10);
     end
     plant_row_12_fault(1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST_STATUS at the end of a run
+  // --------------------------------------------------------------------------
+
+  // tck rises since the clk edge that sets the core's done, seen as the rise
+  // of fill_ready; the first is T0
+  bit      done_tck_watch = 1'b0;
+  int      done_tck_edges = 0;
+
+  always @(posedge jtag_tck)
+    if (done_tck_watch && fill_ready === 1'b1)
+      done_tck_edges++;
+
+  // Done passes two tck flops and must then be seen at four tck edges in a
+  // row, so BIST_STATUS shows it only after T4: a Capture-DR at T4 reads all
+  // zeros and one at T5 reads done with the result. tck runs in
+  // Run-Test/Idle through the done edge, with T0 a quarter clk period after
+  // it, or with the tck edge before T0 a quarter period ahead of it, which
+  // puts T4 just short of five tck periods after done.
+  task automatic bist_status_at_done(int capture_edge, bit edge_just_before);
+    logic [63:0] value;
+    logic [17:0] expected;
+    longint      start;
+    longint      done_expected;
+    longint      idle_from;
+    longint      tck_edges;
+    bit          tdo;
+
+    wcb_macro_probe::fault_column = 6;
+    wcb_macro_probe::fault_row    = 45;
+    wcb_macro_probe::fault_bit    = 29;
+    wcb_macro_probe::fault_value  = 1'b1;
+    wcb_macro_probe::fault_on     = 1'b1;
+    expected = capture_edge >= 5 ? {6'd29, 6'd45, 3'd6, 1'b0, 1'b1, 1'b1} : 18'h0_0000;
+
+    // RUN written 1 and then 0, and BIST_STATUS selected, all before done
+    bist_start_seen = -1;
+    bist_row0_writes.delete();
+    march_writes.delete();
+    march_log_on = 1'b1;
+    excluded_from.push_back(edge_index - 30);
+    tap_instruction(IR_BIST_CTRL);
+    tap_dr(1, 64'h1, value);
+    tap_dr(1, 64'h0, value);
+    tap_instruction(IR_BIST_STATUS);
+    start = edge_index;
+    while (bist_start_seen < 0 && edge_index - start < 2000)
+      @(tick);
+
+    if (bist_start_seen < 0)
+      fail("no March C- write of row 0 seen on the eight macros");
+    else begin
+      // a tap_clock call raises tck half a tck period after it starts
+      tck_edges     = longint'(TCK_PERIOD_NS / period_ns);
+      done_expected = bist_start_seen + BIST_WRITE_TO_DONE;
+      idle_from     = done_expected - tck_edges / 2 - 4 * tck_edges - longint'(edge_just_before);
+      if (edge_index >= idle_from)
+        fail($sformatf("BIST_STATUS selected at edge %0d, after the Run-Test/Idle start at edge %0d", edge_index, idle_from));
+      while (edge_index < idle_from)
+        @(tick);
+      if (edge_just_before)
+        #(period_ns / 2.0);
+      done_tck_edges = 0;
+      done_tck_watch = 1'b1;
+      while (done_tck_edges < capture_edge - 2 && edge_index < done_expected + 400)
+        tap_clock(1'b0, 1'b0, tdo, 1'b0);
+
+      if (done_tck_edges < capture_edge - 2)
+        fail($sformatf("fill_ready still low at edge %0d, 400 edges after the expected done edge", edge_index));
+      else begin
+        // Capture-DR is the third tck rising edge of the scan
+        tap_dr(18, 64'h0, value);
+        if (verbose)
+          $display("%0d: BIST done at edge %0d, BIST_STATUS 0x%05h captured at T%0d", edge_index, bist_done_edge,
+                   value[17:0], capture_edge);
+        if (value[17:0] !== expected)
+          fail($sformatf("BIST_STATUS 0x%05h captured at tck edge T%0d after the core's done, expected 0x%05h: done reads 1 from a capture at T5, with fail at macro 6, row 45, bit 29",
+                         value[17:0], capture_edge, expected));
+      end
+      done_tck_watch = 1'b0;
+      march_log_on   = 1'b0;
+      check_bist_length();
+      check_march_writes();
+    end
+
+    wcb_macro_probe::fault_on = 1'b0;
+    march_log_on = 1'b0;
+    bist_done_since_reset = 1'b1;
+    excluded_to.push_back(edge_index + 10);
   endtask
 
   task automatic traffic_after_bist();
