@@ -120,14 +120,16 @@ done and running pass two-stage synchronizers on ``jtag_tck``. running
 follows the BIST controller one or two ``jtag_tck`` cycles late. The other
 fields are loaded into a ``jtag_tck`` register at the first rising edge at
 which the synchronized done is 1, and done reads 1 only after the
-synchronized done has been 1 at four rising edges in a row, that is four or
-five cycles after the BIST controller's done rises. The core's done was then
-still 1 one edge after the load, so the fields shown are those of the run
-that set done, also when ``rst_n`` or a new request clears the result at
-about that time. When the core's done falls, done and the fields read 0 one
-or two cycles later, and they read 0 while done reads 0. A TAP reset clears
-the synchronizers and the register, and done reads 1 again five
-``jtag_tck`` cycles after the reset ends.
+synchronized done has been 1 at four rising edges in a row. Counting the
+rising edges of ``jtag_tck`` after the BIST controller's done rises, a
+Capture-DR at the fifth edge reads done as 0 and one at the sixth reads it as
+1. The core's done was then still 1 one edge after the load, so the fields
+shown are those of the run that set done, also when ``rst_n`` or a new
+request clears the result at about that time. When the core's done falls,
+done and the fields read 0 one or two cycles later, and they read 0 while
+done reads 0. A TAP reset clears the synchronizers and the register, and
+done reads 1 again from a Capture-DR at the sixth rising edge after the
+reset ends.
 
 4. Memory BIST through the TAP
 ==============================
