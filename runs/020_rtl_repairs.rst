@@ -75,6 +75,20 @@ and the capture paths timed nothing at sign-off. Shift mode now holds only
 free; the hold and clock fix stages time the sign-off modes and so now see
 it too.
 
+On run 020's database after the tree's slow-corner repair, at FF on
+placement estimates, shift mode with the old setting found no path from
+``scan_en``, and with the new one it times every scan flop's ``SE`` pin (a
+scratch session of OpenSTA beside the flow, before the fast corner's hold
+repair)::
+
+    old:  == from scan_en
+          No paths found.
+    new:  u_entry_array.g_entry[0].mask_q[43]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+          212.00  203.67   -8.32 (VIOLATED)
+
+The flow's own constraints give ``scan_en`` the same minimum input delay,
+so the tree's hold repair already covers these pins.
+
 5. Tests
 ========
 
@@ -90,7 +104,20 @@ Before the new cases, the mutation test of the repaired RTL (``make test``,
 four workers) passed with two survivors: ``u_tap.done_history[1]`` stuck at
 1 and ``has_trail`` stuck at 1 in the read-then-write decode. Each makes a
 change that only an exact latency shows (done two ``jtag_tck`` edges early,
-the read-only element twice as long).
+the read-only element twice as long). The bench now checks that done is set
+exactly 1,685 edges after the first March write, with every macro write at
+its fixed edge, and places a Capture-DR of ``BIST_STATUS`` at the fifth and
+sixth ``jtag_tck`` edges after the core's done (commit 84701b1). On copies
+of the RTL with each survivor applied by hand the checks fail::
+
+    BIST_STATUS 0x1db73 captured at tck edge T4 after the core's done,
+    expected 0x00000: done reads 1 from a capture at T5, with fail at
+    macro 6, row 45, bit 29
+    BIST done at edge 7853, 1748 edges after the first March C- write at
+    edge 6105, expected 1685
+
+``make test`` at commit 84701b1 then passed with no survivor: bench 16 of
+16, coverage 3 of 3, mutants 2 of 2.
 
 6. Build
 ========

@@ -208,7 +208,7 @@ the repaired RTL and on run 020's netlists.
 | Check | Result | Commit, run |
 |---|---|---|
 | Bench (`make bench`, four workers) | 16 of 16 pass; 4 elements and 0.5 new lines per cycle, merge latency 3, drain latency 1, long round trip 0.273, as in release 1.1 | c82769a |
-| Mutants and coverage (`make test`) | pass, with two survivors in the new logic before the latency checks (see the open items) | 6f51d81 |
+| Mutants and coverage (`make test`, four workers) | pass: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with no survivor (two survivors in the new logic at commit 6f51d81 are killed by the exact BIST length and `BIST_STATUS` latency checks) | 84701b1 |
 | Crossings, on run 020's placed netlist | 11 of 11 pass, with the TAP's result register as a qualified crossing | 7b040bc, run 020 |
 | Gate-level bench on run 020's synthesized and placed netlists (`signoff run --only gatesim -D stage=3_place`) | 24 of 24 pass | c82769a, run 020 |
 | Production test BIST runs on run 020's placed netlist | 4 of 4 pass: no fault, a stuck bit, a word-line short from row 10 to 11 and a coupling fault from row 11 to 10, each logged exactly | c6de47b, run 020 |
