@@ -128,4 +128,23 @@ Stage                         Figure
 Synthesis                     56,835 cells, 9,729.0 um2
 Floorplan                     utilization 46.2% (release 1.1: 46.0%)
 Placement                     setup +94.0 ps, hold +11.0 ps (ideal clocks)
+Clock tree, after repair      setup +50.4 ps, hold +19.8 ps; 1,804 hold
+                              buffers for 6,504 endpoints (worst -110.8 ps)
+Global route                  setup +5.1 ps, hold -7.1 ps, overflow 0 on
+                              every layer, 856,333 um of wire
 ============================  ===========================================
+
+The figures at the tree and global route are the flow's own, on placement
+and global-route estimates with both corners loaded, against the flow's
+constraints. Run 019's second build, from release 1.1's placement, gave
++23.4 ps and -10.8 ps at global route with 817,436 um of wire, and its
+tree's hold repair stopped at the 10% cap (6,295 buffers). Here the tree's
+fast-corner hold repair met its target with 1,804 buffers but took 2 hours
+(04:18 to 06:19, against 32 minutes in run 019); the cause of either
+difference was not looked into. The worst setup endpoints at global route
+are the lane input's spare data registers (``spare_data[42]``, +5.1 ps);
+their start points were not read. The new close term from ``drain_grant``
+to ``u_drain.idle_count`` had +44.0 ps at SS on the placement estimate
+after the tree's slow-corner step (a scratch session beside the flow).
+
+The detailed route started at 06:32 at 8 threads.

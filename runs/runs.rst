@@ -64,6 +64,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019x    e73dcc2  hold fix       +12.1      0.0        +6.6 +   -         0       12,009      019_clock_tree.rst
 019y    4632ad8  sign-off       +12.1      0.0        +6.6 +   0         0       12,009      019_clock_tree.rst
 019z    8f49f8d  clock fix      +7.9       0.0        +6.3 +   -         0       12,011      019_clock_tree.rst
+020     7b040bc  global route   +5.1       0.0        -7.1 o   0         -       12,058      020_rtl_repairs.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
