@@ -87,7 +87,12 @@ repair)::
           212.00  203.67   -8.32 (VIOLATED)
 
 The flow's own constraints give ``scan_en`` the same minimum input delay,
-so the tree's hold repair already covers these pins.
+so the tree's hold repair already covers these pins. After the tree's
+fast-corner repair the same session reads ``scan_en`` at +53.9 ps of hold
+at FF at its worst ``SE`` pin, and shift mode's worst hold, -4.2 ps, is at
+column 5's macro inputs, as in func mode (-4.2 ps, the same pins): those are
+left to the timing ECO's macro lead step. Sign-off's figures come from the
+final layout's extraction, which this run has not reached.
 
 5. Tests
 ========
