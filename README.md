@@ -478,7 +478,11 @@ build's clock report and view sessions beside it. In clean clones of
 commit 8f49f8d, with the clock fix stage, and of commit 804149b, the same
 way with nothing beside it, it took 964 s and 994 s and printed `ci: 7
 passed, 0 failed` both times (synthesis 552 s, global placement 316 s,
-function checks 334 s in the second). The commits after 804149b change
+function checks 334 s in the second). In a clean clone of commit 11bea8a,
+with the repairs after release 1.1 and their bench checks, the same way with
+run 020's detailed route (8 threads) beside it, it took 2,734 s and printed
+`ci: 7 passed, 0 failed` (synthesis 1,412 s, global placement 975 s, early
+sign-off 333 s, function checks 875 s). The commits after 11bea8a change
 documents only.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
