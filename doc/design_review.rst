@@ -340,3 +340,59 @@ are given in the following table.
        entry is whole before its column decision.
      - ``test=fill_hazard``.
      - open
+
+6. Faults found after release 1.1
+=================================
+
+The following faults of release 1.1 were shown with failing cases after its
+sign-off, and the RTL or constraints were repaired as given in the
+following table. The repairs are not laid out in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 27 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R25
+     - Under drain back pressure the head closed while both lines of the
+       drain buffer were taken, so an element for its line looked up while
+       it waited allocated a second entry (a second RFO, fill and partial
+       beat to L1), and a recall of it was answered ``rfo_recall_drain`` = 1.
+     - Minor
+     - The head closes only if the drain side can take it at the next edge
+       (2.4), so it stays open to merges and recalls while it waits.
+     - ``test=ordering`` and ``test=recall`` (the close against a full drain
+       buffer); the bench's throughput figures.
+     - bench passes; not laid out
+   * - R26
+     - The March test read row i+1 at the edge that wrote row i, so a
+       word-line short or coupling fault between neighbouring rows passed.
+     - Serious
+     - Each read-then-write element reads a row and writes it in the next
+       cycle (7); the test takes 1,682 cycles.
+     - ``test=bist_fault`` (shorts and coupling faults up and down, exact
+       length and write schedule); production test ``bist_tap_short_up`` and
+       ``bist_tap_couple_down``.
+     - bench passes; not laid out
+   * - R27
+     - A Capture-DR of ``BIST_STATUS`` just after ``rst_n`` cleared a failed
+       run read done with a passing result, since the TAP passed the fields
+       while its synchronized done was still 1.
+     - Serious
+     - The TAP loads the fields at the rise of its synchronized done and
+       shows done only after four edges of it (TAP description, section 3.4).
+     - ``test=resets`` and ``test=bist_fault`` (reads around the clear and at
+       the fifth and sixth ``jtag_tck`` edges after done); crossings check.
+     - bench passes; not laid out
+   * - R28
+     - Shift mode held ``scan_en`` at 1 by case analysis, so its budget and
+       the capture paths were timed at no sign-off corner.
+     - Minor
+     - Shift mode holds only ``scan_mode`` (5.3).
+     - Sign-off timing of shift mode at SS, TT and FF.
+     - not laid out
