@@ -152,4 +152,24 @@ their start points were not read. The new close term from ``drain_grant``
 to ``u_drain.idle_count`` had +44.0 ps at SS on the placement estimate
 after the tree's slow-corner step (a scratch session beside the flow).
 
-The detailed route started at 06:32 at 8 threads.
+The detailed route started at 06:32 at 8 threads. Its iteration 0 ended
+with 27,830 violations in 1 hour 6.7 minutes (8 h 37 min of CPU, peak
+24.7 GB), against 26,404 in 25.9 minutes (3 h 22 min of CPU) in run 019's
+third build, which then converged in 2 hours 10 minutes. The violations lie
+mostly on M2 and M3 (9,642 end-of-line keep-out and 3,154 recheck markers
+on M2, 2,184 rechecks and 1,397 spacing markers on M3), and the wire after
+the iteration is 717,078 um. At that rate the route would not have ended
+before the session's end, so it was stopped at 08:10, early in iteration 1,
+and no routed database exists. Why the first iteration took 2.6 times the
+CPU of run 019's for a similar count was not looked into; the global
+route's 4.8% more wire and the lower setup margin there (+5.1 ps against
++23.4 ps) are the only differences read so far.
+
+7. Not done
+===========
+
+The detailed route, the timing ECO, the hold fix and clock fix stages,
+finish, sign-off with ``--record`` and ``--release``, the production tests,
+the clock report, the scan shift and four-state reset simulations, the
+views and the pictures of the repaired RTL have not been run. Nothing in
+this record is a sign-off figure of the repaired design.
