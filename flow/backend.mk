@@ -215,6 +215,10 @@ CLOCK_FIX_TAPS ?= 4
 CLOCK_FIX_DEPS = flow/clock_fix.tcl flow/eco.tcl flow/macro_lead.tcl flow/spef_drop_nets.py $(HOLD_DEPS)
 CLOCK_FIX_ENV  = $(ECO_ENV) CLOCK_FIX_DIR=$(CLOCK_FIX_DIR) CLOCK_FIX_TAPS=$(CLOCK_FIX_TAPS)
 clock_fix_run  = openroad -no_init -exit -threads $(ECO_THREADS) -log $(BACKEND_LOGS)/5_5_clock_$(1).log $(2)
+# The hold fix after the split routes its delay cells' nets with nothing
+# beside it, at a fixed 14 threads: each of the router's first three
+# iterations walks the whole design, about 40 minutes at 8 threads.
+CLOCK_HOLD_THREADS ?= 14
 
 $(BACKEND_RESULTS)/5_clock.odb: $(BACKEND_RESULTS)/5_hold.odb $(CLOCK_FIX_DEPS)
 	@mkdir -p $(CLOCK_FIX_DIR) $(BACKEND_LOGS)/clock
@@ -228,7 +232,7 @@ $(BACKEND_RESULTS)/5_clock.odb: $(BACKEND_RESULTS)/5_hold.odb $(CLOCK_FIX_DEPS)
 	  $(call clock_fix_run,route,flow/clock_fix.tcl)
 	$(CLOCK_FIX_ENV) ECO_STEP=extract ECO_ODB=$(CLOCK_FIX_DIR)/routed.odb ECO_SPEF=$(CLOCK_FIX_DIR)/routed.spef \
 	  $(call clock_fix_run,extract_routed,flow/eco.tcl)
-	$(ECO_ENV) HOLD_DIR=$(CLOCK_FIX_DIR)/hold BACKEND_LOGS=$(BACKEND_LOGS)/clock HOLD_THREADS=$(ECO_THREADS) \
+	$(ECO_ENV) HOLD_DIR=$(CLOCK_FIX_DIR)/hold BACKEND_LOGS=$(BACKEND_LOGS)/clock HOLD_THREADS=$(CLOCK_HOLD_THREADS) \
 	  HOLD_LIBS_SS="$(strip $(call backend_libs,SS))" HOLD_LIBS_TT="$(strip $(call backend_libs,TT))" \
 	  HOLD_LIBS_FF="$(strip $(call backend_libs,FF))" \
 	  bash flow/hold_fix.sh $(CLOCK_FIX_DIR)/routed.odb $(CLOCK_FIX_DIR)/routed.spef $@

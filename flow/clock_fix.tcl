@@ -32,9 +32,7 @@
 #          lead is measured as the project's clock report measures it
 #          (flow/macro_lead.tcl), with the changed nets timed on their global
 #          routes and every other net on its extraction.
-#          The nets with a wire in a gcell of a changed net's guides, on
-#          the guide's layer, are routed again with the changed nets.
-#   route  the nets that the lead step lists (flow/eco.tcl's route), every
+#   route  the changed nets of both steps (flow/eco.tcl's route), every
 #          other wire kept.
 
 set env(ECO_STEP) helpers
@@ -219,71 +217,6 @@ if {$clock_step eq "split"} {
   exit
 }
 
-# Nets whose wires lie in a guide gcell of the named nets, on the guide's
-# layer: the wire's segments are taken from its path points, and the guides
-# are binned by 5 um for the search.
-proc guide_neighbours {names} {
-  set block [ord::get_db_block]
-  set bin 5000
-  set bins [dict create]
-  set skip [dict create]
-  foreach name $names {
-    dict set skip $name 1
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set layer [[$guide getLayer] getName]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
-          dict lappend bins $layer,$i,$j $rect
-        }
-      }
-    }
-  }
-  set near {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
-    if {[wire_in_bins [$net getWire] $bins $bin]} { lappend near [$net getName] }
-  }
-  return $near
-}
-
-proc wire_in_bins {wire bins bin} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set prev {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set layer [[$decoder getLayer] getName]
-      set prev {}
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
-      if {![llength $prev]} { set prev [list $x $y] }
-      lassign $prev px py
-      set xa [expr {min($x, $px)}]; set xb [expr {max($x, $px)}]
-      set ya [expr {min($y, $py)}]; set yb [expr {max($y, $py)}]
-      for {set i [expr {$xa / $bin}]} {$i <= $xb / $bin} {incr i} {
-        for {set j [expr {$ya / $bin}]} {$j <= $yb / $bin} {incr j} {
-          if {![dict exists $bins $layer,$i,$j]} continue
-          foreach rect [dict get $bins $layer,$i,$j] {
-            lassign $rect ra rb rc rd
-            if {$xb >= $ra && $xa <= $rc && $yb >= $rb && $ya <= $rd} { return 1 }
-          }
-        }
-      }
-      set prev [list $x $y]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      set bottom [[$via getBottomLayer] getName]
-      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
-    }
-  }
-  return 0
-}
-
 # ==============================================================================
 # lead
 # ==============================================================================
@@ -418,14 +351,6 @@ if {$clock_step eq "lead"} {
     close $in
   }
   foreach net $nets { dict set all $net 1 }
-  # Kept wires in the gcells of the changed nets' guides are routed again
-  # with them. The router takes a kept wire up only from its fourth
-  # iteration, and on run 020 each iteration walked the whole design in
-  # about 40 minutes: with the changed nets alone routed, 529 violations
-  # were left after the first iteration and 448 after the second.
-  set near [guide_neighbours [dict keys $all]]
-  puts "Macro lead: [llength $near] nets with a wire in the changed nets' guides routed again"
-  foreach net $near { dict set all $net 1 }
   set out [open $clock_dir/lead_nets.txt w]
   foreach net [dict keys $all] { puts $out $net }
   close $out
