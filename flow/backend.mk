@@ -215,9 +215,10 @@ CLOCK_FIX_TAPS ?= 4
 CLOCK_FIX_DEPS = flow/clock_fix.tcl flow/eco.tcl flow/macro_lead.tcl flow/spef_drop_nets.py $(HOLD_DEPS)
 CLOCK_FIX_ENV  = $(ECO_ENV) CLOCK_FIX_DIR=$(CLOCK_FIX_DIR) CLOCK_FIX_TAPS=$(CLOCK_FIX_TAPS)
 clock_fix_run  = openroad -no_init -exit -threads $(ECO_THREADS) -log $(BACKEND_LOGS)/5_5_clock_$(1).log $(2)
-# The hold fix after the split routes its delay cells' nets with nothing
-# beside it, at a fixed 14 threads: each of the router's first three
-# iterations walks the whole design, about 40 minutes at 8 threads.
+# The hold fix after the split routes at a fixed 14 threads, the count at
+# which run 020's layout was routed. Each of the router's first three
+# iterations walks the whole design in about 40 minutes at 8 threads and
+# at 14 alike.
 CLOCK_HOLD_THREADS ?= 14
 
 $(BACKEND_RESULTS)/5_clock.odb: $(BACKEND_RESULTS)/5_hold.odb $(CLOCK_FIX_DEPS)
