@@ -602,13 +602,15 @@ extraction (run 019, section 10), where the placement estimate, which
 prices clock wire at M5's resistance with no via, had read under 60 ps.
 The clock fix stage after the hold fix (``flow/clock_fix.tcl``, run 019
 section 12) therefore adds a level below each tap on the routed database:
-each tap drives four BUFx16f within 7 um, and each of those seven of its
-former loads, cut by place (two rows by height, two columns by x). It also
-copies the fill data gate's ``clkbuf_0`` driver beside it, so that each
-drives eight of its 16 BUFx24, and sets the macro leads again by taking
-delay cells out of the macro pins' own chains. On run 019z the tap loads'
-inputs read 22.2 to 28.2 ps at SS, and the worst clock pin is a tap's
-input at the end of the trunk wire, 58.5 ps at SS.
+each tap drives four BUFx16f within 7 um, and each of those six or seven of
+its former loads, cut by place (two rows by height, two columns by x). It
+also copies the ``clkbuf_0`` drivers of the fill data gate's two parts
+beside them, so that each drives eight of its part's 16 BUFx24, and sets
+the macro leads again, by taking delay cells out of the macro pins' own
+chains or by putting one delay buffer ahead of a driver whose lead is over
+44 ps. On run 020c the worst clock pin reads 57.5 ps at SS, at the input
+of a fill data gate buffer (``clkbuf_4_12_0`` of part 3), and no pin is
+over 60 ps at any corner.
 
 On the routed layout of release 1.2 (run 019, section 8.4), the ECO's
 extraction read the macro leads at FF, with the tree's BUFx12 drivers, at

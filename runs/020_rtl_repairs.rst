@@ -158,7 +158,7 @@ The first detailed route started at 06:32 at 8 threads, beside a CI run
 of commit 11bea8a. Its iteration 0 ended with 27,830 violations in 1 hour
 6.7 minutes (8 h 37 min of CPU, peak 24.7 GB), against 26,404 in 25.9
 minutes (3 h 22 min of CPU) in run 019's third build. At that rate it could
-not end within the session, so it was stopped at 08:10, early in iteration
+not end within the time set for it, so it was stopped at 08:10, early in iteration
 1, and wrote no database.
 
 The second detailed route ran from the same global route database
@@ -294,16 +294,204 @@ to do):
 
 The ECO's route needed a third and a fourth iteration of 33 to 39 minutes
 after its second (section 7), which would have taken this route past the
-end of the session. It was stopped at 21:51, as iteration 2 began, so that
+time set for it. It was stopped at 21:51, as iteration 2 began, so that
 nothing of the project's runs beside CI; it wrote no database, and the
 stage has to be run again from its start (about 2 h 40 min at these rates,
 its hold timing included).
 
+8.1 Sign-off on the hold fix's layout
+-------------------------------------
+
+The stage's third run started at 01:20 with the same inputs as the second.
+Beside it, the hold fix's database was finished into a folder of its own
+(``make finish FINISH_FROM=5_hold.odb`` with
+``BACKEND_RESULTS=build/flowh/results``, 01:23 to 01:25) and judged by a
+partial sign-off run (``signoff run signoff/wcb.toml -D flow=flowh -j 4
+--only slack,clocks,electrical,placement,size``, from 01:26) and by the
+project's clock report on that run's parasitics:
+
+- placement 4 of 4, size 2 of 2 (49,677 cells against the ceiling of
+  100,000), electrical 25 of 25 and slack 84 of 84 passed. Sign-off's slack
+  equals the flow's own checks of section 7 to 0.1 ps: setup +8.7, +180.7
+  and +264.3 ps at SS, TT and FF in func, bist and jtag and +987.5 ps at SS
+  in shift; hold +32.1, +21.2 and +9.4 ps (shift +32.2 ps at SS).
+- The clocks group was stopped unfinished at 04:08, when its timing audits
+  had run for about 2 h 40 min beside the routes. It gave no result.
+- The clock report failed at SS in every mode: 36 clock tree pins over 60
+  ps, the worst 66.3 ps at ``clk_feed_east_4/A``. 29 are loads of the two
+  trunk taps and 7 are loads of the fill data gate's part 1 driver
+  ``clkbuf_0_u_fill.u_data_gate.u_cell_part_1_gclk`` (61.3 to 63.2 ps). At
+  TT and FF it passed (worst 58.5 and 59.2 ps).
+
+The clock fix stage copied only the part 2 driver, whose loads were over
+the limit in release 1.2, so its layout would have failed the clock report
+on part 1's loads. The third run was stopped at 02:22 in its route's second
+iteration (its first again left 529 violations in 40.6 minutes), and commit
+531c720 copies both parts' drivers.
+
+A probe on a scratch copy of the finished database swapped the taps and
+both fill drivers from LVT to SLVT, which has the same cell outline and
+pins, and timed the clock report again. At SS 7 tap loads were still over
+60 ps (60.3 to 62.4 ps), so the swap alone does not meet the limit and was
+not taken into the flow.
+
+8.2 Routing the neighbours again
+--------------------------------
+
+Commit 531c720 also routed again every kept net with a wire in a gcell of a
+changed net's guides, so that the router would not wait for its fourth
+iteration to move them. The fourth run of the stage (02:24, ``make
+clock_fix`` at 531c720) split 10 cells and 18 nets as planned and put 4
+delay buffers ahead of macro clock pins, but the guide search added 1,246
+nets to the 26 changed ones. The route of 1,272 nets was worse than the
+route of the changed nets alone:
+
+==============================  ==============================  ===========================
+Route                           Violations after iterations      Time of the route
+                                0, 1, 2, 3
+==============================  ==============================  ===========================
+Changed nets and neighbours     4,569, 911, 811, 20 (0 at 6)    4 h 31 min, 20 h 31 min CPU
+Changed nets only (trial A2)    552, 446, 402, 0                2 h 56 min, 15 h 39 min CPU
+==============================  ==============================  ===========================
+
+Trial A2 ran the same split and lead steps without the neighbour search, by
+hand in a folder of its own, from 04:09. Commit de987ac takes the search
+out again; the stage's script is then the one trial A2 ran.
+
+8.3 Hold fix after the split
+----------------------------
+
+Trial A2's lead step put a BUFx3 ahead of three macro clock drivers whose
+lead at FF was over the band's upper half of 44 ps: column 1's ``wclk``
+(45.2 to 36.4 ps), column 3's ``wclk`` and ``rclk`` (49.8 to 40.4 ps and
+47.9 to 38.4 ps) and column 7's ``wclk`` (46.2 to 36.5 ps). The stage's
+hold timing on the routed extraction then found hold missed at FF at 4
+inputs of column 1's macro, in every mode:
+
+::
+
+    hold_fix: round 0: 172 endpoints under 4 ps, 16 with hold missed
+      paths_func_FF: 266.69111363730735 -0.5943856518086932 43 4
+      paths_func_SS: 3.5659253327935403 26.3206123563009 0 0
+    Hold fix: 43 delay cells on 43 pins
+
+The worst is ``wdata_in[56]`` at -0.59 ps, behind an INVx1 from its column
+port register, and setup at SS was +3.6 ps. The fix put one BUFx2 on each
+of the 43 macro inputs under the 4 ps target (40 on column 1, 3 on column
+7). Each macro input's driver is already LVT, the slowest threshold in the
+flow's libraries, so no swap could add the delay without new wires.
+
+The trial's hold route had started at 07:28 when the machine's processes
+were stopped. It was run again from the fix's own database (``fix.odb``
+and its net list, written at 07:28), with the rest of ``flow/hold_fix.sh``
+from its route step, from 14:41 at 14 threads, the count that commit
+de987ac sets for this route (the fix step itself had run at 8). The route
+ended with no violation after 2 h 27 min (15 h 10 min of CPU, peak 22.3
+GB), 716,177 um of wire:
+
+=========  ==========  =========
+Iteration  Violations  Time
+=========  ==========  =========
+0          309         40.2 min
+1          268         43.2 min
+2          268         35.8 min
+3          0           27.7 min
+=========  ==========  =========
+
+Each iteration took as long as at 8 threads, so the higher count gained
+nothing; it stays in the flow because it built this layout. The stage's
+timing of every mode on the route's extraction then found 4 endpoints
+under 4 ps and no hold miss, and wrote ``5_clock.odb`` at 17:25:
+
+::
+
+    hold_fix: round 1: 4 endpoints under 4 ps, 0 with hold missed
+      paths_func_FF: 265.8658848631035 3.5952352206436444 1 0
+      paths_func_SS: 3.5970115774830447 29.190483363805697 0 0
+
+8.4 Final layout
+----------------
+
+The trial's results were copied into the clone's build at commit 52635ee,
+whose clock fix script and recipe are the ones the trial ran, and ``make -n
+clock_fix`` had nothing to do. ``make finish`` (17:31 to 17:34) wrote the
+final database and GDS. The following runs judged it:
+
+================================================  ==========================================
+Run                                               Result
+================================================  ==========================================
+Partial sign-off with ``--record`` on size,        placement 4 of 4, size 2 of 2, power,
+placement, routing, power, slack and goals         slack 84 of 84 and routing pass; goals
+(17:34 to 17:59, four workers)                     ERROR only on the four bench figures,
+                                                   which a partial run does not measure;
+                                                   ``runs/signoff.csv`` renewed
+Project's own checks (17:34 to 17:50)             scan shift 0 mismatches in 4,118 bits
+                                                   over 832 cycles; chain check passes (16
+                                                   chains of 575 or 576, 9,210 of 9,210
+                                                   flops, 5 lockups); four-state reset 845
+                                                   checks, 0 unknown; production test 24 of
+                                                   24; clock gating passes on 9,313 clock
+                                                   pins; design report SLVT 2.0%
+Hand-off views and pictures (``make views``,       ``VIEWS PASS``; ``runs/020_layout.png``
+``make pictures``, 18:00 to 18:14)
+Project's clock report on the record run's        pass in every mode at SS, TT and FF:
+parasitics (17:59 to 18:43)                        worst clock pin slew 57.5, 55.9 and 56.9
+                                                   ps, no branch pair over the skew target,
+                                                   macro leads at FF 34.9 to 45.8 ps
+Partial sign-off on structure, grid, crossings,    all 12 groups pass: crossings 11 of 11,
+equiv, lvs, macros, parasitics, electrical,        equivalence 6 of 6, electrical 25 of
+corners, gatesim, drc and ir (17:59 to 18:44,      25, IR drop 1.83% on VDD and 1.33% on
+four workers)                                      VSS, gate-level bench 24 of 24, LVS and
+                                                   DRC
+================================================  ==========================================
+
+Sign-off's timing of the final layout:
+
+======  ===================  ==================
+Mode    Setup SS / TT / FF   Hold SS / TT / FF
+======  ===================  ==================
+func    +3.6 / +182.5 /      +29.2 / +14.3 /
+        +265.9 ps            +3.6 ps
+bist    as func              as func
+jtag    as func              as func
+shift   +987.5 / +1,072.4 /  as func
+        +1,122.2 ps
+======  ===================  ==================
+
+The worst setup at SS is the lookup loop, ``lane_line[80]`` to
+``g_entry[17].tag_q[1]``, 5.1 ps less than on the hold fix's layout: the
+split makes the tap stage faster, which clocks the loop's registers at
+other times; the path was not taken apart further. The worst hold at FF is
+at ``g_column[1]``'s ``wdata_in[39]``, one of the inputs behind the lead
+buffer of section 8.3. Power is 82.86 mW at TT, the design area 10,122.7
+um2 and the final database holds 71,060 placed instances (53.6% of the
+core with taps and macros).
+
+The tree's own targets, read on this layout, stand in ``signoff/pending``
+(keys ``clock_tree:*``, the project's own). ``scripts/tree_stages.tcl`` on
+the record run's SS parasitics gives branch means of 306.6 to 311.9 ps and
+the latest sink at 343.2 ps (``u_drain.drain_data[8]``, behind the drain
+output gate), against the 330 ps target; the bist branch's latest is 330.7
+ps and the others' under 330 ps. ``scripts/tree_loss_report.tcl`` on the
+build's placement, tree and global route databases gives a mean setup
+loss from placement to the tree of 82.2 ps over the 200 worst endpoints
+(43.3 ps derate, 33.7 ps hold buffers on the paths) against the target of
+40 ps. Its hold classes show no endpoint still failing after the tree's
+hold repair, which met its target here (section 6), so the pending row on
+that repair stopping at its cap, written for trial 019t, was taken out.
+
 9. Not done
 ===========
 
-The clock fix stage, finish, sign-off with ``--record`` and
-``--release``, the production tests, the clock report, the scan shift and
-four-state reset simulations, the views and the pictures of the repaired
-RTL have not been run to their end. Nothing in this record is a sign-off
-figure of the repaired design.
+The release run of run 020's final layout (``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone's build) has not been run, and
+with it the lock, design, bench, coverage, mutants and rtl groups on this
+commit and sign-off's four timing audits (the exceptions, clocks,
+constrained and sdc groups) on this layout. Release 1.2's release run took
+2 h 51 min at four workers, and the clocks group on the hold fix's layout
+had not ended after about 2 h 40 min (section 8.1). The audits' figures in
+``runs/signoff.csv`` (exceptions, excepted and timed endpoints, the
+largest maximum delay) were not renewed by the partial run and are those
+of an earlier whole run; the release run's record check compares them within 2%.
+Until that run ends ``SIGNOFF PASS``, nothing in this record is signed
+off, and release 1.1 stays the block to hand off.

@@ -65,6 +65,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019y    4632ad8  sign-off       +12.1      0.0        +6.6 +   0         0       12,009      019_clock_tree.rst
 019z    8f49f8d  clock fix      +7.9       0.0        +6.3 +   -         0       12,011      019_clock_tree.rst
 020     7b040bc  ECO check      +8.7       0.0        +9.4 x   -         0       12,098      020_rtl_repairs.rst
+020c    52635ee  clock fix      +3.6       0.0        +3.6 +   -         0       12,105      020_rtl_repairs.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -158,5 +159,11 @@ clone, 8 threads; run 020's record). Its setup and hold are the global
 route's, timed as run 017 (o), were +5.1 ps and -7.1 ps with no overflow;
 its detailed route ended with no violation. Its row is the timing ECO's own
 check over the four modes (x) on the ECO's extraction, with the design area
-after the ECO. The hold fix stage found nothing to fix; the clock fix
-stage and the later ones had not ended when this row was written.
+after the ECO. The hold fix stage found nothing to fix.
+
+Run 020c is the same build after the clock fix stage of commit 52635ee
+(run 020, section 8): both fill data gate drivers copied, 4 delay buffers
+ahead of macro clock pins, and 43 delay cells of the stage's hold fix on
+macro inputs, routed with no violation. Its row is sign-off's timing (+)
+from the partial run with ``--record`` on the layout-dependent groups; its
+release run was not run.

@@ -42,14 +42,17 @@ found, and it takes 1,682 `clk` cycles against 1,430. The TAP shows a BIST
 result only once its synchronized done has stayed high around the result's
 load, so a read just after `rst_n` or a new request never shows a passing
 result that no run produced. Shift mode no longer holds `scan_en`, so its
-budget and the capture paths are timed at sign-off. These repairs are not
-laid out or signed off yet, and release 1.1's netlist, views and GDS do not
-have them. Run 020, their first build in a clean clone with the release 1.2
-flow, is routed in detail with no violation, and its timing ECO meets the
-flow's own checks in every mode (setup +8.7 ps at SS, hold +9.4 ps at FF);
-its hold fix found nothing to fix, and the clock fix stage and the ones
-after it have not ended (section "Repairs after release 1.1"). Its layout, its release run and the
-production tests on its final netlist are still to come.
+budget and the capture paths are timed at sign-off. Run 020 lays them out in
+a clean clone with the release 1.2 flow, and its final layout (run 020c,
+commit 52635ee) passes every sign-off group that a layout decides short of
+the timing audits, in partial runs: slack in every mode at SS, TT and FF
+(setup +3.6 ps at SS, hold +3.6 ps at FF, with `scan_en` timed in shift
+mode), electrical, routing, power, IR, LVS, DRC, equivalence and the
+gate-level bench among them. The project's clock report, scan shift, chain
+check, four-state reset, clock gating and production test (24 of 24) pass on
+it, and its views load (section "Repairs after release 1.1"). Its release
+run has not been run, so the repairs are not signed off, and release 1.1's
+netlist, views and GDS do not have them.
 
 The flow on this branch is release 1.2's (section "Release 1.2"): the
 clock tree of trial 019t, the timing ECO, a hold fix stage in each sign-off
@@ -214,23 +217,32 @@ the repaired RTL and on run 020's netlists.
 | Crossings, on run 020's placed netlist | 11 of 11 pass, with the TAP's result register as a qualified crossing | 7b040bc, run 020 |
 | Gate-level bench on run 020's synthesized and placed netlists (`signoff run --only gatesim -D stage=3_place`) | 24 of 24 pass | c82769a, run 020 |
 | Production test BIST runs on run 020's placed netlist | 4 of 4 pass: no fault, a stuck bit, a word-line short from row 10 to 11 and a coupling fault from row 11 to 10, each logged exactly | c6de47b, run 020 |
+| Partial sign-off run with `--record` on size, placement, routing, power, slack and goals, on run 020c's final layout | placement, size, power, routing and slack (84 of 84) pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed: setup +3.6 ps at SS, hold +3.6 ps at FF in every mode, 82.86 mW | 52635ee, run 020c |
+| Partial sign-off run on structure, grid, crossings, equiv, lvs, macros, parasitics, electrical, corners, gatesim, drc and ir, on run 020c | all 12 groups pass: structure, grid, crossings (11 of 11), equivalence (6 of 6), LVS, macros, parasitics, electrical (25 of 25), corners, IR drop (1.83% on VDD, 1.33% on VSS), the gate-level bench on the final netlist (24 of 24) and DRC | 52635ee, run 020c |
+| Project's clock report on the record run's parasitics | pass in every mode at SS, TT and FF: worst clock pin slew 57.5, 55.9 and 56.9 ps, no branch pair over the skew target, macro leads at FF 34.9 to 45.8 ps | 52635ee, run 020c |
+| Production test on run 020c's final netlist | 24 of 24 pass (BIST with planted faults including the row 10 and 11 faults, BIST around `rst_n`, TAP, chains, shift) | 52635ee, run 020c |
+| Scan shift, chain check, four-state reset, clock gating, design report on run 020c | shift 0 mismatches in 4,118 bits over 832 cycles; 16 chains of 575 or 576 cells, 9,210 of 9,210 flops, 5 lockups; 845 checks, 0 unknown; 9,313 clock pins pass; SLVT 2.0% (1,326 cells), 71,060 placed instances, 53.6% | 52635ee, run 020c |
+| Hand-off views (`make views`) and pictures on run 020c | `VIEWS PASS`; routed picture `runs/020_layout.png` | 52635ee, run 020c |
 
 Open for the repairs:
 
-- The layout, the release run, the clock report, the production test on
-  the final netlist and the hand-off views of the repaired RTL are still to
-  come, and with them the timing of `scan_en` and of capture in shift mode
-  at SS, TT and FF. Release 1.1 stays the block to hand off until then.
-  Run 020's detailed route ended with no violation after 4 h 46 min at 8
-  threads, each iteration 2.0 to 2.6 times as long as run 019's for a
-  similar count, with nothing else running. The cause was not measured;
-  the strip east of the macro columns, which holds half of the tree's 6,649
-  hold delay cells at 72 to 87% cell area, is the likeliest place
-  (`runs/020_rtl_repairs.rst`, section 6). The timing ECO's route took 2 h
-  36 min, about twice run 019's (section 7), and the clock fix's route,
-  of 28 nets, takes about 40 minutes an iteration as well (section 8).
-  At these rates the clock fix stage, finish and the sign-off runs take
-  about 7.5 more hours.
+- The release run of run 020c (`make signoff SIGNOFF_FLAGS=--release` in a
+  clean clone's build at this commit) is not run, and with it sign-off's
+  four timing audits (the exceptions, clocks, constrained and sdc groups)
+  on this layout and the lock, design, bench, coverage, mutants and rtl
+  groups at this commit. Release 1.1 stays the block to hand off until it
+  ends `SIGNOFF PASS`. The audits' figures in `runs/signoff.csv` are those
+  of an earlier whole run, which the release run's record check compares.
+- Every detailed route iteration of run 020, ECO and clock fix routes
+  included, walks the whole design in about 40 minutes, twice run 019's,
+  at 8 threads and at 14 alike; the cause was not measured (the strip
+  east of the macro columns, which holds half of the tree's 6,649 hold
+  delay cells at 72 to 87% cell area, is the likeliest place;
+  `runs/020_rtl_repairs.rst`, section 6). The clock fix stage took 2 h 56
+  min for its route and 2 h 27 min for its hold fix's route (section 8).
+- Setup at SS is +3.6 ps on the lookup loop and hold at FF +3.6 ps at a
+  macro input of column 1, behind the delay buffer that the clock fix's
+  lead step put ahead of that column's `wclk` (45.2 to 36.4 ps).
 - The bench pins the close against a full drain buffer in one directed case
   with exact edges; its scoreboard has no close bound for random traffic.
 - The bench's `jtag_tck` is locked to `clk` at one phase, so the status
@@ -455,7 +467,7 @@ models.
 | `make cts grt route finish` | the back-end stages one at a time (build/flow/results) |
 | `make eco` | the timing ECO on the routed database against the flow's merged constraints (flow/eco.tcl) |
 | `make hold` | after the ECO, each sign-off mode timed on its own constraints at SS, TT and FF on the routed extraction, and delay cells routed in where hold is missed (flow/hold_fix.sh, flow/hold_fix.tcl) |
-| `make clock_fix` | after the hold fix, each trunk tap's loads split into four groups with a buffer each (sizes differing by at most one), the fill data gate's driver copied, the macro leads set again, the changed nets routed, and the hold fix's timing of every mode run again on the result (flow/clock_fix.tcl); `make finish` fills and writes the GDS from its database (`FINISH_FROM=5_hold.odb`, `5_eco.odb` or `5_route.odb` skips the later stages) |
+| `make clock_fix` | after the hold fix, each trunk tap's loads split into four groups with a buffer each (sizes differing by at most one), the fill data gate's two drivers copied, the macro leads set again, the changed nets routed, and the hold fix's timing of every mode run again on the result (flow/clock_fix.tcl); `make finish` fills and writes the GDS from its database (`FINISH_FROM=5_hold.odb`, `5_eco.odb` or `5_route.odb` skips the later stages) |
 | `make signoff` | the whole flow to GDS, `signoff run signoff/wcb.toml` at four workers (`SIGNOFF_THREADS`; about 3 hours on release 1.1, most of it in the timing audits), the production tests and the project's own checks |
 | `make production_test` | memory BIST, BIST around a reset, TAP tests and the scan chains on the final netlist; `bash scripts/production_test.sh DATABASE` runs them on another database |
 | `make views` | the hand-off views in build/flow/views, each loaded by its tool (below) |
@@ -508,7 +520,8 @@ from `constraints/wcb_func.sdc`, `wcb_bist.sdc`, `wcb_shift.sdc` and
 each with `scripts/check_views.sh`. They are built, not committed, and were
 last built from release 1.1's final database (run 018, second ECO) with the
 views script of commit c37a620, where every view loaded and the check
-printed `VIEWS PASS`. The timing models are written from the func
+printed `VIEWS PASS`. They were built from run 020c's final database too
+(commit 52635ee, `VIEWS PASS`), which is not signed off. The timing models are written from the func
 constraints without their input drive, so the chip's own drivers are not
 counted twice.
 
