@@ -478,10 +478,10 @@ models.
 | `HOLD_ODB=... HOLD_SPEF=... HOLD_OUT=... openroad -no_init -exit scripts/hold_report.tcl` | hold buffers of a routed layout by cause at FF on its extraction; stops if a driver with a load has no parasitics |
 
 `.ci/run` installs the Debian packages that CI uses (make, python3 and time)
-and calls `make ci`. The function checks (`make test`) run on four cores beside
-synthesis, floorplan and global placement with the chain stitch and the
-supply check (`make place_global`). The early sign-off, the floorplan check
-and the chain check then run together on `3_2_place_stitched.odb`, and
+and calls `make ci`. The function checks (`make test`) run on four cores
+beside synthesis, floorplan and global placement with the chain stitch and
+the supply check (`make place_global`). The early sign-off, the floorplan
+check and the chain check then run together on `3_2_place_stitched.odb`, and
 detailed placement and setup repair are left to `make place`. Each target is
 timed and counted, a target that an earlier failure kept from running counts
 as failed, and the last line gives the counts. On a clean clone of commit
@@ -489,25 +489,28 @@ as failed, and the last line gives the counts. On a clean clone of commit
 folder, `.ci/run` took 17.0 minutes and printed `ci: 7 passed, 0 failed`:
 synthesis 576 s, floorplan 8 s, global placement 315 s, early sign-off 121
 s, the floorplan and chain checks 3 s and 1 s, and the function checks 345 s
-beside them, with a clock tree trial at 4 threads on the machine. On a
-clean clone of commit 088afe6 with an empty home folder it took 23.0
-minutes and printed `ci: 7 passed, 0 failed` (synthesis 753 s, global
-placement 480 s, function checks 432 s), with a detailed route at 8
-threads beside it for its first 3 minutes. CI's synthesis reached 16.0 GB
-there, and with the route's 27.5 GB the machine ran out of memory and the
-route was ended: nothing of more than about 25 GB may run beside CI. In a
-clean clone of commit c6cc7ed, with the hold fix stage, the same way, it
-took 26.8 minutes and printed `ci: 7 passed, 0 failed`, with the release
-build's clock report and view sessions beside it. In clean clones of
-commit 8f49f8d, with the clock fix stage, and of commit 804149b, the same
-way with nothing beside it, it took 964 s and 994 s and printed `ci: 7
-passed, 0 failed` both times (synthesis 552 s, global placement 316 s,
-function checks 334 s in the second). In a clean clone of commit 11bea8a,
-with the repairs after release 1.1 and their bench checks, the same way with
-run 020's detailed route (8 threads) beside it, it took 2,734 s and printed
-`ci: 7 passed, 0 failed` (synthesis 1,412 s, global placement 975 s, early
-sign-off 333 s, function checks 875 s). The commits after 11bea8a change
-documents only.
+beside them, with a clock tree trial at 4 threads on the machine. On a clean
+clone of commit 088afe6 with an empty home folder it took 23.0 minutes and
+printed `ci: 7 passed, 0 failed` (synthesis 753 s, global placement 480 s,
+function checks 432 s), with a detailed route at 8 threads beside it for its
+first 3 minutes. CI's synthesis reached 16.0 GB there, and with the route's
+27.5 GB the machine ran out of memory and the route was ended: nothing of
+more than about 25 GB may run beside CI. In a clean clone of commit c6cc7ed,
+with the hold fix stage, the same way, it took 26.8 minutes and printed `ci:
+7 passed, 0 failed`, with the release build's clock report and view sessions
+beside it. In clean clones of commit 8f49f8d, with the clock fix stage, and
+of commit 804149b, the same way with nothing beside it, it took 964 s and
+994 s and printed `ci: 7 passed, 0 failed` both times (synthesis 552 s,
+global placement 316 s, function checks 334 s in the second). In a clean
+clone of commit 11bea8a, with the repairs after release 1.1 and their bench
+checks, the same way with run 020's detailed route (8 threads) beside it, it
+took 2,734 s and printed `ci: 7 passed, 0 failed` (synthesis 1,412 s, global
+placement 975 s, early sign-off 333 s, function checks 875 s). In a clean
+clone of commit 2bc36df, with the clock fix changes of run 020, the same way
+with run 020c's clock report and partial sign-off runs beside it, it took
+2,572 s and printed `ci: 7 passed, 0 failed` (synthesis 1,427 s, global
+placement 876 s, early sign-off 244 s, function checks 878 s). The commits
+after 2bc36df change documents and `signoff/pending` only.
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
