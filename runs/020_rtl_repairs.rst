@@ -443,6 +443,8 @@ equiv, lvs, macros, parasitics, electrical,        equivalence 6 of 6, electrica
 corners, gatesim, drc and ir (17:59 to 18:44,      25, IR drop 1.83% on VDD and 1.33% on
 four workers)                                      VSS, gate-level bench 24 of 24, LVS and
                                                    DRC
+Partial sign-off on rtl (19:32 to 20:15, four     6 of 6 pass, with ``scan_en`` = 0
+workers)                                           (scan outputs not compared)
 ================================================  ==========================================
 
 Sign-off's timing of the final layout:
@@ -485,8 +487,8 @@ that repair stopping at its cap, written for trial 019t, was taken out.
 
 The release run of run 020's final layout (``make signoff
 SIGNOFF_FLAGS=--release`` in a clean clone's build) has not been run, and
-with it the lock, design, bench, coverage, mutants and rtl groups on this
-commit and sign-off's four timing audits (the exceptions, clocks,
+with it the lock, design, bench, coverage and mutants groups on this
+commit (which CI runs) and sign-off's four timing audits (the exceptions, clocks,
 constrained and sdc groups) on this layout. Release 1.2's release run took
 2 h 51 min at four workers, and the clocks group on the hold fix's layout
 had not ended after about 2 h 40 min (section 8.1). The audits' figures in

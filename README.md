@@ -219,6 +219,7 @@ the repaired RTL and on run 020's netlists.
 | Production test BIST runs on run 020's placed netlist | 4 of 4 pass: no fault, a stuck bit, a word-line short from row 10 to 11 and a coupling fault from row 11 to 10, each logged exactly | c6de47b, run 020 |
 | Partial sign-off run with `--record` on size, placement, routing, power, slack and goals, on run 020c's final layout | placement, size, power, routing and slack (84 of 84) pass; goals ERROR only on the four bench figures, which a partial run does not measure; `runs/signoff.csv` renewed: setup +3.6 ps at SS, hold +3.6 ps at FF in every mode, 82.86 mW | 52635ee, run 020c |
 | Partial sign-off run on structure, grid, crossings, equiv, lvs, macros, parasitics, electrical, corners, gatesim, drc and ir, on run 020c | all 12 groups pass: structure, grid, crossings (11 of 11), equivalence (6 of 6), LVS, macros, parasitics, electrical (25 of 25), corners, IR drop (1.83% on VDD, 1.33% on VSS), the gate-level bench on the final netlist (24 of 24) and DRC | 52635ee, run 020c |
+| Partial sign-off run on rtl, run 020c's final netlist against the RTL | 6 of 6 pass (with `scan_en` = 0, scan outputs not compared) | 52635ee, run 020c |
 | Project's clock report on the record run's parasitics | pass in every mode at SS, TT and FF: worst clock pin slew 57.5, 55.9 and 56.9 ps, no branch pair over the skew target, macro leads at FF 34.9 to 45.8 ps | 52635ee, run 020c |
 | Production test on run 020c's final netlist | 24 of 24 pass (BIST with planted faults including the row 10 and 11 faults, BIST around `rst_n`, TAP, chains, shift) | 52635ee, run 020c |
 | Scan shift, chain check, four-state reset, clock gating, design report on run 020c | shift 0 mismatches in 4,118 bits over 832 cycles; 16 chains of 575 or 576 cells, 9,210 of 9,210 flops, 5 lockups; 845 checks, 0 unknown; 9,313 clock pins pass; SLVT 2.0% (1,326 cells), 71,060 placed instances, 53.6% | 52635ee, run 020c |
@@ -229,8 +230,8 @@ Open for the repairs:
 - The release run of run 020c (`make signoff SIGNOFF_FLAGS=--release` in a
   clean clone's build at this commit) is not run, and with it sign-off's
   four timing audits (the exceptions, clocks, constrained and sdc groups)
-  on this layout and the lock, design, bench, coverage, mutants and rtl
-  groups at this commit. Release 1.1 stays the block to hand off until it
+  on this layout and the lock, design, bench, coverage and mutants groups
+  at this commit (CI runs them). Release 1.1 stays the block to hand off until it
   ends `SIGNOFF PASS`. The audits' figures in `runs/signoff.csv` are those
   of an earlier whole run, which the release run's record check compares.
 - Every detailed route iteration of run 020, ECO and clock fix routes
