@@ -482,11 +482,75 @@ loss from placement to the tree of 82.2 ps over the 200 worst endpoints
 hold repair, which met its target here (section 6), so the pending row on
 that repair stopping at its cap, written for trial 019t, was taken out.
 
-9. Not done
-===========
+9. Second build of the final layout
+===================================
 
-The release run of run 020's final layout (``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone's build) has not been run, and
+The build folder of run 020c was lost with its machine. ``make finish``
+was started again at 01:02 in a clean clone of commit a7f9d2b, whose flow
+and inputs equal those of section 8.4, on a new machine of the same kind
+with nothing reused. Every stage up to global routing gave section 6's
+figures exactly (excerpts of the logs in ``runs/020r_build.txt``):
+
+============================  =====================================  ========
+Stage                         Figure (equal to section 6)            Ended
+============================  =====================================  ========
+Synthesis                     56,835 cells, 9,729.0 um2              01:22
+Floorplan                     utilization 46.2%                      01:23
+Placement                     setup +94.0 ps, hold +11.0 ps          01:42
+Clock tree, after repair      setup +50.4 ps, hold +19.8 ps; 1,804   03:42
+                              hold buffers for 6,504 endpoints
+                              (worst -110.8 ps)
+Global route                  setup +5.1 ps, hold -7.1 ps, overflow  03:54
+                              0, 856,333 um of wire
+============================  =====================================  ========
+
+Synthesis took 20 minutes here, against 10 in runs 016 and 018, and the
+tree's fast-corner hold repair 1 h 47 min (01:55 to 03:42), against 2 hours
+in run 020's first build and 32 minutes in run 019. A slower machine
+would account for the doubled route iterations of sections 6 to 8; that
+was not measured on one machine against another.
+
+The detailed route was run at 14 threads in place of the flow's 8:
+``make finish`` reached the route step at 03:54 and was stopped in the
+route's start-up, and ``make route BACKEND_THREADS=14`` started at 03:55
+from the same global route database. Its iteration 0 ended with 27,830
+violations, the count of section 6 at 8 threads, in 41.9 minutes (8 h 57
+min of CPU, peak 26.9 GB) against 61.4. The route was still running when
+this record was written; whether it ends with section 6's counts and
+715,577 um of wire, and so with the same layout, is for the next entry of
+this section. The stages after it (timing ECO, hold fix, clock fix,
+finish) run at the flow's own counts.
+
+An early sign-off run (``signoff run --early``, six workers, 01:34 to
+01:44) on this build's stitched placement passed lock, placement (taps),
+exceptions, constrained and sdc, with these figures against
+``runs/signoff.csv``, whose audit figures come from release 1.1's whole
+run:
+
+======================  ============  ==================
+Figure                  Early run     ``runs/signoff.csv``
+======================  ============  ==================
+``timed_endpoints``     91,120        81,736
+``excepted_endpoints``  808           656
+``exceptions``          10            11
+``max_delays_ns``       21.25         21.25
+======================  ============  ==================
+
+An early run counts with ideal clocks and no parasitics, so these are not
+the whole run's figures. If the whole run counts alike, the release run's
+record check fails on the endpoints, which the repairs move (shift mode
+now times ``scan_en`` at every scan flop, and the TAP has a result
+register). A partial run with ``--record`` on the four timing audits then
+has to renew them on the routed layout before the release run. The same
+three audits on the placed database stopped at once (``extraction found
+no routed net``), so they need the route's database at the earliest.
+
+10. Not done
+============
+
+The second build of section 9 has not reached its final layout, and the
+release run (``make signoff SIGNOFF_FLAGS=--release`` in that build) has
+not been run, and
 with it the lock, design, bench, coverage and mutants groups on this
 commit (which CI runs) and sign-off's four timing audits (the exceptions, clocks,
 constrained and sdc groups) on this layout. Release 1.2's release run took
@@ -494,6 +558,8 @@ constrained and sdc groups) on this layout. Release 1.2's release run took
 had not ended after about 2 h 40 min (section 8.1). The audits' figures in
 ``runs/signoff.csv`` (exceptions, excepted and timed endpoints, the
 largest maximum delay) were not renewed by the partial run and are those
-of an earlier whole run; the release run's record check compares them within 2%.
+of an earlier whole run; the release run's record check compares them
+within 2%, and the early run of section 9 suggests that the endpoints
+have moved by more.
 Until that run ends ``SIGNOFF PASS``, nothing in this record is signed
 off, and release 1.1 stays the block to hand off.

@@ -52,7 +52,12 @@ gate-level bench among them. The project's clock report, scan shift, chain
 check, four-state reset, clock gating and production test (24 of 24) pass on
 it, and its views load (section "Repairs after release 1.1"). Its release
 run has not been run, so the repairs are not signed off, and release 1.1's
-netlist, views and GDS do not have them.
+netlist, views and GDS do not have them: release 1.1 still has the four
+faults that they mend. Run 020c's build folder was lost with its machine,
+and `make finish` in a clean clone of commit a7f9d2b is building the
+layout again (run 020r, `runs/020_rtl_repairs.rst` section 9): every stage
+to global routing repeated run 020's figures exactly, and its detailed
+route had not ended when this was written.
 
 The flow on this branch is release 1.2's (section "Release 1.2"): the
 clock tree of trial 019t, the timing ECO, a hold fix stage in each sign-off
@@ -227,20 +232,28 @@ the repaired RTL and on run 020's netlists.
 
 Open for the repairs:
 
-- The release run of run 020c (`make signoff SIGNOFF_FLAGS=--release` in a
-  clean clone's build at this commit) is not run, and with it sign-off's
+- The second build (run 020r) has not reached its final layout, and the
+  release run (`make signoff SIGNOFF_FLAGS=--release` in that clean
+  clone's build) is not run, and with it sign-off's
   four timing audits (the exceptions, clocks, constrained and sdc groups)
   on this layout and the lock, design, bench, coverage and mutants groups
   at this commit (CI runs them). Release 1.1 stays the block to hand off until it
   ends `SIGNOFF PASS`. The audits' figures in `runs/signoff.csv` are those
   of an earlier whole run, which the release run's record check compares.
-- Every detailed route iteration of run 020, ECO and clock fix routes
-  included, walks the whole design in about 40 minutes, twice run 019's,
-  at 8 threads and at 14 alike; the cause was not measured (the strip
+  An early run on run 020r's placement counted 91,120 timed endpoints
+  against the record's 81,736 (section 9 of the run record), so the
+  audits are likely to need a partial run with `--record` on the routed
+  layout before the release run.
+- Every detailed route iteration of run 020's ECO and clock fix routes
+  walks the whole design in about 40 minutes, twice run 019's, at 8
+  threads and at 14 alike. The cause was not measured on one machine
+  against another. Synthesis took 20 minutes on run 020r's machine against
+  10 in runs 016 and 018, which points to the machines' speed; the strip
   east of the macro columns, which holds half of the tree's 6,649 hold
-  delay cells at 72 to 87% cell area, is the likeliest place;
-  `runs/020_rtl_repairs.rst`, section 6). The clock fix stage took 2 h 56
-  min for its route and 2 h 27 min for its hold fix's route (section 8).
+  delay cells at 72 to 87% cell area, is the other candidate
+  (`runs/020_rtl_repairs.rst`, sections 6 and 9). The clock fix stage took
+  2 h 56 min for its route and 2 h 27 min for its hold fix's route
+  (section 8).
 - Setup at SS is +3.6 ps on the lookup loop and hold at FF +3.6 ps at a
   macro input of column 1, behind the delay buffer that the clock fix's
   lead step put ahead of that column's `wclk` (45.2 to 36.4 ps).
