@@ -515,7 +515,9 @@ The detailed route was run at 14 threads in place of the flow's 8:
 route's start-up, and ``make route BACKEND_THREADS=14`` started at 03:55
 from the same global route database. Its iteration 0 ended with 27,830
 violations, the count of section 6 at 8 threads, in 41.9 minutes (8 h 57
-min of CPU, peak 26.9 GB) against 61.4. The route was still running when
+min of CPU, peak 26.9 GB) against 61.4, and its iteration 1 with 5,488,
+again section 6's count, in 56.2 minutes (peak 30.2 GB) against 100.9.
+The route was still running when
 this record was written; whether it ends with section 6's counts and
 715,577 um of wire, and so with the same layout, is for the next entry of
 this section. The stages after it (timing ECO, hold fix, clock fix,

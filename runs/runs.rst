@@ -173,4 +173,5 @@ Run 020r is run 020c's build made again by ``make finish`` in a clean
 clone of commit a7f9d2b on a new machine (run 020, section 9), after the
 first build's folder was lost. Every stage to global routing repeated run
 020's figures exactly; its detailed route, at 14 threads, repeated
-iteration 0's violation count and had not ended when this row was written.
+the violation counts of iterations 0 and 1 and had not ended when this row
+was written.
