@@ -517,11 +517,33 @@ from the same global route database. Its iteration 0 ended with 27,830
 violations, the count of section 6 at 8 threads, in 41.9 minutes (8 h 57
 min of CPU, peak 26.9 GB) against 61.4, and its iteration 1 with 5,488,
 again section 6's count, in 56.2 minutes (peak 30.2 GB) against 100.9.
-The route was still running when
-this record was written; whether it ends with section 6's counts and
-715,577 um of wire, and so with the same layout, is for the next entry of
-this section. The stages after it (timing ECO, hold fix, clock fix,
-finish) run at the flow's own counts.
+The route ended at 07:06 with no violation after 3 h 05 min (38 h 06 min
+of CPU, peak 30.2 GB), against 4 h 46 min at 8 threads, and every
+iteration gave section 6's count:
+
+=========  ==========  ================  ===============
+Iteration  Violations  Time, 14 threads  Time, 8 threads
+=========  ==========  ================  ===============
+0          27,830      41.9 min          61.4 min
+1          5,488       56.2 min          100.9 min
+2          4,527       44.4 min          67.3 min
+3          125         27.3 min          39.6 min
+4          8           8.6 min           9.2 min
+5 to 7 *   1, 1, 0     6.8 min           7.6 min
+=========  ==========  ================  ===============
+
+\* In both columns, the rest of the route's time after iteration 4, with
+the router's start-up and the write of the database.
+
+Its wire, 715,577 um, is section 6's as well, so the thread count did not
+change the route of this design. The timing ECO's first steps, by ``make
+build/flow/results/eco/slow.odb`` at the flow's counts (07:06 to 07:43),
+repeated section 7's figures: the fast step's 508 hold buffers (hold +10.0
+ps), and before the slow step's repair setup -34.6 ps with a total of
+-2.72 ns over 371 endpoints; the step reported 553 cells and 1,126 nets
+changed since the route, as in section 7. The ECO's route and the stages
+after it were not run in this build: its machine and build folder were
+lost before them.
 
 An early sign-off run (``signoff run --early``, six workers, 01:34 to
 01:44) on this build's stitched placement passed lock, placement (taps),
@@ -547,12 +569,53 @@ has to renew them on the routed layout before the release run. The same
 three audits on the placed database stopped at once (``extraction found
 no routed net``), so they need the route's database at the earliest.
 
-10. Not done
+10. Third build of the final layout
+===================================
+
+Run 020r's build folder was lost with its machine after section 9's ECO
+steps. The layout was built a third time (run 020s) on a new machine of
+the same kind, with an empty build folder, in the checkout of commit
+4f31a6a, whose RTL, constraints, flow and sign-off configuration equal
+those of a7f9d2b (the commits between them change run records and the
+README only). ``make grt`` ran the stages through global routing at the
+flow's 8 threads, from 15:00, and every stage gave section 6's figures
+again (excerpts in ``runs/020s_build.txt``):
+
+============================  =====================================  ========
+Stage                         Figure (equal to sections 6 and 9)     Ended
+============================  =====================================  ========
+Synthesis                     56,835 cells, 9,729.0 um2              15:19
+Floorplan                     utilization 46.2%                      15:19
+Placement                     setup +94.0 ps, hold +11.0 ps          15:41
+Clock tree, after repair      setup +50.4 ps, hold +19.8 ps; 1,804   17:26
+                              hold buffers for 6,504 endpoints
+                              (worst -110.8 ps)
+Global route                  setup +5.1 ps, hold -7.1 ps, overflow  17:38
+                              0, 856,333 um of wire
+============================  =====================================  ========
+
+Synthesis took 19 minutes, and the tree's fast-corner hold repair 1 h 32
+min (15:55 to 17:26), against 1 h 47 min in section 9. The detailed route,
+``make route BACKEND_THREADS=14`` as in section 9, started at 17:38.
+Its iteration 0 ended with 27,830 violations, section 6's count again, in
+35.4 minutes (7 h 49 min of CPU, peak 26.7 GB) against 41.9 in section 9.
+The route was still running when this was written.
+
+Three builds from the same inputs have now given the same figures at
+every stage that each reached, so the flow rebuilds this layout from
+committed files. Each build, though, needs about 15 hours from an empty
+folder to the final layout at the rates of sections 6 to 9 (about 3 h to
+global routing, 3 h 05 min of detailed route at 14 threads, about 3 h 30
+min for the ECO, 16 minutes of hold fix and about 5 h 25 min for the
+clock fix with its hold fix), and the release run about 3 hours more; no
+build folder has yet outlived its machine for that long.
+
+11. Not done
 ============
 
-The second build of section 9 has not reached its final layout, and the
-release run (``make signoff SIGNOFF_FLAGS=--release`` in that build) has
-not been run, and
+None of the builds of sections 9 and 10 has reached its final layout, and
+the release run (``make signoff SIGNOFF_FLAGS=--release`` in such a build)
+has not been run, and
 with it the lock, design, bench, coverage and mutants groups on this
 commit (which CI runs) and sign-off's four timing audits (the exceptions, clocks,
 constrained and sdc groups) on this layout. Release 1.2's release run took

@@ -66,7 +66,8 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 019z    8f49f8d  clock fix      +7.9       0.0        +6.3 +   -         0       12,011      019_clock_tree.rst
 020     7b040bc  ECO check      +8.7       0.0        +9.4 x   -         0       12,098      020_rtl_repairs.rst
 020c    52635ee  clock fix      +3.6       0.0        +3.6 +   -         0       12,105      020_rtl_repairs.rst
-020r    a7f9d2b  global route   +5.1       0.0        -7.1 o   0         -       12,058      020_rtl_repairs.rst
+020r    a7f9d2b  routed         not timed  -          -        0         0       12,058      020_rtl_repairs.rst
+020s    4f31a6a  global route   +5.1       0.0        -7.1 o   0         -       12,058      020_rtl_repairs.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -172,6 +173,10 @@ release run was not run.
 Run 020r is run 020c's build made again by ``make finish`` in a clean
 clone of commit a7f9d2b on a new machine (run 020, section 9), after the
 first build's folder was lost. Every stage to global routing repeated run
-020's figures exactly; its detailed route, at 14 threads, repeated
-the violation counts of iterations 0 and 1 and had not ended when this row
-was written.
+020's figures exactly (at global route: setup +5.1 ps, hold -7.1 ps), and
+so did its detailed route at 14 threads, in every iteration's count and in
+its wire, and the timing ECO's first steps; its folder was lost in turn
+before the ECO's route. Run 020s is the same build a third time, at commit
+4f31a6a, whose flow and inputs are a7f9d2b's (run 020, section 10);
+every stage to global routing repeated run 020's figures, and its
+detailed route had not ended when this row was written.

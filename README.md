@@ -54,10 +54,14 @@ it, and its views load (section "Repairs after release 1.1"). Its release
 run has not been run, so the repairs are not signed off, and release 1.1's
 netlist, views and GDS do not have them: release 1.1 still has the four
 faults that they mend. Run 020c's build folder was lost with its machine,
-and `make finish` in a clean clone of commit a7f9d2b is building the
-layout again (run 020r, `runs/020_rtl_repairs.rst` section 9): every stage
-to global routing repeated run 020's figures exactly, and its detailed
-route had not ended when this was written.
+and so was that of the second build, run 020r, a clean clone of commit
+a7f9d2b, after its detailed route (3 h 05 min at 14 threads) and the
+timing ECO's first steps had repeated run 020's figures exactly
+(`runs/020_rtl_repairs.rst` section 9). A third build, run 020s, on a new
+machine at commit 4f31a6a (the same inputs), repeated them again through
+global routing (section 10); its detailed route, at 14 threads,
+gave run 020's 27,830 violations in iteration 0 and had not ended when
+this was written.
 
 The flow on this branch is release 1.2's (section "Release 1.2"): the
 clock tree of trial 019t, the timing ECO, a hold fix stage in each sign-off
@@ -232,9 +236,9 @@ the repaired RTL and on run 020's netlists.
 
 Open for the repairs:
 
-- The second build (run 020r) has not reached its final layout, and the
-  release run (`make signoff SIGNOFF_FLAGS=--release` in that clean
-  clone's build) is not run, and with it sign-off's
+- No build of the repairs' layout since run 020c (runs 020r and 020s) has
+  reached its final layout, and the release run (`make signoff
+  SIGNOFF_FLAGS=--release` in such a build) is not run, and with it sign-off's
   four timing audits (the exceptions, clocks, constrained and sdc groups)
   on this layout and the lock, design, bench, coverage and mutants groups
   at this commit (CI runs them). Release 1.1 stays the block to hand off until it
@@ -244,6 +248,15 @@ Open for the repairs:
   against the record's 81,736 (section 9 of the run record), so the
   audits are likely to need a partial run with `--record` on the routed
   layout before the release run.
+- A build of this layout takes about 15 hours from an empty folder to the
+  final layout on machines of this kind (3 h to global routing, 3 h 05 min
+  of detailed route at 14 threads, about 3 h 30 min of timing ECO and
+  5 h 25 min of clock fix, nearly all of it in four detailed routes), and
+  its release run about 3 hours more. The build folders of runs 020c and
+  020r were lost with their machines before that (`runs/020_rtl_repairs.rst`
+  sections 9 and 10), so the release of the repairs waits on a build
+  folder that lasts through the whole build and its release run, or on a
+  shorter build.
 - Every detailed route iteration of run 020's ECO and clock fix routes
   walks the whole design in about 40 minutes, twice run 019's, at 8
   threads and at 14 alike. The cause was not measured on one machine
