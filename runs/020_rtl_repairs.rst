@@ -597,9 +597,11 @@ Global route                  setup +5.1 ps, hold -7.1 ps, overflow  17:38
 Synthesis took 19 minutes, and the tree's fast-corner hold repair 1 h 32
 min (15:55 to 17:26), against 1 h 47 min in section 9. The detailed route,
 ``make route BACKEND_THREADS=14`` as in section 9, started at 17:38.
-Its iteration 0 ended with 27,830 violations, section 6's count again, in
-35.4 minutes (7 h 49 min of CPU, peak 26.7 GB) against 41.9 in section 9.
-The route was still running when this was written.
+Its first five iterations gave section 6's counts again: 27,830 in 35.4
+minutes (7 h 49 min of CPU, peak 26.7 GB), 5,488 in 60.6, 4,527 in 47.7,
+125 in 27.7 and 8 in 8.6 (section 9: 41.9, 56.2, 44.4, 27.3 and 8.6
+minutes). The route was in its iteration 5 at 20:45, when this was
+written; the stages after it had not been run.
 
 Three builds from the same inputs have now given the same figures at
 every stage that each reached, so the flow rebuilds this layout from
