@@ -600,8 +600,10 @@ min (15:55 to 17:26), against 1 h 47 min in section 9. The detailed route,
 Its first five iterations gave section 6's counts again: 27,830 in 35.4
 minutes (7 h 49 min of CPU, peak 26.7 GB), 5,488 in 60.6, 4,527 in 47.7,
 125 in 27.7 and 8 in 8.6 (section 9: 41.9, 56.2, 44.4, 27.3 and 8.6
-minutes). The route was in its iteration 5 at 20:45, when this was
-written; the stages after it had not been run.
+minutes). The route ended at 20:52 with no violation and section 6's
+715,577 um of wire (router 3 h 07 min 57 s, 39 h 02 min of CPU, peak 30.3
+GB), so three builds have given the same routed layout. The stages after
+it had not been run when this was written.
 
 Three builds from the same inputs have now given the same figures at
 every stage that each reached, so the flow rebuilds this layout from

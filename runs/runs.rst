@@ -178,6 +178,6 @@ so did its detailed route at 14 threads, in every iteration's count and in
 its wire, and the timing ECO's first steps; its folder was lost in turn
 before the ECO's route. Run 020s is the same build a third time, at commit
 4f31a6a, whose flow and inputs are a7f9d2b's (run 020, section 10);
-every stage to global routing repeated run 020's figures, and so did its
-detailed route's first five iterations; the route had not ended when this
-row was written.
+every stage to global routing repeated run 020's figures (its row), and
+so did its detailed route, which ended with no violation and 715,577 um of
+wire.

@@ -60,8 +60,9 @@ timing ECO's first steps had repeated run 020's figures exactly
 (`runs/020_rtl_repairs.rst` section 9). A third build, run 020s, on a new
 machine at commit 4f31a6a (the same inputs), repeated them again through
 global routing (section 10); its detailed route, at 14 threads,
-gave run 020's counts in its first five iterations (27,830 to 8
-violations) and had not ended when this was written.
+ended with no violation and run 020's 715,577 um of wire after run 020's
+counts in every iteration; the timing ECO and the later stages had not
+been run when this was written.
 
 The flow on this branch is release 1.2's (section "Release 1.2"): the
 clock tree of trial 019t, the timing ECO, a hold fix stage in each sign-off
