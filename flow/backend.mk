@@ -88,15 +88,15 @@ STAGE_TCL   = $(BACKEND_SDC) constraints/wcb_common.tcl
 cts: $(BACKEND_RESULTS)/4_cts.odb
 
 # The tree with both corners, then repair one corner a session (flow/cts.tcl).
-$(BACKEND_RESULTS)/4_1_cts_tree.odb: $(BACKEND_PLACED) flow/cts.tcl flow/scan_stitch.tcl flow/scan_reorder.tcl \
-                                      $(STAGE_TCL)
+$(BACKEND_RESULTS)/4_1_cts_tree.odb: $(BACKEND_PLACED) \
+                                      $(call sources,flow/cts.tcl flow/scan_stitch.tcl flow/scan_reorder.tcl $(STAGE_TCL))
 	@mkdir -p $(BACKEND_RESULTS) $(BACKEND_REPORTS) $(BACKEND_LOGS)
 	$(BACKEND_ENV) CTS_STEP=tree PLACED_ODB=$< $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/4_1_cts_tree.log flow/cts.tcl
 
 $(BACKEND_RESULTS)/4_2_cts_slow.odb: $(BACKEND_RESULTS)/4_1_cts_tree.odb
 	$(BACKEND_ENV) CTS_STEP=slow $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/4_2_cts_slow.log flow/cts.tcl
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/4_2_cts_slow.odb flow/port_nets.tcl
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/4_2_cts_slow.odb $(call sources,flow/port_nets.tcl)
 	$(BACKEND_ENV) CTS_STEP=fast $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/4_3_cts_fast.log flow/cts.tcl
 
 # ------------------------------------------------------------------------------
@@ -105,7 +105,7 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/4_2_cts_slow.odb flow/port_nets
 
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
 
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/route.tcl $(STAGE_TCL)
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(call sources,flow/route.tcl $(STAGE_TCL))
 	$(BACKEND_ENV) ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/5_1_grt.log flow/route.tcl
 
 route: $(BACKEND_RESULTS)/5_route.odb
@@ -132,7 +132,7 @@ eco_run     = openroad -no_init -exit -threads $(ECO_THREADS) -log $(BACKEND_LOG
 eco_check   = $(ECO_ENV) ECO_STEP=check CHECK_CORNER=$(1) CHECK_ROLE=$(2) CHECK_ODB=$(3) CHECK_SPEF=$(4) \
                 CHECK_LIB_FILES="$(strip $(call backend_libs,$(1)))" $(call eco_run,check_$(2)_$(1))
 
-$(ECO_DIR)/route.spef: $(BACKEND_RESULTS)/5_route.odb $(ECO_DEPS)
+$(ECO_DIR)/route.spef: $(BACKEND_RESULTS)/5_route.odb $(call sources,$(ECO_DEPS))
 	@mkdir -p $(ECO_DIR) $(BACKEND_REPORTS) $(BACKEND_LOGS)
 	$(ECO_ENV) ECO_STEP=extract ECO_ODB=$< ECO_SPEF=$@ $(call eco_run,extract)
 
@@ -148,7 +148,7 @@ eco_lead:
 	  LEAD_LIB_FILES="$(strip $(call backend_libs,$(ECO_CORNER)))" \
 	  openroad -no_init -exit -threads 4 -log $(BACKEND_LOGS)/5_3_eco_lead_$(ECO_CORNER).log flow/eco.tcl
 
-$(ECO_DIR)/route_slow.spef: $(ECO_DIR)/fast.odb flow/spef_drop_nets.py
+$(ECO_DIR)/route_slow.spef: $(ECO_DIR)/fast.odb $(call sources,flow/spef_drop_nets.py)
 	python3 flow/spef_drop_nets.py $(ECO_DIR)/route.spef $(ECO_DIR)/fast_nets.txt $@
 
 $(ECO_DIR)/slow.odb: $(ECO_DIR)/route_slow.spef
@@ -193,7 +193,7 @@ HOLD_DIR  = $(BACKEND_RESULTS)/hold
 HOLD_DEPS = flow/hold_fix.sh flow/hold_fix.tcl flow/eco.tcl flow/liberty.tcl \
             $(foreach mode,$(ECO_MODES),constraints/wcb_$(mode).sdc) $(STAGE_TCL)
 
-$(BACKEND_RESULTS)/5_hold.odb: $(BACKEND_RESULTS)/5_eco.odb $(HOLD_DEPS)
+$(BACKEND_RESULTS)/5_hold.odb: $(BACKEND_RESULTS)/5_eco.odb $(call sources,$(HOLD_DEPS))
 	$(ECO_ENV) HOLD_DIR=$(HOLD_DIR) BACKEND_LOGS=$(BACKEND_LOGS) HOLD_THREADS=$(ECO_THREADS) \
 	  HOLD_LIBS_SS="$(strip $(call backend_libs,SS))" HOLD_LIBS_TT="$(strip $(call backend_libs,TT))" \
 	  HOLD_LIBS_FF="$(strip $(call backend_libs,FF))" \
@@ -221,7 +221,7 @@ clock_fix_run  = openroad -no_init -exit -threads $(ECO_THREADS) -log $(BACKEND_
 # at 14 alike.
 CLOCK_HOLD_THREADS ?= 14
 
-$(BACKEND_RESULTS)/5_clock.odb: $(BACKEND_RESULTS)/5_hold.odb $(CLOCK_FIX_DEPS)
+$(BACKEND_RESULTS)/5_clock.odb: $(BACKEND_RESULTS)/5_hold.odb $(call sources,$(CLOCK_FIX_DEPS))
 	@mkdir -p $(CLOCK_FIX_DIR) $(BACKEND_LOGS)/clock
 	$(CLOCK_FIX_ENV) ECO_STEP=extract ECO_ODB=$< ECO_SPEF=$(CLOCK_FIX_DIR)/hold.spef \
 	  $(call clock_fix_run,extract_hold,flow/eco.tcl)
@@ -249,7 +249,7 @@ finish: $(BACKEND_RESULTS)/6_final.gds
 # and FINISH_FROM=5_route.odb from the routed database without either.
 FINISH_FROM ?= 5_clock.odb
 
-$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) flow/finish.tcl
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/$(FINISH_FROM) $(call sources,flow/finish.tcl)
 	$(BACKEND_ENV) FINISH_ODB=$< FILL_CELLS="$(BACKEND_FILL)" \
 	  GDS_LEF_FILES="$(BACKEND_LEFS)" GDS_CELL_FILES="$(BACKEND_GDS)" \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_LOGS)/6_finish.log flow/finish.tcl

@@ -28,6 +28,22 @@ RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SDC_FILES     := $(wildcard constraints/wcb_*.sdc constraints/wcb_common.tcl)
 STAGE_COMMON  := flow/setup.tcl flow/settings.tcl flow/reports.tcl $(SDC_FILES)
 
+# A stage depends on the contents of its source files, not on their dates: a
+# checkout laid anew over a kept build folder gives every file a new date, and
+# a stage whose inputs are unchanged must not run again. Each source has a
+# checksum file under $(STAMP_DIR), which is written only when the checksum
+# changes, and the stages depend on those. `make -n` lists every stage whose
+# source has a newer date, whether or not its checksum changed.
+STAMP_DIR     := build/stamps
+sources        = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
+
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
+	  [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+
+FORCE: ;
+
 # An unmatched name in a constraint is only a warning in OpenSTA: fail on it.
 CHECK_LOG      = ! grep -E "(WARNING|ERROR) STA-[0-9]+\].* not found"
 
@@ -39,7 +55,7 @@ CHECK_LOG      = ! grep -E "(WARNING|ERROR) STA-[0-9]+\].* not found"
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl design.json
+$(FLOW_RESULTS)/1_2_yosys.v: $(call sources,$(RTL_FILES) flow/config.mk flow/synth_keep.tcl design.json)
 	$(ORFS_MAKE) do-yosys-canonicalize do-yosys
 
 # ------------------------------------------------------------------------------
@@ -48,8 +64,8 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl des
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v flow/floorplan.tcl flow/scan_swap.tcl \
-                                 flow/pdn.tcl $(STAGE_COMMON)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v \
+                                 $(call sources,flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(STAGE_COMMON))
 	@mkdir -p $(FLOW_LOGS)
 	$(OPENROAD_RUN) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl || (rm -f $@; false)
 	$(CHECK_LOG) $(FLOW_LOGS)/2_floorplan.log || (rm -f $@; false)
@@ -57,8 +73,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v flow/floorplan.tcl 
 place: $(FLOW_RESULTS)/3_place.odb
 place_global: $(FLOW_RESULTS)/3_2_place_stitched.odb
 
-$(FLOW_RESULTS)/3_2_place_stitched.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
-                                        $(STAGE_COMMON)
+$(FLOW_RESULTS)/3_2_place_stitched.odb: $(FLOW_RESULTS)/2_floorplan.odb \
+                                        $(call sources,flow/place.tcl flow/scan_stitch.tcl $(STAGE_COMMON))
 	PLACE_STEP=global $(OPENROAD_RUN) -log $(FLOW_LOGS)/3_1_place_global.log flow/place.tcl || (rm -f $@; false)
 	$(CHECK_LOG) $(FLOW_LOGS)/3_1_place_global.log || (rm -f $@; false)
 
