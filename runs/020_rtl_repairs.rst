@@ -602,8 +602,13 @@ minutes (7 h 49 min of CPU, peak 26.7 GB), 5,488 in 60.6, 4,527 in 47.7,
 125 in 27.7 and 8 in 8.6 (section 9: 41.9, 56.2, 44.4, 27.3 and 8.6
 minutes). The route ended at 20:52 with no violation and section 6's
 715,577 um of wire (router 3 h 07 min 57 s, 39 h 02 min of CPU, peak 30.3
-GB), so three builds have given the same routed layout. The stages after
-it had not been run when this was written.
+GB), so three builds have given the same routed layout. The timing ECO's
+first steps (``make build/flow/results/eco/slow.odb``, 21:23 to 21:57)
+then repeated section 9's figures: the fast step's 508 hold buffers and
+553 cells and 1,126 nets changed since the route. The build folder was lost
+with its machine after that step, before the ECO's route, and its logs
+with it; those two figures are as they were read from the logs at the
+time.
 
 Three builds from the same inputs have now given the same figures at
 every stage that each reached, so the flow rebuilds this layout from
@@ -614,10 +619,72 @@ min for the ECO, 16 minutes of hold fix and about 5 h 25 min for the
 clock fix with its hold fix), and the release run about 3 hours more; no
 build folder has yet outlived its machine for that long.
 
-11. Not done
+11. Fourth build of the final layout
+====================================
+
+Run 020s's build folder was lost with its machine as well. The layout was
+built a fourth time (run 020t) on a new machine of the same kind, with an
+empty build folder, in the checkout of commit 3a91089, whose RTL,
+constraints, flow and sign-off configuration equal those of a7f9d2b.
+``make grt`` ran the stages through global routing at the flow's 8
+threads, from 23:16, and every stage gave section 6's figures again
+(excerpts in ``runs/020t_build.txt``):
+
+============================  =====================================  ========
+Stage                         Figure (as in sections 6, 9 and 10)    Ended
+============================  =====================================  ========
+Synthesis                     56,835 cells, 9,729.0 um2              23:35
+Floorplan                     utilization 46.2%                      23:35
+Placement                     setup +94.0 ps, hold +11.0 ps          23:55
+Clock tree, after repair      setup +50.4 ps, hold +19.8 ps; 1,804   01:52
+                              hold buffers
+Global route                  setup +5.1 ps, hold -7.1 ps, overflow  02:04
+                              0, 856,333 um, area 12,058 um2
+============================  =====================================  ========
+
+The tree's fast-corner hold repair took 1 h 43 min (00:09 to 01:52).
+
+Before this build could go on, a fault of the flow's make rules was
+mended. Each stage depended on the dates of its source files, and a
+checkout laid anew gives every file a new date, so a build folder kept
+from an earlier checkout would have been built again from synthesis even
+where no input had changed. Commit 08a07b7 makes each stage depend on a
+checksum of each of its sources (``build/stamps``), which is rewritten only
+when the checksum changes. In a clone with every file newly dated and the
+results of synthesis to global placement present, ``make place_global`` ran
+nothing; after one RTL file was changed it started synthesis; with placeholder
+tools in place of Yosys and OpenROAD, ``make synth``, ``floorplan`` and
+``place_global`` ran each stage once in an empty folder, nothing on a second
+call or after every source was newly dated, and only global placement after
+``flow/place.tcl`` was changed, and the CI checks' calls with
+``--old-file`` rebuilt nothing. This build had been started at commit
+3a91089; its checksums were written by hand from that commit's files and
+dated 23:15, before its synthesis began.
+
+The detailed route, ``make route BACKEND_THREADS=14`` as in sections 9 and
+10, started at 02:05. Its iteration 0 ended with section 6's 27,830
+violations in 38.1 minutes (8 h 09 min of CPU, peak 26.9 GB); a CI run of
+commit 08a07b7 started beside it at 02:10 and its synthesis was ended by
+the kernel's out-of-memory killer at 02:18 (17.5 GB at its peak, with the
+route at about 21 GB), as its higher out-of-memory score provided, and the
+route went on. Its iteration 1 ended with section 6's 5,488 violations in 54.9
+minutes (12 h 16 min of CPU, peak 30.6 GB). The route was stopped at 03:57,
+10 minutes into iteration 2, and wrote no database: the rest of the build
+(about 12 hours) could not have ended on this machine, and CI, whose
+synthesis needs about 17 GB, cannot run beside the route's 30 GB.
+
+A build of this layout from an empty folder needs about 15 hours (section
+10) and its release run about 3 hours more, while a machine of this kind
+lasts about 8 hours; the detailed route and the release run alone need
+over 6. The release of the repairs can therefore come only from a build
+folder that outlives its machine, which none of runs 020c, 020r
+and 020s did. With commit 08a07b7 such a folder resumes at its last
+finished stage in a new checkout.
+
+12. Not done
 ============
 
-None of the builds of sections 9 and 10 has reached its final layout, and
+None of the builds of sections 9 to 11 has reached its final layout, and
 the release run (``make signoff SIGNOFF_FLAGS=--release`` in such a build)
 has not been run, and
 with it the lock, design, bench, coverage and mutants groups on this

@@ -68,6 +68,7 @@ Run     Commit   Stage reached  WNS (ps)   TNS (ns)   Hold     Overflow  DRC    
 020c    52635ee  clock fix      +3.6       0.0        +3.6 +   -         0       12,105      020_rtl_repairs.rst
 020r    a7f9d2b  routed         not timed  -          -        0         0       12,058      020_rtl_repairs.rst
 020s    4f31a6a  global route   +5.1       0.0        -7.1 o   0         -       12,058      020_rtl_repairs.rst
+020t    3a91089  global route   +5.1       0.0        -7.1 o   0         -       12,058      020_rtl_repairs.rst
 ======  =======  =============  =========  =========  =======  ========  ======  ==========  ===============================
 
 \* Run 005a: -5.0 ps is the FF corner timed alone; the flow's session with both
@@ -180,4 +181,8 @@ before the ECO's route. Run 020s is the same build a third time, at commit
 4f31a6a, whose flow and inputs are a7f9d2b's (run 020, section 10);
 every stage to global routing repeated run 020's figures (its row), and
 so did its detailed route, which ended with no violation and 715,577 um of
-wire.
+wire, and the timing ECO's first steps; its folder was lost before the
+ECO's route. Run 020t is the same build a fourth time, at commit 3a91089
+(run 020, section 11); every stage to global routing repeated run 020's
+figures (its row), and its detailed route was stopped after its first two iterations, which
+gave run 020's counts (27,830 and 5,488 violations).

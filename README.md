@@ -61,8 +61,16 @@ timing ECO's first steps had repeated run 020's figures exactly
 machine at commit 4f31a6a (the same inputs), repeated them again through
 global routing (section 10); its detailed route, at 14 threads,
 ended with no violation and run 020's 715,577 um of wire after run 020's
-counts in every iteration; the timing ECO and the later stages had not
-been run when this was written.
+counts in every iteration, and the timing ECO's first steps repeated run
+020's figures before that folder, too, was lost with its machine. A fourth
+build, run 020t, on a new machine at commit 3a91089 (the same inputs),
+repeated them through global routing and its detailed route's first two
+iterations, and was stopped there so that CI could run
+(section 11). A build from an empty folder takes about 15 hours and its
+release run about 3 more, against a machine's 8 hours, so the release of
+the repairs needs a build folder that outlives its machine;
+since commit 08a07b7 such a folder resumes in a new checkout at its last
+finished stage (section "Commands").
 
 The flow on this branch is release 1.2's (section "Release 1.2"): the
 clock tree of trial 019t, the timing ECO, a hold fix stage in each sign-off
@@ -237,7 +245,7 @@ the repaired RTL and on run 020's netlists.
 
 Open for the repairs:
 
-- No build of the repairs' layout since run 020c (runs 020r and 020s) has
+- No build of the repairs' layout since run 020c (runs 020r, 020s and 020t) has
   reached its final layout, and the release run (`make signoff
   SIGNOFF_FLAGS=--release` in such a build) is not run, and with it sign-off's
   four timing audits (the exceptions, clocks, constrained and sdc groups)
@@ -253,11 +261,13 @@ Open for the repairs:
   final layout on machines of this kind (3 h to global routing, 3 h 05 min
   of detailed route at 14 threads, about 3 h 30 min of timing ECO and
   5 h 25 min of clock fix, nearly all of it in four detailed routes), and
-  its release run about 3 hours more. The build folders of runs 020c and
-  020r were lost with their machines before that (`runs/020_rtl_repairs.rst`
-  sections 9 and 10), so the release of the repairs waits on a build
-  folder that lasts through the whole build and its release run, or on a
-  shorter build.
+  its release run about 3 hours more, while a machine of this kind lasts
+  about 8 hours. The build folders of runs 020c, 020r and 020s were lost
+  with their machines before that (`runs/020_rtl_repairs.rst` sections 9
+  to 11), and run 020t was stopped in its detailed route so that CI could
+  run. The release of the repairs waits on a build folder that outlives
+  its machine (a kept folder now resumes at its last finished
+  stage, commit 08a07b7), or on a shorter build.
 - Every detailed route iteration of run 020's ECO and clock fix routes
   walks the whole design in about 40 minutes, twice run 019's, at 8
   threads and at 14 alike. The cause was not measured on one machine
@@ -504,6 +514,17 @@ models.
 | `make signoff SIGNOFF_FLAGS=--record` | as `make signoff`, and renews runs/signoff.csv |
 | `make clock_gating` | every clock pin of the final layout keeps the clock, inversions and clock gates (by original, with their enable logic) that it had at placement (`scripts/check_clock_gating.tcl`; also run by `make signoff`) |
 | `HOLD_ODB=... HOLD_SPEF=... HOLD_OUT=... openroad -no_init -exit scripts/hold_report.tcl` | hold buffers of a routed layout by cause at FF on its extraction; stops if a driver with a load has no parasitics |
+
+A flow stage runs again only when the contents of its source files (RTL,
+constraints, flow scripts, `design.json`) have changed, not their dates: a
+checksum of each source is kept under `build/stamps` and rewritten only
+when it changes (commit 08a07b7, `flow/flow.mk`). A build folder kept from
+an earlier checkout therefore resumes at the first stage whose inputs
+changed; a checkout laid anew, which gives every file a new date, starts
+nothing over. `make -n` still lists every stage whose sources have newer
+dates, since it cannot know whether their checksums changed. A stage whose
+database comes from a build made before that commit needs its checksums
+written once by hand with a date older than that database.
 
 `.ci/run` installs the Debian packages that CI uses (make, python3 and time)
 and calls `make ci`. The function checks (`make test`) run on four cores
