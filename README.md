@@ -558,8 +558,11 @@ placement 975 s, early sign-off 333 s, function checks 875 s). In a clean
 clone of commit 2bc36df, with the clock fix changes of run 020, the same way
 with run 020c's clock report and partial sign-off runs beside it, it took
 2,572 s and printed `ci: 7 passed, 0 failed` (synthesis 1,427 s, global
-placement 876 s, early sign-off 244 s, function checks 878 s). The commits
-after 2bc36df change documents and `signoff/pending` only.
+placement 876 s, early sign-off 244 s, function checks 878 s). In a clean
+clone of commit 2c280a7, with the stages depending on their sources'
+checksums (commit 08a07b7), the same way with nothing beside it, it took
+2,296 s and printed `ci: 7 passed, 0 failed` (synthesis 1,312 s, global
+placement 701 s, early sign-off 264 s, function checks 847 s).
 
 The implementation flow repairs against `constraints/wcb_flow.sdc`, the
 functional constraints with `scan_en` free; sign-off judges the four modes
